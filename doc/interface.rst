@@ -1,0 +1,453 @@
+.. ==========================================================================
+.. interface.rst
+.. Ports, link layer and registers of the switch core
+.. ==========================================================================
+
+==========================================
+Switch core interface specification
+==========================================
+
+1. Overview
+===========
+
+The switch core connects eight x4 Serial RapidIO ports through a shared
+packet buffer of 256 cells of 64 bytes. The top level is ``swc_top``. Each
+port is an instance of the partition ``swc_port`` (``u_port0`` to
+``u_port7``). All logic named "core" runs on ``core_clk`` at 800 MHz.
+
+Bits are numbered with bit 0 as the least significant. A word is 64 bits.
+A packet is 1 to 35 words (a 276-byte packet padded to a whole word is 35
+words).
+
+2. Clocks and resets
+====================
+
+The clocks of both levels are listed below.
+
+===================  ==============  ================  =====================
+Clock                Partition port  Top port          Frequency
+===================  ==============  ================  =====================
+core                 core_clk        core_clk          800 MHz
+rx lane l (0 to 3)   rx_clk<l>       p<n>_rx_clk<l>    153.9 MHz +/-100 ppm
+tx port              tx_clk          p<n>_tx_clk       153.9 MHz +/-100 ppm
+APB                  (none)          apb_pclk          100 MHz
+===================  ==============  ================  =====================
+
+Every clock domain has its own active-low reset input (``core_rst_n``,
+``rx_rst_n<l>``, ``tx_rst_n``, ``apb_presetn``). Each reset is asserted
+asynchronously at the pin, passes a two-stage synchronizer in its own
+domain, and then resets every flip-flop of the domain synchronously. The
+clock must run while reset is asserted. Minimum reset widths are listed
+below.
+
+================  ============================================
+Reset             Minimum asserted width
+================  ============================================
+core_rst_n        32 core_clk cycles (4 apb_pclk cycles)
+rx_rst_n<l>       4 rx_clk<l> cycles
+tx_rst_n          4 tx_clk cycles
+apb_presetn       4 apb_pclk cycles
+================  ============================================
+
+What each reset alone does is stated in section 9.
+
+3. Partition ports (``swc_port``)
+=================================
+
+3.1 Lane and clock ports
+------------------------
+
+The lane and clock ports of the partition are listed below.
+
+=====================  ===  =====  ======================================
+Port                   Dir  Width  Function
+=====================  ===  =====  ======================================
+core_clk               in   1      core clock
+core_rst_n             in   1      core reset, active low
+rx_clk0..rx_clk3       in   1      recovered lane clocks
+rx_rst_n0..rx_rst_n3   in   1      lane resets, active low
+rx_data0..rx_data3     in   67     received 64b/67b blocks, one per rx_clk
+tx_clk                 in   1      transmit clock of the port
+tx_rst_n               in   1      transmit reset, active low
+tx_data0..tx_data3     out  67     transmitted blocks, one per tx_clk
+scan_en                in   1      scan shift enable
+test_mode              in   1      test mode (clock gates open)
+scan_in                in   13     chain inputs
+scan_out               out  13     chain outputs (tied low in the RTL)
+=====================  ===  =====  ======================================
+
+Scan chains of the partition: chains 0 to 7 are on core_clk, chain 8+l is
+on rx_clk<l>, chain 12 is on tx_clk.
+
+3.2 Core-side ports
+-------------------
+
+All of these are on ``core_clk``. Every one is registered inside the
+partition next to its pin, and driven from a register in the top.
+"sop" and "eop" fields are valid only with ``valid`` and the
+corresponding flag.
+
+Ingress stream, partition to top:
+
+==================  ===  =====  ==========================================
+Port                Dir  Width  Function
+==================  ===  =====  ==========================================
+ing_valid           out  1      a packet word is present
+ing_data            out  64     the word, as received (ackID bits as sent)
+ing_sop             out  1      first word of a packet
+ing_eop             out  1      last word of a packet
+ing_dest            out  3      output port (valid with sop)
+ing_prio            out  2      priority, 3 highest (valid with sop)
+ing_restart         out  1      first packet after a link recovery (sop)
+ing_len             out  6      packet length in words (valid with eop)
+ing_bad             out  1      CRC error, stomp or abort (valid with eop)
+ing_credit          in   1      one staging FIFO word freed in the top
+==================  ===  =====  ==========================================
+
+The partition starts with ``ING_CREDITS`` credits (``swc_pkg``), spends one
+per word and regains one per ``ing_credit`` cycle. It cannot stall its
+lanes: a packet that finds no credit mid-packet is ended at once with
+``ing_eop`` and ``ing_bad`` on its next word slot that has a credit, the
+rest of it is discarded, and it is answered with packet-not-accepted.
+A packet that finds no credit at its first word is not sent to the top and
+is answered with packet-retry.
+
+Admission result, top to partition:
+
+==================  ===  =====  ==========================================
+Port                Dir  Width  Function
+==================  ===  =====  ==========================================
+adm_valid           in   1      one result, in packet order
+adm_code            in   2      0 accepted, 1 retried, 2 dropped
+==================  ===  =====  ==========================================
+
+Exactly one result is returned for every packet sent on ``ing_``, in
+order, at most 8 cycles after its ``ing_sop`` leaves the partition.
+"Dropped" is returned for packets the top discards because an earlier
+packet of the port was retried (section 7.3); the partition sends no
+acknowledgment for those.
+
+Egress stream, top to partition:
+
+==================  ===  =====  ==========================================
+Port                Dir  Width  Function
+==================  ===  =====  ==========================================
+egr_valid           in   1      a packet word is present
+egr_data            in   64     the word
+egr_sop             in   1      first word
+egr_eop             in   1      last word
+egr_cell            in   8      buffer cell that holds this word
+egr_prio            in   2      priority (valid with sop)
+egr_replay          in   1      this packet answers a replay request (sop)
+egr_len             in   6      length in words (valid with eop)
+egr_bad             in   1      CRC failed at ingress (valid with eop)
+egr_credit          out  1      one egress buffer word freed
+egr_pause           out  4      bit p set: start no new packet of prio p
+egr_rpl_valid       out  1      replay request (one outstanding at most)
+egr_rpl_cell        out  8      head cell of the packet to replay
+egr_rpl_len         out  6      its length in words
+==================  ===  =====  ==========================================
+
+The top starts with ``EGR_CREDITS`` credits for each output. It sends a
+packet's words in order and never interleaves two packets on one output.
+``egr_pause`` is read by the top only between packets, so a packet that has
+started is always sent whole. A replay request is answered by the whole
+packet read again from its cells, with ``egr_replay`` set on its first
+word; the partition raises the next request only after that word arrives.
+Replays go ahead of queued packets at that output.
+
+Cell returns, partition to top:
+
+==================  ===  =====  ==========================================
+Port                Dir  Width  Function
+==================  ===  =====  ==========================================
+ret_valid           out  1      one cell is returned to the free map
+ret_cell            out  8      the cell
+==================  ===  =====  ==========================================
+
+Configuration bus, top to partition:
+
+==================  ===  =====  ==========================================
+Port                Dir  Width  Function
+==================  ===  =====  ==========================================
+cfg_valid           in   1      one access (a single-cycle pulse)
+cfg_write           in   1      1 write, 0 read
+cfg_addr            in   10     word address inside the port (byte [11:2])
+cfg_wdata           in   32     write data
+cfg_ack             out  1      access done (single-cycle pulse)
+cfg_rdata           out  32     read data, valid with cfg_ack
+==================  ===  =====  ==========================================
+
+The top issues one access at a time and waits for ``cfg_ack``. The
+partition answers every access within 8 cycles, unmapped ones too (read
+data 0).
+
+4. Top ports (``swc_top``)
+==========================
+
+The top's ports are the partition's lane and clock ports with the prefix
+``p<n>_`` for port n (``p3_rx_data2``, ``p5_tx_clk``), the core clock and
+reset, the APB3 slave and the scan ports.
+
+==================  ===  =====  ==========================================
+Port                Dir  Width  Function
+==================  ===  =====  ==========================================
+core_clk            in   1      core clock, lower-left corner
+core_rst_n          in   1      core reset
+apb_pclk            in   1      APB clock
+apb_presetn         in   1      APB reset, active low
+apb_psel            in   1      APB3
+apb_penable         in   1      APB3
+apb_pwrite          in   1      APB3
+apb_paddr           in   16     byte address
+apb_pwdata          in   32     APB3
+apb_prdata          out  32     APB3
+apb_pready          out  1      APB3
+apb_pslverr         out  1      APB3
+scan_en             in   1      scan shift enable
+test_mode           in   1      test mode
+scan_in             in   113    chain inputs
+scan_out            out  113    chain outputs (tied low in the RTL)
+==================  ===  =====  ==========================================
+
+Top chains: 0 to 7 on core_clk, 8 on apb_pclk; port n's chain k is top
+chain 9 + 13 n + k.
+
+5. Link layer
+=============
+
+5.1 Blocks and lanes
+--------------------
+
+Each lane carries one 67-bit block per lane clock cycle. Bits [66:65] are
+the sync header (``01`` data block, ``10`` control block, others invalid),
+bit 64 is the inversion flag and bits [63:0] the payload. The transmitter
+sends the inversion flag as 0. A receiver that sees it set inverts the
+payload before descrambling.
+
+Each lane scrambles its payload bits with its own self-synchronizing
+scrambler, x^58 + x^39 + 1. Payload bit 0 goes first, so scrambled bit
+s(i) = d(i) xor s(i-39) xor s(i-58), continuing across blocks. Scrambling
+and descrambling take place in the lane's own clock domain.
+
+The block stream of a port is striped across the lanes: block k goes on
+lane k mod 4, and the four blocks of one column leave in the same lane
+clock cycle.
+
+5.2 Control blocks
+------------------
+
+The descrambled payload of a control block is decoded by its bits [63:56].
+
+==========  ========  =====================================================
+Type        [63:56]   Content
+==========  ========  =====================================================
+IDLE        8'h1E     filler; ignored, also inside a packet
+ALIGN       8'h78     lane alignment marker, on all four lanes of a column
+CSYM        8'hB4     control symbol
+==========  ========  =====================================================
+
+The transmitter sends an ALIGN column first after its reset and then every
+256th column. The receiver is aligned when all four lanes present ALIGN in
+one column. ALIGN on some but not all lanes of a column, an invalid sync
+header, or a lane that is not ready takes the link down; it comes up again
+at the next ALIGN column. ALIGN and IDLE blocks carry no stream content.
+
+A control symbol (CSYM) carries:
+
+==========  ==========================================================
+Bits        Field
+==========  ==========================================================
+[55:52]     stype0: 0 packet-accepted, 1 packet-retry,
+            2 packet-not-accepted, 3 status, 4 link-response
+[51:46]     param0: ackID (for link-response, the next expected ackID)
+[45:40]     param1: reserved, 0
+[39:36]     stype1: 0 start-of-packet, 1 stomp, 2 end-of-packet,
+            3 restart-from-retry, 4 link-request, 7 nop
+[35:24]     reserved, 0
+[23:0]      CRC-24 of bits [63:24]
+==========  ==========================================================
+
+The CRC-24 polynomial is x^24+x^22+x^20+x^19+x^18+x^16+x^14+x^13+x^11+
+x^10+x^8+x^7+x^6+x^3+x+1 (24'h5D6DCB), initial value all ones, bits taken
+from 63 down to 24, no final inversion. A symbol whose CRC fails is
+discarded and counted as a link error (section 7.2).
+
+Every symbol carries one stype0 and one stype1 field, so an acknowledgment
+rides on a packet delimiter. A symbol with stype1 = nop may appear inside
+a packet and does not end it.
+
+5.3 Packets
+-----------
+
+A packet starts after a start-of-packet symbol and ends at the next symbol
+whose stype1 is start-of-packet (the next packet follows), end-of-packet or
+stomp (the packet is void). Its words are the data blocks in between.
+
+==========  ========================================================
+Word 0      Field
+==========  ========================================================
+[63:58]     ackID
+[57:56]     prio, 3 highest
+[55:50]     reserved (transport and type fields, not interpreted)
+[49:42]     destination ID
+[41:0]      not interpreted
+==========  ========================================================
+
+The last word's bits [15:0] hold CRC-16 (x^16+x^12+x^5+1, initial value
+all ones) of all earlier bits of the packet, MSB first, with the ackID
+bits taken as 0. Computed over the whole packet, CRC field included and
+ackID as 0, it leaves a remainder of 0. Because the ackID is outside the
+CRC, an egress rewrites it without touching the CRC.
+
+A packet of more than 35 words is ended by the ingress at word 36 as an
+error (``ing_bad``) and answered with packet-not-accepted.
+
+5.4 Acknowledgment and retry
+----------------------------
+
+ackIDs are 6 bits. The transmitter keeps at most 32 packets
+unacknowledged.
+
+Receive side (ingress):
+
+1. A packet with the expected ackID, good CRC and admission "accepted" is
+   answered with packet-accepted(ackID), and the expected ackID advances.
+2. Admission "retried", or no credit at the first word: packet-retry(ackID);
+   the receiver enters input-retry-stopped and discards every packet until
+   it receives restart-from-retry.
+3. A CRC error, an unexpected ackID, an over-long packet, or a credit stall
+   mid-packet: packet-not-accepted(ackID); the receiver enters
+   input-error-stopped and discards every packet until it receives
+   link-request, which it answers with link-response(expected ackID).
+4. The first packet forwarded after leaving either stopped state, and the
+   first after the link comes up, carries ``ing_restart``.
+5. A packet with an invalid route entry is discarded, answered with
+   packet-accepted and counted.
+
+Transmit side (egress):
+
+1. Each packet gets the next ackID when it is first transmitted, and
+   stays in the outstanding table until packet-accepted for its ackID.
+   Packets are entered in the table at their first word from the top.
+2. On packet-accepted(k): every packet up to k is retired and its cells are
+   returned on ``ret_``.
+3. On packet-retry(k): send restart-from-retry, then retransmit from k
+   with the same ackIDs, highest priority first, and ackID order within a
+   priority (section 7.4).
+4. On packet-not-accepted(k): send link-request, wait for link-response(j)
+   and retransmit from j.
+5. A packet marked bad by the top (``egr_bad``) is ended with stomp if it
+   has started, is never retransmitted, and its cells are returned.
+
+6. Registers
+============
+
+The APB3 slave decodes ``apb_paddr[15:0]``. Accesses are 32-bit.
+Addresses from 16'h8000 reach port ``apb_paddr[14:12]`` on its
+configuration bus, at word address ``apb_paddr[11:2]``.
+
+6.1 Top registers
+-----------------
+
+The top's registers are listed below.
+
+=========  ===========  ====  ============================================
+Address    Name         Acc.  Function
+=========  ===========  ====  ============================================
+16'h0000   ID           RO    32'h5357_4301
+16'h0004   CONTROL      RW    bit 0 enable forwarding (reset 1)
+16'h0010   WM0          RW    watermark of priority 0, cells (reset 15)
+16'h0014   WM1          RW    priority 1 (reset 10)
+16'h0018   WM2          RW    priority 2 (reset 5)
+16'h001C   WM3          RW    priority 3 (reset 0)
+16'h0020   STAGE_RETRY  RW    staging FIFO retry threshold (reset 8)
+16'h0030   FREE         RO    free cells, not reserved
+16'h0034   STAGE_MAX    RO    highest staging FIFO fill since reset
+16'h0100+  OUT_CAP      RW    cap of output o at priority p, at
+                              16'h0100 + 16 o + 4 p (reset 96 + 10 p)
+=========  ===========  ====  ============================================
+
+6.2 Port registers
+------------------
+
+Each port's registers are listed below (byte addresses in the port's
+window).
+
+=========  ============  ====  ===========================================
+Offset     Name          Acc.  Function
+=========  ============  ====  ===========================================
+12'h000+   ROUTE         RW    entry d at 4 d: bit 3 valid, [2:0] output
+12'h400    LINK          RO    bit 0 link up, bits [3:0] lanes ready at 4
+12'h410    RX_PKTS       RO    packets accepted, wraps
+12'h414    RX_CRC_ERR    RO    packets answered not-accepted
+12'h418    RX_RETRY      RO    packets answered packet-retry
+12'h41C    ROUTE_MISS    RO    packets discarded for an invalid route
+12'h420    TX_PKTS       RO    packets acknowledged by the partner
+12'h424    TX_RETRY      RO    packet-retry received
+12'h428    TX_NACK       RO    packet-not-accepted received
+=========  ============  ====  ===========================================
+
+Route entries reset to invalid. A route write and a lookup of the same
+entry in one cycle give the lookup the old entry.
+
+7. Forwarding
+=============
+
+7.1 Buffer
+----------
+
+Word w of cell c is in bank (c + w) mod 8, row c. A packet of L words takes
+ceil(L / 8) cells, chained in the link RAM.
+
+7.2 Admission
+-------------
+
+At a packet's first word the top accepts a packet of priority p only if the
+free cells, less those reserved, exceed WM<p> plus 5; the port's staging
+FIFO holds fewer words than STAGE_RETRY; and output o holds, queued and
+reserved, fewer cells than OUT_CAP(o, p). It reserves 5 cells at
+acceptance and releases the unused ones at the packet's end.
+
+7.3 Drop after retry
+--------------------
+
+After the top retries a packet from port n it answers "dropped" to every
+later packet from port n until a packet with ``ing_restart`` arrives,
+which is admitted normally.
+
+7.4 Egress pause
+----------------
+
+While the egress holds packets to retransmit it sets ``egr_pause`` for
+every priority at or below the highest priority among them, so queued
+packets of higher priority can still leave.
+
+8. Crossings
+============
+
+Every crossing between clock domains uses a two-stage synchronizer. The
+elastic buffers and transmit FIFOs pass Gray-coded pointers that count
+through a cyclic Gray sequence of 2 x depth states. The APB crossing is a
+request and acknowledge handshake with held data.
+
+9. Resets of one domain
+=======================
+
+========================  ===============================================
+Reset alone               Effect
+========================  ===============================================
+rx_rst_n<l>               lane l's elastic buffer is emptied as one unit
+                          (both pointers cleared), the lane is not ready,
+                          the link of that port goes down and a packet in
+                          progress is ended as bad
+tx_rst_n                  the transmit FIFO of the port is emptied as one
+                          unit; the core side holds until it is ready
+core_rst_n                all core state clears, every cell is free, all
+                          FIFOs toward the core are emptied, links come up
+                          again after the FIFOs refill; APB accesses to
+                          core registers end with PSLVERR meanwhile
+apb_presetn               APB slave returns to idle; the core is untouched
+========================  ===============================================
+
+No port accepts a transfer while the logic behind it is in reset.
