@@ -391,6 +391,32 @@ Offset     Name          Acc.  Function
 Route entries reset to invalid. A route write and a lookup of the same
 entry in one cycle give the lookup the old entry.
 
+6.3 Accesses and core reset
+---------------------------
+
+Every register, ``ID`` included, is held in the core clock domain and is
+reached through the APB crossing. A top register address that is not
+listed reads 0, and writes to it or to a read-only register are ignored.
+``PSLVERR`` is raised only for the core reset cases below.
+
+==================================================  ========================
+Case                                                Outcome
+==================================================  ========================
+``core_rst_n`` asserted from the setup phase for    ``PSLVERR``, read data
+16 ``apb_pclk`` cycles or more                      0, no write takes place
+``core_rst_n`` released at or before the setup      normal completion
+phase (an access in the first cycle after a core
+reset)
+core reset begins after the access was passed to    ``PSLVERR``, or normal
+the core                                            completion if the
+                                                    answer arrived first
+==================================================  ========================
+
+An access that completes without ``PSLVERR`` always returns its own answer,
+never one left from before a core reset. A request that was pending when
+the core reset began is never carried out after the reset. While
+``apb_presetn`` is asserted the slave does not answer.
+
 7. Forwarding
 =============
 
