@@ -1,0 +1,183 @@
+// ============================================================================
+// swc_admission.sv
+// Packet admission, reservations and per-output cell counts
+// ============================================================================
+
+module swc_admission
+  import swc_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic [7:0]          early_sop,
+  input  logic [7:0][2:0]     early_dest,
+  input  logic [7:0][1:0]     early_prio,
+  input  logic [7:0]          sop,
+  input  logic [7:0][2:0]     dest,
+  input  logic [7:0]          restart,
+  input  logic [7:0][4:0]     fill,
+  input  logic                cfg_enable,
+  input  logic [3:0][8:0]     cfg_watermark,
+  input  logic [5:0]          cfg_stage_retry,
+  input  logic [7:0][3:0][8:0] cfg_out_cap,
+  input  logic                end_valid,
+  input  logic [2:0]          end_dest,
+  input  logic [2:0]          end_cells,
+  input  logic [7:0]          deq_valid,
+  input  logic [7:0][2:0]     deq_cells,
+  input  logic [7:0]          ret_valid,
+  output logic [7:0]          accept,
+  output logic [7:0][1:0]     code,
+  output logic [8:0]          st_free_cells
+);
+
+  // Cell counts may dip below zero for a cycle, because every first word
+  // takes its five cells at once and refused packets give them back later.
+  logic signed [10:0]      available;
+  logic signed [10:0]      out_used [8];
+  logic [7:0]              dropping;
+
+  // Precomputed one stage ahead
+  logic [7:0][9:0]         need;
+  logic signed [7:0][10:0] cap_left;
+  logic [5:0]              sop_cells;
+  logic [7:0][5:0]         out_add;
+
+  // Returns one stage behind
+  logic [7:0]              refused;
+  logic [7:0][2:0]         refused_dest;
+  logic [6:0]              available_back;
+  logic [7:0][6:0]         out_back;
+
+  // ------------------------------------------------------------------------
+  // Precompute from the boundary stage
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    logic [2:0] rank;
+    logic [2:0] rank_same;
+    logic [3:0] total;
+    logic [3:0] to_output;
+    if (rst) begin
+      need      <= '0;
+      cap_left  <= '0;
+      sop_cells <= '0;
+      out_add   <= '0;
+    end else begin
+      total = '0;
+      for (int port = 0; port < 8; port++) begin
+        rank      = '0;
+        rank_same = '0;
+        for (int lower = 0; lower < port; lower++) begin
+          rank      = rank + 3'(early_sop[lower]);
+          rank_same = rank_same + 3'(early_sop[lower] && early_dest[lower] == early_dest[port]);
+        end
+        need[port]     <= 10'(cfg_watermark[early_prio[port]]) + 10'd6 + 10'd5 * 10'(rank);
+        cap_left[port] <= 11'(cfg_out_cap[early_dest[port]][early_prio[port]]) - 11'sd5 * 11'(rank_same);
+        total = total + 4'(early_sop[port]);
+      end
+      sop_cells <= 6'd5 * 6'(total);
+      for (int out = 0; out < 8; out++) begin
+        to_output = '0;
+        for (int port = 0; port < 8; port++)
+          to_output = to_output + 4'(early_sop[port] && early_dest[port] == 3'(out));
+        out_add[out] <= 6'd5 * 6'(to_output);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Decision at the first word
+  // ------------------------------------------------------------------------
+  always_comb begin
+    logic room;
+    logic below_cap;
+    logic staged_ok;
+    logic drop;
+    for (int port = 0; port < 8; port++) begin
+      room         = available >= $signed({1'b0, need[port]});
+      below_cap    = out_used[dest[port]] < cap_left[port];
+      staged_ok    = {1'b0, fill[port]} < cfg_stage_retry;
+      drop         = dropping[port] && !restart[port];
+      accept[port] = sop[port] && cfg_enable && room && below_cap && staged_ok && !drop;
+      if (accept[port])
+        code[port] = ADM_ACCEPTED;
+      else if (drop)
+        code[port] = ADM_DROPPED;
+      else
+        code[port] = ADM_RETRIED;
+    end
+  end
+
+  // Drop after retry
+  always_ff @(posedge clk) begin
+    if (rst)
+      dropping <= '0;
+    else
+      for (int port = 0; port < 8; port++)
+        if (sop[port]) begin
+          if (code[port] == ADM_RETRIED)
+            dropping[port] <= 1'b1;
+          else if (restart[port])
+            dropping[port] <= 1'b0;
+        end
+  end
+
+  // ------------------------------------------------------------------------
+  // Cells coming back
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refused      <= '0;
+      refused_dest <= '0;
+    end else begin
+      refused      <= sop & ~accept;
+      refused_dest <= dest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [6:0] sum;
+    logic [6:0] per_output;
+    logic [2:0] unused;
+    if (rst) begin
+      available_back <= '0;
+      out_back       <= '0;
+    end else begin
+      unused = 3'd5 - end_cells;
+      sum    = '0;
+      for (int port = 0; port < 8; port++)
+        sum = sum + (refused[port] ? 7'd5 : 7'd0) + 7'(ret_valid[port]);
+      if (end_valid)
+        sum = sum + 7'(unused);
+      available_back <= sum;
+      for (int out = 0; out < 8; out++) begin
+        per_output = '0;
+        for (int port = 0; port < 8; port++)
+          if (refused[port] && refused_dest[port] == 3'(out))
+            per_output = per_output + 7'd5;
+        if (end_valid && end_dest == 3'(out))
+          per_output = per_output + 7'(unused);
+        if (deq_valid[out])
+          per_output = per_output + 7'(deq_cells[out]);
+        out_back[out] <= per_output;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Counts
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      available <= 11'sd256;
+      for (int out = 0; out < 8; out++)
+        out_used[out] <= '0;
+    end else begin
+      available <= available - $signed({5'b0, sop_cells}) + $signed({4'b0, available_back});
+      for (int out = 0; out < 8; out++)
+        out_used[out] <= out_used[out] + $signed({5'b0, out_add[out]}) - $signed({4'b0, out_back[out]});
+    end
+  end
+
+  assign st_free_cells = available < 0 ? 9'd0 : available[8:0];
+
+endmodule

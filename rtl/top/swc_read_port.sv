@@ -1,0 +1,317 @@
+// ============================================================================
+// swc_read_port.sv
+// Output scheduler and cell reader of one output
+// ============================================================================
+
+module swc_read_port (
+  input  logic            clk,
+  input  logic            rst,
+
+  // This output's four queues
+  input  logic [3:0]      queue_valid,
+  input  logic [3:0][7:0] queue_head,
+  input  logic [3:0]      queue_head_open,
+  input  logic [3:0][2:0] queue_head_src,
+  input  logic [3:0][7:0] queue_tail,
+  input  logic [3:0]      queue_tail_open,
+  input  logic [3:0][5:0] queue_tail_len,
+  input  logic [3:0]      queue_tail_bad,
+  input  logic [3:0]      queue_owed,
+
+  // Writer progress
+  input  logic [7:0][5:0] writer_words,
+  input  logic [7:0]      writer_ending,
+  input  logic [7:0]      writer_bad,
+
+  // Egress side
+  input  logic [3:0]      pause,
+  input  logic            credit,
+  input  logic            replay_valid,
+  input  logic [7:0]      replay_cell,
+  input  logic [5:0]      replay_len,
+
+  // Bank request
+  output logic            req_valid,
+  output logic [2:0]      req_bank,
+  input  logic            grant,
+  output logic [7:0]      row,
+  output logic            word_sop,
+  output logic            word_eop,
+  output logic [1:0]      word_prio,
+  output logic            word_replay,
+  output logic [5:0]      word_len,
+  output logic            word_bad,
+
+  // Link and descriptor reads
+  output logic            link_req,
+  output logic [7:0]      link_addr,
+  input  logic            link_ack,
+  input  logic            link_valid,
+  input  logic [7:0]      link_data,
+  output logic            desc_req,
+  output logic [7:0]      desc_addr,
+  input  logic            desc_ack,
+  input  logic            desc_valid,
+  input  logic [15:0]     desc_data,
+
+  // Dequeue at the packet end
+  output logic            deq_req,
+  output logic [1:0]      deq_prio,
+  output logic            deq_has_succ,
+  output logic [7:0]      deq_succ,
+  output logic [2:0]      deq_cells,
+  input  logic            deq_ack
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    READ,
+    DONE
+  } mode_t;
+
+  mode_t      mode;
+  logic [1:0] prio;
+  logic       replay;
+  logic [7:0] head;
+  logic [7:0] current;
+  logic       current_valid;
+  logic [7:0] cell_next;
+  logic       next_ok;
+  logic       link_busy;
+  logic [5:0] word;
+  logic [2:0] cells;
+  logic       follow;
+  logic [2:0] source;
+  logic [5:0] len;
+  logic       len_known;
+  logic       bad;
+  logic [7:0] succ;
+  logic       succ_known;
+  logic       desc_busy;
+  logic [4:0] credits;
+  logic       replay_pending;
+  logic [7:0] replay_head;
+  logic [5:0] replay_words;
+
+  logic       follow_live;
+  logic [5:0] limit;
+  logic [6:0] word_after;
+  logic [6:0] cell_end;
+  logic       crossing;
+  logic       ok_stay;
+  logic       ok_advance;
+  logic       is_tail;
+  logic       tail_closed;
+  logic       pick_valid;
+  logic [1:0] pick_prio;
+
+  // ------------------------------------------------------------------------
+  // Words that may be read
+  // ------------------------------------------------------------------------
+  // A packet still being written is read only up to the writer's count. A
+  // closed packet waits for its length, so its last word is always marked.
+  assign follow_live = follow && queue_head_open[prio];
+  assign limit       = len_known ? len : (follow_live ? writer_words[source] : 6'd0);
+  assign word_after  = {1'b0, word} + 7'd1;
+  assign cell_end    = {1'b0, word | 6'd7} + 7'd1;
+  assign crossing    = word[2:0] == 3'd7;
+  assign ok_stay     = mode == READ && current_valid && {1'b0, word} < {1'b0, limit} && credits != 5'd0;
+  assign ok_advance  = mode == READ && word_after < {1'b0, limit} && (!crossing || next_ok)
+                       && credits > 5'd1;
+  assign is_tail     = queue_tail[prio] == head;
+  assign tail_closed = is_tail && !queue_tail_open[prio];
+
+  // Grant outputs
+  assign row         = current;
+  assign word_sop    = word == 6'd0;
+  assign word_eop    = len_known && word_after == {1'b0, len};
+  assign word_prio   = prio;
+  assign word_replay = replay;
+  assign word_len    = len;
+  assign word_bad    = bad;
+
+  // Link and descriptor requests
+  assign link_req  = mode == READ && !link_busy && !next_ok
+                     && (current_valid ? cell_end < {1'b0, limit} : word < limit);
+  assign link_addr = current;
+  assign desc_req  = mode != IDLE && !replay && !succ_known && !desc_busy && !follow_live
+                     && !is_tail && !queue_owed[prio];
+  assign desc_addr = head;
+
+  // Dequeue
+  assign deq_req      = mode == DONE && !replay && (succ_known || is_tail);
+  assign deq_prio     = prio;
+  assign deq_has_succ = succ_known;
+  assign deq_succ     = succ;
+  assign deq_cells    = cells;
+
+  // Strict priority pick, 3 highest
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_prio  = '0;
+    for (int level = 0; level < 4; level++)
+      if (queue_valid[level] && !pause[level]) begin
+        pick_valid = 1'b1;
+        pick_prio  = 2'(level);
+      end
+  end
+
+  // ------------------------------------------------------------------------
+  // Credits and replay requests
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits        <= 5'(swc_pkg::EGR_CREDITS);
+      replay_pending <= 1'b0;
+      replay_head    <= '0;
+      replay_words   <= '0;
+    end else begin
+      credits <= credits - 5'(grant) + 5'(credit);
+      if (replay_valid) begin
+        replay_pending <= 1'b1;
+        replay_head    <= replay_cell;
+        replay_words   <= replay_len;
+      end else if (mode == IDLE && replay_pending) begin
+        replay_pending <= 1'b0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Packet reader
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode       <= IDLE;
+      prio       <= '0;
+      replay     <= 1'b0;
+      head       <= '0;
+      current       <= '0;
+      current_valid <= 1'b0;
+      cell_next  <= '0;
+      next_ok    <= 1'b0;
+      link_busy  <= 1'b0;
+      word       <= '0;
+      cells      <= '0;
+      follow     <= 1'b0;
+      source     <= '0;
+      len        <= '0;
+      len_known  <= 1'b0;
+      bad        <= 1'b0;
+      succ       <= '0;
+      succ_known <= 1'b0;
+      desc_busy  <= 1'b0;
+      req_valid  <= 1'b0;
+      req_bank   <= '0;
+    end else begin
+      case (mode)
+        IDLE: begin
+          next_ok    <= 1'b0;
+          succ_known <= 1'b0;
+          word       <= '0;
+          cells      <= 3'd1;
+          current_valid <= 1'b1;
+          if (replay_pending) begin
+            mode      <= READ;
+            replay    <= 1'b1;
+            head      <= replay_head;
+            current      <= replay_head;
+            follow    <= 1'b0;
+            len       <= replay_words;
+            len_known <= 1'b1;
+            bad       <= 1'b0;
+            req_valid <= credits != 5'd0;
+            req_bank  <= replay_head[2:0];
+          end else if (pick_valid) begin
+            mode      <= READ;
+            replay    <= 1'b0;
+            prio      <= pick_prio;
+            head      <= queue_head[pick_prio];
+            current      <= queue_head[pick_prio];
+            follow    <= queue_head_open[pick_prio];
+            source    <= queue_head_src[pick_prio];
+            len       <= writer_words[queue_head_src[pick_prio]];
+            bad       <= writer_bad[queue_head_src[pick_prio]];
+            len_known <= queue_head_open[pick_prio] && writer_ending[queue_head_src[pick_prio]];
+            req_valid <= queue_head_open[pick_prio] && writer_words[queue_head_src[pick_prio]] != 6'd0
+                         && credits != 5'd0;
+            req_bank  <= queue_head[pick_prio][2:0];
+          end
+        end
+
+        READ, DONE: begin
+          // End information
+          if (!len_known && !replay) begin
+            if (follow_live && writer_ending[source]) begin
+              len       <= writer_words[source];
+              bad       <= writer_bad[source];
+              len_known <= 1'b1;
+            end else if (!follow_live && tail_closed) begin
+              len       <= queue_tail_len[prio];
+              bad       <= queue_tail_bad[prio];
+              len_known <= 1'b1;
+            end
+          end
+          if (desc_ack)
+            desc_busy <= 1'b1;
+          if (desc_valid) begin
+            desc_busy  <= 1'b0;
+            succ       <= desc_data[15:8];
+            succ_known <= 1'b1;
+            if (!len_known) begin
+              len       <= desc_data[7:2];
+              bad       <= desc_data[1];
+              len_known <= 1'b1;
+            end
+          end
+
+          // Cell chain
+          if (link_ack)
+            link_busy <= 1'b1;
+          if (grant && crossing) begin
+            cells <= cells + 3'd1;
+            if (next_ok) begin
+              current    <= cell_next;
+              next_ok <= 1'b0;
+            end else begin
+              current_valid <= 1'b0;
+            end
+          end
+          if (link_valid) begin
+            link_busy <= 1'b0;
+            if (!current_valid || (grant && crossing && !next_ok)) begin
+              current       <= link_data;
+              current_valid <= 1'b1;
+            end else begin
+              cell_next <= link_data;
+              next_ok   <= 1'b1;
+            end
+          end
+
+          // Word requests
+          if (grant) begin
+            word <= word_after[5:0];
+            if (word_eop) begin
+              mode      <= DONE;
+              req_valid <= 1'b0;
+            end else begin
+              req_valid <= ok_advance;
+              req_bank  <= crossing ? cell_next[2:0] : req_bank + 3'd1;
+            end
+          end else begin
+            req_valid <= ok_stay;
+            req_bank  <= current[2:0] + word[2:0];
+          end
+
+          if (mode == DONE && (replay || deq_ack)) begin
+            mode   <= IDLE;
+            replay <= 1'b0;
+          end
+        end
+
+        default: mode <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,31 @@
+#!/bin/sh
+# Switch core unit bench and first-word latency
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/core}
+seeds=${SEEDS:-"1 2 3"}
+mkdir -p "$build"
+sources="$root/rtl/common/swc_pkg.sv $root/rtl/common/swc_bank_ram.sv $root/rtl/common/swc_slot_ram.sv
+  $root/rtl/macros/fakeregfile_128x64.sv $root/rtl/macros/fakeregfile_64x64.sv
+  $root/rtl/top/swc_pipe_reg.sv $root/rtl/top/swc_bank_sched.sv $root/rtl/top/swc_write_xbar.sv
+  $root/rtl/top/swc_read_xbar.sv $root/rtl/top/swc_staging_fifo.sv $root/rtl/top/swc_admission.sv
+  $root/rtl/top/swc_free_map.sv $root/rtl/top/swc_write_port.sv $root/rtl/top/swc_read_port.sv
+  $root/rtl/top/swc_queue_mgr.sv $root/rtl/top/swc_switch_core.sv"
+status=0
+for bench in swc_latency_tb swc_switch_core_tb; do
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
+    --top-module $bench --Mdir "$build/obj_$bench" -o sim \
+    $sources "$root/tests/unit/$bench.sv" > "$build/build_$bench.log" 2>&1
+  for seed in $seeds; do
+    log="$build/run_${bench}_$seed.log"
+    "$build/obj_$bench/sim" +verilator+seed+$seed +seed=$seed > "$log" 2>&1 || true
+    grep '^FIGURE' "$log" || true
+    if grep "BENCH" "$log" | tail -n 1 | grep -q "BENCH PASS" && ! grep -q -E "BENCH FAIL|%Error" "$log"; then
+      echo "$bench seed $seed: pass"
+    else
+      echo "$bench seed $seed: FAIL (see $log)"
+      status=1
+    fi
+  done
+done
+exit $status

@@ -1,0 +1,137 @@
+// ============================================================================
+// swc_latency_tb.sv
+// First-word latency of the switch core alone
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module swc_latency_tb;
+
+  import swc_pkg::*;
+
+  localparam int LIMIT = 13;
+
+  logic                 clk = 1'b0;
+  logic                 rst = 1'b1;
+  logic [7:0]           ing_valid = '0;
+  logic [7:0][63:0]     ing_data = '0;
+  logic [7:0]           ing_sop = '0;
+  logic [7:0]           ing_eop = '0;
+  logic [7:0][2:0]      ing_dest = '0;
+  logic [7:0][1:0]      ing_prio = '0;
+  logic [7:0]           ing_restart = '0;
+  logic [7:0][5:0]      ing_len = '0;
+  logic [7:0]           ing_bad = '0;
+  logic [7:0]           ing_credit;
+  logic [7:0]           adm_valid;
+  logic [7:0][1:0]      adm_code;
+  logic [7:0]           egr_valid;
+  logic [7:0][63:0]     egr_data;
+  logic [7:0]           egr_sop;
+  logic [7:0]           egr_eop;
+  logic [7:0][7:0]      egr_cell;
+  logic [7:0][1:0]      egr_prio;
+  logic [7:0]           egr_replay;
+  logic [7:0][5:0]      egr_len;
+  logic [7:0]           egr_bad;
+  logic [7:0][3:0][8:0] out_cap;
+  logic [8:0]           st_free_cells;
+  logic [5:0]           st_stage_max;
+
+  always #0.625 clk = ~clk;
+
+  always_comb
+    for (int out = 0; out < 8; out++)
+      for (int level = 0; level < 4; level++)
+        out_cap[out][level] = 9'(96 + 10 * level);
+
+  swc_switch_core dut (
+    .core_clk        (clk),
+    .core_rst        (rst),
+    .test_mode       (1'b0),
+    .ing_valid       (ing_valid),
+    .ing_data        (ing_data),
+    .ing_sop         (ing_sop),
+    .ing_eop         (ing_eop),
+    .ing_dest        (ing_dest),
+    .ing_prio        (ing_prio),
+    .ing_restart     (ing_restart),
+    .ing_len         (ing_len),
+    .ing_bad         (ing_bad),
+    .ing_credit      (ing_credit),
+    .adm_valid       (adm_valid),
+    .adm_code        (adm_code),
+    .egr_valid       (egr_valid),
+    .egr_data        (egr_data),
+    .egr_sop         (egr_sop),
+    .egr_eop         (egr_eop),
+    .egr_cell        (egr_cell),
+    .egr_prio        (egr_prio),
+    .egr_replay      (egr_replay),
+    .egr_len         (egr_len),
+    .egr_bad         (egr_bad),
+    .egr_credit      ('0),
+    .egr_pause       ('0),
+    .egr_rpl_valid   ('0),
+    .egr_rpl_cell    ('0),
+    .egr_rpl_len     ('0),
+    .ret_valid       ('0),
+    .ret_cell        ('0),
+    .cfg_enable      (1'b1),
+    .cfg_watermark   ({9'd0, 9'd5, 9'd10, 9'd15}),
+    .cfg_stage_retry (6'd8),
+    .cfg_out_cap     (out_cap),
+    .st_free_cells   (st_free_cells),
+    .st_stage_max    (st_stage_max)
+  );
+
+  // Edge count; edge k is the k-th rising edge after reset
+  int edge_count = 0;
+  int sent_edge  = -1;
+  int seen_edge  = -1;
+
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+    if (sent_edge >= 0 && seen_edge < 0 && egr_valid[3])
+      seen_edge <= edge_count;
+  end
+
+  initial begin
+    int latency;
+    repeat (40) @(posedge clk);
+    rst <= 1'b0;
+    repeat (20) @(posedge clk);
+
+    // The ingress output register loads word 0 at this edge (cycle 0)
+    for (int word = 0; word < 4; word++) begin
+      ing_valid[0] <= 1'b1;
+      ing_data[0]  <= 64'hA5A5_0000_0000_0000 | 64'(word);
+      ing_sop[0]   <= word == 0;
+      ing_eop[0]   <= word == 3;
+      ing_dest[0]  <= 3'd3;
+      ing_prio[0]  <= 2'd1;
+      ing_len[0]   <= 6'd4;
+      if (word == 0)
+        sent_edge = edge_count;
+      @(posedge clk);
+    end
+    ing_valid[0] <= 1'b0;
+    ing_sop[0]   <= 1'b0;
+    ing_eop[0]   <= 1'b0;
+
+    repeat (40) @(posedge clk);
+    // The egress input register captures at the edge that samples egr_valid
+    latency = seen_edge - sent_edge;
+    if (seen_edge < 0) begin
+      $display("BENCH FAIL no word reached the egress");
+    end else begin
+      $display("FIGURE first_word_latency_cycles %0d", latency);
+      if (latency > LIMIT)
+        $display("BENCH FAIL latency above %0d cycles", LIMIT);
+      else
+        $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
