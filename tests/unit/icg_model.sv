@@ -1,0 +1,23 @@
+// ============================================================================
+// icg_model.sv
+// Behavioural model of the ASAP7 clock gate
+// ============================================================================
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  // Transparent while the clock is low
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
