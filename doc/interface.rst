@@ -327,14 +327,15 @@ Receive side (ingress):
 
 Transmit side (egress):
 
-1. Each packet gets the next ackID when it is first transmitted, and
+1. Each packet gets the next ackID each time it is transmitted, and
    stays in the outstanding table until packet-accepted for its ackID.
-   Packets are entered in the table at their first word from the top.
+   A transmission ended by stomp uses no ackID. Packets are entered in the
+   table at their first word from the top.
 2. On packet-accepted(k): every packet up to k is retired and its cells are
    returned on ``ret_``.
-3. On packet-retry(k): send restart-from-retry, then retransmit from k
-   with the same ackIDs, highest priority first, and ackID order within a
-   priority (section 7.4).
+3. On packet-retry(k): send restart-from-retry, then retransmit every
+   packet from k, highest priority first and in their first order within a
+   priority, with ackIDs assigned again from k (section 7.4).
 4. On packet-not-accepted(k): send link-request, wait for link-response(j)
    and retransmit from j.
 5. A packet marked bad by the top (``egr_bad``) is ended with stomp if it

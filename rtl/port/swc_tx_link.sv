@@ -1,0 +1,127 @@
+// ============================================================================
+// swc_tx_link.sv
+// Transmit block stream and control symbols
+// ============================================================================
+
+module swc_tx_link (
+  input  logic        core_clk,
+  input  logic        core_rst,
+
+  // Egress items
+  input  logic        item_valid,
+  input  logic        item_control,
+  input  logic [3:0]  item_stype1,
+  input  logic [63:0] item_data,
+  output logic        item_ready,
+
+  // Acknowledgments from the receive side
+  input  logic        ack_valid,
+  input  logic [3:0]  ack_stype0,
+  input  logic [5:0]  ack_id,
+  output logic        ack_ready,
+
+  // Transmit FIFO
+  input  logic        fifo_ready,
+  input  logic        fifo_wr_ready,
+  input  logic [1:0]  fifo_wr_lane,
+  input  logic [4:0]  fifo_level,
+  output logic        fifo_wr_valid,
+  output logic [1:0]  fifo_wr_sync,
+  output logic [63:0] fifo_wr_payload,
+  output logic        fifo_wr_in_packet
+);
+
+  import swc_pkg::*;
+
+  // Fill idle blocks below this many columns, so the lanes never run dry
+  // inside a packet while the pointer synchronizers lag.
+  localparam logic [4:0] LOW_MARK = 5'd5;
+
+  logic [7:0] column_count;
+  logic       in_packet;
+  logic       align_now;
+  logic       want_write;
+  logic       send_ack;
+  logic       send_item;
+  logic       symbol;
+  logic [3:0] stype0;
+  logic [5:0] param0;
+  logic [3:0] stype1;
+  logic [27:0] symbol_head;
+  logic       next_in_packet;
+
+  // ==========================================================================
+  // Slot choice
+  // ==========================================================================
+
+  assign align_now  = column_count == 8'd0;
+  assign want_write = align_now | (fifo_wr_lane != 2'd0) | ack_valid | item_valid | (fifo_level < LOW_MARK);
+  assign fifo_wr_valid = fifo_ready & fifo_wr_ready & want_write;
+
+  assign send_ack  = fifo_wr_valid & ~align_now & ack_valid;
+  assign send_item = fifo_wr_valid & ~align_now & item_valid & (item_control | ~ack_valid);
+
+  // Items are swallowed while the FIFO is held in reset, so the egress never
+  // stalls on it. The partner recovers the lost packet by not-accepted.
+  assign item_ready = send_item | (item_valid & ~fifo_ready);
+  assign ack_ready  = send_ack;
+
+  // ==========================================================================
+  // Control symbol
+  // ==========================================================================
+
+  assign symbol = send_ack | (send_item & item_control);
+  assign stype0 = send_ack ? ack_stype0 : STYPE0_STATUS;
+  assign param0 = send_ack ? ack_id : 6'd0;
+  assign stype1 = (send_item & item_control) ? item_stype1 : STYPE1_NOP;
+
+  assign symbol_head = {BLOCK_CSYM, stype0, param0, 6'd0, stype1};
+
+  // ==========================================================================
+  // Block to the FIFO
+  // ==========================================================================
+
+  always_comb begin
+    if (align_now) begin
+      fifo_wr_sync    = SYNC_CONTROL;
+      fifo_wr_payload = {BLOCK_ALIGN, 56'd0};
+    end else if (symbol) begin
+      fifo_wr_sync    = SYNC_CONTROL;
+      fifo_wr_payload = {symbol_head, 12'd0, crc24_symbol({symbol_head, 12'd0})};
+    end else if (send_item) begin
+      fifo_wr_sync    = SYNC_DATA;
+      fifo_wr_payload = item_data;
+    end else begin
+      fifo_wr_sync    = SYNC_CONTROL;
+      fifo_wr_payload = {BLOCK_IDLE, 56'd0};
+    end
+  end
+
+  always_comb begin
+    next_in_packet = in_packet;
+    if (send_item & item_control) begin
+      if (item_stype1 == STYPE1_SOP)
+        next_in_packet = 1'b1;
+      else if (item_stype1 == STYPE1_EOP || item_stype1 == STYPE1_STOMP)
+        next_in_packet = 1'b0;
+    end
+  end
+
+  assign fifo_wr_in_packet = next_in_packet;
+
+  // ==========================================================================
+  // Stream state
+  // ==========================================================================
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || !fifo_ready) begin
+      column_count <= '0;
+      in_packet    <= 1'b0;
+    end else if (fifo_wr_valid) begin
+      in_packet <= next_in_packet;
+      if (fifo_wr_lane == 2'd3)
+        column_count <= column_count + 8'd1;
+    end
+  end
+
+endmodule
