@@ -78,7 +78,7 @@ module swc_port (
 );
 
   // Elastic buffer entries per lane
-  localparam int EB_DEPTH = 8;
+  localparam int EB_DEPTH = 6;
 
   // ==========================================================================
   // Resets
