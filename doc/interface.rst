@@ -137,13 +137,13 @@ egr_data            in   64     the word
 egr_sop             in   1      first word
 egr_eop             in   1      last word
 egr_cell            in   8      buffer cell that holds this word
-egr_prio            in   2      priority (valid with sop)
+egr_prio            in   2      priority (valid with sop, 0 on replays)
 egr_replay          in   1      this packet answers a replay request (sop)
 egr_len             in   6      length in words (valid with eop)
 egr_bad             in   1      CRC failed at ingress (valid with eop)
 egr_credit          out  1      one egress buffer word freed
 egr_pause           out  4      bit p set: start no new packet of prio p
-egr_rpl_valid       out  1      replay request (one outstanding at most)
+egr_rpl_valid       out  1      replay request, one cycle per request
 egr_rpl_cell        out  8      head cell of the packet to replay
 egr_rpl_len         out  6      its length in words
 ==================  ===  =====  ==========================================
@@ -154,6 +154,10 @@ packet's words in order and never interleaves two packets on one output.
 started is always sent whole. A replay request is answered by the whole
 packet read again from its cells, with ``egr_replay`` set on its first
 word; the partition raises the next request only after that word arrives.
+``egr_rpl_valid`` is a single-cycle pulse, and ``egr_rpl_cell`` and
+``egr_rpl_len`` are read in that cycle only. A replay carries
+``egr_prio`` 0, because the descriptor holds no priority. The partition
+keeps the priority of each packet from its first transmission.
 Replays go ahead of queued packets at that output.
 
 Cell returns, partition to top:

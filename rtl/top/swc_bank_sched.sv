@@ -29,8 +29,9 @@ module swc_bank_sched (
   end
 
   // Per-bank arbitration
-  // Each bank starts its search at a different port, so ports that have
-  // fallen into the rotation keep their own slot on every bank.
+  // Bank b first serves port b - rotate. That port's next request is bank
+  // b + 1, which first serves the same port in the next cycle, so a port
+  // that has fallen into the rotation keeps its slot on every bank.
   always_comb begin
     logic [2:0] port;
     wr_grant      = '0;
@@ -41,7 +42,7 @@ module swc_bank_sched (
     bank_rd_port  = '0;
     for (int bank = 0; bank < 8; bank++) begin
       for (int step = 0; step < 8; step++) begin
-        port = rotate + 3'(bank) + 3'(step);
+        port = 3'(bank) - rotate + 3'(step);
         if (!bank_wr_valid[bank] && wr_req[port] && wr_bank[port] == 3'(bank)) begin
           bank_wr_valid[bank] = 1'b1;
           bank_wr_port[bank]  = port;

@@ -14,6 +14,8 @@ module swc_queue_mgr (
   input  logic [7:0]       writer_open,
   output logic [7:0]       enq_ack,
   input  logic [7:0]       end_req,
+  input  logic [7:0][7:0]  end_head,
+  input  logic [7:0][4:0]  end_queue,
   input  logic [7:0][5:0]  end_len,
   input  logic [7:0]       end_bad,
   input  logic [7:0][2:0]  end_cells,
@@ -236,7 +238,8 @@ module swc_queue_mgr (
             found  = 1'b0;
             holder = '0;
             for (int port = 0; port < 8; port++)
-              if (writer_open[port] && !(end_go && end_port == 3'(port)) && writer_head[port] == packet) begin
+              if (writer_open[port] && writer_head[port] == packet
+                  || end_req[port] && !(end_go && end_port == 3'(port)) && end_head[port] == packet) begin
                 found  = 1'b1;
                 holder = 3'(port);
               end
@@ -263,18 +266,18 @@ module swc_queue_mgr (
 
       // Packet end
       end_valid <= end_go;
-      end_dest  <= writer_queue[end_port][4:2];
+      end_dest  <= end_queue[end_port][4:2];
       end_count <= end_cells[end_port];
       if (end_go) begin
-        index = writer_queue[end_port];
+        index = end_queue[end_port];
         ended[end_port]       <= 1'b1;
-        ended_head[end_port]  <= writer_head[end_port];
+        ended_head[end_port]  <= end_head[end_port];
         ended_queue[end_port] <= index;
         ended_len[end_port]   <= end_len[end_port];
         ended_bad[end_port]   <= end_bad[end_port];
         if (succ_valid[end_port]) begin
           slot_valid[end_port] <= 1'b1;
-          slot_addr[end_port]  <= writer_head[end_port];
+          slot_addr[end_port]  <= end_head[end_port];
           slot_data[end_port]  <= {succ[end_port], end_len[end_port], end_bad[end_port], 1'b0};
           slot_queue[end_port] <= index;
           succ_valid[end_port] <= 1'b0;
@@ -284,7 +287,7 @@ module swc_queue_mgr (
           queue_tail_bad[index]  <= end_bad[end_port];
         end
         if (queue_head_open[index] && queue_head_src[index] == end_port
-            && queue_head[index] == writer_head[end_port])
+            && queue_head[index] == end_head[end_port])
           queue_head_open[index] <= 1'b0;
       end
 

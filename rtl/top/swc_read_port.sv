@@ -125,7 +125,7 @@ module swc_read_port (
   assign row         = current;
   assign word_sop    = word == 6'd0;
   assign word_eop    = len_known && word_after == {1'b0, len};
-  assign word_prio   = prio;
+  assign word_prio   = replay ? 2'd0 : prio;
   assign word_replay = replay;
   assign word_len    = len;
   assign word_bad    = bad;

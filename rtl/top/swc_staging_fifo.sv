@@ -14,6 +14,7 @@ module swc_staging_fifo
   input  logic [WIDTH-1:0] push_entry,
   input  logic             pop,
   output logic [WIDTH-1:0] head_entry,
+  output logic [WIDTH-1:0] next_entry,
   output logic [4:0]       count,
   output logic             credit,
   output logic [4:0]       fill_max
@@ -32,6 +33,7 @@ module swc_staging_fifo
   end
 
   assign head_entry = store[read_ptr];
+  assign next_entry = store[read_ptr + 4'd1];
 
   // Pointers and fill
   always_ff @(posedge clk) begin

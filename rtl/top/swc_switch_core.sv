@@ -233,6 +233,8 @@ module swc_switch_core
   logic [7:0][4:0]  writer_queue;
   logic [7:0]       enq_ack;
   logic [7:0]       end_req;
+  logic [7:0][7:0]  end_head;
+  logic [7:0][4:0]  end_queue;
   logic [7:0][5:0]  end_len;
   logic [7:0]       end_bad;
   logic [7:0][2:0]  end_cells;
@@ -245,6 +247,14 @@ module swc_switch_core
   for (genvar port = 0; port < 8; port++) begin : g_writer
     logic [ENTRY_WIDTH-1:0] push_entry;
     logic [ENTRY_WIDTH-1:0] head_entry;
+    logic [ENTRY_WIDTH-1:0] next_entry;
+    logic [63:0]            next_data;
+    logic                   next_sop;
+    logic                   next_eop;
+    logic [4:0]             next_queue;
+    logic [5:0]             next_len;
+    logic                   next_bad;
+    logic [1:0]             next_code;
     logic                   pop;
     logic                   head_sop;
     logic                   head_eop;
@@ -256,6 +266,7 @@ module swc_switch_core
     assign push_entry = {trn_data[port], trn_sop[port], trn_eop[port], trn_dest[port], trn_prio[port],
                          trn_len[port], trn_bad[port], code[port]};
     assign {head_data[port], head_sop, head_eop, head_queue, head_len, head_bad, head_code} = head_entry;
+    assign {next_data, next_sop, next_eop, next_queue, next_len, next_bad, next_code} = next_entry;
 
     swc_staging_fifo #(.WIDTH(ENTRY_WIDTH)) u_fifo (
       .clk        (core_clk),
@@ -264,6 +275,7 @@ module swc_switch_core
       .push_entry (push_entry),
       .pop        (pop),
       .head_entry (head_entry),
+      .next_entry (next_entry),
       .count      (fill[port]),
       .credit     (fifo_credit[port]),
       .fill_max   (fifo_max[port])
@@ -278,6 +290,9 @@ module swc_switch_core
       .head_queue    (head_queue),
       .head_bad      (head_bad),
       .head_code     (head_code),
+      .next_sop      (next_sop),
+      .next_queue    (next_queue),
+      .next_code     (next_code),
       .push          (trn_valid[port]),
       .push_sop      (trn_sop[port]),
       .push_eop      (trn_eop[port]),
@@ -302,6 +317,8 @@ module swc_switch_core
       .queue         (writer_queue[port]),
       .enq_ack       (enq_ack[port]),
       .end_req       (end_req[port]),
+      .end_head      (end_head[port]),
+      .end_queue     (end_queue[port]),
       .end_len       (end_len[port]),
       .end_bad       (end_bad[port]),
       .end_cells     (end_cells[port]),
@@ -501,6 +518,8 @@ module swc_switch_core
     .writer_open     (writer_open),
     .enq_ack         (enq_ack),
     .end_req         (end_req),
+    .end_head        (end_head),
+    .end_queue       (end_queue),
     .end_len         (end_len),
     .end_bad         (end_bad),
     .end_cells       (end_cells),

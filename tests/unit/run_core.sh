@@ -4,6 +4,7 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/core}
 seeds=${SEEDS:-"1 2 3"}
+tests=${TESTS:-"random linerate short features"}
 mkdir -p "$build"
 sources="$root/rtl/common/swc_pkg.sv $root/rtl/common/swc_bank_ram.sv $root/rtl/common/swc_slot_ram.sv
   $root/rtl/macros/fakeregfile_128x64.sv $root/rtl/macros/fakeregfile_64x64.sv
@@ -12,20 +13,34 @@ sources="$root/rtl/common/swc_pkg.sv $root/rtl/common/swc_bank_ram.sv $root/rtl/
   $root/rtl/top/swc_free_map.sv $root/rtl/top/swc_write_port.sv $root/rtl/top/swc_read_port.sv
   $root/rtl/top/swc_queue_mgr.sv $root/rtl/top/swc_switch_core.sv"
 status=0
+
+check() {
+  if grep "BENCH" "$1" | tail -n 1 | grep -q "BENCH PASS" && ! grep -q -E "BENCH FAIL|%Error" "$1"; then
+    echo "$2: pass"
+  else
+    echo "$2: FAIL (see $1)"
+    status=1
+  fi
+}
+
 for bench in swc_latency_tb swc_switch_core_tb; do
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
     --top-module $bench --Mdir "$build/obj_$bench" -o sim \
     $sources "$root/tests/unit/$bench.sv" > "$build/build_$bench.log" 2>&1
+done
+
+log="$build/run_swc_latency_tb.log"
+"$build/obj_swc_latency_tb/sim" > "$log" 2>&1 || true
+grep '^FIGURE' "$log" || true
+check "$log" "swc_latency_tb"
+
+for test in $tests; do
   for seed in $seeds; do
-    log="$build/run_${bench}_$seed.log"
-    "$build/obj_$bench/sim" +verilator+seed+$seed +seed=$seed > "$log" 2>&1 || true
-    grep '^FIGURE' "$log" || true
-    if grep "BENCH" "$log" | tail -n 1 | grep -q "BENCH PASS" && ! grep -q -E "BENCH FAIL|%Error" "$log"; then
-      echo "$bench seed $seed: pass"
-    else
-      echo "$bench seed $seed: FAIL (see $log)"
-      status=1
-    fi
+    log="$build/run_${test}_$seed.log"
+    "$build/obj_swc_switch_core_tb/sim" +verilator+seed+$seed +test=$test +seed=$seed > "$log" 2>&1 || true
+    grep '^FIGURE' "$log" | tr '\n' ';' || true
+    echo
+    check "$log" "swc_switch_core_tb $test seed $seed"
   done
 done
 exit $status
