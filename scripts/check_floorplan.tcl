@@ -170,6 +170,44 @@ lappend checked macros keepouts
 
 source flow/scan_trace.tcl
 
+# A first synchronizer stage is a flop whose data comes, through buffers and
+# inverters only, from a flop of another clock or from a reset pin.
+set async_inputs {*rst_n*}
+proc crossing_source {inst port} {
+  global async_inputs
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [matches_any [$bterm getName] $async_inputs]} {
+          return [$bterm getName]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        set master [$driver getMaster]
+        if {[$master isSequential]} {
+          set clock [clock_port [$driver findITerm CLK]]
+          if {$clock ne "" && $clock ne $port} {
+            return "[$driver getName] on $clock"
+          }
+        } elseif {[llength [$master getMTerms]] <= 4 && [$driver findITerm A] ne "NULL"} {
+          lappend next [[$driver findITerm A] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+
 set in_chain {}
 dict for {port numbers} $scan_chains {
   foreach number $numbers {
@@ -192,8 +230,9 @@ dict for {port numbers} $scan_chains {
       }
       dict set in_chain [$inst getName] $number
     }
-    if {[regexp $sync_first_stage [[lindex $chain end] getName]]} {
-      fail chains "chain $number ends on the synchronizer stage [[lindex $chain end] getName]"
+    set last [lindex $chain end]
+    if {[regexp $sync_first_stage [$last getName]] || [crossing_source $last $port] ne ""} {
+      fail chains "chain $number ends on the synchronizer stage [$last getName] ([crossing_source $last $port])"
     }
   }
 }
@@ -213,7 +252,16 @@ lappend checked chains
 if {[info exists pin_register_ports]} {
   source flow/pin_registers.tcl
   set reach [dbu $pin_register_reach]
-  foreach pair [pin_register_pairs] {
+  set pairs [pin_register_pairs]
+  set registered [lsort -unique [lmap pair $pairs {[lindex $pair 0] getName}]]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[matches_any [string map {\\ {}} $name] $pin_register_ports]
+        && [$bterm getNet] ne "NULL" && $name ni $registered} {
+      fail registers "$name meets no register"
+    }
+  }
+  foreach pair $pairs {
     lassign $pair bterm inst
     set pin [$bterm getBBox]
     set cell [$inst getBBox]
