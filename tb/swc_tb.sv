@@ -1,0 +1,952 @@
+// ============================================================================
+// swc_tb.sv
+// Self-checking testbench of the switch core
+// ============================================================================
+
+module swc_tb;
+
+  import swc_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and the design
+  // ==========================================================================
+
+  real                period_ns = 1.25;
+  real                apb_period_ns = 10.0;
+
+  logic               core_clk;
+  logic               core_rst_n;
+  logic               apb_pclk;
+  logic               apb_presetn;
+  logic               apb_psel;
+  logic               apb_penable;
+  logic               apb_pwrite;
+  logic [15:0]        apb_paddr;
+  logic [31:0]        apb_pwdata;
+  logic [31:0]        apb_prdata;
+  logic               apb_pready;
+  logic               apb_pslverr;
+  logic [112:0]       scan_in;
+  logic [112:0]       scan_out;
+
+  logic [3:0]         rx_clk[8];
+  logic [3:0]         rx_rst_n[8];
+  logic [3:0][66:0]   rx_data[8];
+  logic               tx_clk[8];
+  logic               tx_rst_n[8];
+  logic [3:0][66:0]   tx_data[8];
+
+  initial begin
+    real edge_time;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk  = 1'b0;
+    edge_time = 0.3;
+    forever begin
+      #(edge_time - $realtime);
+      core_clk  = ~core_clk;
+      edge_time = edge_time + period_ns / 2.0;
+    end
+  end
+
+  initial begin
+    real edge_time;
+    apb_pclk  = 1'b0;
+    edge_time = 0.9;
+    forever begin
+      #(edge_time - $realtime);
+      apb_pclk  = ~apb_pclk;
+      edge_time = edge_time + apb_period_ns / 2.0;
+    end
+  end
+
+  longint core_cycles;
+
+  always @(posedge core_clk)
+    core_cycles++;
+
+  swc_top dut (
+    .core_clk              (core_clk),
+    .core_rst_n            (core_rst_n),
+    .apb_pclk              (apb_pclk),
+    .apb_presetn           (apb_presetn),
+    .apb_psel              (apb_psel),
+    .apb_penable           (apb_penable),
+    .apb_pwrite            (apb_pwrite),
+    .apb_paddr             (apb_paddr),
+    .apb_pwdata            (apb_pwdata),
+    .apb_prdata            (apb_prdata),
+    .apb_pready            (apb_pready),
+    .apb_pslverr           (apb_pslverr),
+    .p0_rx_clk0             (rx_clk[0][0]),
+    .p0_rx_rst_n0           (rx_rst_n[0][0]),
+    .p0_rx_data0            (rx_data[0][0]),
+    .p0_rx_clk1             (rx_clk[0][1]),
+    .p0_rx_rst_n1           (rx_rst_n[0][1]),
+    .p0_rx_data1            (rx_data[0][1]),
+    .p0_rx_clk2             (rx_clk[0][2]),
+    .p0_rx_rst_n2           (rx_rst_n[0][2]),
+    .p0_rx_data2            (rx_data[0][2]),
+    .p0_rx_clk3             (rx_clk[0][3]),
+    .p0_rx_rst_n3           (rx_rst_n[0][3]),
+    .p0_rx_data3            (rx_data[0][3]),
+    .p0_tx_clk               (tx_clk[0]),
+    .p0_tx_rst_n             (tx_rst_n[0]),
+    .p0_tx_data0            (tx_data[0][0]),
+    .p0_tx_data1            (tx_data[0][1]),
+    .p0_tx_data2            (tx_data[0][2]),
+    .p0_tx_data3            (tx_data[0][3]),
+    .p1_rx_clk0             (rx_clk[1][0]),
+    .p1_rx_rst_n0           (rx_rst_n[1][0]),
+    .p1_rx_data0            (rx_data[1][0]),
+    .p1_rx_clk1             (rx_clk[1][1]),
+    .p1_rx_rst_n1           (rx_rst_n[1][1]),
+    .p1_rx_data1            (rx_data[1][1]),
+    .p1_rx_clk2             (rx_clk[1][2]),
+    .p1_rx_rst_n2           (rx_rst_n[1][2]),
+    .p1_rx_data2            (rx_data[1][2]),
+    .p1_rx_clk3             (rx_clk[1][3]),
+    .p1_rx_rst_n3           (rx_rst_n[1][3]),
+    .p1_rx_data3            (rx_data[1][3]),
+    .p1_tx_clk               (tx_clk[1]),
+    .p1_tx_rst_n             (tx_rst_n[1]),
+    .p1_tx_data0            (tx_data[1][0]),
+    .p1_tx_data1            (tx_data[1][1]),
+    .p1_tx_data2            (tx_data[1][2]),
+    .p1_tx_data3            (tx_data[1][3]),
+    .p2_rx_clk0             (rx_clk[2][0]),
+    .p2_rx_rst_n0           (rx_rst_n[2][0]),
+    .p2_rx_data0            (rx_data[2][0]),
+    .p2_rx_clk1             (rx_clk[2][1]),
+    .p2_rx_rst_n1           (rx_rst_n[2][1]),
+    .p2_rx_data1            (rx_data[2][1]),
+    .p2_rx_clk2             (rx_clk[2][2]),
+    .p2_rx_rst_n2           (rx_rst_n[2][2]),
+    .p2_rx_data2            (rx_data[2][2]),
+    .p2_rx_clk3             (rx_clk[2][3]),
+    .p2_rx_rst_n3           (rx_rst_n[2][3]),
+    .p2_rx_data3            (rx_data[2][3]),
+    .p2_tx_clk               (tx_clk[2]),
+    .p2_tx_rst_n             (tx_rst_n[2]),
+    .p2_tx_data0            (tx_data[2][0]),
+    .p2_tx_data1            (tx_data[2][1]),
+    .p2_tx_data2            (tx_data[2][2]),
+    .p2_tx_data3            (tx_data[2][3]),
+    .p3_rx_clk0             (rx_clk[3][0]),
+    .p3_rx_rst_n0           (rx_rst_n[3][0]),
+    .p3_rx_data0            (rx_data[3][0]),
+    .p3_rx_clk1             (rx_clk[3][1]),
+    .p3_rx_rst_n1           (rx_rst_n[3][1]),
+    .p3_rx_data1            (rx_data[3][1]),
+    .p3_rx_clk2             (rx_clk[3][2]),
+    .p3_rx_rst_n2           (rx_rst_n[3][2]),
+    .p3_rx_data2            (rx_data[3][2]),
+    .p3_rx_clk3             (rx_clk[3][3]),
+    .p3_rx_rst_n3           (rx_rst_n[3][3]),
+    .p3_rx_data3            (rx_data[3][3]),
+    .p3_tx_clk               (tx_clk[3]),
+    .p3_tx_rst_n             (tx_rst_n[3]),
+    .p3_tx_data0            (tx_data[3][0]),
+    .p3_tx_data1            (tx_data[3][1]),
+    .p3_tx_data2            (tx_data[3][2]),
+    .p3_tx_data3            (tx_data[3][3]),
+    .p4_rx_clk0             (rx_clk[4][0]),
+    .p4_rx_rst_n0           (rx_rst_n[4][0]),
+    .p4_rx_data0            (rx_data[4][0]),
+    .p4_rx_clk1             (rx_clk[4][1]),
+    .p4_rx_rst_n1           (rx_rst_n[4][1]),
+    .p4_rx_data1            (rx_data[4][1]),
+    .p4_rx_clk2             (rx_clk[4][2]),
+    .p4_rx_rst_n2           (rx_rst_n[4][2]),
+    .p4_rx_data2            (rx_data[4][2]),
+    .p4_rx_clk3             (rx_clk[4][3]),
+    .p4_rx_rst_n3           (rx_rst_n[4][3]),
+    .p4_rx_data3            (rx_data[4][3]),
+    .p4_tx_clk               (tx_clk[4]),
+    .p4_tx_rst_n             (tx_rst_n[4]),
+    .p4_tx_data0            (tx_data[4][0]),
+    .p4_tx_data1            (tx_data[4][1]),
+    .p4_tx_data2            (tx_data[4][2]),
+    .p4_tx_data3            (tx_data[4][3]),
+    .p5_rx_clk0             (rx_clk[5][0]),
+    .p5_rx_rst_n0           (rx_rst_n[5][0]),
+    .p5_rx_data0            (rx_data[5][0]),
+    .p5_rx_clk1             (rx_clk[5][1]),
+    .p5_rx_rst_n1           (rx_rst_n[5][1]),
+    .p5_rx_data1            (rx_data[5][1]),
+    .p5_rx_clk2             (rx_clk[5][2]),
+    .p5_rx_rst_n2           (rx_rst_n[5][2]),
+    .p5_rx_data2            (rx_data[5][2]),
+    .p5_rx_clk3             (rx_clk[5][3]),
+    .p5_rx_rst_n3           (rx_rst_n[5][3]),
+    .p5_rx_data3            (rx_data[5][3]),
+    .p5_tx_clk               (tx_clk[5]),
+    .p5_tx_rst_n             (tx_rst_n[5]),
+    .p5_tx_data0            (tx_data[5][0]),
+    .p5_tx_data1            (tx_data[5][1]),
+    .p5_tx_data2            (tx_data[5][2]),
+    .p5_tx_data3            (tx_data[5][3]),
+    .p6_rx_clk0             (rx_clk[6][0]),
+    .p6_rx_rst_n0           (rx_rst_n[6][0]),
+    .p6_rx_data0            (rx_data[6][0]),
+    .p6_rx_clk1             (rx_clk[6][1]),
+    .p6_rx_rst_n1           (rx_rst_n[6][1]),
+    .p6_rx_data1            (rx_data[6][1]),
+    .p6_rx_clk2             (rx_clk[6][2]),
+    .p6_rx_rst_n2           (rx_rst_n[6][2]),
+    .p6_rx_data2            (rx_data[6][2]),
+    .p6_rx_clk3             (rx_clk[6][3]),
+    .p6_rx_rst_n3           (rx_rst_n[6][3]),
+    .p6_rx_data3            (rx_data[6][3]),
+    .p6_tx_clk               (tx_clk[6]),
+    .p6_tx_rst_n             (tx_rst_n[6]),
+    .p6_tx_data0            (tx_data[6][0]),
+    .p6_tx_data1            (tx_data[6][1]),
+    .p6_tx_data2            (tx_data[6][2]),
+    .p6_tx_data3            (tx_data[6][3]),
+    .p7_rx_clk0             (rx_clk[7][0]),
+    .p7_rx_rst_n0           (rx_rst_n[7][0]),
+    .p7_rx_data0            (rx_data[7][0]),
+    .p7_rx_clk1             (rx_clk[7][1]),
+    .p7_rx_rst_n1           (rx_rst_n[7][1]),
+    .p7_rx_data1            (rx_data[7][1]),
+    .p7_rx_clk2             (rx_clk[7][2]),
+    .p7_rx_rst_n2           (rx_rst_n[7][2]),
+    .p7_rx_data2            (rx_data[7][2]),
+    .p7_rx_clk3             (rx_clk[7][3]),
+    .p7_rx_rst_n3           (rx_rst_n[7][3]),
+    .p7_rx_data3            (rx_data[7][3]),
+    .p7_tx_clk               (tx_clk[7]),
+    .p7_tx_rst_n             (tx_rst_n[7]),
+    .p7_tx_data0            (tx_data[7][0]),
+    .p7_tx_data1            (tx_data[7][1]),
+    .p7_tx_data2            (tx_data[7][2]),
+    .p7_tx_data3            (tx_data[7][3]),
+    .scan_en               (1'b0),
+    .test_mode             (1'b0),
+    .scan_in               (scan_in),
+    .scan_out              (scan_out)
+  );
+
+  assign scan_in = '0;
+
+  // ==========================================================================
+  // Bench components
+  // ==========================================================================
+
+  swc_scoreboard   board;
+  swc_port_control ctl[8];
+  bit              clocks_go;
+
+  swc_apb_driver u_apb (
+    .pclk    (apb_pclk),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  initial
+    board = new();
+
+  for (genvar n = 0; n < 8; n++) begin : link
+    swc_link_partner u_partner (
+      .port_index (3'(n)),
+      .rx_clk     (rx_clk[n]),
+      .rx_data    (rx_data[n]),
+      .tx_clk     (tx_clk[n]),
+      .tx_data    (tx_data[n])
+    );
+
+    initial begin
+      wait (board != null);
+      ctl[n] = new(n, board);
+      u_partner.ctl = ctl[n];
+      wait (clocks_go);
+      u_partner.clocks_enabled = 1;
+    end
+  end
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  localparam logic [15:0] REG_ID          = 16'h0000;
+  localparam logic [15:0] REG_WM0         = 16'h0010;
+  localparam logic [15:0] REG_WM1         = 16'h0014;
+  localparam logic [15:0] REG_STAGE_RETRY = 16'h0020;
+  localparam logic [15:0] REG_FREE        = 16'h0030;
+  localparam logic [15:0] REG_STAGE_MAX   = 16'h0034;
+  localparam logic [15:0] PORT_LINK       = 16'h0400;
+  localparam logic [15:0] PORT_ROUTE_MISS = 16'h041C;
+
+  bit     traffic_on[8];
+  int     outputs[8][$];
+  int     lengths[8][$];
+  int     priorities[8][$];
+  real    spacing_ns[8];
+  real    next_packet_time[8];
+  int     next_sequence[8];
+  int     packet_limit[8];
+  int     made[8];
+  int     inject_next[8];
+
+  function automatic logic [7:0] dest_of(int output_port);
+    if (output_port < 0)
+      return 8'hF0;
+    return 8'h30 + 8'(output_port * 17);
+  endfunction
+
+  function automatic int pick_output(int n);
+    return outputs[n][$urandom % outputs[n].size()];
+  endfunction
+
+  function automatic int pick_length(int n);
+    return lengths[n][$urandom % lengths[n].size()];
+  endfunction
+
+  function automatic int pick_priority(int n);
+    return priorities[n][$urandom % priorities[n].size()];
+  endfunction
+
+  function automatic swc_packet make_packet(int n, int output_port, int priority_level, int length);
+    swc_packet packet;
+    int        dest;
+    dest   = int'(dest_of(output_port));
+    packet = new(n, next_sequence[n], priority_level, dest, length);
+    next_sequence[n]++;
+    made[n]++;
+    packet.inject  = inject_next[n];
+    inject_next[n] = 0;
+    board.register_packet(packet);
+    ctl[n].send_queue.push_back(packet);
+    return packet;
+  endfunction
+
+  for (genvar n = 0; n < 8; n++) begin : source
+    initial begin
+      swc_packet packet;
+      wait (ctl[n] != null);
+      forever begin
+        #5;
+        if (traffic_on[n] && ctl[n].send_queue.size() < 3 && made[n] < packet_limit[n]
+            && $realtime >= next_packet_time[n]) begin
+          packet = make_packet(n, pick_output(n), pick_priority(n), pick_length(n));
+          next_packet_time[n] = $realtime + spacing_ns[n];
+        end
+      end
+    end
+  end
+
+  // Same pattern on every port: port n sends to (n + offset) mod 8
+  task automatic set_permutation(int offset, int length_a, int length_b);
+    for (int n = 0; n < 8; n++) begin
+      outputs[n]    = '{(n + offset) % 8};
+      lengths[n]    = '{length_a, length_b};
+      priorities[n] = '{0, 1, 2, 3};
+      spacing_ns[n] = 0.0;
+      packet_limit[n] = 1000000;
+    end
+  endtask
+
+  task automatic start_traffic(int mask);
+    for (int n = 0; n < 8; n++)
+      if (mask[n])
+        traffic_on[n] = 1;
+  endtask
+
+  task automatic stop_traffic();
+    for (int n = 0; n < 8; n++)
+      traffic_on[n] = 0;
+  endtask
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    bit error;
+    u_apb.write(address, data, error);
+    if (error)
+      board.fail($sformatf("APB write of %h to %h ended with an error or no ready", data, address));
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    bit error;
+    u_apb.read(address, data, error);
+    if (error)
+      board.fail($sformatf("APB read of %h ended with an error or no ready", address));
+  endtask
+
+  function automatic logic [15:0] port_address(int n, logic [11:0] offset);
+    return 16'h8000 + 16'(n * 16'h1000) + 16'(offset);
+  endfunction
+
+  task automatic program_route(int n, logic [7:0] dest, logic [3:0] entry);
+    reg_write(port_address(n, 12'(4 * dest)), {28'd0, entry});
+    board.route_write(n, dest, entry);
+  endtask
+
+  // Entries for every output each port is set to use
+  task automatic program_routes();
+    bit done[8][8];
+    for (int n = 0; n < 8; n++)
+      foreach (outputs[n][i])
+        if (outputs[n][i] >= 0 && !done[n][outputs[n][i]]) begin
+          done[n][outputs[n][i]] = 1;
+          program_route(n, dest_of(outputs[n][i]), {1'b1, 3'(outputs[n][i])});
+        end
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string   test_name;
+  realtime watchdog_ns = 14000.0;
+
+  initial begin
+    wait (board != null);
+    #(watchdog_ns);
+    $display("[%0t] watchdog: %0d errors, first: %s", $time, board.errors, board.first_error);
+    for (int n = 0; n < 8; n++)
+      $display("port %0d: queued %0d outstanding %0d quiet %0d aligned %0d", n, ctl[n].send_queue.size(),
+               ctl[n].outstanding, ctl[n].quiet, ctl[n].rx_aligned);
+    $display("BENCH FAIL watchdog at %0t in test %s", $time, test_name);
+    $finish;
+  end
+
+  task automatic wait_ns(real delay);
+    #(delay);
+  endtask
+
+  task automatic power_up();
+    core_rst_n  = 1'b0;
+    apb_presetn = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      rx_rst_n[n] = 4'b0000;
+      tx_rst_n[n] = 1'b0;
+    end
+  endtask
+
+  // Bring every domain out of reset, train the links and set the routes
+  task automatic bring_up();
+    logic [31:0] data;
+    int          tries;
+    clocks_go = 1;
+    wait_ns(100.0);
+    core_rst_n  = 1'b1;
+    apb_presetn = 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      rx_rst_n[n] = 4'b1111;
+      tx_rst_n[n] = 1'b1;
+    end
+    wait_ns(150.0);
+    for (int n = 0; n < 8; n++)
+      ctl[n].retrain_request = 1;
+    reg_read(REG_ID, data);
+    if (data != 32'h5357_4301)
+      board.fail($sformatf("ID reads %h", data));
+    program_routes();
+    for (int n = 0; n < 8; n++) begin
+      tries = 0;
+      do begin
+        reg_read(port_address(n, PORT_LINK[11:0]), data);
+        tries++;
+      end while (!data[0] && tries < 40);
+      if (!data[0])
+        board.fail($sformatf("port %0d link not up, LINK %h", n, data));
+    end
+  endtask
+
+  function automatic bit all_quiet();
+    for (int n = 0; n < 8; n++)
+      if (!ctl[n].quiet || ctl[n].send_queue.size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // Drain, then every cell must be free and every acknowledged packet seen
+  task automatic finish_run();
+    logic [31:0] data;
+    int          tries;
+    stop_traffic();
+    for (int n = 0; n < 8; n++) begin
+      ctl[n].hold_acks = 0;
+      ctl[n].measuring = 0;
+    end
+    tries = 0;
+    while (!all_quiet() && tries < 2000) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    if (!all_quiet())
+      board.fail("partners still hold unacknowledged packets after 20 us of drain");
+    wait_ns(400.0);
+    tries = 0;
+    do begin
+      reg_read(REG_FREE, data);
+      tries++;
+      if (data != 32'd256)
+        wait_ns(200.0);
+    end while (data != 32'd256 && tries < 8);
+    if (data != 32'd256)
+      board.fail($sformatf("FREE reads %0d after the drain, 256 expected", data));
+    void'(board.missing());
+    $display("delivered %0d packets, %0d words; offered %0d words; %0d APB accesses",
+             board.delivered_packets, board.delivered_words, board.offered_words, u_apb.accesses);
+    for (int n = 0; n < 8; n++)
+      $display("port %0d: delivered %0d, switch retries %0d nacks %0d stomps %0d, partner retries %0d nacks %0d",
+               n, ctl[n].delivered_packets, ctl[n].seen_retries, ctl[n].seen_nacks, ctl[n].seen_stomps,
+               ctl[n].sent_retries, ctl[n].sent_nacks);
+    $display("FIGURE cycles %0d", core_cycles);
+    if (board.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", board.errors, board.first_error);
+    $finish;
+  endtask
+
+  task automatic expect_true(bit condition, string message);
+    if (!condition)
+      board.fail(message);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // R1, R8, R18: line rate with 72 and 144-byte packets at the stated round trip
+  task automatic run_workload();
+    longint offered;
+    longint delivered;
+    logic [31:0] data;
+    set_permutation(3, 9, 18);
+    bring_up();
+    start_traffic(8'hFF);
+    wait_ns(600.0);
+    for (int n = 0; n < 8; n++)
+      ctl[n].measuring = 1;
+    wait_ns(2500.0);
+    for (int n = 0; n < 8; n++)
+      ctl[n].measuring = 0;
+    offered   = 0;
+    delivered = 0;
+    for (int n = 0; n < 8; n++) begin
+      offered   += ctl[n].offered_words_window;
+      delivered += ctl[n].delivered_words_window;
+    end
+    reg_read(REG_STAGE_MAX, data);
+    $display("FIGURE line_rate_pct %0.1f", offered == 0 ? 0.0 : 100.0 * real'(delivered) / real'(offered));
+    $display("FIGURE stage_max %0d", data);
+    $display("window: offered %0d words, delivered %0d words", offered, delivered);
+    finish_run();
+  endtask
+
+  // Exit criterion: 20 ns of lane-to-lane skew at full load, no block lost
+  task automatic run_skew();
+    int nacks;
+    set_permutation(5, 9, 4);
+    for (int n = 0; n < 8; n++) begin
+      ctl[n].skew_columns = '{1, 2, 3, 4};
+      ctl[n].rx_phase     = '{0.0, 1.1, 2.7, 0.6};
+      if (n % 2 == 1) begin
+        ctl[n].skew_columns = '{4, 1, 3, 2};
+        ctl[n].rx_phase     = '{0.6, 0.0, 2.7, 1.1};
+      end
+    end
+    bring_up();
+    start_traffic(8'hFF);
+    wait_ns(2500.0);
+    nacks = 0;
+    for (int n = 0; n < 8; n++)
+      nacks += ctl[n].seen_nacks;
+    expect_true(nacks == 0, $sformatf("%0d packet-not-accepted under lane skew", nacks));
+    finish_run();
+  endtask
+
+  // R5, R11: each reset alone in mid-traffic, an access in the first cycle after it
+  task automatic apb_first_cycle(logic [15:0] address, output logic [31:0] data, output bit error);
+    bit timed_out;
+    u_apb.transfer(1'b0, address, 32'd0, data, error, timed_out);
+    if (timed_out)
+      board.fail($sformatf("APB access to %h right after a reset never completed", address));
+  endtask
+
+  task automatic lane_reset(int n, int l);
+    logic [31:0] data;
+    bit          error;
+    @(negedge rx_clk[n][l]);
+    rx_rst_n[n][l] = 1'b0;
+    repeat (6)
+      @(posedge rx_clk[n][l]);
+    @(posedge apb_pclk);
+    rx_rst_n[n][l] = 1'b1;
+    apb_first_cycle(port_address(n, PORT_LINK[11:0]), data, error);
+    expect_true(!error, $sformatf("port %0d LINK read after a lane reset ended with PSLVERR", n));
+    expect_true(data[4 + l] == 1'b0, $sformatf("port %0d lane %0d ready at the end of its reset (LINK %h)", n, l, data));
+    wait_ns(150.0);
+    ctl[n].retrain_request = 1;
+    wait_ns(300.0);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    bit          error;
+    int          previous;
+    set_permutation(2, 9, 4);
+    for (int n = 0; n < 8; n++)
+      ctl[n].link_timeout_ns = 600.0;
+    bring_up();
+    start_traffic(8'hFF);
+    reg_write(REG_WM1, 32'd12);
+    wait_ns(600.0);
+
+    // Lane resets
+    lane_reset(2, 1);
+    lane_reset(5, 3);
+    lane_reset(6, 0);
+
+    // Transmit reset
+    ctl[4].expect_rx_loss = 1;
+    @(negedge tx_clk[4]);
+    tx_rst_n[4] = 1'b0;
+    repeat (6)
+      @(posedge tx_clk[4]);
+    @(posedge apb_pclk);
+    tx_rst_n[4] = 1'b1;
+    apb_first_cycle(port_address(4, PORT_LINK[11:0]), data, error);
+    expect_true(!error, "LINK read after a transmit reset ended with PSLVERR");
+    wait_ns(600.0);
+    ctl[4].expect_rx_loss = 0;
+
+    // APB reset; the core keeps its registers
+    @(posedge apb_pclk);
+    apb_presetn = 1'b0;
+    repeat (5)
+      @(posedge apb_pclk);
+    apb_presetn = 1'b1;
+    apb_first_cycle(REG_WM1, data, error);
+    if (!error)
+      expect_true(data == 32'd12, $sformatf("WM1 reads %0d right after an APB reset, 12 written", data));
+    reg_read(REG_WM1, data);
+    expect_true(data == 32'd12, $sformatf("WM1 reads %0d after an APB reset, 12 written", data));
+    wait_ns(300.0);
+
+    // Core reset, with accesses during it and right after it
+    for (int n = 0; n < 8; n++)
+      ctl[n].expect_rx_loss = 1;
+    board.lose_window = 1;
+    board.core_reset_loss();
+    @(posedge core_clk);
+    core_rst_n = 1'b0;
+    for (int n = 0; n < 8; n++)
+      ctl[n].reset_request = 1;
+    repeat (12)
+      @(posedge core_clk);
+    u_apb.read(REG_WM0, data, error);
+    expect_true(error, "an APB read during a core reset ended without PSLVERR");
+    repeat (20)
+      @(posedge core_clk);
+    @(posedge apb_pclk);
+    core_rst_n = 1'b1;
+    apb_first_cycle(REG_WM1, data, error);
+    if (!error)
+      expect_true(data == 32'd10, $sformatf("WM1 reads %0d right after a core reset, reset value 10", data));
+    for (int n = 0; n < 8; n++)
+      board.route[n] = '{default: 4'd0};
+    wait_ns(150.0);
+    for (int n = 0; n < 8; n++)
+      ctl[n].retrain_request = 1;
+    reg_read(REG_WM1, data);
+    expect_true(data == 32'd10, $sformatf("WM1 reads %0d after a core reset, reset value 10", data));
+    program_routes();
+    wait_ns(400.0);
+    board.lose_window = 0;
+    for (int n = 0; n < 8; n++)
+      ctl[n].expect_rx_loss = 0;
+    previous = board.delivered_packets;
+    wait_ns(1500.0);
+    expect_true(board.delivered_packets > previous + 50,
+                $sformatf("only %0d packets delivered in 1.5 us after the core reset", board.delivered_packets - previous));
+    finish_run();
+  endtask
+
+  // R2, R6, R20: watermark, staging backlog and output cap retry
+  task automatic run_retry();
+    logic [31:0] data;
+    int          retries;
+    set_permutation(1, 4, 4);
+    for (int n = 0; n < 8; n++)
+      priorities[n] = '{0};
+    outputs[0] = '{6};
+    outputs[1] = '{6};
+    outputs[2] = '{7};
+    outputs[3] = '{6};
+    priorities[3] = '{3};
+    lengths[0] = '{9};
+    lengths[1] = '{9};
+    bring_up();
+
+    // Output cap: ports 0 and 1 fill output 6 with priority 0, port 2 runs to idle output 7
+    reg_write(16'h0100 + 16'd16 * 16'd6, 32'd16);
+    ctl[6].hold_acks = 1;
+    start_traffic(8'b0000_0111);
+    wait_ns(1000.0);
+    packet_limit[3] = 4;
+    start_traffic(8'b0000_1000);
+    wait_ns(500.0);
+    expect_true(ctl[0].seen_retries + ctl[1].seen_retries > 0, "output cap never retried a priority-0 packet");
+    expect_true(ctl[2].seen_retries == 0, $sformatf("port 2 to an idle output saw %0d retries", ctl[2].seen_retries));
+    expect_true(ctl[3].seen_retries == 0, $sformatf("priority 3 under a full priority-0 cap saw %0d retries",
+                                                   ctl[3].seen_retries));
+    stop_traffic();
+    ctl[6].hold_acks = 0;
+    reg_write(16'h0100 + 16'd16 * 16'd6, 32'd96);
+    wait_ns(800.0);
+
+    // Watermark: priority 0 is retried once free cells fall, short packets behind it
+    reg_write(REG_WM0, 32'd200);
+    for (int n = 4; n < 7; n++) begin
+      outputs[n]    = '{7};
+      priorities[n] = '{0, 0, 3};
+      lengths[n]    = '{4, 4, 18};
+    end
+    ctl[7].hold_acks = 1;
+    start_traffic(8'b0111_0000);
+    wait_ns(1000.0);
+    retries = ctl[4].seen_retries + ctl[5].seen_retries + ctl[6].seen_retries;
+    expect_true(retries > 0, "watermark never retried a priority-0 packet");
+    stop_traffic();
+    ctl[7].hold_acks = 0;
+    wait_ns(800.0);
+    reg_write(REG_WM0, 32'd15);
+
+    // Staging backlog: short packets on every port, low retry threshold
+    reg_write(REG_STAGE_RETRY, 32'd2);
+    set_permutation(4, 4, 4);
+    for (int n = 0; n < 8; n++)
+      priorities[n] = '{1};
+    program_routes();
+    start_traffic(8'hFF);
+    wait_ns(1200.0);
+    retries = 0;
+    for (int n = 0; n < 8; n++)
+      retries += ctl[n].seen_retries;
+    $display("retries seen by the partners: %0d", retries);
+    reg_read(REG_STAGE_MAX, data);
+    $display("STAGE_MAX %0d", data);
+    finish_run();
+  endtask
+
+  // R7, R12: CRC errors previous and after the egress starts, over-long packets,
+  // control symbol CRC errors
+  task automatic run_errors();
+    swc_packet packet;
+    set_permutation(1, 9, 18);
+    for (int n = 0; n < 8; n++)
+      spacing_ns[n] = 120.0;
+    bring_up();
+    start_traffic(8'hFF);
+    wait_ns(300.0);
+
+    // Short bad packet: caught previous the egress starts
+    inject_next[0] = 1;
+    lengths[0] = '{4};
+    wait_ns(300.0);
+
+    // Long bad packet: the egress has started it and must stomp it
+    inject_next[1] = 1;
+    lengths[1] = '{30};
+    wait_ns(300.0);
+
+    // Over-long packet
+    inject_next[2] = 2;
+    lengths[2] = '{32};
+    wait_ns(300.0);
+
+    // Lost start-of-packet and a corrupted idle symbol
+    ctl[3].corrupt_sop = 1;
+    ctl[4].corrupt_nop = 2;
+    wait_ns(1500.0);
+    expect_true(ctl[0].seen_nacks > 0, "short packet with a CRC error was not answered packet-not-accepted");
+    expect_true(ctl[1].seen_nacks > 0, "long packet with a CRC error was not answered packet-not-accepted");
+    expect_true(ctl[2].seen_nacks > 0, "over-long packet was not answered packet-not-accepted");
+    expect_true(ctl[3].seen_nacks > 0, "packet behind a lost start-of-packet was not answered packet-not-accepted");
+    expect_true(ctl[2].seen_stomps > 0, "the egress did not stomp the long bad packet it had started");
+    finish_run();
+  endtask
+
+  // R3: downstream retry and not-accepted at full load; second review case 1,
+  // a priority-3 packet must pass a priority-0 packet the partner keeps retrying
+  task automatic run_downstream();
+    set_permutation(3, 9, 18);
+    for (int n = 0; n < 8; n++) begin
+      if (n % 2 == 0)
+        ctl[n].retry_every = 7;
+      else
+        ctl[n].nack_every = 11;
+    end
+    bring_up();
+    start_traffic(8'hFF);
+    wait_ns(2000.0);
+    stop_traffic();
+    wait_ns(600.0);
+    for (int n = 0; n < 8; n++) begin
+      ctl[n].retry_every = 0;
+      ctl[n].nack_every  = 0;
+    end
+
+    // Priority case on output 5: port 2 sends priority 0, port 3 one priority 3 later
+    outputs[2]    = '{5};
+    priorities[2] = '{0};
+    ctl[5].retry_low_until_high = 1;
+    ctl[5].high_seen = 0;
+    start_traffic(8'b0000_0100);
+    wait_ns(400.0);
+    outputs[3]      = '{5};
+    priorities[3]   = '{3};
+    packet_limit[3] = made[3] + 1;
+    program_routes();
+    start_traffic(8'b0000_1000);
+    wait_ns(1200.0);
+    expect_true(ctl[5].high_seen, "the priority-3 packet never left behind the retried priority-0 packets");
+    expect_true(ctl[5].sent_retries > 0, "no priority-0 packet was retried on output 5");
+    finish_run();
+  endtask
+
+  // R2: 32-byte packets at full load
+  task automatic run_short();
+    set_permutation(6, 4, 4);
+    bring_up();
+    start_traffic(8'hFF);
+    wait_ns(2500.0);
+    finish_run();
+  endtask
+
+  // Second review case 3: one port to a stalled output and to an idle one
+  task automatic run_group();
+    int previous;
+    set_permutation(1, 8, 8);
+    outputs[0]    = '{1, 2};
+    priorities[0] = '{0};
+    bring_up();
+    ctl[1].hold_acks = 1;
+    start_traffic(8'b0000_0001);
+    wait_ns(1500.0);
+    previous = ctl[2].delivered_packets;
+    wait_ns(1000.0);
+    expect_true(ctl[2].delivered_packets > previous + 10,
+                $sformatf("idle output 2 got %0d packets in 1 us while output 1 withheld acknowledgments",
+                          ctl[2].delivered_packets - previous));
+    finish_run();
+  endtask
+
+  // Second review case 2: symbol error and lane reset while a retry is pending
+  task automatic run_recovery();
+    int previous;
+    set_permutation(5, 9, 18);
+    ctl[3].link_timeout_ns = 800.0;
+    bring_up();
+    start_traffic(8'hFF);
+    wait_ns(600.0);
+    ctl[3].retry_next = 1;
+    while (ctl[3].sent_retries == 0)
+      wait_ns(2.0);
+    ctl[3].corrupt_sop = 1;
+    wait_ns(3.0);
+    lane_reset(3, 2);
+    previous = ctl[3].delivered_packets;
+    wait_ns(2500.0);
+    expect_true(ctl[3].delivered_packets > previous + 20,
+                $sformatf("output 3 delivered %0d packets after the recovery", ctl[3].delivered_packets - previous));
+    expect_true(ctl[3].seen_restarts > 0, "output 3 never saw restart-from-retry");
+    finish_run();
+  endtask
+
+  // R10: transmit clocks 100 ppm off the receive clocks
+  task automatic run_ppm();
+    int nacks;
+    set_permutation(3, 9, 18);
+    for (int n = 0; n < 8; n++) begin
+      ctl[n].rx_period = 6.4977;
+      ctl[n].tx_period = n < 4 ? 6.4977 * (1.0 - 100.0e-6) : 6.4977 * (1.0 + 100.0e-6);
+    end
+    bring_up();
+    start_traffic(8'hFF);
+    wait_ns(2500.0);
+    nacks = 0;
+    for (int n = 0; n < 8; n++)
+      nacks += ctl[n].seen_nacks;
+    expect_true(nacks == 0, $sformatf("%0d packet-not-accepted with offset clocks", nacks));
+    finish_run();
+  endtask
+
+  // Route table updates in traffic and route misses
+  task automatic run_route();
+    logic [31:0] data;
+    int          misses;
+    set_permutation(1, 9, 4);
+    outputs[0] = '{1, 2};
+    outputs[4] = '{5, -1};
+    bring_up();
+    start_traffic(8'hFF);
+    wait_ns(800.0);
+    program_route(1, dest_of(2), 4'b1_011);
+    wait_ns(400.0);
+    program_route(1, dest_of(2), 4'b0_000);
+    wait_ns(400.0);
+    program_route(1, dest_of(2), 4'b1_110);
+    reg_read(port_address(1, 12'(4 * dest_of(2))), data);
+    expect_true(data[3:0] == 4'b1110, $sformatf("route entry reads %h, 4'hE written", data));
+    wait_ns(600.0);
+    stop_traffic();
+    wait_ns(1500.0);
+    misses = 0;
+    foreach (board.packets[k])
+      if (board.packets[k].source == 4 && board.packets[k].dest_id == dest_of(-1))
+        misses++;
+    reg_read(port_address(4, PORT_ROUTE_MISS[11:0]), data);
+    expect_true(data == misses, $sformatf("ROUTE_MISS of port 4 reads %0d, %0d misses sent", data, misses));
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Test selection
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    seed = 17;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    power_up();
+    wait (ctl[0] != null && ctl[7] != null);
+    if ($test$plusargs("trace"))
+      for (int n = 0; n < 8; n++)
+        ctl[n].trace = 1;
+    case (test_name)
+      "workload":   run_workload();
+      "skew":       run_skew();
+      "resets":     run_resets();
+      "retry":      run_retry();
+      "errors":     run_errors();
+      "downstream": run_downstream();
+      "short":      run_short();
+      "group":      run_group();
+      "recovery":   run_recovery();
+      "ppm":        run_ppm();
+      "route":      run_route();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
