@@ -104,6 +104,12 @@ module swc_read_port (
   logic       tail_closed;
   logic       pick_valid;
   logic [1:0] pick_prio;
+  logic       idle_ready;
+  logic       done_pick;
+  logic       take_pick;
+  logic       withdraw;
+  logic       pick_closed;
+  logic [5:0] pick_words;
 
   // ------------------------------------------------------------------------
   // Words that may be read
@@ -145,16 +151,36 @@ module swc_read_port (
   assign deq_succ     = succ;
   assign deq_cells    = cells;
 
-  // Strict priority pick, 3 highest
+  // Strict priority pick, 3 highest. While a packet is dequeued its own
+  // queue is left out, because its head moves only at the next edge.
   always_comb begin
     pick_valid = 1'b0;
     pick_prio  = '0;
     for (int level = 0; level < 4; level++)
-      if (queue_valid[level] && !pause[level]) begin
+      if (queue_valid[level] && !pause[level] && !(mode == DONE && prio == 2'(level))) begin
         pick_valid = 1'b1;
         pick_prio  = 2'(level);
       end
   end
+
+  // A packet picked before its priority was paused is withdrawn if its
+  // first word has not been granted yet, so no new packet of a paused
+  // priority leaves later than a fixed number of cycles after the pause.
+  // A withdrawn packet waits in IDLE for its link or descriptor read.
+  assign withdraw   = mode == READ && !replay && word == 6'd0 && !grant && pause[prio];
+  assign idle_ready = mode == IDLE && !link_busy && !desc_busy;
+
+  // The next packet is picked in the dequeue cycle when its queue is not
+  // the one dequeued or outranks that queue's successor.
+  assign done_pick  = mode == DONE && !replay && deq_ack && !replay_pending && !link_busy && !desc_busy
+                      && pick_valid && (!deq_has_succ || pick_prio > prio);
+  assign take_pick  = idle_ready && !replay_pending && pick_valid || done_pick;
+
+  // A closed packet at its queue's tail has its length in the queue
+  // state, so its first word is requested at the pick.
+  assign pick_closed = queue_tail[pick_prio] == queue_head[pick_prio] && !queue_tail_open[pick_prio]
+                       && !queue_head_open[pick_prio];
+  assign pick_words  = writer_words[queue_head_src[pick_prio]];
 
   // ------------------------------------------------------------------------
   // Credits and replay requests
@@ -171,7 +197,7 @@ module swc_read_port (
         replay_pending <= 1'b1;
         replay_head    <= replay_cell;
         replay_words   <= replay_len;
-      end else if (mode == IDLE && replay_pending) begin
+      end else if (idle_ready && replay_pending) begin
         replay_pending <= 1'b0;
       end
     end
@@ -211,7 +237,11 @@ module swc_read_port (
           word       <= '0;
           cells      <= 3'd1;
           current_valid <= 1'b1;
-          if (replay_pending) begin
+          if (link_valid)
+            link_busy <= 1'b0;
+          if (desc_valid)
+            desc_busy <= 1'b0;
+          if (idle_ready && replay_pending) begin
             mode      <= READ;
             replay    <= 1'b1;
             head      <= replay_head;
@@ -222,20 +252,6 @@ module swc_read_port (
             bad       <= 1'b0;
             req_valid <= credits != 5'd0;
             req_bank  <= replay_head[2:0];
-          end else if (pick_valid) begin
-            mode      <= READ;
-            replay    <= 1'b0;
-            prio      <= pick_prio;
-            head      <= queue_head[pick_prio];
-            current      <= queue_head[pick_prio];
-            follow    <= queue_head_open[pick_prio];
-            source    <= queue_head_src[pick_prio];
-            len       <= writer_words[queue_head_src[pick_prio]];
-            bad       <= writer_bad[queue_head_src[pick_prio]];
-            len_known <= queue_head_open[pick_prio] && writer_ending[queue_head_src[pick_prio]];
-            req_valid <= queue_head_open[pick_prio] && writer_words[queue_head_src[pick_prio]] != 6'd0
-                         && credits != 5'd0;
-            req_bank  <= queue_head[pick_prio][2:0];
           end
         end
 
@@ -268,7 +284,7 @@ module swc_read_port (
           // Cell chain
           if (link_ack)
             link_busy <= 1'b1;
-          if (grant && crossing) begin
+          if (grant && crossing && !word_eop) begin
             cells <= cells + 3'd1;
             if (next_ok) begin
               current    <= cell_next;
@@ -307,10 +323,43 @@ module swc_read_port (
             mode   <= IDLE;
             replay <= 1'b0;
           end
+
+          if (withdraw) begin
+            mode      <= IDLE;
+            req_valid <= 1'b0;
+          end
         end
 
         default: mode <= IDLE;
       endcase
+
+      // Packet pick
+      if (take_pick) begin
+        mode          <= READ;
+        replay        <= 1'b0;
+        prio          <= pick_prio;
+        head          <= queue_head[pick_prio];
+        current       <= queue_head[pick_prio];
+        current_valid <= 1'b1;
+        next_ok       <= 1'b0;
+        succ_known    <= 1'b0;
+        word          <= '0;
+        cells         <= 3'd1;
+        follow        <= queue_head_open[pick_prio];
+        source        <= queue_head_src[pick_prio];
+        if (pick_closed) begin
+          len       <= queue_tail_len[pick_prio];
+          bad       <= queue_tail_bad[pick_prio];
+          len_known <= 1'b1;
+          req_valid <= credits != 5'd0;
+        end else begin
+          len       <= pick_words;
+          bad       <= writer_bad[queue_head_src[pick_prio]];
+          len_known <= queue_head_open[pick_prio] && writer_ending[queue_head_src[pick_prio]];
+          req_valid <= queue_head_open[pick_prio] && pick_words != 6'd0 && credits != 5'd0;
+        end
+        req_bank <= queue_head[pick_prio][2:0];
+      end
     end
   end
 

@@ -155,6 +155,7 @@ module swc_switch_core_tb;
   int  sent_prio   [8][MAX_PACKETS];
   bit  sent_bad    [8][MAX_PACKETS];
   int  sent_order  [8][$];
+  int  sent_cycle  [8][MAX_PACKETS];
   int  result_count[8];
   int  accepted_now[8][MAX_PACKETS];
   int  expect_queue[8][8][4][$];
@@ -305,6 +306,7 @@ module swc_switch_core_tb;
       ing_restart[port] <= pkt_word[port] == 0 && restart_due[port] != 0;
       ing_bad[port]     <= pkt_stalled[port] || sent_bad[port][number];
       if (pkt_word[port] == 0) begin
+        sent_cycle[port][number] = cycle;
         sent_order[port].push_back(number);
         restart_due[port] = 0;
       end
@@ -373,6 +375,7 @@ module swc_switch_core_tb;
   int         replay_prio [8];
   int         pause_start [8];
   int         pause_errors;
+  int         pause_late;
 
   initial begin
     delivered_packets = 0;
@@ -381,6 +384,7 @@ module swc_switch_core_tb;
     replays_done      = 0;
     replays_asked     = 0;
     pause_errors      = 0;
+    pause_late        = 0;
     for (int out = 0; out < 8; out++) begin
       drain_phase[out] = 0;
       drain_burst[out] = 0;
@@ -491,6 +495,14 @@ module swc_switch_core_tb;
         cur_source[out] = int'(egr_data[out][63:56]);
         cur_number[out] = int'(egr_data[out][55:40]);
         cur_replay[out] = egr_replay[out];
+        if (!egr_replay[out]) begin
+          int delay;
+          delay = cycle - sent_cycle[cur_source[out]][cur_number[out]];
+          first_count++;
+          first_sum += delay;
+          if (delay > first_max)
+            first_max = delay;
+        end
         cells_held[out].delete();
         if (egr_replay[out] && !replay_wait[out]) begin
           $display("BENCH FAIL output %0d replay without a request", out);
@@ -501,9 +513,11 @@ module swc_switch_core_tb;
                    cur_number[out], egr_prio[out]);
           errors++;
         end
-        if (!egr_replay[out] && pause_start[out] >= 0 && cycle - pause_start[out] > 24
-            && egr_pause[out][egr_prio[out]]) begin
-          pause_errors++;
+        if (!egr_replay[out] && pause_start[out] >= 0 && egr_pause[out][egr_prio[out]]) begin
+          if (cycle - pause_start[out] > pause_late)
+            pause_late = cycle - pause_start[out];
+          if (cycle - pause_start[out] > 16)
+            pause_errors++;
         end
       end
       if (egr_data[out] !== pattern(cur_source[out], cur_number[out], words_in[out])) begin
@@ -573,6 +587,59 @@ module swc_switch_core_tb;
           else
             idle_request_cycles++;
         end
+  end
+
+  // ==========================================================================
+  // Retry causes and cell holding time
+  // ==========================================================================
+  int retry_room;
+  int retry_stage;
+  int retry_cap;
+  int take_cycle [256];
+  int hold_count;
+  int hold_sum;
+  int hold_max;
+  int first_count;
+  int first_sum;
+  int first_max;
+
+  initial begin
+    retry_room  = 0;
+    retry_stage = 0;
+    retry_cap   = 0;
+    hold_count  = 0;
+    hold_sum    = 0;
+    hold_max    = 0;
+    first_count = 0;
+    first_sum   = 0;
+    first_max   = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int port = 0; port < 8; port++)
+        if (dut.u_admission.sop[port] && !dut.u_admission.accept[port]
+            && dut.u_admission.code[port] == ADM_RETRIED) begin
+          if (dut.u_admission.available < $signed({1'b0, dut.u_admission.need[port]}))
+            retry_room++;
+          else if ({1'b0, dut.fill[port]} >= 6'd8)
+            retry_stage++;
+          else
+            retry_cap++;
+        end
+      for (int port = 0; port < 8; port++)
+        if (dut.take[port])
+          take_cycle[dut.spare_cell[port]] = cycle;
+      for (int out = 0; out < 8; out++)
+        if (ret_valid[out]) begin
+          int held;
+          held = cycle - take_cycle[ret_cell[out]] - return_delay;
+          hold_count++;
+          hold_sum += held;
+          if (held > hold_max)
+            hold_max = held;
+        end
+    end
   end
 
   // ==========================================================================
@@ -744,6 +811,10 @@ module swc_switch_core_tb;
     $display("FIGURE stage_max %0d", st_stage_max);
     $display("FIGURE writer_busy %0d granted %0d conflict %0d no_request %0d", busy_cycles,
              granted_cycles, conflict_cycles, idle_request_cycles);
+    $display("FIGURE retry_cause room %0d stage %0d cap %0d", retry_room, retry_stage, retry_cap);
+    $display("FIGURE cell_hold_cycles mean %0d max %0d", hold_count != 0 ? hold_sum / hold_count : 0, hold_max);
+    $display("FIGURE first_word_delay mean %0d max %0d", first_count != 0 ? first_sum / first_count : 0, first_max);
+    $display("FIGURE paused_start_latest %0d", pause_late);
     $display("FIGURE cycles %0d", cycles_run);
 
     if (test_name == "linerate" && (accepted_packets != offered_packets || delivered_words != offered_words)) begin
