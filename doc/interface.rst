@@ -158,7 +158,8 @@ word; the partition raises the next request only after that word arrives.
 ``egr_rpl_len`` are read in that cycle only. A replay carries
 ``egr_prio`` 0, because the descriptor holds no priority. The partition
 keeps the priority of each packet from its first transmission.
-Replays go ahead of queued packets at that output.
+Replays go ahead of queued packets at that output, except packets of a
+priority that ``egr_pause`` leaves open.
 
 Cell returns, partition to top:
 
@@ -324,8 +325,9 @@ Receive side (ingress):
    mid-packet: packet-not-accepted(ackID); the receiver enters
    input-error-stopped and discards every packet until it receives
    link-request, which it answers with link-response(expected ackID).
-4. The first packet forwarded after leaving either stopped state, and the
-   first after the link comes up, carries ``ing_restart``.
+4. The first packet forwarded after leaving either stopped state carries
+   ``ing_restart``. A link-request is answered in every state, and leaves
+   either stopped state.
 5. A packet with an invalid route entry is discarded, answered with
    packet-accepted and counted.
 
@@ -337,13 +339,16 @@ Transmit side (egress):
    table at their first word from the top.
 2. On packet-accepted(k): every packet up to k is retired and its cells are
    returned on ``ret_``.
-3. On packet-retry(k): send restart-from-retry, then retransmit every
+3. On packet-retry(k): retire every packet before k, send
+   restart-from-retry, then retransmit every
    packet from k, highest priority first and in their first order within a
    priority, with ackIDs assigned again from k (section 7.4).
 4. On packet-not-accepted(k): send link-request, wait for link-response(j)
    and retransmit from j.
 5. A packet marked bad by the top (``egr_bad``) is ended with stomp if it
    has started, is never retransmitted, and its cells are returned.
+6. When no answer arrives within the link timeout for an outstanding
+   packet or a link-request, link-request is sent (again).
 
 6. Registers
 ============
