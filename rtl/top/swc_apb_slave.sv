@@ -79,8 +79,12 @@ module swc_apb_slave (
   // acknowledge gone, so a late acknowledge can never complete this access.
   // An access that finds the core in reset waits 16 cycles for it before
   // ending with PSLVERR. The core reports ready about seven cycles after
-  // core_rst_n rises, so an access started just then still completes. Seeing the core in reset while the request is raised ends the
-  // access with PSLVERR at once.
+  // core_rst_n rises, so an access started just then still completes.
+  // Seeing the core in reset while the request is raised ends the access
+  // with PSLVERR at once.
+  // An access is taken on psel alone, with or without penable, because the
+  // setup phase of an access in the first cycle after apb_presetn rises
+  // falls inside the reset synchronizer's delay and is never seen.
   always_ff @(posedge apb_pclk) begin
     if (rst) begin
       state       <= IDLE;
@@ -93,7 +97,7 @@ module swc_apb_slave (
       case (state)
         IDLE: begin
           ready_wait <= '0;
-          if (apb_psel && !apb_penable)
+          if (apb_psel)
             state <= LAUNCH;
         end
 
@@ -138,14 +142,14 @@ module swc_apb_slave (
   end
 
   // Held request fields
-  // Loaded in the setup phase and left unchanged until the next one, so
-  // they are stable for the whole time the request is raised.
+  // Loaded as the access is taken and left unchanged until the next one,
+  // so they are stable for the whole time the request is raised.
   always_ff @(posedge apb_pclk) begin
     if (rst) begin
       req_write <= 1'b0;
       req_addr  <= '0;
       req_wdata <= '0;
-    end else if (state == IDLE && apb_psel && !apb_penable) begin
+    end else if (state == IDLE && apb_psel) begin
       req_write <= apb_pwrite;
       req_addr  <= apb_paddr[15:2];
       req_wdata <= apb_pwdata;

@@ -157,10 +157,12 @@ module swc_apb_tb;
   int accesses;
 
   task automatic apb_access(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic slverr);
+                            output logic [31:0] rdata, output logic slverr, input bit at_once = 0);
     int cycles;
-    @(posedge apb_pclk);
-    #1;
+    if (!at_once) begin
+      @(posedge apb_pclk);
+      #1;
+    end
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
@@ -338,11 +340,27 @@ module swc_apb_tb;
     $display("TB step: port windows");
 
     // APB reset alone, then an access in its first cycle
+    // The setup phase is driven in the same cycle as the reset release, so
+    // it reaches the slave while its own reset synchronizer still holds.
     @(posedge apb_pclk);
     apb_presetn = 1'b0;
     repeat (4) @(posedge apb_pclk);
     apb_presetn = 1'b1;
     expect_read(16'h0010, 32'd40);
+    for (int write = 0; write < 2; write++) begin
+      @(posedge apb_pclk);
+      apb_presetn = 1'b0;
+      repeat (4) @(posedge apb_pclk);
+      #1;
+      apb_presetn = 1'b1;
+      apb_access(1'(write), 16'h0018, 32'd21, rdata, slverr, 1);
+      if (slverr || (!write && rdata !== 32'd20)) begin
+        $display("TB ERROR access in the first cycle after an APB reset gave %h err %b", rdata, slverr);
+        errors++;
+      end
+    end
+    expect_read(16'h0018, 32'd21);
+    expect_write(16'h0018, 32'd20);
     $display("TB step: APB reset leaves the core untouched");
 
     // Short core reset while idle
