@@ -493,7 +493,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/swc_top.mk",
+    "config": "flow/swc_top.cfg.tcl",
     "sdc": [
       "constraints/swc_top.func.sdc",
       "constraints/swc_top.scan.sdc"

@@ -130,7 +130,7 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": "flow/swc_port.mk",
+    "config": "flow/swc_port.cfg.tcl",
     "sdc": [
       "constraints/swc_port.func.sdc",
       "constraints/swc_port.scan.sdc"

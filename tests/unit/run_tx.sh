@@ -1,6 +1,7 @@
 #!/bin/sh
 # Unit tests of the transmit side, run from the repository root
 
+: "${SIMULATOR:?the simulator command comes from make unit}"
 common="rtl/common/swc_pkg.sv rtl/common/swc_sync2.sv rtl/common/swc_reset_sync.sv rtl/common/swc_clock_gate.sv tests/unit/icg_model.sv"
 failures=0
 
@@ -10,7 +11,7 @@ run() {
   files=$1
   shift
   echo "== $top $*"
-  if poppy sim $common $files tests/unit/$top.sv --top $top "$@" > /tmp/run_tx.$$ 2>&1 \
+  if $SIMULATOR sim $common $files tests/unit/$top.sv --top $top "$@" > /tmp/run_tx.$$ 2>&1 \
      && tail -n 1 /tmp/run_tx.$$ | grep -q "BENCH PASS"; then
     grep -E "FIGURE|BENCH" /tmp/run_tx.$$
   else

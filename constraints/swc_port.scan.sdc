@@ -1,0 +1,137 @@
+# ============================================================================
+# swc_port.scan.sdc
+# Port partition constraints, scan shift mode
+# ============================================================================
+
+# Times in ps, capacitance in fF.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# The tester drives every clock at 100 MHz from its own port.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name rx_clk0  -period 10000 [get_ports rx_clk0]
+create_clock -name rx_clk1  -period 10000 [get_ports rx_clk1]
+create_clock -name rx_clk2  -period 10000 [get_ports rx_clk2]
+create_clock -name rx_clk3  -period 10000 [get_ports rx_clk3]
+create_clock -name tx_clk   -period 10000 [get_ports tx_clk]
+
+set_clock_uncertainty -setup 35  [get_clocks core_clk]
+set_clock_uncertainty -setup 150 [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk}]
+set_clock_uncertainty -hold  10  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift mode selects the scan input of every flop
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds every clock gate open so that all flops shift
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+# Timing views are written with ::sdc_no_drivers set, because a driving cell
+# on the clock ports would be counted into every arc of the view.
+if {![info exists ::sdc_no_drivers] || !$::sdc_no_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+}
+set_load 3 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Lanes (rx_clk0 to rx_clk3, tx_clk), against each clock's mean arrival
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+foreach lane {0 1 2 3} {
+  set lane_side [at_mean_arrival rx_clk$lane]
+  set_input_delay {*}$lane_side -max 2900 [get_ports rx_data$lane*]
+  set_input_delay {*}$lane_side -min 300  [get_ports rx_data$lane*]
+}
+
+set tx_side [at_mean_arrival tx_clk]
+set_output_delay {*}$tx_side -max 2600 [get_ports tx_data*]
+set_output_delay {*}$tx_side -min -200 [get_ports tx_data*]
+
+# ----------------------------------------------------------------------------
+# Core side (core_clk), 70% of the shift period outside the partition
+# ----------------------------------------------------------------------------
+
+set core_side [at_mean_arrival core_clk]
+
+set core_inputs [get_ports {
+  ing_credit
+  adm_valid adm_code*
+  egr_valid egr_data* egr_sop egr_eop egr_cell* egr_prio* egr_replay egr_len* egr_bad
+  cfg_valid cfg_write cfg_addr* cfg_wdata*
+}]
+set core_outputs [get_ports {
+  ing_valid ing_data* ing_sop ing_eop ing_dest* ing_prio* ing_restart ing_len* ing_bad
+  egr_credit egr_pause* egr_rpl_valid egr_rpl_cell* egr_rpl_len*
+  ret_valid ret_cell*
+  cfg_ack cfg_rdata*
+}]
+
+set_input_delay  {*}$core_side -max 7000 $core_inputs
+set_input_delay  {*}$core_side -min 0    $core_inputs
+set_output_delay {*}$core_side -max 7000 $core_outputs
+set_output_delay {*}$core_side -min 0    $core_outputs
+
+# ----------------------------------------------------------------------------
+# Scan ports (chains 0 to 7 core_clk, 8 to 11 rx_clk0 to rx_clk3, 12 tx_clk)
+# ----------------------------------------------------------------------------
+
+set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk 2000 $chain_inputs
+set_input_delay -clock rx_clk0  2000 [get_ports {scan_in[8]}]
+set_input_delay -clock rx_clk1  2000 [get_ports {scan_in[9]}]
+set_input_delay -clock rx_clk2  2000 [get_ports {scan_in[10]}]
+set_input_delay -clock rx_clk3  2000 [get_ports {scan_in[11]}]
+set_input_delay -clock tx_clk   2000 [get_ports {scan_in[12]}]
+
+set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk 2000 $chain_outputs
+set_output_delay -clock rx_clk0  2000 [get_ports {scan_out[8]}]
+set_output_delay -clock rx_clk1  2000 [get_ports {scan_out[9]}]
+set_output_delay -clock rx_clk2  2000 [get_ports {scan_out[10]}]
+set_output_delay -clock rx_clk3  2000 [get_ports {scan_out[11]}]
+set_output_delay -clock tx_clk   2000 [get_ports {scan_out[12]}]
+
+# ----------------------------------------------------------------------------
+# Resets and crossings
+# ----------------------------------------------------------------------------
+
+set reset_pins [get_ports {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3 tx_rst_n}]
+
+# Reset pins are asynchronous and enter two-stage synchronizers, so only the wire to the first stage is bounded
+set_max_delay 1000 -ignore_clock_latency -from $reset_pins
+# Reset pins have no clock, so a hold check on them means nothing
+set_false_path -hold -from $reset_pins
+
+set lane_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk}]
+
+# Gray pointers, resets and held FIFO words into the core are bounded by the Gray pointer budget
+set_max_delay 1000 -ignore_clock_latency -from $lane_clocks -to [get_clocks core_clk]
+# Gray pointers, resets and held FIFO words out of the core are bounded by the Gray pointer budget
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_clocks
+# The lane clocks are asynchronous to the core, so hold across the crossing means nothing
+set_false_path -hold -from $lane_clocks -to [get_clocks core_clk]
+# The lane clocks are asynchronous to the core, so hold across the crossing means nothing
+set_false_path -hold -from [get_clocks core_clk] -to $lane_clocks

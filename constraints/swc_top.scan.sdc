@@ -1,0 +1,143 @@
+# ============================================================================
+# swc_top.scan.sdc
+# Top level constraints, scan shift mode
+# ============================================================================
+
+# Times in ps, capacitance in fF.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# The tester drives every clock at 100 MHz from its own port.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+
+foreach port {0 1 2 3 4 5 6 7} {
+  foreach lane {0 1 2 3} {
+    create_clock -name p${port}_rx_clk$lane -period 10000 [get_ports p${port}_rx_clk$lane]
+  }
+  create_clock -name p${port}_tx_clk -period 10000 [get_ports p${port}_tx_clk]
+}
+
+set_clock_uncertainty -setup 35  [get_clocks core_clk]
+set_clock_uncertainty -setup 150 [get_clocks {p*_rx_clk* p*_tx_clk}]
+set_clock_uncertainty -setup 300 [get_clocks apb_pclk]
+set_clock_uncertainty -hold  10  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift mode selects the scan input of every flop
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds every clock gate open so that all flops shift
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The register file macros have a typical view only, so their delays carry 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+if {![info exists ::sdc_no_drivers] || !$::sdc_no_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+}
+set_load 3 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Lanes (p<n>_rx_clk<l>, p<n>_tx_clk), against each clock's mean arrival
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+foreach port {0 1 2 3 4 5 6 7} {
+  foreach lane {0 1 2 3} {
+    set lane_side [at_mean_arrival p${port}_rx_clk$lane]
+    set_input_delay {*}$lane_side -max 2900 [get_ports p${port}_rx_data$lane*]
+    set_input_delay {*}$lane_side -min 300  [get_ports p${port}_rx_data$lane*]
+  }
+  set tx_side [at_mean_arrival p${port}_tx_clk]
+  set_output_delay {*}$tx_side -max 2600 [get_ports p${port}_tx_data*]
+  set_output_delay {*}$tx_side -min -200 [get_ports p${port}_tx_data*]
+}
+
+# ----------------------------------------------------------------------------
+# APB (apb_pclk)
+# ----------------------------------------------------------------------------
+
+set apb_side [at_mean_arrival apb_pclk]
+
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+set_input_delay  {*}$apb_side -max 5000 $apb_inputs
+set_input_delay  {*}$apb_side -min 5000 $apb_inputs
+set_output_delay {*}$apb_side -max 5000 $apb_outputs
+set_output_delay {*}$apb_side -min 5000 $apb_outputs
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Top chains 0 to 7 run on core_clk and chain 8 on apb_pclk. Chain k of
+# port n is top chain 9 + 13 n + k, on core_clk for k up to 7, on the lane
+# clocks for 8 to 11 and on the port's tx clock for 12.
+proc chain_clock {chain} {
+  if {$chain < 8} { return core_clk }
+  if {$chain == 8} { return apb_pclk }
+  set port  [expr {($chain - 9) / 13}]
+  set index [expr {($chain - 9) % 13}]
+  if {$index < 8} { return core_clk }
+  if {$index < 12} { return p${port}_rx_clk[expr {$index - 8}] }
+  return p${port}_tx_clk
+}
+
+for {set chain 0} {$chain < 113} {incr chain} {
+  set clock  [chain_clock $chain]
+  set period [get_property [get_clocks $clock] period]
+  set_input_delay  -clock $clock [expr {0.2 * $period}] [get_ports "scan_in\[$chain\]"]
+  set_output_delay -clock $clock [expr {0.2 * $period}] [get_ports "scan_out\[$chain\]"]
+}
+
+# ----------------------------------------------------------------------------
+# Resets and crossings
+# ----------------------------------------------------------------------------
+
+set reset_pins [get_ports {core_rst_n apb_presetn}]
+
+# Reset pins are asynchronous and enter two-stage synchronizers, so only the wire to the first stage is bounded
+set_max_delay 1000 -ignore_clock_latency -from $reset_pins
+# Reset pins have no clock, so a hold check on them means nothing
+set_false_path -hold -from $reset_pins
+
+set port_resets [get_pins {u_port*/core_rst_n u_port*/rx_rst_n* u_port*/tx_rst_n}]
+
+# The partitions synchronize their own resets, so only the wire from the top pin to the partition pin is bounded
+set_max_delay 1000 -ignore_clock_latency -to $port_resets
+# Partition reset pins have no clock, so a hold check on them means nothing
+set_false_path -hold -to $port_resets
+
+# The APB request crosses by a two-stage handshake with held address and data, bounded by the Gray pointer budget
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+# The core acknowledge and read data cross back the same way, bounded by the same budget
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+# APB and core clocks are asynchronous, so hold across the handshake means nothing
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+# APB and core clocks are asynchronous, so hold across the handshake means nothing
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]

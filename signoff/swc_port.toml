@@ -1,0 +1,92 @@
+# swc_port: sign-off configuration of the port partition
+
+include = "signoff/swc_port.limits.toml"
+design  = "designs/swc_port.json"
+
+[files]
+synth = "build/swc_port/synth.v"
+def   = "build/swc_port/6_final.def"
+gds   = "build/swc_port/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/swc_port.func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc  = ["constraints/swc_port.scan.sdc"]
+
+# Port budgets that the partition sets itself. The lanes keep the
+# specification's budgets in shift mode, the core side leaves 30% of the
+# period inside the partition, and a chain's ports take 20% of its clock.
+
+[[timing.port]]
+name     = ["*rx_data*"]
+modes    = ["scan"]
+input_ns = [0.3, 2.9]
+
+[[timing.port]]
+name      = ["*tx_data*"]
+modes     = ["scan"]
+output_ns = [-0.2, 2.6]
+
+[[timing.port]]
+name       = ["ing_*", "adm_*", "egr_*", "ret_*", "cfg_*"]
+input_pct  = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [20, 20]
+output_pct = [20, 20]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
+reason = "reset pins, each sampled by the two-stage reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage2", "u_tx_reset.stage2", "u_rx.g_lane[*].u_lane_rx.u_rx_reset.stage2",
+          "u_tx_fifo.u_sync_core_rst.stage2", "u_rx.g_lane[*].u_lane_rx.u_buffer.rd_busy",
+          "u_rx.g_lane[*].u_lane_rx.u_buffer.rd_own", "u_rx.g_lane[*].u_lane_rx.u_buffer.u_rd_own_sync.stage2"]
+reason = "one side's reset of a Gray FIFO, passed through two stages into the other side so that the FIFO resets as one unit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx.g_lane[*].u_lane_rx.u_buffer.rd_gray", "u_rx.g_lane[*].u_lane_rx.u_buffer.wr_gray",
+          "u_rx.g_lane[*].u_lane_rx.u_buffer.wr_ready", "u_tx_fifo.read_gray", "u_tx_fifo.write_gray"]
+reason = "Gray pointers of the elastic buffers and the transmit FIFO, and the write side's ready flag"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx.g_lane[*].u_lane_rx.u_buffer.g_row[*].row_data"]
+reason = "elastic buffer rows, read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tx_fifo.g_lane[*].g_entry[*].stored_block"]
+reason = "transmit FIFO entries, read only once the synchronized write pointer has passed them"
+
+# The top's memories stand in the bench that tests this partition
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement, so the RTL ties scan_out low"
