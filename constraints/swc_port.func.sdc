@@ -5,6 +5,8 @@
 
 # Times in ps, capacitance in fF.
 
+source /opt/signoff/sdc.tcl
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -79,11 +81,16 @@ set_input_delay -clock rx_clk3 -min 300  [get_ports rx_data3*]
 set_output_delay -clock tx_clk -max 2600 [get_ports tx_data*]
 set_output_delay -clock tx_clk -min -200 [get_ports tx_data*]
 
+# Scan mode times transmit hold from the mean clock arrival, which comes
+# later than the pin, so the flow repairs hold against that arrival.
+if {[info exists ::sdc_flow] && $::sdc_flow} {
+  set_output_delay {*}[at_mean_arrival tx_clk] -min -200 [get_ports tx_data*]
+}
+
 # ----------------------------------------------------------------------------
 # Core side (core_clk), 70% of the period outside the partition
 # ----------------------------------------------------------------------------
 
-source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival core_clk]
 
 set core_inputs [get_ports {

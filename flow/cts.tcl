@@ -21,8 +21,13 @@ if {[llength [info procs prepare_clock_trees]]} {
   prepare_clock_trees
 }
 
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -max_skew $cts_max_skew -repair_clock_nets
+if {$::design eq "swc_top"} {
+  # The core clock runs on its own trunk, and trees grow from its taps
+  build_clock_trees
+} else {
+  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -max_skew $cts_max_skew -repair_clock_nets
+}
 
 if {[llength [info procs finish_clock_trees]]} {
   finish_clock_trees
@@ -37,6 +42,9 @@ if {[llength [info procs finish_clock_trees]]} {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+if {$::design eq "swc_top"} {
+  release_test_ports
+}
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
@@ -49,8 +57,15 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_clock_skew -setup
-report_clock_latency
+
+# Latency and skew one corner at a time. Over both corners at once the
+# latency report sets the fast corner's earliest arrival against the slow
+# corner's latest, which reads as skew that no corner has.
+foreach corner {slow fast} {
+  report_clock_latency -corner $corner
+  report_clock_skew -setup -corner $corner
+  report_clock_skew -hold -corner $corner
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

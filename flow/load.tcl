@@ -27,7 +27,7 @@ foreach vt $vt_tags {
 
 proc corner_libs {corner} {
   global lib_dir vt_tags macro_views
-  set corner_tag [dict get {slow SS fast FF} $corner]
+  set corner_tag [dict get {slow SS typical TT fast FF} $corner]
   set files {}
   foreach vt $vt_tags {
     set flavor [dict get {R RVT L LVT SL SLVT} $vt]

@@ -15,10 +15,17 @@ lefdef.read_lef_with_def = False
 # Cells stay empty references here and take their layout from the GDS files
 lefdef.macro_resolution_mode = 2
 
+# DEF units of 1000 per micron are read onto the kit's grid of 0.25 nm.
+# KLayout warns of the mismatch, but every coordinate converts exactly.
 layout = pya.Layout()
 layout.read(def_file, options)
+design = layout.top_cell().cell_index()
 
 for path in [name for name in gds.split(",") if name]:
     layout.read(path)
+
+# Library cells that the design does not use
+for index in [cell for cell in layout.each_top_cell() if cell != design]:
+    layout.prune_cell(index, -1)
 
 layout.write(out)

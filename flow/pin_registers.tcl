@@ -3,7 +3,9 @@
 # Find the registers behind the core-side pins
 # ==========================================================================
 
-# Flops that meet a port through at most a few buffers or inverters
+# Flops that meet a port through buffers and inverters. An input may also
+# pass one logic gate, because a synchronous reset or a load enable puts an
+# AND or a mux in front of the pin register.
 proc pin_register_pairs {} {
   global pin_register_ports
   set block [ord::get_db_block]
@@ -19,32 +21,38 @@ proc pin_register_pairs {} {
     if {!$wanted || [$bterm getNet] eq "NULL"} {
       continue
     }
-    set nets [list [$bterm getNet]]
-    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set front [list [list [$bterm getNet] 0]]
+    for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
       set next {}
-      foreach net $nets {
+      foreach item $front {
+        lassign $item net gates
         foreach iterm [$net getITerms] {
           set inst [$iterm getInst]
           set master [$inst getMaster]
-          set input [expr {[$bterm getIoType] eq "INPUT"}]
           if {$input == [$iterm isOutputSignal]} {
             continue
           }
           if {[$master isSequential]} {
             lappend pairs [list $bterm $inst]
-          } elseif {[llength [$master getMTerms]] <= 4} {
-            if {$input} {
-              set follow [$inst getFirstOutput]
-            } else {
-              set follow [$inst findITerm A]
+            continue
+          }
+          set small [expr {[llength [$master getMTerms]] <= 4}]
+          if {$input} {
+            set follow [$inst getFirstOutput]
+            if {!$small && $gates == 0} {
+              lappend next [list [$follow getNet] 1]
+              continue
             }
-            if {$follow ne "NULL" && [$follow getNet] ne "NULL"} {
-              lappend next [$follow getNet]
-            }
+          } else {
+            set follow [$inst findITerm A]
+          }
+          if {$small && $follow ne "NULL" && [$follow getNet] ne "NULL"} {
+            lappend next [list [$follow getNet] $gates]
           }
         }
       }
-      set nets $next
+      set front $next
     }
   }
   return $pairs

@@ -97,13 +97,26 @@ if {$step eq "global"} {
 
   set block [ord::get_db_block]
   place_pin_registers
+  if {[llength [info procs place_level_registers]]} {
+    place_level_registers
+  }
 
   set utilization [cell_utilization]
   set density [expr {max($place_density, $utilization + 0.05)}]
+  if {$::design eq "swc_top"} {
+    # The top's utilization counts the partitions, which leave the strip free
+    set density $place_density
+  }
   global_placement -timing_driven -routability_driven -density $density \
     -pad_left 1 -pad_right 1
 
   source flow/scan_stitch.tcl
+
+  # Every switching port gets a buffer of its own, clock ports aside
+  buffer_ports
+  if {[llength [info procs unbuffer_level_ports]]} {
+    unbuffer_level_ports
+  }
 
   # The enable of every scan flop gets its buffer tree here
   set_max_fanout $max_fanout [current_design]

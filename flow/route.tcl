@@ -19,6 +19,9 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+if {$::design eq "swc_top"} {
+  route_core_trunk
+}
 global_route -congestion_report_file $build_dir/5_1_congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing

@@ -38,7 +38,7 @@ PORT_PLACED_LOGS := $(FLOW_BUILD)/swc_port/logs
 define flow_level
 
 $(1)_DIR := $(FLOW_BUILD)/$(1)
-$(1)_CFG := flow/$(1).cfg.tcl $(FLOW_COMMON)
+$(1)_CFG := flow/$(1).cfg.tcl $(FLOW_COMMON) $(if $(filter swc_top,$(1)),$(wildcard flow/top_*.tcl))
 $(1)_LOG := $(FLOW_BUILD)/$(1)/logs
 $(1)_RUN  = mkdir -p $$($(1)_LOG) && DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) SDC_FILE=$$(SDC_$(1))
 
@@ -75,7 +75,7 @@ $$($(1)_DIR)/5_route.odb: $$(call flow_stamps,$$($(1)_DIR)/4_cts.odb flow/route.
 	$$($(1)_RUN) $$(call place_and_route,flow/route.tcl,$$($(1)_LOG)/$$(notdir $$(@:.odb=.log))) > /dev/null \
 	  || (tail -20 $$($(1)_LOG)/$$(notdir $$(@:.odb=.log)); exit 1)
 
-$$($(1)_DIR)/6_final.odb: $$(call flow_stamps,$$($(1)_DIR)/5_route.odb flow/finish.tcl $$($(1)_CFG))
+$$($(1)_DIR)/6_final.odb: $$(call flow_stamps,$$($(1)_DIR)/5_route.odb flow/finish.tcl flow/merge_gds.py $$($(1)_CFG))
 	$$($(1)_RUN) $$(call place_and_route,flow/finish.tcl,$$($(1)_LOG)/$$(notdir $$(@:.odb=.log))) > /dev/null \
 	  || (tail -20 $$($(1)_LOG)/$$(notdir $$(@:.odb=.log)); exit 1)
 
@@ -99,6 +99,7 @@ endef
 
 PORT_VIEWS := $(FLOW_BUILD)/swc_port/swc_port.lef \
               $(FLOW_BUILD)/swc_port/swc_port.slow.lib \
+              $(FLOW_BUILD)/swc_port/swc_port.typical.lib \
               $(FLOW_BUILD)/swc_port/swc_port.fast.lib
 
 $(FLOW_BUILD)/swc_port/swc_port.%.lib: $(call flow_stamps,$(FLOW_BUILD)/swc_port/6_final.odb flow/views.tcl flow/swc_port.cfg.tcl $(FLOW_COMMON))

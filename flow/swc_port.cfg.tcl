@@ -16,11 +16,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
 # Floorplan
 # --------------------------------------------------------------------------
 
-# The outline is 4,700 um2 of cells at 58% utilization, 138 x 58 um. Both
-# sides are whole sites and rows (0.054 and 0.270 um), so the eight copies
-# sit on the top's grid.
-set die_width      138.024
-set die_height     58.320
+# The outline holds 6,514 um2 of cells after the scan swap, and taps, at 58%
+# utilization of the core, with W = 2.4 x D. Both sides are whole sites and
+# rows (0.054 and 0.270 um), so the eight copies sit on the top's grid.
+set die_width      168.480
+set die_height     70.200
 set core_margin    1.080
 set target_util    0.58
 set util_tolerance 0.05
@@ -31,24 +31,30 @@ set pin_layer_vertical   M5
 set pin_layer_horizontal M4
 set pin_min_distance     0.096
 
+# Pin stretches are given as fractions of the width
+proc along {from to patterns} {
+  global die_width
+  return [list [expr {$from * $die_width}] [expr {$to * $die_width}] $patterns]
+}
+
 # Outer edge faces the SerDes quad, one stretch a lane, tx clock between
 set outer_edge bottom
-set outer_pins {
-  {2.0   33.5  {rx_clk0 rx_rst_n0 rx_data0[*] tx_data0[*]}}
-  {34.5  66.0  {rx_clk1 rx_rst_n1 rx_data1[*] tx_data1[*]}}
-  {66.0  72.0  {tx_clk tx_rst_n}}
-  {72.0  103.5 {rx_clk2 rx_rst_n2 rx_data2[*] tx_data2[*]}}
-  {104.5 136.0 {rx_clk3 rx_rst_n3 rx_data3[*] tx_data3[*]}}
-}
+set outer_pins [list \
+  [along 0.012 0.243 {rx_clk0 rx_rst_n0 rx_data0[*] tx_data0[*]}] \
+  [along 0.250 0.478 {rx_clk1 rx_rst_n1 rx_data1[*] tx_data1[*]}] \
+  [along 0.478 0.522 {tx_clk tx_rst_n}] \
+  [along 0.522 0.750 {rx_clk2 rx_rst_n2 rx_data2[*] tx_data2[*]}] \
+  [along 0.757 0.988 {rx_clk3 rx_rst_n3 rx_data3[*] tx_data3[*]}] \
+]
 
 # Inner edge faces the top, core clock at its middle
 set inner_edge top
-set inner_pins {
-  {2.0   44.0  {ing_* adm_*}}
-  {44.0  67.0  {cfg_*}}
-  {71.0  82.0  {core_rst_n scan_* test_mode}}
-  {82.0  136.0 {egr_* ret_*}}
-}
+set inner_pins [list \
+  [along 0.012 0.319 {ing_* adm_*}] \
+  [along 0.319 0.485 {cfg_*}] \
+  [along 0.515 0.594 {core_rst_n scan_* test_mode}] \
+  [along 0.594 0.988 {egr_* ret_*}] \
+]
 set clock_pin       core_clk
 set clock_pin_x     [expr {$die_width / 2.0}]
 set clock_pin_y     $die_height
@@ -116,12 +122,17 @@ set max_util_place 0.72
 # Clock tree
 # --------------------------------------------------------------------------
 
-set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root_buffer  BUFx12_ASAP7_75t_L
+# Times are in ps, the unit of the kit's Liberty. The skew aim leaves 10 ps
+# of the partition's 40 ps share to routing. The hold margin covers the few
+# ps by which hold inside a partition reads worse in flat timing.
+# SLVT buffers take 22 ps off the core clock's insertion against LVT, for
+# about 540 cells.
+set cts_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_root_buffer  BUFx12_ASAP7_75t_SL
 set cts_clock_layer  M5
-set cts_max_skew     0.030
-set hold_margin      0.010
-set setup_margin     0.000
+set cts_max_skew     30
+set hold_margin      6
+set setup_margin     0
 
 # --------------------------------------------------------------------------
 # Routing

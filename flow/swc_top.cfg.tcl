@@ -31,21 +31,30 @@ set macro_views [dict create \
 # Floorplan
 # --------------------------------------------------------------------------
 
-# Four partitions of 138.024 um and three channels of 8 um after a 4 um
-# clock corridor give 580.1 um. The center strip of 77.76 um carries the
-# cut through the bank row at 65% track use.
-set die_width      584.010
-set die_height     194.400
-set core_margin    1.080
+# Partitions are placed on multiples of 0.432 um, the common step of the
+# site (0.054) and the M5 track (0.048), so their pins stay on the top's
+# tracks. A 4.32 um corridor, four partitions of 168.480 um and three
+# channels of 8.208 um give 702.9 um, and 4.32 um closes the right edge.
+# The core is the whole die, because the partitions abut the die edge that
+# faces their SerDes quads.
+#
+# The center strip is 95.04 um high, so the die is 3.0 to 1. The first
+# global route at a strip of 77.76 um overflowed by 25,000 horizontal
+# tracks (M2, M4 and M6) over the middle of the bank row, where every
+# port's write data and every bank's read data pass. The 17 um added there
+# give about 470 horizontal tracks on M4 and M6 after derating.
+set die_width      707.184
+set die_height     235.440
+set core_margin    0.000
 set target_util    0.45
 set util_tolerance 0.25
 set tap_distance   20
 set macro_halo     2.0
 
-set partition_width  138.024
-set partition_height 58.320
-set clock_corridor   4.000
-set partition_gap    8.000
+set partition_width  168.480
+set partition_height 70.200
+set clock_corridor   4.320
+set partition_gap    8.208
 
 set bank_pattern    {u_core[./]u_bank([0-9]+)[./]u_(lo|hi)$}
 set slot_pattern    {u_core[./]u_(link|desc)_ram[./]u_ram$}
@@ -61,11 +70,11 @@ set pin_min_distance     0.096
 # APB on the left short edge, test ports on the right one
 set outer_edge left
 set outer_pins {
-  {60.0 134.0 {apb_*}}
+  {76.0 159.0 {apb_*}}
 }
 set inner_edge right
 set inner_pins {
-  {60.0 134.0 {core_rst_n scan_* test_mode}}
+  {76.0 159.0 {core_rst_n scan_* test_mode}}
 }
 set clock_pin   core_clk
 set clock_pin_x 2.0
@@ -99,6 +108,12 @@ proc place_level_pins {} {
 # Macro placement
 # --------------------------------------------------------------------------
 
+# Macros stand on the 0.048 um grid of the M4 and M5 tracks, so that
+# their M4 pins lie on tracks in either orientation
+proc on_grid {value {step 0.048}} {
+  return [expr {round($value / $step) * $step}]
+}
+
 proc place_level_macros {} {
   global die_width die_height partition_width partition_height clock_corridor partition_gap
   global bank_pattern slot_pattern port_pattern bank_channel bank_pair_gap slot_gap
@@ -128,14 +143,14 @@ proc place_level_macros {} {
   set pair_width [expr {2 * $ram_width + $bank_channel}]
   set pairs [dict size $banks]
   set row_width [expr {$pairs * $pair_width + ($pairs - 1) * $bank_pair_gap}]
-  set row_x [expr {($die_width - $row_width) / 2.0}]
-  set row_y [expr {($die_height - $ram_height) / 2.0}]
+  set row_x [on_grid [expr {($die_width - $row_width) / 2.0}] 0.432]
+  set row_y [on_grid [expr {($die_height - $ram_height) / 2.0}]]
   foreach bank [lsort -integer [dict keys $banks]] {
-    set x [expr {$row_x + $bank * ($pair_width + $bank_pair_gap)}]
+    set x [on_grid [expr {$row_x + $bank * ($pair_width + $bank_pair_gap)}]]
     place_macro -macro_name [[dict get $banks $bank lo] getName] \
       -location [list $x $row_y] -orientation MY
     place_macro -macro_name [[dict get $banks $bank hi] getName] \
-      -location [list [expr {$x + $ram_width + $bank_channel}] $row_y] -orientation R0
+      -location [list [on_grid [expr {$x + $ram_width + $bank_channel}]] $row_y] -orientation R0
   }
 
   # Link RAM left of the row, descriptor RAM right of it, pins toward the row
@@ -143,13 +158,13 @@ proc place_level_macros {} {
     regexp $slot_pattern [$inst getName] -> kind
     set slot [[ord::get_db] findMaster fakeregfile_64x64]
     set slot_width  [microns [$slot getWidth]]
-    set slot_y [expr {($die_height - [microns [$slot getHeight]]) / 2.0}]
+    set slot_y [on_grid [expr {($die_height - [microns [$slot getHeight]]) / 2.0}]]
     if {$kind eq "link"} {
       place_macro -macro_name [$inst getName] \
-        -location [list [expr {$row_x - $slot_gap - $slot_width}] $slot_y] -orientation MY
+        -location [list [on_grid [expr {$row_x - $slot_gap - $slot_width}]] $slot_y] -orientation MY
     } else {
       place_macro -macro_name [$inst getName] \
-        -location [list [expr {$row_x + $row_width + $slot_gap}] $slot_y] -orientation R0
+        -location [list [on_grid [expr {$row_x + $row_width + $slot_gap}]] $slot_y] -orientation R0
     }
   }
 
@@ -217,20 +232,56 @@ set sync_first_stage {stage1}
 # Placement
 # --------------------------------------------------------------------------
 
-set place_density  0.55
+# Utilization counts the partitions and macros, 71% of the core before
+# repair, so the limit for repair leaves about 23,000 um2 for buffers. The
+# strip's own cells fill about 30% of it. A density of 0.45 spreads the
+# crossbar logic along the strip, which at 0.55 crowded the middle of the
+# bank row.
+set place_density  0.45
 set max_fanout     24
-set max_util_place 0.70
+set max_util_place 0.85
+
+# The top has no pin registers of its own. Its boundary registers face the
+# partition pins instead, in a band of rows beside each inner edge.
+set pin_register_ports     {}
+set pin_register_band      0.0
+set pin_register_reach     10.0
+set boundary_register_pins {ing_* adm_* egr_* ret_* cfg_*}
+set boundary_register_band 4.32
+source flow/top_boundary.tcl
 
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
 
-set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root_buffer  BUFx12_ASAP7_75t_L
+# Times are in ps, the unit of the kit's Liberty. The partitions' clock
+# pins are balanced by the insertion delay that their timing views give.
+# The first tree in LVT reached the top's flops 900 ps after the corner pin
+# at the slow corner, over 16 levels, so the tree is built in SLVT as at
+# the partition.
+set cts_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_root_buffer  BUFx12_ASAP7_75t_SL
 set cts_clock_layer  M5
-set cts_max_skew     0.030
-set hold_margin      0.010
-set setup_margin     0.000
+set cts_max_skew     25
+set hold_margin      6
+set setup_margin     0
+
+# Core clock trunk. Buffers stand at most trunk_step apart. Each partition
+# pin's buffer sits just beyond the boundary register band, and the tap of
+# the top's own registers in that half column trunk_tap_depth from the
+# edge. The partition's tree puts its port registers 201 to 204 ps behind
+# its clock pin at the slow corner (extracted). The leaf trees of the taps
+# came 168 to 181 ps behind the pin, so each tap gets delay buffers, listed
+# by port, of about 17 ps each.
+set trunk_buffer_cell BUFx16f_ASAP7_75t_SL
+set trunk_step        120.0
+set trunk_corner_y    1.0
+set trunk_pin_offset  6.0
+set trunk_tap_depth   16.0
+set tap_delay_buffers {2 1 2 2 2 2 2 2}
+set trunk_layers      M6:M7
+set trunk_rule        clock_trunk
+source flow/top_clock.tcl
 
 # --------------------------------------------------------------------------
 # Routing

@@ -11,18 +11,9 @@ read_db $build_dir/6_final.odb
 
 # The view is written without the driving cells of the ports, because the
 # timing model would count the clock port's driver into every arc.
-set source [open $sdc_file]
-set filtered [open $build_dir/views.$corner.sdc w]
-while {[gets $source line] >= 0} {
-  if {![string match "*set_driving_cell*" $line]} {
-    puts $filtered $line
-  }
-}
-close $source
-close $filtered
-
+set ::sdc_no_drivers 1
 set ::clock_tree_built 1
-read_sdc $build_dir/views.$corner.sdc
+read_sdc $sdc_file
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

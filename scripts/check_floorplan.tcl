@@ -256,8 +256,9 @@ if {[info exists pin_register_ports]} {
   set registered [lsort -unique [lmap pair $pairs {[lindex $pair 0] getName}]]
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[matches_any [string map {\\ {}} $name] $pin_register_ports]
-        && [$bterm getNet] ne "NULL" && $name ni $registered} {
+    set net [$bterm getNet]
+    if {[matches_any [string map {\\ {}} $name] $pin_register_ports] && $net ne "NULL"
+        && [llength [$net getITerms]] && $name ni $registered} {
       fail registers "$name meets no register"
     }
   }

@@ -1,0 +1,345 @@
+# ==========================================================================
+# top_clock.tcl
+# Core clock trunk, taps and register file clock pins
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Register file clock pins
+# --------------------------------------------------------------------------
+
+# The tree builder would put the register files on the partitions' macro
+# tree and clock them far ahead of their own read registers. Their clock
+# pins are taken off before the tree is built and hung on the nearest leaf
+# of the same clock afterwards.
+proc prepare_clock_trees {} {
+  global ram_clock_pins
+  set ram_clock_pins {}
+  foreach inst [instances_matching fakeregfile* {.}] {
+    foreach pin {wclk rclk} {
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lappend ram_clock_pins [list $inst $pin [$net getName]]
+      $iterm disconnect
+    }
+  }
+  puts "register file clocks: [llength $ram_clock_pins] pins taken off"
+}
+
+# Leaf nets below a clock net, each with its driver's place
+proc clock_leaves {root} {
+  set leaves {}
+  set front [list $root]
+  set visited [dict create]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $visited [$net getName]]} {
+        continue
+      }
+      dict set visited [$net getName] 1
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+          incr registers
+        } elseif {[string match BUF* [$master getName]] || [string match CLKBUF* [$master getName]]} {
+          set output [[$inst getFirstOutput] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+      if {$registers > 0 && $net ne $root} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$iterm getInst]]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $leaves
+}
+
+# Each register file clock pin gets a buffer of its own, a copy of the
+# nearest leaf buffer on the same parent net. A pin loads 25 fF, twice a
+# leaf's registers, so hung on a leaf it came 60 ps late and asked hold
+# buffers on every input of the macro.
+proc finish_clock_trees {} {
+  global ram_clock_pins
+  set block [ord::get_db_block]
+  set cache [dict create]
+  set count 0
+  foreach item $ram_clock_pins {
+    lassign $item inst pin root_name
+    if {![dict exists $cache $root_name]} {
+      set leaves {}
+      foreach tap [core_clock_taps $root_name] {
+        lappend leaves {*}[clock_leaves $tap]
+      }
+      dict set cache $root_name $leaves
+    }
+    set leaves [dict get $cache $root_name]
+    set iterm [$inst findITerm $pin]
+    if {![llength $leaves]} {
+      $iterm connect [$block findNet $root_name]
+      puts "register file clocks: [$inst getName]/$pin back on $root_name, no leaf found"
+      continue
+    }
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net x y driver
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $driver]
+      }
+    }
+    set driver [lindex $best 1]
+    set name ram_clock_[incr count]
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set location [$driver getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+  }
+  global_connect
+  puts "register file clocks: $count pins on buffers of their own"
+
+  # Lane and transmit clocks go straight into their partition at the die
+  # edge, so the one buffer that the tree builder gives each is taken out
+  unbuffer_level_ports
+}
+
+# Nets that the leaf trees of a clock hang from: the trunk's taps where
+# the trunk was built, else the clock's own net
+proc core_clock_taps {root_name} {
+  global trunk_taps
+  set block [ord::get_db_block]
+  if {$root_name eq [[[$block findBTerm core_clk] getNet] getName]
+      && [info exists trunk_taps] && [llength $trunk_taps]} {
+    return [lmap tap $trunk_taps {lindex $tap 0}]
+  }
+  return [list [$block findNet $root_name]]
+}
+
+# --------------------------------------------------------------------------
+# Core clock trunk
+# --------------------------------------------------------------------------
+
+# One trunk buffer at a point, driving a new net
+proc trunk_buffer {name x y input} {
+  global trunk_buffer_cell trunk_insts trunk_nets
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer_cell] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  lappend trunk_insts $inst
+  lappend trunk_nets $output
+  return $output
+}
+
+# Buffers along a path of points, evenly spaced at most trunk_step apart,
+# the last one at its end. The driver of the input sits at the first point.
+proc trunk_path {name input points} {
+  global trunk_step
+  set length 0.0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  set count [expr {max(1, int(ceil($length / $trunk_step)))}]
+  set net $input
+  for {set k 1} {$k <= $count} {incr k} {
+    set left [expr {$length * $k / $count}]
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+      lassign $a ax ay
+      lassign $b bx by
+      set span [expr {abs($bx - $ax) + abs($by - $ay)}]
+      if {$left <= $span + 1e-6} {
+        set t [expr {$span > 0 ? $left / $span : 0}]
+        set net [trunk_buffer ${name}_$k [expr {$ax + $t * ($bx - $ax)}] [expr {$ay + $t * ($by - $ay)}] $net]
+        break
+      }
+      set left [expr {$left - $span}]
+    }
+  }
+  return $net
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# The trunk climbs the left corridor to a spine just below the bank row and
+# runs along it to the middle of the partition columns. From there an
+# H-tree of equal branches reaches each column, and each column node feeds
+# one buffer beside each of its two partition clock pins. That buffer also
+# drives a short chain to a tap, whose leaf tree clocks the top's own
+# registers in that half of the column. Every branch to a partition pin is
+# equally long except the last step, which is longer toward the top row.
+proc build_core_trunk {} {
+  global clock_pin port_pattern macro_halo trunk_insts trunk_nets trunk_taps
+  global trunk_corner_y trunk_pin_offset trunk_tap_depth tap_delay_buffers
+  set block [ord::get_db_block]
+  set trunk_insts {}
+  set trunk_nets {}
+  set trunk_taps {}
+
+  # Spine height, below the lowest macro of the center strip
+  set spine_y 1e9
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match swc_port [$master getName]]} {
+      set spine_y [expr {min($spine_y, [microns [[$inst getBBox] yMin]])}]
+    }
+  }
+  set spine_y [expr {$spine_y - $macro_halo - 1.0}]
+
+  # Partition clock pins by column
+  set columns [dict create]
+  foreach partition [instances_matching swc_port $port_pattern] {
+    set iterm [$partition findITerm $clock_pin]
+    lassign [pin_center $iterm] x y
+    dict lappend columns [format %.3f $x] [list $partition $iterm $x $y]
+  }
+  set column_x [lsort -real [dict keys $columns]]
+  if {[llength $column_x] != 4} {
+    error "clock trunk: expected four partition columns, found [llength $column_x]"
+  }
+  set center_x [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2.0}]
+
+  # Root at the corner pin, corridor and spine
+  set root_net [[$block findBTerm $clock_pin] getNet]
+  lassign [pin_center [lindex [[$block findBTerm $clock_pin] getBPins] 0]] pin_x pin_y
+  set pin_x [expr {max($pin_x, 1.0)}]
+  set net [trunk_buffer trunk_root $pin_x $trunk_corner_y $root_net]
+  set net [trunk_path trunk_spine $net [list \
+    [list $pin_x $trunk_corner_y] [list $pin_x $spine_y] [list $center_x $spine_y]]]
+
+  # Two halves, then one column each
+  foreach side {left right} pair [list [lrange $column_x 0 1] [lrange $column_x 2 3]] {
+    set half_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}]
+    set half_net [trunk_path trunk_$side $net [list [list $center_x $spine_y] [list $half_x $spine_y]]]
+    foreach x $pair {
+      set column [lsearch $column_x $x]
+      set column_net [trunk_path trunk_column$column $half_net \
+        [list [list $half_x $spine_y] [list $x $spine_y]]]
+      foreach item [dict get $columns $x] {
+        lassign $item partition iterm pin_x pin_y
+        regexp $port_pattern [$partition getName] -> number
+        set toward [expr {$pin_y > $spine_y ? -1 : 1}]
+        set driver_y [expr {$pin_y + $toward * $trunk_pin_offset}]
+        set port_net [trunk_path trunk_port$number $column_net \
+          [list [list $x $spine_y] [list $x $driver_y]]]
+        $iterm connect $port_net
+
+        # Tap for the top's registers in this half column
+        set tap_y [expr {$pin_y + $toward * $trunk_tap_depth}]
+        set tap_net [trunk_buffer trunk_tap${number}_0 $x $tap_y $port_net]
+        for {set k 1} {$k <= [lindex $tap_delay_buffers $number]} {incr k} {
+          set tap_net [trunk_buffer trunk_tap${number}_$k $x $tap_y $tap_net]
+        }
+        lappend trunk_taps [list $tap_net $x $tap_y]
+      }
+    }
+  }
+
+  # Top registers to the nearest tap
+  set moved 0
+  foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[lsearch -exact $trunk_insts $inst] >= 0 || [$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [pin_center $iterm] x y
+    set best ""
+    foreach tap $trunk_taps {
+      lassign $tap tap_net tap_x tap_y
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $tap_net]
+      }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 1]
+    incr moved
+  }
+  # Tap nets belong to the tree builder, which must stay free to buffer them
+  set tap_nets [lmap tap $trunk_taps {lindex $tap 0}]
+  set held {}
+  foreach net $trunk_nets {
+    if {[lsearch -exact $tap_nets $net] < 0} {
+      lappend held $net
+    }
+  }
+  set trunk_nets $held
+
+  global_connect
+  detailed_placement
+  foreach inst $trunk_insts {
+    $inst setPlacementStatus FIRM
+  }
+  set_dont_touch [lmap inst $trunk_insts {$inst getName}]
+  set_dont_touch [lmap net $trunk_nets {$net getName}]
+  route_core_trunk
+  puts "clock trunk: [llength $trunk_insts] buffers, [llength $trunk_taps] taps, $moved sinks moved to taps"
+}
+
+# Double width and spacing on M6 and M7. The rule stays in the database,
+# the layer range is given again in every session that routes.
+proc route_core_trunk {} {
+  global trunk_layers trunk_rule
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  if {[$block findNonDefaultRule $trunk_rule] eq "NULL"} {
+    create_ndr -name $trunk_rule -width "$trunk_layers *2" -spacing "$trunk_layers *2"
+  }
+  set names {}
+  foreach net [$block getNets] {
+    if {[string match trunk_* [$net getName]] && ![string match trunk_tap* [$net getName]]} {
+      assign_ndr -ndr $trunk_rule -net [$net getName]
+      lappend names [$net getName]
+    }
+  }
+  set_net_routing -layers [string map {: -} $trunk_layers] [get_nets $names]
+  puts "clock trunk: [llength $names] nets on $trunk_layers"
+}
+
+proc build_clock_trees {} {
+  global trunk_taps cts_buffers cts_root_buffer cts_max_skew
+  build_core_trunk
+  set leaves {}
+  foreach tap $trunk_taps {
+    lappend leaves [[lindex $tap 0] getName]
+  }
+  lappend leaves [[[[ord::get_db_block] findBTerm apb_pclk] getNet] getName]
+  clock_tree_synthesis -clk_nets $leaves -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -max_skew $cts_max_skew
+}
+
+# scan_en and test_mode are held by case analysis in both sign-off modes.
+# In the flow they stand on core_clk with a plain delay, which asks hold
+# buffers on every scan enable, so their paths are left untimed here.
+proc release_test_ports {} {
+  set_false_path -from [get_ports {scan_en test_mode}]
+}
