@@ -288,6 +288,10 @@ a packet and does not end it.
 A packet starts after a start-of-packet symbol and ends at the next symbol
 whose stype1 is start-of-packet (the next packet follows), end-of-packet or
 stomp (the packet is void). Its words are the data blocks in between.
+The switch ends a packet with end-of-packet only when no other packet is
+ready to follow it. When the next word of a packet is late inside the
+switch, idle blocks are sent inside the packet until it arrives, and the
+packet is not stomped.
 
 ==========  ========================================================
 Word 0      Field
@@ -321,15 +325,23 @@ Receive side (ingress):
 2. Admission "retried", or no credit at the first word: packet-retry(ackID);
    the receiver enters input-retry-stopped and discards every packet until
    it receives restart-from-retry.
-3. A CRC error, an unexpected ackID, an over-long packet, or a credit stall
-   mid-packet: packet-not-accepted(ackID); the receiver enters
-   input-error-stopped and discards every packet until it receives
-   link-request, which it answers with link-response(expected ackID).
+3. A CRC error, an unexpected ackID, an over-long packet, a packet ended
+   by stomp, or a credit stall mid-packet: packet-not-accepted(ackID); the
+   receiver enters input-error-stopped and discards every packet until it
+   receives link-request, which it answers with link-response(expected
+   ackID).
 4. The first packet forwarded after leaving either stopped state carries
-   ``ing_restart``. A link-request is answered in every state, and leaves
-   either stopped state.
+   ``ing_restart``, and so does the first packet after a core reset. Link
+   up alone sets no mark. A link-request is answered in every state, and
+   leaves either stopped state.
 5. A packet with an invalid route entry is discarded, answered with
    packet-accepted and counted.
+
+Acknowledgments of the receive side ride on the next delimiter that the
+transmit side sends. A packet-accepted is sent alone in the next free
+block once it has waited 47 core cycles, or at once when another answer
+waits behind it or no packet word is ready. Every other answer is sent at
+once.
 
 Transmit side (egress):
 

@@ -54,8 +54,8 @@ module swc_egress_ctrl (
 
   // Start a packet once this many of its words are buffered. While credits
   // are held back for the table, a packet starts only when it is whole or
-  // fills the buffer, to avoid stomps.
-  localparam logic [5:0] START_WORDS = 6'd8;
+  // fills the buffer, so that it does not wait inside the packet.
+  localparam logic [5:0] START_WORDS = 6'd4;
 
   // The top is assumed to see a pause within this many cycles. Credits are
   // then released beyond the table limit, because only replays and the rest
@@ -162,6 +162,8 @@ module swc_egress_ctrl (
   logic                   tx_first;
   logic                   tx_end_bad;
   logic                   start_ok;
+  logic                   start_next;
+  logic                   chain;
   logic                   item_accept;
   logic                   tx_event;
   logic [4:0]             tx_event_entry;
@@ -336,6 +338,14 @@ module swc_egress_ctrl (
   assign start_ok = (link_state == LINK_NORMAL) & ~command_valid & ~recovery_flush & ~unacked[5]
                   & ((buffer_count >= START_WORDS) & credits_flow | (eop_count != 6'd0));
 
+  // A packet ready behind a good one is started by its start-of-packet
+  // symbol in place of the end-of-packet. The port then sends one delimiter
+  // per packet and keeps pace with a partner that does the same. The window
+  // check counts the ackID that the packet now ending takes at this symbol.
+  assign start_next = head_valid & ~head_drop & head_sop & start_ok
+                    & ~(entry_complete[head_entry] & entry_bad[head_entry]);
+  assign chain      = (tx_state == TX_END) & ~tx_end_bad & ~command_valid & start_next & (unacked < 6'd31);
+
   always_comb begin
     item_valid   = 1'b0;
     item_control = 1'b1;
@@ -356,21 +366,31 @@ module swc_egress_ctrl (
         end
       end
 
+      // A packet whose next word is late is not stomped. The link carries
+      // idle blocks inside the packet until the word arrives, because a
+      // stomp and its replay cost far more slots than the wait, and the
+      // output has no spare rate to win them back.
       TX_BODY: begin
-        item_valid = 1'b1;
         if (head_valid && !head_drop) begin
+          item_valid   = 1'b1;
           item_control = 1'b0;
           if (tx_first)
             item_data = {next_ackid, head_data[57:0]};
           pop = item_ready;
-        end else begin
+        end else if (head_valid) begin
+          item_valid  = 1'b1;
           item_stype1 = STYPE1_STOMP;
         end
       end
 
       TX_END: begin
-        item_valid  = 1'b1;
-        item_stype1 = tx_end_bad ? STYPE1_STOMP : STYPE1_EOP;
+        item_valid = 1'b1;
+        if (chain)
+          item_stype1 = STYPE1_SOP;
+        else if (tx_end_bad)
+          item_stype1 = STYPE1_STOMP;
+        else
+          item_stype1 = STYPE1_EOP;
       end
 
       TX_STOMP: begin
@@ -425,10 +445,15 @@ module swc_egress_ctrl (
         end
 
         TX_END: begin
-          if (item_accept)
+          if (item_accept && chain) begin
+            tx_state <= TX_BODY;
+            tx_entry <= head_entry;
+            tx_first <= 1'b1;
+          end else if (item_accept) begin
             tx_state <= TX_IDLE;
-          else if (recovery_flush && !tx_end_bad)
+          end else if (recovery_flush && !tx_end_bad) begin
             tx_state <= TX_STOMP;
+          end
         end
 
         TX_STOMP: begin

@@ -6,7 +6,6 @@
 module swc_ingress_ctrl (
   input  logic        clk,
   input  logic        rst,
-  input  logic        link_up,
 
   input  logic        in_valid,
   input  logic [63:0] in_data,
@@ -36,6 +35,7 @@ module swc_ingress_ctrl (
   output logic        ack_valid,
   output logic [3:0]  ack_stype0,
   output logic [5:0]  ack_id,
+  output logic        ack_more,
   input  logic        ack_ready,
 
   output logic        ev_rx_pkt,
@@ -89,7 +89,6 @@ module swc_ingress_ctrl (
   logic         close_pending;
   logic [63:0]  last_data;
   logic         restart_pending;
-  logic         link_up_seen;
   logic         restart_request;
   logic         link_request;
 
@@ -298,6 +297,9 @@ module swc_ingress_ctrl (
     end
   end
 
+  // A finished packet waits behind the answer being sent
+  assign ack_more = ~records_empty & ~record_open[head];
+
   // Link-request and restart-from-retry act once every record is answered
   assign respond = records_empty & ~close_pending & ack_free & ~(in_valid & in_sop);
 
@@ -428,15 +430,17 @@ module swc_ingress_ctrl (
     end
   end
 
-  // Every recovery marks the next forwarded packet, so the top never waits
-  // for a restart symbol that was lost with the link.
+  // Leaving either stopped state marks the next forwarded packet, so the
+  // top never waits for a restart symbol that was lost with the link. Link
+  // up alone sets no mark, because a packet still waiting for its
+  // admission result may yet be retried, and a mark on the packet behind
+  // it would let that one in first. The first packet after a core reset
+  // is marked, which is harmless since the top's drop state is cleared too.
   always_ff @(posedge clk) begin
     if (rst) begin
       restart_pending <= 1'b1;
-      link_up_seen    <= 1'b0;
     end else begin
-      link_up_seen <= link_up;
-      if ((link_up & ~link_up_seen) | (respond & (link_request | restart_request)))
+      if (respond & (link_request | restart_request))
         restart_pending <= 1'b1;
       else if (send & send_sop)
         restart_pending <= 1'b0;

@@ -84,18 +84,20 @@ module swc_lane_rx #(
   logic        wr_full;
   logic        overflow;
 
-  // A block lost to a full buffer is reported by clearing the header valid
-  // flag of the next one written, which takes the link down.
+  // The descrambled block is written straight from the capture register.
+  // Every received acknowledgment passes here, and each lane clock cycle
+  // saved returns buffer cells sooner.
   always_ff @(posedge rx_clk) begin
-    if (rx_rst) begin
+    if (rx_rst)
       wr_valid <= 1'b0;
-      wr_data  <= '0;
-    end else begin
+    else
       wr_valid <= 1'b1;
-      wr_data  <= {header_valid, header_control, payload};
-    end
   end
 
+  assign wr_data = {header_valid, header_control, payload};
+
+  // A block lost to a full buffer is reported by clearing the header valid
+  // flag of the next one written, which takes the link down.
   always_ff @(posedge rx_clk) begin
     if (rx_rst | ~wr_ready)
       overflow <= 1'b0;

@@ -176,6 +176,7 @@ module swc_port (
   logic        ack_valid;
   logic [3:0]  ack_stype0;
   logic [5:0]  ack_id;
+  logic        ack_more;
   logic        ack_ready;
   logic        rcs_valid;
   logic [3:0]  rcs_stype0;
@@ -224,6 +225,7 @@ module swc_port (
     .ack_valid     (ack_valid),
     .ack_stype0    (ack_stype0),
     .ack_id        (ack_id),
+    .ack_more      (ack_more),
     .rcs_valid     (rcs_valid),
     .rcs_stype0    (rcs_stype0),
     .rcs_param0    (rcs_param0),
@@ -308,6 +310,7 @@ module swc_port (
     .ack_valid         (ack_valid),
     .ack_stype0        (ack_stype0),
     .ack_id            (ack_id),
+    .ack_more          (ack_more),
     .ack_ready         (ack_ready),
     .fifo_ready        (fifo_ready),
     .fifo_wr_ready     (fifo_wr_ready),

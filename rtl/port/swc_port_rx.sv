@@ -34,6 +34,7 @@ module swc_port_rx #(
   output logic        ack_valid,
   output logic [3:0]  ack_stype0,
   output logic [5:0]  ack_id,
+  output logic        ack_more,
   input  logic        ack_ready,
 
   output logic        rcs_valid,
@@ -187,7 +188,6 @@ module swc_port_rx #(
   swc_ingress_ctrl u_ingress_ctrl (
     .clk              (core_clk),
     .rst              (core_rst),
-    .link_up          (link_up),
     .in_valid         (routed_valid),
     .in_data          (routed_data),
     .in_sop           (routed_sop),
@@ -212,6 +212,7 @@ module swc_port_rx #(
     .ack_valid        (ack_valid),
     .ack_stype0       (ack_stype0),
     .ack_id           (ack_id),
+    .ack_more         (ack_more),
     .ack_ready        (ack_ready),
     .ev_rx_pkt        (ev_rx_pkt),
     .ev_rx_nack       (ev_rx_nack),

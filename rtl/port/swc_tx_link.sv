@@ -18,6 +18,7 @@ module swc_tx_link (
   input  logic        ack_valid,
   input  logic [3:0]  ack_stype0,
   input  logic [5:0]  ack_id,
+  input  logic        ack_more,
   output logic        ack_ready,
 
   // Transmit FIFO
@@ -33,15 +34,26 @@ module swc_tx_link (
 
   import swc_pkg::*;
 
-  // Fill idle blocks below this many columns, so the lanes never run dry
-  // inside a packet while the pointer synchronizers lag.
-  localparam logic [4:0] LOW_MARK = 5'd5;
+  // Keep the FIFO at this many columns and no more. Fewer lets the lanes
+  // run dry inside a packet while the pointer synchronizers lag, and more
+  // only adds latency to every packet and acknowledgment, which holds
+  // buffer cells longer. The egress buffer absorbs the rest.
+  localparam logic [4:0] FILL_MARK = 5'd4;
+
+  // A packet-accepted waits for the next delimiter rather than take the
+  // slot of a packet word, so the port sends as many blocks as its partner.
+  // It goes alone after this many cycles, or at once when another answer
+  // waits behind it. Every other answer goes at once, because the partner
+  // sends nothing useful until it arrives.
+  localparam logic [5:0] ACK_WAIT = 6'd47;
 
   logic [7:0] column_count;
   logic       in_packet;
   logic       align_now;
   logic       want_write;
   logic       send_ack;
+  logic       ack_alone;
+  logic [5:0] ack_age;
   logic       send_item;
   logic       symbol;
   logic [3:0] stype0;
@@ -55,11 +67,13 @@ module swc_tx_link (
   // ==========================================================================
 
   assign align_now  = column_count == 8'd0;
-  assign want_write = align_now | (fifo_wr_lane != 2'd0) | ack_valid | item_valid | (fifo_level < LOW_MARK);
+  assign want_write = (fifo_wr_lane != 2'd0) | (fifo_level < FILL_MARK);
   assign fifo_wr_valid = fifo_ready & fifo_wr_ready & want_write;
 
-  assign send_ack  = fifo_wr_valid & ~align_now & ack_valid;
-  assign send_item = fifo_wr_valid & ~align_now & item_valid & (item_control | ~ack_valid);
+  assign ack_alone = ~item_valid | item_control | ack_more | (ack_age == ACK_WAIT)
+                   | (ack_stype0 != STYPE0_ACCEPTED);
+  assign send_ack  = fifo_wr_valid & ~align_now & ack_valid & ack_alone;
+  assign send_item = fifo_wr_valid & ~align_now & item_valid & (item_control | ~send_ack);
 
   // Items are swallowed while the FIFO is held in reset, so the egress never
   // stalls on it. The partner recovers the lost packet by not-accepted.
@@ -112,6 +126,13 @@ module swc_tx_link (
   // ==========================================================================
   // Stream state
   // ==========================================================================
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || !ack_valid || send_ack)
+      ack_age <= '0;
+    else if (ack_age != ACK_WAIT)
+      ack_age <= ack_age + 6'd1;
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst || !fifo_ready) begin

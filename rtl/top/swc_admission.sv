@@ -94,7 +94,7 @@ module swc_admission
     logic drop;
     for (int port = 0; port < 8; port++) begin
       room         = available >= $signed({1'b0, need[port]});
-      below_cap    = out_used[dest[port]] < cap_left[port];
+      below_cap    = out_used[dest[port]] < $signed(cap_left[port]);
       staged_ok    = {1'b0, fill[port]} < cfg_stage_retry;
       drop         = dropping[port] && !restart[port];
       accept[port] = sop[port] && cfg_enable && room && below_cap && staged_ok && !drop;
@@ -179,5 +179,15 @@ module swc_admission
   end
 
   assign st_free_cells = available < 0 ? 9'd0 : available[8:0];
+
+  // ------------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------------
+  // An output's count rises at the first word and falls only later, so it
+  // never goes below zero.
+  for (genvar out = 0; out < 8; out++) begin : check_output
+    out_used_positive : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      out_used[out] >= 0);
+  end
 
 endmodule

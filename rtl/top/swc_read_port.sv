@@ -107,6 +107,7 @@ module swc_read_port (
   logic       idle_ready;
   logic       done_pick;
   logic       take_pick;
+  logic       take_replay;
   logic       withdraw;
   logic       pick_closed;
   logic [5:0] pick_words;
@@ -171,10 +172,14 @@ module swc_read_port (
   assign idle_ready = mode == IDLE && !link_busy && !desc_busy;
 
   // The next packet is picked in the dequeue cycle when its queue is not
-  // the one dequeued or outranks that queue's successor.
-  assign done_pick  = mode == DONE && !replay && deq_ack && !replay_pending && !link_busy && !desc_busy
+  // the one dequeued or outranks that queue's successor. A queued packet
+  // of a priority that the pause leaves open goes ahead of a pending
+  // replay, because a partner may retry the replays until it sees a
+  // packet of higher priority.
+  assign done_pick  = mode == DONE && !replay && deq_ack && !link_busy && !desc_busy
                       && pick_valid && (!deq_has_succ || pick_prio > prio);
-  assign take_pick  = idle_ready && !replay_pending && pick_valid || done_pick;
+  assign take_pick  = idle_ready && pick_valid || done_pick;
+  assign take_replay = idle_ready && replay_pending && !pick_valid;
 
   // A closed packet at its queue's tail has its length in the queue
   // state, so its first word is requested at the pick.
@@ -197,7 +202,7 @@ module swc_read_port (
         replay_pending <= 1'b1;
         replay_head    <= replay_cell;
         replay_words   <= replay_len;
-      end else if (idle_ready && replay_pending) begin
+      end else if (take_replay) begin
         replay_pending <= 1'b0;
       end
     end
@@ -241,7 +246,7 @@ module swc_read_port (
             link_busy <= 1'b0;
           if (desc_valid)
             desc_busy <= 1'b0;
-          if (idle_ready && replay_pending) begin
+          if (take_replay) begin
             mode      <= READ;
             replay    <= 1'b1;
             head      <= replay_head;

@@ -110,7 +110,9 @@ module swc_write_port
   assign next_word    = written + 6'd1;
 
   // The spare is linked behind the current cell while that cell is written,
-  // so a this_cell boundary costs no cycle.
+  // so a cell boundary costs no cycle. The link is requested only from the
+  // cell's third word on, because the link RAM takes one write a cycle for
+  // all ports and a packet that ends early in a cell needs no link there.
   assign spare_ready = spare_valid && link_done;
 
   // Word behind the head, from the FIFO or entering it
@@ -210,7 +212,7 @@ module swc_write_port
       end else if (link_ack) begin
         link_done  <= !link_stale;
         link_stale <= 1'b0;
-      end else if (mode == WRITE && spare_valid && !link_req && !link_done) begin
+      end else if (mode == WRITE && spare_valid && !link_req && !link_done && written[2:0] >= 3'd2) begin
         link_req  <= 1'b1;
         link_prev <= this_cell;
         link_next <= spare_cell;

@@ -399,10 +399,8 @@ module swc_egress_ctrl_tb;
         end else begin
           case (item_stype1)
             STYPE1_SOP: begin
-              if (receiving) begin
-                $error("start-of-packet inside a packet");
-                errors++;
-              end
+              if (receiving && partner_state == PARTNER_NORMAL)
+                packet_end();
               receiving     = 1'b1;
               receive_words = 0;
               receive_ok    = 1'b1;

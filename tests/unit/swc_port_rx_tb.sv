@@ -36,6 +36,7 @@ module swc_port_rx_tb #(
   logic        ack_valid;
   logic [3:0]  ack_stype0;
   logic [5:0]  ack_id;
+  logic        ack_more;
   logic        ack_ready;
   logic        rcs_valid;
   logic [3:0]  rcs_stype0;
@@ -79,6 +80,7 @@ module swc_port_rx_tb #(
     .ack_valid     (ack_valid),
     .ack_stype0    (ack_stype0),
     .ack_id        (ack_id),
+    .ack_more      (ack_more),
     .ack_ready     (ack_ready),
     .rcs_valid     (rcs_valid),
     .rcs_stype0    (rcs_stype0),
@@ -583,6 +585,15 @@ module swc_port_rx_tb #(
     restart_next = 1'b1;
     good_packet(5, 303);
     drain("restart after no credit");
+
+    // Link down and up between packets sets no restart mark
+    rx_rst_n[1] = 1'b0;
+    repeat (6) @(posedge rx_clk[1]);
+    rx_rst_n[1] = 1'b1;
+    wait (!link_up);
+    wait_link_up();
+    good_packet(7, 350);
+    drain("link up without mark");
 
     // Core reset in mid-packet, a route write in its first cycle after
     make_packet(next_ackid, 2'd0, 8'd4, 30, 304, packet);

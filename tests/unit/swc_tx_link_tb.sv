@@ -59,6 +59,7 @@ module swc_tx_link_tb;
   logic        ack_valid;
   logic [3:0]  ack_stype0;
   logic [5:0]  ack_id;
+  logic        ack_more;
   logic        ack_ready;
   logic        fifo_ready;
   logic        fifo_wr_ready;
@@ -81,6 +82,7 @@ module swc_tx_link_tb;
     .ack_valid         (ack_valid),
     .ack_stype0        (ack_stype0),
     .ack_id            (ack_id),
+    .ack_more          (ack_more),
     .ack_ready         (ack_ready),
     .fifo_ready        (fifo_ready),
     .fifo_wr_ready     (fifo_wr_ready),
@@ -143,6 +145,7 @@ module swc_tx_link_tb;
     ack_valid         = 1'b0;
     ack_stype0        = '0;
     ack_id            = '0;
+    ack_more          = 1'b0;
     errors            = 0;
     items_sent        = 0;
     acks_sent         = 0;
@@ -212,6 +215,7 @@ module swc_tx_link_tb;
         ack_valid  = $urandom_range(0, 99) < 8;
         ack_stype0 = 4'($urandom_range(0, 4));
         ack_id     = 6'($urandom);
+        ack_more   = $urandom_range(0, 99) < 30;
       end
       if (items_sent >= target_items) begin
         stimulus_done = 1'b1;
