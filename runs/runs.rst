@@ -1,0 +1,100 @@
+.. ==========================================================================
+.. runs.rst
+.. Table of layout runs of both levels
+.. ==========================================================================
+
+==========
+Layout runs
+==========
+
+Every layout run that decided something is listed below, with the commit
+of the flow it ran on. Timing is at SS with 5% derates and the
+specification's uncertainty. WNS, TNS and hold are the router's estimate
+at the stage reached unless the sign-off column gives the sign-off figure.
+Overflow is the global route's. A record of each run that changed the
+plan is kept beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 9 16 10 11 10 9 8 9 9
+
+   * - Run
+     - Level
+     - Change
+     - Stage
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Cell area um2
+   * - P1
+     - swc_port
+     - first outline 168.48 x 70.20 um, LVT clock tree
+     - views
+     - +161 (sign-off +171)
+     - 0
+     - +6.1 (sign-off -55.5, scan FF tx_data)
+     - 12
+     - 0
+     - 7,029.8
+   * - P2
+     - swc_port
+     - SLVT clock buffers
+     - route
+     - +93
+     - 0
+     - +6.1
+     - 4
+     - 0
+     -
+   * - P3
+     - swc_port
+     - all 247 pin registers found and placed in the pin band
+     - views
+     - +72
+     - 0
+     - +4.6
+     - 2
+     - 0
+     -
+   * - P4
+     - swc_port
+     - ports buffered, transmit hold repaired against the mean arrival
+     - views
+     - +72 (sign-off +92.5)
+     - 0
+     - +4.8 (sign-off +4.6)
+     - 3
+     - 0
+     - 7,147.3
+   * - T1
+     - swc_top
+     - centre strip 77.76 um, density 0.55
+     - global placement
+     - -2023
+     -
+     -
+     - 25,127
+     -
+     -
+   * - T2
+     - swc_top
+     - centre strip 95.04 um, density 0.45
+     - global placement
+     - -1612
+     -
+     -
+     - 3,313
+     -
+     -
+   * - T3
+     - swc_top
+     - SerDes port buffers removed
+     - clock tree
+     - -1005
+     - -17,416
+     - -345
+     - 53
+     -
+     - 116,590 (with partitions)
