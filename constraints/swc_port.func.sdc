@@ -33,11 +33,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # The layout flow sets ::sdc_flow to leave both test pins free, so that
 # placement and the clock tree repair shift paths for hold as well.
 if {[info exists ::sdc_flow] && $::sdc_flow} {
-  set_input_delay -clock core_clk 0 [get_ports {scan_en test_mode}]
-  # Every sign-off mode holds both test pins by case analysis, so the flow
-  # times no path from them. Leaving them free still times both inputs of
-  # every scan mux, which gives the shift paths their hold repair.
-  set_false_path -from [get_ports {scan_en test_mode}]
+  set_input_delay -clock core_clk 250 [get_ports {scan_en test_mode}]
 } else {
   # Functional mode holds scan shift off and lets every clock gate follow its enable
   set_case_analysis 0 [get_ports scan_en]

@@ -5,6 +5,8 @@
 
 # Times in ps, capacitance in fF.
 
+source /opt/signoff/sdc.tcl
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -35,11 +37,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # The layout flow sets ::sdc_flow to leave both test pins free, so that
 # placement and the clock tree repair shift paths for hold as well.
 if {[info exists ::sdc_flow] && $::sdc_flow} {
-  set_input_delay -clock core_clk 0 [get_ports {scan_en test_mode}]
-  # Every sign-off mode holds both test pins by case analysis, so the flow
-  # times no path from them. Leaving them free still times both inputs of
-  # every scan mux, which gives the shift paths their hold repair.
-  set_false_path -from [get_ports {scan_en test_mode}]
+  set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports {scan_en test_mode}]
+  # Shift runs every domain from its own clock at 100 MHz and both test
+  # pins are held by case analysis in every sign-off mode, so the flow
+  # leaves their paths into the lane and APB domains untimed.
+  set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks {*rx_clk* *tx_clk* apb_pclk}]
 } else {
   # Functional mode holds scan shift off and lets every clock gate follow its enable
   set_case_analysis 0 [get_ports scan_en]
@@ -86,7 +88,6 @@ foreach port {0 1 2 3 4 5 6 7} {
 # APB (apb_pclk)
 # ----------------------------------------------------------------------------
 
-source /opt/signoff/sdc.tcl
 set apb_side [at_mean_arrival apb_pclk]
 
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
