@@ -34,7 +34,7 @@ covers it. A row stays open until that test or run exists and passes.
        two allocations and eight returns per cycle; one link write per
        non-first cell, one descriptor write per packet.
      - bench ``test=workload``
-     - open
+     - open: 79.5% of line rate
    * - R2
      - 4-word packets on all ports bring 1.54 first words per cycle against
        one admission, nothing is retried and staging FIFOs overflow.
@@ -42,7 +42,7 @@ covers it. A row stays open until that test or run exists and passes.
      - Retry when the port's staging FIFO is above its threshold; a packet
        caught by a credit stall is ended bad, freed and not accepted.
      - bench ``test=short``
-     - open
+     - closed
    * - R3
      - A downstream retry of an old packet waits behind new words in the
        egress credit window and deadlocks the port.
@@ -50,7 +50,7 @@ covers it. A row stays open until that test or run exists and passes.
      - The egress drops words of unsent packets, the top pauses the output
        between packets, and replays are requested before new packets.
      - bench ``test=downstream``
-     - open
+     - closed
    * - R4
      - Plain Gray pointers of depth 6, 10 or 12 switch several bits at the
        wrap.
@@ -58,7 +58,7 @@ covers it. A row stays open until that test or run exists and passes.
      - Cyclic Gray sequence of 2 x depth states.
      - elastic buffer unit test at depths 6, 8, 10, 12 and the pointer
        assertion
-     - open
+     - closed
    * - R5
      - A reset of one side of a Gray FIFO leaves the other side reading
        stale entries.
@@ -66,14 +66,14 @@ covers it. A row stays open until that test or run exists and passes.
      - Each FIFO resets as one unit, not ready until both sides are out of
        reset and the synchronizers have refilled.
      - bench ``test=resets``
-     - open
+     - closed
    * - R6
      - The packet behind a retried one is linked before the retry reaches
        the ingress, and is delivered twice.
      - serious
      - The top drops later packets of the port until the restart mark.
      - bench ``test=retry``
-     - open
+     - closed
    * - R7
      - The top frees a bad packet's cells while the egress still holds it
        for replay.
@@ -81,26 +81,26 @@ covers it. A row stays open until that test or run exists and passes.
      - CRC status kept in the descriptor, only the egress returns cells.
      - bench ``test=errors`` and the free-cell check at the end of every
        run
-     - open
+     - closed
    * - R8
      - The buffer budget was worked at the best cell fill.
      - serious
      - Round trip derived at the worst fill (section 3.4 of the
        specification), about 150 ns.
      - bench ``test=workload`` at that round trip
-     - open
+     - open: line rate not reached at 150 ns
    * - R9
      - A 56 um center strip cannot carry the crossbar wiring.
      - serious
      - Strip height from the cut count at 65% track use, about 78 um.
      - first global route of the top
-     - open
+     - closed: 95.04 um strip
    * - R10
      - A 4-entry transmit FIFO runs dry as the clocks drift.
      - serious
      - 8 entries per lane.
      - underrun assertion, bench ``test=ppm``
-     - open
+     - closed
    * - R11
      - An APB access overlaps a short core reset and completes with old
        data.
@@ -108,67 +108,67 @@ covers it. A row stays open until that test or run exists and passes.
      - Minimum core reset width; the APB side raises a request only with
        the core out of reset and the acknowledge low.
      - bench ``test=resets``, APB bridge unit test
-     - open
+     - closed
    * - R12
      - A lost end delimiter joins two packets beyond 276 bytes and takes a
        sixth cell.
      - minor
      - The ingress ends a packet at word 36 as an error.
      - bench ``test=errors``
-     - open
+     - closed
    * - R13
      - Scan outputs tied low in the RTL differ from the stitched netlist.
      - minor
      - None in the design. Scan ports are inserted ports in the sign-off
        configuration and scan_en and test_mode are held at 0.
      - equivalence of the scan-stitched netlist
-     - open
+     - closed: placed netlist proved
    * - R14
      - The top's cell count was understated.
      - minor
      - Staging FIFOs are a unit of their own. The first synthesis sets the
        planned size.
      - cell count per unit at the first synthesis
-     - open
+     - open: top 85,159 cells against 48,000
    * - R15
      - The partition's flop count was low.
      - minor
      - Outline derived from about 9,000 flops.
      - first synthesis and the utilization check
-     - open
+     - closed
    * - R16
      - Boundary paths need hold cells that no count included.
      - minor
      - Port and boundary registers clocked within 20 ps; the top counts
        the hold cells.
      - boundary skew script, hold at FF
-     - open
+     - open: top not routed
    * - R17
      - The transport register stood in two places.
      - minor
      - Transport registers at the bank cluster, boundary registers
        opposite the partition.
      - first-word latency check
-     - open
+     - closed: 11 cycles
    * - R18
      - Ports also meet in the middle of a cell.
      - minor
      - Staging FIFOs and the egress start threshold sized for it.
      - bench ``test=workload`` reports the highest staging fill
-     - open
+     - closed: highest fill 11
    * - R19
      - A packet's length is known only at its end.
      - minor
      - Output and priority travel with the first word, length and status
        with the last.
      - interface specification section 3.2, the bench
-     - open
+     - closed
    * - R20
      - One congested output takes the whole buffer.
      - minor
      - Programmable cap of queued cells per output.
      - bench ``test=retry``
-     - open
+     - closed
    * - S1
      - The partner retries a priority-0 packet until it receives a
        priority-3 response that waits behind the replay, and both links
@@ -177,7 +177,7 @@ covers it. A row stays open until that test or run exists and passes.
      - Retransmission by priority with ackIDs assigned again, and the
        output paused only for priorities at or below the pending replays.
      - bench ``test=downstream``, link model
-     - open
+     - closed
    * - S2
      - A corrupted restart-from-retry, or a lane reset during a pending
        retry, leaves the top dropping the port's packets until a core
@@ -186,7 +186,7 @@ covers it. A row stays open until that test or run exists and passes.
      - The ingress marks the first packet after every recovery and the top
        leaves its drop state on that mark.
      - bench ``test=recovery``, link model
-     - open
+     - closed
    * - S3
      - 8-word packets always start in one bank, so one free-map group
        empties while 224 cells are free and an accepted packet has no cell.
@@ -194,14 +194,14 @@ covers it. A row stays open until that test or run exists and passes.
      - Allocation moves to the next group with a free cell and the port's
        next request follows it.
      - bench ``test=group``, queue model
-     - open
+     - closed
    * - S4
      - A per-output cap filled with priority-0 cells refuses the priority-3
        response that would drain them.
      - serious
      - Cap per output and priority, counting reserved cells.
      - bench ``test=retry``, queue model
-     - open
+     - closed
    * - S5
      - Packets read from the queue but not yet sent are lost or cut short
        on a downstream retry.
@@ -209,4 +209,31 @@ covers it. A row stays open until that test or run exists and passes.
      - Packets enter the outstanding table at their first word and unsent
        ones are replayed too; the top pauses only between packets.
      - bench ``test=downstream``
-     - open
+     - closed
+
+2. Model counterexamples
+========================
+
+The Murphi models (doc/models.rst) gave nine counterexamples against the
+first rules. Each changed the specification, and each is listed below with
+the test that runs it on the RTL.
+
+=====  ==============================================  =====================
+Case   Rule taken into the specification               Test on the RTL
+=====  ==============================================  =====================
+L1     ackIDs assigned again at retransmission         bench
+                                                       ``test=downstream``
+L2     open priorities ahead of replays                bench
+                                                       ``test=downstream``
+L3     restart mark after every recovery               bench
+                                                       ``test=recovery``
+L4     no restart mark at link up                      receive-side unit
+                                                       bench, lane reset case
+L5     link timeout sends link-request again           none: the bench never
+                                                       corrupts an
+                                                       acknowledgment (open)
+L6     packet-retry retires earlier packets            none directed (open)
+Q1     allocation falls back to another group          bench ``test=group``
+Q2     one link write per cycle                        none directed (open)
+Q3     enqueue sees the same cycle's end               none directed (open)
+=====  ==============================================  =====================

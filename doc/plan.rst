@@ -162,40 +162,55 @@ replays are requested by the egress.
 5.1 Partition
 -------------
 
-The partition's storage dominates its size. The flip-flop estimate is
-listed below.
+The partition's storage dominates its size. The first synthesis at
+``EB_DEPTH`` 6 gave the counts listed below (slow corner, registers kept
+by name).
 
-===============================  ==========================  =======
-Storage                          Organization                Flops
-===============================  ==========================  =======
-elastic buffers                  4 lanes x 8 x 66            2,112
-transmit FIFO                    4 lanes x 8 x 66            2,112
-route table                      256 x 4                     1,024
-outstanding table                32 x (5 x 8 + 16)           1,792
-egress buffer                    16 x 80                     1,280
-descramblers and scramblers      8 x 58                      464
-pipeline and control             about                       1,200
-total                                                        10,000
-===============================  ==========================  =======
+===============================  =======  =========
+Unit                             Cells    Registers
+===============================  =======  =========
+egress control                   13,801   3,384
+transmit FIFO                    5,618    2,658
+elastic buffers (4)              2,466    1,704
+route lookup                     2,312    1,100
+lane align                       1,733    348
+partition pin registers          1,385    247
+receive link                     1,377    393
+lane receive (4)                 1,360    508
+port registers                   1,260    313
+ingress control                  1,188    357
+whole partition                  33,774   11,427
+===============================  =======  =========
 
-``EB_DEPTH`` sets the elastic buffer entries per lane (default 8, accepted
-range 6 to 12). It is set inside ``swc_port`` and never overridden at the
-top. Skew tolerance follows the depth, throughput does not.
+The partition is 35% above the plan's 25,000 cells, mostly in the egress
+control, whose outstanding table holds 32 packets with five cell indices
+each beside a 16-word buffer. ``EB_DEPTH`` sets the elastic buffer entries
+per lane (accepted range 6 to 12). It moves about 260 to 400 cells per
+entry, so no depth brings the partition to 25,000. It is set to 6, the
+depth nearest the plan, and the receive side absorbs 20 ns of lane skew at
+that depth. Skew tolerance follows the depth, throughput does not.
+
+The top synthesizes to 85,159 cells and 20,368 registers of its own, with
+the partitions as black boxes. The staging FIFOs alone take 25,893 cells
+(8 ports of 16 words with two read ports), against 4,000 in the plan.
 
 5.2 Outline
 -----------
 
-About 9,000 scan flip-flops at 0.36 um2 and 16,000 other cells at 0.09 um2
-give 4,700 um2 of cell area per partition, so 8,100 um2 at 58%
-utilization. The center strip height C follows from the wiring that crosses
-it. A cut through the middle of the bank row is crossed by every port's
-write bus and every bank's read data, about 1,100 data wires and 1,400 with
-control. Only M4 and M6 run horizontally in the top, and only M6 over the
-macros. At 65% track use this needs C of about 78 um. With four partitions
-of width W along each long edge, 8 um channels, a 4 um clock corridor and a
-3:1 outline, W is about 138 um and the partition height D about 58 um. The
-die is about 584 x 194 um. The outline is redone from the first synthesis
-and the first global route's congestion map and fixes at RTL freeze.
+The partition's cell area is 5,681 um2 after synthesis and 6,558 um2
+after the scan swap (11,427 flip-flops at 0.0729 um2 each) and the taps. At
+58% utilization this needs 11,316 um2 of core. With W = 2.4 D the
+partition is 168.48 x 70.20 um, in whole sites and rows.
+
+The die width is the clock corridor, four partitions, three channels and
+an edge margin: 4.32 + 4 x 168.48 + 3 x 8.208 + 4.32 = 707.184 um. The
+centre strip is set by wiring, not by cells. A cut through the middle of
+the bank row is crossed by every port's write bus and every bank's read
+data, about 1,100 data wires and 1,400 with control, on M4 and M6. The
+strip's own cells fill only 28% of it. A 77.76 um strip overflowed by
+25,127 at the first global route, nearly all horizontally over the bank
+row, and 95.04 um brought this to 53 after the clock tree. The die is
+therefore 707.184 x 235.44 um (2 x 70.20 + 95.04), a ratio of 3.0.
 
 6. Floorplan
 ============
