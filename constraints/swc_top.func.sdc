@@ -118,8 +118,8 @@ proc chain_clock {chain} {
 for {set chain 0} {$chain < 113} {incr chain} {
   set clock  [chain_clock $chain]
   set period [get_property [get_clocks $clock] period]
-  set_input_delay  -clock $clock [expr {0.2 * $period}] [get_ports "scan_in\[$chain\]"]
-  set_output_delay -clock $clock [expr {0.2 * $period}] [get_ports "scan_out\[$chain\]"]
+  set_input_delay  {*}[at_mean_arrival $clock] [expr {0.2 * $period}] [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}[at_mean_arrival $clock] [expr {0.2 * $period}] [get_ports "scan_out\[$chain\]"]
 }
 
 # ----------------------------------------------------------------------------

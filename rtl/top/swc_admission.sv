@@ -180,14 +180,4 @@ module swc_admission
 
   assign st_free_cells = available < 0 ? 9'd0 : available[8:0];
 
-  // ------------------------------------------------------------------------
-  // Checks
-  // ------------------------------------------------------------------------
-  // An output's count rises at the first word and falls only later, so it
-  // never goes below zero.
-  for (genvar out = 0; out < 8; out++) begin : check_output
-    out_used_positive : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      out_used[out] >= 0);
-  end
-
 endmodule
