@@ -68,6 +68,16 @@ plan is kept beside this table.
      - 3
      - 0
      - 7,147.3
+   * - P5
+     - swc_port
+     - RTL of the egress and transmit link rework, flow from make
+     - sign-off
+     - +113 (sign-off +134.6)
+     - 0
+     - +6.0 (sign-off +5.3)
+     - 0 after routing
+     - 0
+     - 7,069.7
    * - T1
      - swc_top
      - centre strip 77.76 um, density 0.55
