@@ -52,6 +52,8 @@ module swc_queue_mgr (
   output logic [31:0][5:0] queue_tail_len,
   output logic [31:0]      queue_tail_bad,
   output logic [31:0]      queue_owed,
+  output logic [31:0]      queue_pair,
+  output logic [31:0][2:0] queue_tail_src,
 
   // Packet end for the cell counts
   output logic             end_valid,
@@ -78,6 +80,10 @@ module swc_queue_mgr (
   // still owed in a queue, so a reader never fetches one early.
   logic [31:0][3:0] owed;
   logic [31:0][2:0] tail_src;
+
+  // The packet enqueued before the tail. When it is the head, the head's
+  // successor is the tail, so a reader can dequeue without the descriptor.
+  logic [31:0][7:0] before_tail;
 
   // Per writer: successor of the open packet, end of the last packet and
   // one descriptor write slot
@@ -208,6 +214,7 @@ module swc_queue_mgr (
       queue_tail_bad  <= '0;
       owed            <= '0;
       tail_src        <= '0;
+      before_tail     <= '0;
       succ_valid      <= '0;
       succ            <= '0;
       ended           <= '0;
@@ -302,10 +309,12 @@ module swc_queue_mgr (
           queue_head_open[index] <= 1'b1;
           queue_head_src[index]  <= enq_port;
         end else if (queue_tail_open[index]) begin
+          before_tail[index]          <= queue_tail[index];
           succ_valid[tail_src[index]] <= 1'b1;
           succ[tail_src[index]]       <= packet;
           owed_add[index] = 4'd1;
         end else begin
+          before_tail[index]   <= queue_tail[index];
           slot_valid[enq_port] <= 1'b1;
           slot_addr[enq_port]  <= queue_tail[index];
           slot_data[enq_port]  <= {packet, queue_tail_len[index], queue_tail_bad[index], 1'b0};
@@ -327,9 +336,14 @@ module swc_queue_mgr (
   end
 
   always_comb begin
-    for (int queue = 0; queue < 32; queue++)
+    for (int queue = 0; queue < 32; queue++) begin
       queue_owed[queue] = owed[queue] != 4'd0;
+      queue_pair[queue] = queue_valid[queue] && queue_head[queue] != queue_tail[queue]
+                          && queue_head[queue] == before_tail[queue];
+    end
   end
+
+  assign queue_tail_src = tail_src;
 
   // ------------------------------------------------------------------------
   // RAM ports

@@ -17,6 +17,8 @@ module swc_read_port (
   input  logic [3:0][5:0] queue_tail_len,
   input  logic [3:0]      queue_tail_bad,
   input  logic [3:0]      queue_owed,
+  input  logic [3:0]      queue_pair,
+  input  logic [3:0][2:0] queue_tail_src,
 
   // Writer progress
   input  logic [7:0][5:0] writer_words,
@@ -111,6 +113,31 @@ module swc_read_port (
   logic       withdraw;
   logic       pick_closed;
   logic [5:0] pick_words;
+  logic       succ_ready;
+  logic [7:0] succ_cell;
+  logic       same_pick;
+  logic       start_pick;
+  logic [7:0] start_head;
+  logic       start_open;
+  logic [2:0] start_source;
+  logic       start_closed;
+  logic [5:0] start_len;
+  logic       start_bad;
+  logic [5:0] start_words;
+  logic       start_known;
+
+  logic       ahead_valid;
+  logic       ahead_pending;
+  logic [7:0] ahead_head;
+  logic [5:0] ahead_len;
+  logic       ahead_bad;
+  logic [7:0] ahead_succ;
+  logic       other_valid;
+  logic [1:0] other_prio;
+  logic       ahead_want;
+  logic [7:0] ahead_target;
+  logic       desc_own;
+  logic       desc_ahead;
 
   // ------------------------------------------------------------------------
   // Words that may be read
@@ -141,15 +168,21 @@ module swc_read_port (
   assign link_req  = mode == READ && !link_busy && !next_ok
                      && (current_valid ? cell_end < {1'b0, limit} : word < limit);
   assign link_addr = current;
-  assign desc_req  = mode != IDLE && !replay && !succ_known && !desc_busy && !follow_live
-                     && !is_tail && !queue_owed[prio];
-  assign desc_addr = head;
+  assign desc_own   = mode != IDLE && !replay && !(succ_ready && len_known) && !desc_busy && !follow_live
+                      && !is_tail && !queue_owed[prio];
+  assign desc_ahead = mode == READ && !desc_own && !desc_busy && ahead_want && !(ahead_valid && ahead_head == ahead_target);
+  assign desc_req   = desc_own || desc_ahead;
+  assign desc_addr  = desc_own ? head : ahead_target;
+
+  // Successor of the packet being read
+  assign succ_ready = succ_known || !replay && queue_pair[prio];
+  assign succ_cell  = succ_known ? succ : queue_tail[prio];
 
   // Dequeue
-  assign deq_req      = mode == DONE && !replay && (succ_known || is_tail);
+  assign deq_req      = mode == DONE && !replay && (succ_ready || is_tail);
   assign deq_prio     = prio;
-  assign deq_has_succ = succ_known;
-  assign deq_succ     = succ;
+  assign deq_has_succ = succ_ready;
+  assign deq_succ     = succ_cell;
   assign deq_cells    = cells;
 
   // Strict priority pick, 3 highest. While a packet is dequeued its own
@@ -179,6 +212,14 @@ module swc_read_port (
   assign done_pick  = mode == DONE && !replay && deq_ack && !link_busy && !desc_busy
                       && pick_valid && (!deq_has_succ || pick_prio > prio);
   assign take_pick  = idle_ready && pick_valid || done_pick;
+
+  // A successor at its queue's tail is started in the dequeue cycle from
+  // the tail state, which saves the cycle in IDLE between two packets of
+  // one queue.
+  assign same_pick  = mode == DONE && !replay && deq_ack && deq_has_succ && !link_busy && !desc_busy
+                      && !pause[prio] && (succ_cell == queue_tail[prio] || ahead_valid && ahead_head == succ_cell)
+                      && !(pick_valid && pick_prio > prio);
+  assign start_pick = take_pick || same_pick;
   assign take_replay = idle_ready && replay_pending && !pick_valid;
 
   // A closed packet at its queue's tail has its length in the queue
@@ -186,6 +227,89 @@ module swc_read_port (
   assign pick_closed = queue_tail[pick_prio] == queue_head[pick_prio] && !queue_tail_open[pick_prio]
                        && !queue_head_open[pick_prio];
   assign pick_words  = writer_words[queue_head_src[pick_prio]];
+
+  // Descriptor read ahead. While a packet is read, the descriptor of the
+  // packet expected next is fetched, so that a closed packet behind others
+  // in its queue starts without waiting for its length.
+  always_comb begin
+    other_valid = 1'b0;
+    other_prio  = '0;
+    for (int level = 0; level < 4; level++)
+      if (queue_valid[level] && !pause[level] && 2'(level) != prio) begin
+        other_valid = 1'b1;
+        other_prio  = 2'(level);
+      end
+  end
+
+  always_comb begin
+    ahead_want   = 1'b0;
+    ahead_target = queue_head[other_prio];
+    if (mode != IDLE && !replay) begin
+      if (other_valid && (other_prio > prio || !succ_ready)) begin
+        ahead_want = !queue_head_open[other_prio] && queue_head[other_prio] != queue_tail[other_prio]
+                     && !queue_owed[other_prio];
+      end else if (succ_ready) begin
+        ahead_target = succ_cell;
+        ahead_want   = succ_cell != queue_tail[prio] && !queue_owed[prio];
+      end
+    end
+  end
+
+  // Packet started at the pick
+  always_comb begin
+    if (same_pick && succ_cell != queue_tail[prio]) begin
+      start_head   = succ_cell;
+      start_open   = 1'b0;
+      start_source = queue_tail_src[prio];
+      start_closed = 1'b0;
+    end else if (same_pick) begin
+      start_head   = queue_tail[prio];
+      start_open   = queue_tail_open[prio];
+      start_source = queue_tail_src[prio];
+      start_closed = !queue_tail_open[prio];
+    end else begin
+      start_head   = queue_head[pick_prio];
+      start_open   = queue_head_open[pick_prio];
+      start_source = queue_head_src[pick_prio];
+      start_closed = pick_closed;
+    end
+    start_len   = same_pick ? queue_tail_len[prio] : queue_tail_len[pick_prio];
+    start_bad   = same_pick ? queue_tail_bad[prio] : queue_tail_bad[pick_prio];
+    start_words = writer_words[start_source];
+    start_known = ahead_valid && ahead_head == start_head && !start_open && !start_closed;
+  end
+
+  // ------------------------------------------------------------------------
+  // Read-ahead descriptor
+  // ------------------------------------------------------------------------
+  // The entry is dropped at every packet start. The packet it describes can
+  // leave its queue only through this reader's own pick, so the entry never
+  // outlives the cell it names.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead_valid   <= 1'b0;
+      ahead_pending <= 1'b0;
+      ahead_head    <= '0;
+      ahead_len     <= '0;
+      ahead_bad     <= 1'b0;
+      ahead_succ    <= '0;
+    end else begin
+      if (desc_ack && desc_ahead) begin
+        ahead_pending <= 1'b1;
+        ahead_valid   <= 1'b0;
+        ahead_head    <= ahead_target;
+      end
+      if (desc_valid && ahead_pending) begin
+        ahead_pending <= 1'b0;
+        ahead_valid   <= 1'b1;
+        ahead_succ    <= desc_data[15:8];
+        ahead_len     <= desc_data[7:2];
+        ahead_bad     <= desc_data[1];
+      end
+      if (start_pick || take_replay)
+        ahead_valid <= 1'b0;
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Credits and replay requests
@@ -261,6 +385,12 @@ module swc_read_port (
         end
 
         READ, DONE: begin
+          // Successor from the queue state
+          if (!replay && !succ_known && queue_pair[prio]) begin
+            succ       <= queue_tail[prio];
+            succ_known <= 1'b1;
+          end
+
           // End information
           if (!len_known && !replay) begin
             if (follow_live && writer_ending[source]) begin
@@ -275,8 +405,9 @@ module swc_read_port (
           end
           if (desc_ack)
             desc_busy <= 1'b1;
-          if (desc_valid) begin
-            desc_busy  <= 1'b0;
+          if (desc_valid)
+            desc_busy <= 1'b0;
+          if (desc_valid && !ahead_pending) begin
             succ       <= desc_data[15:8];
             succ_known <= 1'b1;
             if (!len_known) begin
@@ -339,31 +470,38 @@ module swc_read_port (
       endcase
 
       // Packet pick
-      if (take_pick) begin
+      if (start_pick) begin
         mode          <= READ;
         replay        <= 1'b0;
-        prio          <= pick_prio;
-        head          <= queue_head[pick_prio];
-        current       <= queue_head[pick_prio];
+        prio          <= same_pick ? prio : pick_prio;
+        head          <= start_head;
+        current       <= start_head;
         current_valid <= 1'b1;
         next_ok       <= 1'b0;
         succ_known    <= 1'b0;
         word          <= '0;
         cells         <= 3'd1;
-        follow        <= queue_head_open[pick_prio];
-        source        <= queue_head_src[pick_prio];
-        if (pick_closed) begin
-          len       <= queue_tail_len[pick_prio];
-          bad       <= queue_tail_bad[pick_prio];
+        follow        <= start_open;
+        source        <= start_source;
+        if (start_known) begin
+          len        <= ahead_len;
+          bad        <= ahead_bad;
+          len_known  <= 1'b1;
+          succ       <= ahead_succ;
+          succ_known <= 1'b1;
+          req_valid  <= credits != 5'd0;
+        end else if (start_closed) begin
+          len       <= start_len;
+          bad       <= start_bad;
           len_known <= 1'b1;
           req_valid <= credits != 5'd0;
         end else begin
-          len       <= pick_words;
-          bad       <= writer_bad[queue_head_src[pick_prio]];
-          len_known <= queue_head_open[pick_prio] && writer_ending[queue_head_src[pick_prio]];
-          req_valid <= queue_head_open[pick_prio] && pick_words != 6'd0 && credits != 5'd0;
+          len       <= start_words;
+          bad       <= writer_bad[start_source];
+          len_known <= start_open && writer_ending[start_source];
+          req_valid <= start_open && start_words != 6'd0 && credits != 5'd0;
         end
-        req_bank <= queue_head[pick_prio][2:0];
+        req_bank <= start_head[2:0];
       end
     end
   end

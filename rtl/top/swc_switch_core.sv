@@ -496,6 +496,8 @@ module swc_switch_core
   logic [31:0][5:0] queue_tail_len;
   logic [31:0]      queue_tail_bad;
   logic [31:0]      queue_owed;
+  logic [31:0]      queue_pair;
+  logic [31:0][2:0] queue_tail_src;
   logic             link_wr_en;
   logic [7:0]       link_wr_slot;
   logic [15:0]      link_wr_data;
@@ -552,6 +554,8 @@ module swc_switch_core
     .queue_tail_len  (queue_tail_len),
     .queue_tail_bad  (queue_tail_bad),
     .queue_owed      (queue_owed),
+    .queue_pair      (queue_pair),
+    .queue_tail_src  (queue_tail_src),
     .end_valid       (end_valid),
     .end_dest        (end_dest),
     .end_count       (end_count),
@@ -607,6 +611,8 @@ module swc_switch_core
       .queue_tail_len  (queue_tail_len[4*out +: 4]),
       .queue_tail_bad  (queue_tail_bad[4*out +: 4]),
       .queue_owed      (queue_owed[4*out +: 4]),
+      .queue_pair      (queue_pair[4*out +: 4]),
+      .queue_tail_src  (queue_tail_src[4*out +: 4]),
       .writer_words    (writer_words),
       .writer_ending   (writer_ending),
       .writer_bad      (end_bad),
