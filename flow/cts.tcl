@@ -43,7 +43,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 if {$::design eq "swc_top"} {
-  release_test_ports
+  prepare_level_repair
 }
 estimate_parasitics -placement
 

@@ -11,7 +11,10 @@ set netlist        $build_dir/synth.v
 set sdc_file       constraints/swc_top.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC*}
 
-set port_dir $build_dir/../swc_port
+# The partition's views are named by absolute path, because the GDS merge
+# looks for a relative LEF path from the DEF's folder. Without its LEF the
+# merge put the mirrored row of partitions over the center strip.
+set port_dir [file normalize $build_dir/../swc_port]
 set macro_views [dict create \
   fakeregfile_128x64 [dict create \
     lef  $platform/lef/fakeregfile_128x64.lef \
@@ -254,11 +257,9 @@ source flow/top_boundary.tcl
 # Clock tree
 # --------------------------------------------------------------------------
 
-# Times are in ps, the unit of the kit's Liberty. The partitions' clock
-# pins are balanced by the insertion delay that their timing views give.
-# The first tree in LVT reached the top's flops 900 ps after the corner pin
-# at the slow corner, over 16 levels, so the tree is built in SLVT as at
-# the partition.
+# Times are in ps, the unit of the kit's Liberty. The first tree in LVT
+# reached the top's flops 900 ps after the corner pin at the slow corner,
+# over 16 levels, so the leaf trees are built in SLVT as at the partition.
 set cts_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer  BUFx12_ASAP7_75t_SL
 set cts_clock_layer  M5
@@ -270,16 +271,23 @@ set setup_margin     0
 # pin's buffer sits just beyond the boundary register band, and the tap of
 # the top's own registers in that half column trunk_tap_depth from the
 # edge. The partition's tree puts its port registers 201 to 204 ps behind
-# its clock pin at the slow corner (extracted). The leaf trees of the taps
-# came 168 to 181 ps behind the pin, so each tap gets delay buffers, listed
-# by port, of about 17 ps each.
+# its clock pin at the slow corner and 116 to 121 ps at the fast one, so
+# each tap gets delay buffers of about 17 ps, listed by port, until its
+# leaf tree arrives as late. Taps 5 and 6 drive the register file clock
+# pins and need one less.
 set trunk_buffer_cell BUFx16f_ASAP7_75t_SL
 set trunk_step        120.0
 set trunk_corner_y    1.0
 set trunk_pin_offset  6.0
 set trunk_tap_depth   16.0
-set tap_delay_buffers {2 1 2 2 2 2 2 2}
+set tap_delay_buffers {3 3 3 3 3 2 2 3}
+
+# The width table of M6 and M7 allows 0.032 um and then 0.16 um, so the
+# router narrowed a trunk of twice the width to the least one. The trunk
+# takes the next legal width at twice the spacing.
 set trunk_layers      M6:M7
+set trunk_width       0.16
+set trunk_spacing     *2
 set trunk_rule        clock_trunk
 source flow/top_clock.tcl
 

@@ -284,6 +284,7 @@ proc build_core_trunk {} {
     $iterm connect [lindex $best 1]
     incr moved
   }
+
   # Tap nets belong to the tree builder, which must stay free to buffer them
   set tap_nets [lmap tap $trunk_taps {lindex $tap 0}]
   set held {}
@@ -305,14 +306,13 @@ proc build_core_trunk {} {
   puts "clock trunk: [llength $trunk_insts] buffers, [llength $trunk_taps] taps, $moved sinks moved to taps"
 }
 
-# Double width and spacing on M6 and M7. The rule stays in the database,
-# the layer range is given again in every session that routes.
+# The rule stays in the database, the layer range is given again in every
+# session that routes.
 proc route_core_trunk {} {
-  global trunk_layers trunk_rule
+  global trunk_layers trunk_rule trunk_width trunk_spacing
   set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
   if {[$block findNonDefaultRule $trunk_rule] eq "NULL"} {
-    create_ndr -name $trunk_rule -width "$trunk_layers *2" -spacing "$trunk_layers *2"
+    create_ndr -name $trunk_rule -width "$trunk_layers $trunk_width" -spacing "$trunk_layers $trunk_spacing"
   }
   set names {}
   foreach net [$block getNets] {
@@ -325,6 +325,8 @@ proc route_core_trunk {} {
   puts "clock trunk: [llength $names] nets on $trunk_layers"
 }
 
+# Leaf trees grow from the taps only, so the trunk stays as placed. The
+# APB clock gets an ordinary tree.
 proc build_clock_trees {} {
   global trunk_taps cts_buffers cts_root_buffer cts_max_skew
   build_core_trunk
@@ -337,9 +339,15 @@ proc build_clock_trees {} {
     -max_skew $cts_max_skew
 }
 
-# scan_en and test_mode are held by case analysis in both sign-off modes.
-# In the flow they stand on core_clk with a plain delay, which asks hold
-# buffers on every scan enable, so their paths are left untimed here.
-proc release_test_ports {} {
-  set_false_path -from [get_ports {scan_en test_mode}]
+# --------------------------------------------------------------------------
+# Repair after the trees
+# --------------------------------------------------------------------------
+
+# Every path from a partition port register to the top's boundary register
+# misses hold at the fast corner by about 15 ps with matched clocks, since
+# OCV on the two trees outweighs clock-to-output. The kit's hold cells give
+# that delay in one cell where buffers took two, and the boundary band has
+# no room for twice as many.
+proc prepare_level_repair {} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
