@@ -7,7 +7,9 @@ FLOW_BUILD   ?= build
 FLOW_STAMPS  := $(FLOW_BUILD)/stamps
 
 SDC_swc_port ?= constraints/swc_port.sdc
+SDC_DEPS_swc_port ?= constraints/swc_port.func.sdc
 SDC_swc_top  ?= constraints/swc_top.sdc
+SDC_DEPS_swc_top  ?= constraints/swc_top.func.sdc
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -42,7 +44,7 @@ $(1)_CFG := flow/$(1).cfg.tcl $(FLOW_COMMON) $(if $(filter swc_top,$(1)),$(wildc
 $(1)_LOG := $(FLOW_BUILD)/$(1)/logs
 $(1)_RUN  = mkdir -p $$($(1)_LOG) && DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) SDC_FILE=$$(SDC_$(1))
 
-$$($(1)_DIR)/2_1_floorplan.odb: $$(call flow_stamps,$$($(1)_DIR)/synth.v $$(SDC_$(1)) flow/floorplan.tcl $$($(1)_CFG) $(3))
+$$($(1)_DIR)/2_1_floorplan.odb: $$(call flow_stamps,$$($(1)_DIR)/synth.v $$(SDC_$(1)) $$(SDC_DEPS_$(1)) flow/floorplan.tcl $$($(1)_CFG) $(3))
 	$$($(1)_RUN) $$(call place_and_route,flow/floorplan.tcl,$$($(1)_LOG)/$$(notdir $$(@:.odb=.log))) > /dev/null \
 	  || (tail -20 $$($(1)_LOG)/$$(notdir $$(@:.odb=.log)); exit 1)
 
