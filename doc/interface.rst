@@ -256,7 +256,8 @@ The transmitter sends an ALIGN column first after its reset and then every
 256th column. The receiver is aligned when all four lanes present ALIGN in
 one column. ALIGN on some but not all lanes of a column, an invalid sync
 header, or a lane that is not ready takes the link down; it comes up again
-at the next ALIGN column. ALIGN and IDLE blocks carry no stream content.
+at the next ALIGN column. ALIGN and IDLE blocks carry no stream content,
+and their bits [55:0] are 0.
 
 A control symbol (CSYM) carries:
 

@@ -15,9 +15,11 @@ module swc_apb_driver (
   input  logic        pslverr
 );
 
-  int timeout_cycles = 400;
-  int accesses;
-  int hangs;
+  int      timeout_cycles = 400;
+  int      accesses;
+  int      hangs;
+  bit      busy;
+  realtime last_end = -1.0;
 
   initial begin
     psel    = 1'b0;
@@ -31,7 +33,14 @@ module swc_apb_driver (
   task automatic transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                           output logic [31:0] rdata, output bit error, output bit timed_out);
     int cycles;
-    @(negedge pclk);
+
+    // One access at a time; a transfer that follows another at once keeps
+    // psel high for its setup phase
+    while (busy)
+      @(negedge pclk);
+    busy = 1;
+    if ($realtime != last_end)
+      @(negedge pclk);
     psel    = 1'b1;
     penable = 1'b0;
     pwrite  = write;
@@ -52,8 +61,10 @@ module swc_apb_driver (
     rdata = prdata;
     error = pslverr;
     @(negedge pclk);
-    psel    = 1'b0;
-    penable = 1'b0;
+    psel     = 1'b0;
+    penable  = 1'b0;
+    last_end = $realtime;
+    busy     = 0;
     accesses++;
   endtask
 

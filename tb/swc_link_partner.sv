@@ -105,6 +105,13 @@ module swc_link_partner
   int           accepted_count;
   realtime      stopped_since;
 
+  // Retransmission order, by packet key in order of first sight
+  int           first_index[int];
+  int           distinct_count;
+  bit           answered_once[int];
+  int           pending_key[$];
+  int           pending_prio[$];
+
   // Column store shared by the lanes
   logic [3:0][66:0] columns[$];
   logic [66:0]  lane_data[4];
@@ -132,6 +139,12 @@ module swc_link_partner
       stype0 = ack_queue[0].stype0;
       param  = ack_queue[0].param;
       void'(ack_queue.pop_front());
+      case (stype0)
+        ACK_ACCEPTED:     ctl.sent_accept_symbols++;
+        ACK_RETRY:        ctl.sent_retry_symbols++;
+        ACK_NOT_ACCEPTED: ctl.sent_nack_symbols++;
+        default: ;
+      endcase
     end
     payload = make_symbol(stype0, param, stype1);
     if (corrupt)
@@ -327,6 +340,7 @@ module swc_link_partner
   endfunction
 
   function automatic void retire(int count);
+    ctl.retired_packets += count;
     for (int i = 0; i < count; i++) begin
       ctl.scoreboard.accepted(outstanding[0].packet);
       void'(outstanding.pop_front());
@@ -405,15 +419,70 @@ module swc_link_partner
     ack_queue.push_back('{$realtime + delay, stype0, param});
   endfunction
 
+  function automatic int key_of(logic [63:0] word);
+    return int'(word[41:39]) * 65536 + int'(word[38:23]);
+  endfunction
+
+  function automatic void note_seen(int key);
+    if (!first_index.exists(key)) begin
+      first_index[key] = distinct_count;
+      distinct_count++;
+    end
+  endfunction
+
+  function automatic int pending_position(int key);
+    foreach (pending_key[i])
+      if (pending_key[i] == key)
+        return i;
+    return -1;
+  endfunction
+
+  // A packet seen while this side is stopped must come again
+  function automatic void add_pending(logic [63:0] word);
+    int key;
+    key = key_of(word);
+    note_seen(key);
+    if (ctl.check_replay_order && pending_position(key) < 0) begin
+      pending_key.push_back(key);
+      pending_prio.push_back(int'(word[57:56]));
+    end
+  endfunction
+
+  // Retransmissions leave highest priority first and in first order within
+  // a priority, and no new packet at or below a waiting priority passes them
+  function automatic void check_replay(int key, int prio);
+    int position;
+    position = pending_position(key);
+    foreach (pending_key[i]) begin
+      if (i == position)
+        continue;
+      if (pending_prio[i] > prio || (pending_prio[i] == prio && (position < 0 || i < position))) begin
+        fail($sformatf("packet %0d/%0d prio %0d arrived before packet %0d/%0d prio %0d that waits for retransmission",
+                       key / 65536, key % 65536, prio, pending_key[i] / 65536, pending_key[i] % 65536,
+                       pending_prio[i]));
+        break;
+      end
+    end
+    if (position >= 0) begin
+      pending_key.delete(position);
+      pending_prio.delete(position);
+    end
+  endfunction
+
   function automatic void end_packet();
     int  ack_id;
     bit  do_retry;
     bit  do_nack;
+    int  key;
+    int  index;
+    bit  was_pending;
     in_packet = 0;
-    if (retry_stopped || error_stopped)
-      return;
     if (packet_words.size() == 0)
       return;
+    if (retry_stopped || error_stopped) begin
+      add_pending(packet_words[0]);
+      return;
+    end
     ack_id = int'(packet_words[0][63:58]);
     if (packet_words.size() > 35 || packet_remainder(packet_words) != 16'd0) begin
       if (!ctl.expect_rx_loss)
@@ -439,11 +508,23 @@ module swc_link_partner
     accepted_count++;
     do_retry = 0;
     do_nack  = 0;
+    key      = key_of(packet_words[0]);
+    note_seen(key);
+    was_pending = pending_position(key) >= 0;
+    if (ctl.check_replay_order)
+      check_replay(key, int'(packet_words[0][57:56]));
+    index = first_index[key];
+    if (index < 32 && !answered_once.exists(key)) begin
+      answered_once[key] = 1;
+      do_retry = ctl.retry_index_mask[index];
+      do_nack  = ctl.nack_index_mask[index];
+    end
     if (packet_words[0][57:56] == 2'd3)
       ctl.high_seen = 1;
     if (ctl.retry_low_until_high && !ctl.high_seen && packet_words[0][57:56] == 2'd0)
       do_retry = 1;
-    if (ctl.retry_next > 0) begin
+    if (do_retry || do_nack) begin
+    end else if (ctl.retry_next > 0) begin
       ctl.retry_next--;
       do_retry = 1;
     end else if (ctl.nack_next > 0) begin
@@ -453,6 +534,15 @@ module swc_link_partner
       do_retry = 1;
     end else if (ctl.nack_every > 0 && accepted_count % ctl.nack_every == 0) begin
       do_nack = 1;
+    end
+    if ((do_retry || do_nack) && ctl.check_replay_order) begin
+      if (was_pending) begin
+        pending_key.push_front(key);
+        pending_prio.push_front(int'(packet_words[0][57:56]));
+      end else begin
+        pending_key.push_back(key);
+        pending_prio.push_back(int'(packet_words[0][57:56]));
+      end
     end
     if (do_retry) begin
       queue_ack(ACK_RETRY, ack_id, 0.0);
@@ -502,15 +592,21 @@ module swc_link_partner
           end_packet();
       end
       DELIM_STOMP: begin
+        if (in_packet && packet_words.size() > 0 && (retry_stopped || error_stopped))
+          add_pending(packet_words[0]);
         in_packet = 0;
         ctl.seen_stomps++;
       end
       DELIM_RESTART: begin
+        if (in_packet && packet_words.size() > 0 && (retry_stopped || error_stopped))
+          add_pending(packet_words[0]);
         in_packet     = 0;
         retry_stopped = 0;
         ctl.seen_restarts++;
       end
       DELIM_LINK_REQUEST: begin
+        if (in_packet && packet_words.size() > 0 && (retry_stopped || error_stopped))
+          add_pending(packet_words[0]);
         in_packet     = 0;
         retry_stopped = 0;
         error_stopped = 0;
@@ -535,7 +631,10 @@ module swc_link_partner
       end
     end else if (block[63:56] == TYPE_CSYM) begin
       handle_symbol(block[63:0]);
-    end else if (block[63:56] != TYPE_IDLE && block[63:56] != TYPE_ALIGN) begin
+    end else if (block[63:56] == TYPE_IDLE || block[63:56] == TYPE_ALIGN) begin
+      if (block[55:0] != 56'd0)
+        fail($sformatf("%s block with content %h", block[63:56] == TYPE_IDLE ? "IDLE" : "ALIGN", block[55:0]));
+    end else begin
       if (!ctl.expect_rx_loss)
         fail($sformatf("control block of unknown type %h", block[63:56]));
     end
@@ -582,8 +681,11 @@ module swc_link_partner
     if (!ctl.rx_aligned) begin
       aligns = 0;
       for (int l = 0; l < 4; l++) begin
-        while (lane_queue[l].size() > 0 && !is_align(lane_queue[l][0]))
-          void'(lane_queue[l].pop_front());
+        while (lane_queue[l].size() > 0 && !is_align(lane_queue[l][0])) begin
+          block = lane_queue[l].pop_front();
+          if (block[66:65] == HEADER_CONTROL && block[63:56] == TYPE_IDLE && block[55:0] != 56'd0)
+            fail($sformatf("IDLE block with content %h on lane %0d before alignment", block[55:0], l));
+        end
         if (lane_queue[l].size() > 0)
           aligns++;
       end
@@ -606,7 +708,7 @@ module swc_link_partner
         link_down("invalid sync header");
       else if (aligns != 0 && aligns != 4)
         link_down("ALIGN on some lanes of a column");
-      else if (aligns == 0)
+      else
         for (int l = 0; l < 4; l++)
           handle_block(column[l]);
     end

@@ -128,6 +128,8 @@ package swc_tb_pkg;
   class swc_scoreboard;
     swc_packet   packets[int];
     logic [3:0]  route[8][256];
+    logic [3:0]  route_before[8][256];
+    bit          route_writing[8][256];
     int          last_sequence[8][4][8];
     longint      offered_words;
     longint      delivered_words;
@@ -137,8 +139,11 @@ package swc_tb_pkg;
     bit          lose_window;
 
     function new();
-      foreach (route[n, d])
-        route[n][d] = 4'd0;
+      foreach (route[n, d]) begin
+        route[n][d]         = 4'd0;
+        route_before[n][d]  = 4'd0;
+        route_writing[n][d] = 0;
+      end
       foreach (last_sequence[s, p, o])
         last_sequence[s][p][o] = -1;
       errors     = 0;
@@ -153,18 +158,32 @@ package swc_tb_pkg;
         $display("[%0t] CHECK %s", $time, message);
     endfunction
 
-    function int route_mask(int port, logic [7:0] dest);
-      if (route[port][dest][3])
-        return 1 << route[port][dest][2:0];
+    function int entry_mask(logic [3:0] entry);
+      if (entry[3])
+        return 1 << entry[2:0];
       return 1 << 8;
     endfunction
 
-    // Packets still open at the ingress may take either entry
-    function void route_write(int port, logic [7:0] dest, logic [3:0] entry);
-      route[port][dest] = entry;
+    function int route_mask(int port, logic [7:0] dest);
+      if (route_writing[port][dest])
+        return entry_mask(route[port][dest]) | entry_mask(route_before[port][dest]);
+      return entry_mask(route[port][dest]);
+    endfunction
+
+    // The switch commits a route write some time before the APB access
+    // ends, so packets not yet acknowledged when the access starts, and
+    // those made while it runs, may take either entry.
+    function void route_write_start(int port, logic [7:0] dest, logic [3:0] entry);
+      route_before[port][dest]  = route[port][dest];
+      route_writing[port][dest] = 1;
+      route[port][dest]         = entry;
       foreach (packets[k])
         if (packets[k].source == port && packets[k].dest_id == dest && !packets[k].accepted)
           packets[k].allowed |= route_mask(port, dest);
+    endfunction
+
+    function void route_write_end(int port, logic [7:0] dest);
+      route_writing[port][dest] = 0;
     endfunction
 
     function void register_packet(swc_packet packet);
@@ -297,8 +316,19 @@ package swc_tb_pkg;
     bit            retrain_request;
     bit            reset_request;
 
+    // Retransmission order checks and targeted answers. An index mask
+    // picks packets by the order in which this output first saw them.
+    bit            check_replay_order;
+    bit [31:0]     retry_index_mask;
+    bit [31:0]     nack_index_mask;
+
     // Counters
     int            delivered_packets;
+    int            retired_packets;
+    int            sent_accept_symbols;
+    int            sent_retry_symbols;
+    int            sent_nack_symbols;
+    bit            link_disturbed;
     longint        delivered_words_window;
     longint        offered_words_window;
     bit            measuring;

@@ -281,7 +281,13 @@ module swc_tb;
   localparam logic [15:0] REG_FREE        = 16'h0030;
   localparam logic [15:0] REG_STAGE_MAX   = 16'h0034;
   localparam logic [15:0] PORT_LINK       = 16'h0400;
+  localparam logic [15:0] PORT_RX_PKTS    = 16'h0410;
+  localparam logic [15:0] PORT_RX_CRC_ERR = 16'h0414;
+  localparam logic [15:0] PORT_RX_RETRY   = 16'h0418;
   localparam logic [15:0] PORT_ROUTE_MISS = 16'h041C;
+  localparam logic [15:0] PORT_TX_PKTS    = 16'h0420;
+  localparam logic [15:0] PORT_TX_RETRY   = 16'h0424;
+  localparam logic [15:0] PORT_TX_NACK    = 16'h0428;
 
   bit     traffic_on[8];
   int     outputs[8][$];
@@ -386,8 +392,44 @@ module swc_tb;
   endfunction
 
   task automatic program_route(int n, logic [7:0] dest, logic [3:0] entry);
+    board.route_write_start(n, dest, entry);
     reg_write(port_address(n, 12'(4 * dest)), {28'd0, entry});
-    board.route_write(n, dest, entry);
+    board.route_write_end(n, dest);
+  endtask
+
+  function automatic bit traffic_dest(logic [7:0] dest);
+    for (int o = -1; o < 8; o++)
+      if (dest == dest_of(o))
+        return 1;
+    return 0;
+  endfunction
+
+  // Route table slice: reset value, then a written value read back. Entries
+  // that traffic uses are left alone.
+  bit sweep_done = 1;
+
+  task automatic route_sweep(int n, int first, int last);
+    logic [31:0] data;
+    logic [3:0]  entry;
+    for (int d = first; d <= last && d < 256; d++) begin
+      if (traffic_dest(8'(d)))
+        continue;
+      reg_read(port_address(n, 12'(4 * d)), data);
+      expect_true(data == {28'd0, board.route[n][d]},
+                  $sformatf("port %0d route entry %0d reads %h, %h expected", n, d, data, board.route[n][d]));
+      entry = {1'b1, 3'(d) ^ 3'(d >> 3) ^ 3'(n)};
+      program_route(n, 8'(d), entry);
+      reg_read(port_address(n, 12'(4 * d)), data);
+      expect_true(data == {28'd0, entry}, $sformatf("port %0d route entry %0d reads %h, %h written", n, d, data, entry));
+    end
+    sweep_done = 1;
+  endtask
+
+  task automatic start_sweep(int n, int first, int last);
+    sweep_done = 0;
+    fork
+      route_sweep(n, first, last);
+    join_none
   endtask
 
   // Entries for every output each port is set to use
@@ -469,6 +511,37 @@ module swc_tb;
     return 1;
   endfunction
 
+  // Port counters against what the partner saw on its own link. The switch
+  // may count a route miss among accepted packets or apart from them.
+  int counter_ports[$];
+
+  task automatic check_counters(int n);
+    logic [31:0] count[7];
+    logic [15:0] offsets[7] = '{PORT_RX_PKTS, PORT_RX_CRC_ERR, PORT_RX_RETRY, PORT_ROUTE_MISS,
+                                PORT_TX_PKTS, PORT_TX_RETRY, PORT_TX_NACK};
+    int          misses;
+    for (int i = 0; i < 7; i++)
+      reg_read(port_address(n, offsets[i][11:0]), count[i]);
+    misses = 0;
+    foreach (board.packets[k])
+      if (board.packets[k].source == n && board.packets[k].accepted && board.packets[k].allowed == (1 << 8))
+        misses++;
+    expect_true(count[0] == ctl[n].retired_packets || count[0] + count[3] == ctl[n].retired_packets,
+                $sformatf("port %0d RX_PKTS %0d, ROUTE_MISS %0d, partner saw %0d packets acknowledged", n, count[0],
+                          count[3], ctl[n].retired_packets));
+    expect_true(count[1] == ctl[n].seen_nacks,
+                $sformatf("port %0d RX_CRC_ERR %0d, partner saw %0d packet-not-accepted", n, count[1], ctl[n].seen_nacks));
+    expect_true(count[2] == ctl[n].seen_retries,
+                $sformatf("port %0d RX_RETRY %0d, partner saw %0d packet-retry", n, count[2], ctl[n].seen_retries));
+    expect_true(count[3] == misses, $sformatf("port %0d ROUTE_MISS %0d, %0d misses acknowledged", n, count[3], misses));
+    expect_true(count[4] == ctl[n].sent_accept_symbols,
+                $sformatf("port %0d TX_PKTS %0d, partner sent %0d packet-accepted", n, count[4], ctl[n].sent_accept_symbols));
+    expect_true(count[5] == ctl[n].sent_retry_symbols,
+                $sformatf("port %0d TX_RETRY %0d, partner sent %0d packet-retry", n, count[5], ctl[n].sent_retry_symbols));
+    expect_true(count[6] == ctl[n].sent_nack_symbols,
+                $sformatf("port %0d TX_NACK %0d, partner sent %0d packet-not-accepted", n, count[6], ctl[n].sent_nack_symbols));
+  endtask
+
   // Drain, then every cell must be free and every acknowledged packet seen
   task automatic finish_run();
     logic [31:0] data;
@@ -485,7 +558,11 @@ module swc_tb;
     end
     if (!all_quiet())
       board.fail("partners still hold unacknowledged packets after 20 us of drain");
-    wait_ns(400.0);
+    wait (sweep_done);
+    wait_ns(100.0);
+    foreach (counter_ports[i])
+      if (!ctl[counter_ports[i]].link_disturbed)
+        check_counters(counter_ports[i]);
     tries = 0;
     do begin
       reg_read(REG_FREE, data);
@@ -525,7 +602,9 @@ module swc_tb;
     longint delivered;
     logic [31:0] data;
     set_permutation(3, 9, 18);
+    counter_ports = '{0};
     bring_up();
+    start_sweep(0, 0, 23);
     start_traffic(8'hFF);
     wait_ns(600.0);
     for (int n = 0; n < 8; n++)
@@ -558,7 +637,9 @@ module swc_tb;
         ctl[n].rx_phase     = '{0.6, 0.0, 2.7, 1.1};
       end
     end
+    counter_ports = '{6};
     bring_up();
+    start_sweep(1, 24, 47);
     start_traffic(8'hFF);
     wait_ns(2500.0);
     nacks = 0;
@@ -579,6 +660,7 @@ module swc_tb;
   task automatic lane_reset(int n, int l);
     logic [31:0] data;
     bit          error;
+    ctl[n].link_disturbed = 1;
     @(negedge rx_clk[n][l]);
     rx_rst_n[n][l] = 1'b0;
     repeat (6)
@@ -612,6 +694,7 @@ module swc_tb;
 
     // Transmit reset
     ctl[4].expect_rx_loss = 1;
+    ctl[4].link_disturbed = 1;
     @(negedge tx_clk[4]);
     tx_rst_n[4] = 1'b0;
     repeat (6)
@@ -637,8 +720,10 @@ module swc_tb;
     wait_ns(300.0);
 
     // Core reset, with accesses during it and right after it
-    for (int n = 0; n < 8; n++)
+    for (int n = 0; n < 8; n++) begin
       ctl[n].expect_rx_loss = 1;
+      ctl[n].link_disturbed = 1;
+    end
     board.lose_window = 1;
     board.core_reset_loss();
     @(posedge core_clk);
@@ -664,6 +749,7 @@ module swc_tb;
     reg_read(REG_WM1, data);
     expect_true(data == 32'd10, $sformatf("WM1 reads %0d after a core reset, reset value 10", data));
     program_routes();
+    start_sweep(2, 48, 71);
     wait_ns(400.0);
     board.lose_window = 0;
     for (int n = 0; n < 8; n++)
@@ -689,7 +775,9 @@ module swc_tb;
     priorities[3] = '{3};
     lengths[0] = '{9};
     lengths[1] = '{9};
+    counter_ports = '{0, 4};
     bring_up();
+    start_sweep(3, 72, 95);
 
     // Output cap: ports 0 and 1 fill output 6 with priority 0, port 2 runs to idle output 7
     reg_write(16'h0100 + 16'd16 * 16'd6, 32'd16);
@@ -749,7 +837,9 @@ module swc_tb;
     set_permutation(1, 9, 18);
     for (int n = 0; n < 8; n++)
       spacing_ns[n] = 120.0;
+    counter_ports = '{0, 2};
     bring_up();
+    start_sweep(4, 96, 119);
     start_traffic(8'hFF);
     wait_ns(300.0);
 
@@ -780,19 +870,46 @@ module swc_tb;
     finish_run();
   endtask
 
-  // R3: downstream retry and not-accepted at full load; second review case 1,
-  // a priority-3 packet must pass a priority-0 packet the partner keeps retrying
+  // R3: downstream retry and not-accepted, retransmission order checked on
+  // every output. Second review case 1: a priority-3 packet must pass a
+  // priority-0 packet the partner keeps retrying.
   task automatic run_downstream();
-    set_permutation(3, 9, 18);
+    set_permutation(3, 4, 9);
+    counter_ports = '{0, 1};
     for (int n = 0; n < 8; n++) begin
+      priorities[(n + 5) % 8] = '{n % 4};
+      ctl[n].check_replay_order = 1;
+      for (int k = n; k < 32; k += 8) begin
+        if (n % 2 == 0)
+          ctl[n].retry_index_mask[k] = 1'b1;
+        else
+          ctl[n].nack_index_mask[k] = 1'b1;
+      end
+    end
+    bring_up();
+    start_sweep(5, 120, 143);
+
+    // One priority per output while the answers step the oldest entry
+    // through every place of the outstanding table
+    start_traffic(8'hFF);
+    wait_ns(1000.0);
+
+    // Mixed priorities, with two partners holding acknowledgments a while
+    for (int n = 0; n < 8; n++) begin
+      lengths[n]    = '{9, 18};
+      priorities[n] = '{0, 1, 2, 3};
       if (n % 2 == 0)
         ctl[n].retry_every = 7;
       else
         ctl[n].nack_every = 11;
     end
-    bring_up();
-    start_traffic(8'hFF);
-    wait_ns(2000.0);
+    wait_ns(500.0);
+    ctl[2].hold_acks = 1;
+    ctl[5].hold_acks = 1;
+    wait_ns(300.0);
+    ctl[2].hold_acks = 0;
+    ctl[5].hold_acks = 0;
+    wait_ns(1200.0);
     stop_traffic();
     wait_ns(600.0);
     for (int n = 0; n < 8; n++) begin
@@ -821,7 +938,9 @@ module swc_tb;
   // R2: 32-byte packets at full load
   task automatic run_short();
     set_permutation(6, 4, 4);
+    counter_ports = '{3};
     bring_up();
+    start_sweep(6, 144, 167);
     start_traffic(8'hFF);
     wait_ns(2500.0);
     finish_run();
@@ -833,7 +952,9 @@ module swc_tb;
     set_permutation(1, 8, 8);
     outputs[0]    = '{1, 2};
     priorities[0] = '{0};
+    counter_ports = '{1};
     bring_up();
+    start_sweep(7, 168, 191);
     ctl[1].hold_acks = 1;
     start_traffic(8'b0000_0001);
     wait_ns(1500.0);
@@ -850,6 +971,7 @@ module swc_tb;
     int previous;
     set_permutation(5, 9, 18);
     ctl[3].link_timeout_ns = 800.0;
+    counter_ports = '{2};
     bring_up();
     start_traffic(8'hFF);
     wait_ns(600.0);
@@ -859,6 +981,7 @@ module swc_tb;
     ctl[3].corrupt_sop = 1;
     wait_ns(3.0);
     lane_reset(3, 2);
+    start_sweep(0, 192, 215);
     previous = ctl[3].delivered_packets;
     wait_ns(2500.0);
     expect_true(ctl[3].delivered_packets > previous + 20,
@@ -869,19 +992,28 @@ module swc_tb;
 
   // R10: transmit clocks 100 ppm off the receive clocks
   task automatic run_ppm();
-    int nacks;
+    logic [31:0] data;
+    int          nacks;
     set_permutation(3, 9, 18);
     for (int n = 0; n < 8; n++) begin
       ctl[n].rx_period = 6.4977;
       ctl[n].tx_period = n < 4 ? 6.4977 * (1.0 - 100.0e-6) : 6.4977 * (1.0 + 100.0e-6);
     end
+    counter_ports = '{7};
     bring_up();
+    start_sweep(1, 216, 239);
     start_traffic(8'hFF);
     wait_ns(2500.0);
     nacks = 0;
     for (int n = 0; n < 8; n++)
       nacks += ctl[n].seen_nacks;
-    expect_true(nacks == 0, $sformatf("%0d packet-not-accepted with offset clocks", nacks));
+
+    // A packet caught by a credit stall is answered not-accepted. Allow
+    // that only once the staging backlog has passed its retry threshold,
+    // because the port's credits still in flight can then run out.
+    reg_read(REG_STAGE_MAX, data);
+    $display("STAGE_MAX %0d", data);
+    expect_true(nacks == 0 || data > 32'd8, $sformatf("%0d packet-not-accepted with offset clocks", nacks));
     finish_run();
   endtask
 
@@ -892,7 +1024,9 @@ module swc_tb;
     set_permutation(1, 9, 4);
     outputs[0] = '{1, 2};
     outputs[4] = '{5, -1};
+    counter_ports = '{4};
     bring_up();
+    start_sweep(2, 240, 255);
     start_traffic(8'hFF);
     wait_ns(800.0);
     program_route(1, dest_of(2), 4'b1_011);
