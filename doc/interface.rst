@@ -360,8 +360,9 @@ Transmit side (egress):
    and retransmit from j.
 5. A packet marked bad by the top (``egr_bad``) is ended with stomp if it
    has started, is never retransmitted, and its cells are returned.
-6. When no answer arrives within the link timeout for an outstanding
-   packet or a link-request, link-request is sent (again).
+6. When no answer arrives within the link timeout of 4,095 core cycles
+   for an outstanding packet or a link-request, link-request is sent
+   (again).
 
 6. Registers
 ============
@@ -402,7 +403,7 @@ Offset     Name          Acc.  Function
 =========  ============  ====  ===========================================
 12'h000+   ROUTE         RW    entry d at 4 d: bit 3 valid, [2:0] output
 12'h400    LINK          RO    bit 0 link up, bits [3:0] lanes ready at 4
-12'h410    RX_PKTS       RO    packets accepted, wraps
+12'h410    RX_PKTS       RO    packets accepted, route misses included
 12'h414    RX_CRC_ERR    RO    packets answered not-accepted
 12'h418    RX_RETRY      RO    packets answered packet-retry
 12'h41C    ROUTE_MISS    RO    packets discarded for an invalid route

@@ -84,7 +84,15 @@ is granted bank b requests bank b + 1 in the next cycle, so ports fall into
 a rotation and the request to grant to next-request loop stays in one cycle
 inside the top. Ports still meet in the middle of a cell, because the lanes
 deliver four words every 5.2 cycles. The staging FIFOs and the egress start
-threshold of 8 words absorb those waits.
+threshold of 4 words absorb those waits.
+
+Each output link is as fast as each input link, so an output loaded at
+its full rate has no spare slot in which to catch up. Every link slot that
+carries no packet word, such as an end-of-packet delimiter that could have
+been the next packet's start, leaves a backlog that only retries drain.
+The output reader therefore starts the next packet without waiting for its
+descriptor when the queue manager already holds its successor, and reads
+ahead the descriptor of the packet expected next.
 
 3.3 Allocation and admission
 ----------------------------
@@ -113,6 +121,10 @@ acknowledges its packet. The worst fill is a 72-byte packet (9 words), which
 takes two cells and arrives every 10 blocks, that is every 16.24 ns at line
 rate. One port then holds 2 / 16.24 = 0.123 cells per ns of holding time.
 
+The budget of the plan is listed below. Its own time of a cell in the
+switch (45 ns) counts the path to the egress, the start threshold and the
+transmission.
+
 ==========================================  =========
 Quantity                                    Value
 ==========================================  =========
@@ -121,12 +133,20 @@ reserved, one packet per port (8 x 5)      40
 priority-0 watermark (WM0 reset value)      15
 cells per port for priority-0 traffic       25.1
 holding time at 0.123 cells per ns          204 ns
-time of a cell in the switch (about)        45 ns
+time of a cell in the switch (plan)         45 ns
 round trip for which line rate holds        159 ns
 ==========================================  =========
 
-Line rate therefore holds for a link round trip up to about 150 ns with the
-reset watermarks. The bench runs its workload at that round trip.
+The bench measured a longer own time. A cell is held about 94 core cycles
+(118 ns) with no delay at the partner: about 13 cycles from admission to
+the egress, 5 to the start of transmission, 18 of transmission and 50 to
+55 from the packet's end to its acknowledgment, which include the transmit
+FIFO, the partner's lanes and the receive crossing. With the 204 ns of
+holding time that the reset watermarks leave, line rate can therefore hold
+only for a partner delay of up to about 85 ns. The workload runs with a
+partner delay of 120 ns (about 150 ns of round trip at the pins) and reaches
+83.2% of line rate there, and 93.2% with no partner delay, so the goal of
+99% is not met at any round trip.
 
 4. First-word latency
 =====================
