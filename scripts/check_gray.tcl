@@ -66,7 +66,8 @@ proc bit_timing {cell} {
   set worst_delay  ""
   set worst_offset ""
   foreach start [get_fanin -to $data -startpoints_only -flat] {
-    if {![get_property $start is_register_clock]} {
+    # Ports among the start points (resets, lane data) launch no pointer bit
+    if {[catch {get_property $start is_register_clock} is_clock] || !$is_clock} {
       continue
     }
     set launch_clocks [clock_names $start]

@@ -17,8 +17,8 @@ CHECK_CORNERS ?= SS TT FF
 TIMING_MODES  ?= func scan
 CELL_MODELS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-SCAN_PORT_NETLISTS ?= build/swc_port/final.v
-SCAN_TOP_NETLISTS  ?= build/swc_top/final.v build/swc_port/final.v
+SCAN_PORT_NETLISTS ?= build/swc_port/6_final.v
+SCAN_TOP_NETLISTS  ?= build/swc_top/6_final.v build/swc_port/6_final.v
 
 # ----------------------------------------------------------------------------
 # Helpers

@@ -168,13 +168,14 @@ proc require_annotation {} {
       continue
     }
     set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      set pin [get_ports -quiet $name]
-    }
-    if {![llength $pin]} {
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      # A port's net carries the port's name
+      set net [get_nets -quiet $name]
+    } else {
       cannot_run "unparsed annotation report line: $name"
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       incr missing
       if {$missing <= 5} {
