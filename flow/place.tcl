@@ -103,12 +103,14 @@ if {$step eq "global"} {
 
   set utilization [cell_utilization]
   set density [expr {max($place_density, $utilization + 0.05)}]
+  set routability {}
   if {$::design eq "swc_top"} {
     # The top's utilization counts the partitions, which leave the strip free
     set density $place_density
+    set routability [list -routability_target_rc_metric $place_routability_target]
   }
   global_placement -timing_driven -routability_driven -density $density \
-    -pad_left 1 -pad_right 1
+    -pad_left 1 -pad_right 1 {*}$routability
 
   source flow/scan_stitch.tcl
 

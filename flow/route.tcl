@@ -21,6 +21,7 @@ foreach {layer adjustment} $layer_adjustment {
 }
 if {$::design eq "swc_top"} {
   route_core_trunk
+  block_ram_pin_edges
 }
 global_route -congestion_report_file $build_dir/5_1_congestion.rpt -allow_congestion -verbose
 
@@ -29,11 +30,26 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+if {$::design eq "swc_top"} {
+  repair_global_route
+}
+
 # --------------------------------------------------------------------------
 # Antennas and detailed route
 # --------------------------------------------------------------------------
 
 repair_antennas -ratio_margin $antenna_margin -iterations 3
-detailed_route -output_drc $build_dir/5_route_drc.rpt
+if {$::design eq "swc_top"} {
+  set pin_vias [list -via_in_pin_bottom_layer [lindex $via_in_pin_layers 0] \
+                     -via_in_pin_top_layer    [lindex $via_in_pin_layers 1]]
+  detailed_route -output_drc $build_dir/5_route_drc.rpt {*}$pin_vias
+  if {[finish_route {*}$pin_vias] > 0} {
+    detailed_route -output_drc $build_dir/5_route_drc.rpt {*}$pin_vias
+    finish_route {*}$pin_vias
+  }
+  detailed_route -check_only -output_drc $build_dir/5_route_drc.rpt
+} else {
+  detailed_route -output_drc $build_dir/5_route_drc.rpt
+}
 
 write_stage 5_route

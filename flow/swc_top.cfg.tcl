@@ -156,19 +156,18 @@ proc place_level_macros {} {
       -location [list [on_grid [expr {$x + $ram_width + $bank_channel}]] $row_y] -orientation R0
   }
 
-  # Link RAM left of the row, descriptor RAM right of it, pins toward the row
+  # Descriptor and link RAMs right of the row, beside the queue manager,
+  # pins toward the row. With the link RAM at the left end its wrapper
+  # was placed beside the queue manager all the same, and its 200 wires
+  # ran the length of the row under the banks.
+  set slot [[ord::get_db] findMaster fakeregfile_64x64]
+  set slot_width [microns [$slot getWidth]]
+  set slot_y [on_grid [expr {($die_height - [microns [$slot getHeight]]) / 2.0}]]
   foreach inst [instances_matching fakeregfile_64x64 $slot_pattern] {
     regexp $slot_pattern [$inst getName] -> kind
-    set slot [[ord::get_db] findMaster fakeregfile_64x64]
-    set slot_width  [microns [$slot getWidth]]
-    set slot_y [on_grid [expr {($die_height - [microns [$slot getHeight]]) / 2.0}]]
-    if {$kind eq "link"} {
-      place_macro -macro_name [$inst getName] \
-        -location [list [on_grid [expr {$row_x - $slot_gap - $slot_width}]] $slot_y] -orientation MY
-    } else {
-      place_macro -macro_name [$inst getName] \
-        -location [list [on_grid [expr {$row_x + $row_width + $slot_gap}]] $slot_y] -orientation R0
-    }
+    set rank [expr {$kind eq "desc" ? 0 : 1}]
+    set x [expr {$row_x + $row_width + $slot_gap + $rank * ($slot_width + $slot_gap)}]
+    place_macro -macro_name [$inst getName] -location [list [on_grid $x] $slot_y] -orientation R0
   }
 
   foreach inst [[ord::get_db_block] getInsts] {
@@ -197,12 +196,14 @@ set pdn_m7_width      0.544
 set pdn_m7_spacing    0.096
 set pdn_m7_pitch      10.8
 set pdn_m7_offset     2.0
+# Straps of 1.6 um on M8 and M9 run over the whole die, so the kit's
+# width table asks 1.0 um between each pair.
 set pdn_m8_width      1.6
-set pdn_m8_spacing    0.4
+set pdn_m8_spacing    1.0
 set pdn_m8_pitch      25.0
 set pdn_m8_offset     5.0
 set pdn_m9_width      1.6
-set pdn_m9_spacing    0.4
+set pdn_m9_spacing    1.0
 set pdn_m9_pitch      25.0
 set pdn_m9_offset     5.0
 set pdn_m7_cut_pitch  {0.34 0.08}
@@ -243,6 +244,11 @@ set sync_first_stage {stage1}
 set place_density  0.45
 set max_fanout     24
 set max_util_place 0.85
+
+# The placer stopped swelling cells with its routing estimate at 1.03 of
+# capacity in the top 1% of the strip, and global routing then overflowed
+# over the free map and the read crossbar. It aims at 0.85 instead.
+set place_routability_target 0.85
 
 # The top has no pin registers of its own. Its boundary registers face the
 # partition pins instead, in a band of rows beside each inner edge.
@@ -300,6 +306,14 @@ set max_layer        M7
 set min_clock_layer  M4
 set layer_adjustment {M2 0.50 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set antenna_margin   10
+
+# Vias stay inside standard cell pins only. A via inside a register file
+# pin on M4 reached the supply rail behind it, so those pins are left
+# sideways on M4.
+set via_in_pin_layers {M1 M3}
+set ram_edge_depth    0.2
+set ram_edge_layers   {V4 M5}
+source flow/top_route.tcl
 
 # --------------------------------------------------------------------------
 # Finish

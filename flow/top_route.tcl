@@ -1,0 +1,71 @@
+# ==========================================================================
+# top_route.tcl
+# Register file pin edges and repair at global route
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Register file pin edges
+# --------------------------------------------------------------------------
+
+# Edge of a register file that carries its signal pins, left or right
+proc ram_pin_edge {inst} {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+      return [list left [$box xMin]]
+    }
+    return [list right [$box xMax]]
+  }
+  error "register file [$inst getName] has no signal pin"
+}
+
+# The kit's register files leave M4 open for 0.1 um inside the pin edge,
+# and their M4 supply rails start 0.024 um behind the pins. A via dropped
+# on a pin there, or its patch, reaches those rails. V4 and M5 are closed
+# over that strip so that every pin is left on M4 and climbs outside.
+proc block_ram_pin_edges {} {
+  global ram_edge_depth ram_edge_layers
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set depth [dbu $ram_edge_depth]
+  set count 0
+  foreach inst [instances_matching fakeregfile* {.}] {
+    lassign [ram_pin_edge $inst] side edge
+    set box [$inst getBBox]
+    if {$side eq "left"} {
+      set x0 $edge
+      set x1 [expr {$edge + $depth}]
+    } else {
+      set x0 [expr {$edge - $depth}]
+      set x1 $edge
+    }
+    foreach layer $ram_edge_layers {
+      odb::dbObstruction_create $block [$tech findLayer $layer] $x0 [$box yMin] $x1 [$box yMax]
+    }
+    incr count
+  }
+  puts "register file pin edges: $count closed on $ram_edge_layers"
+}
+
+# --------------------------------------------------------------------------
+# Repair at global route
+# --------------------------------------------------------------------------
+
+# Setup is repaired on global route wires, and the touched nets are routed
+# again before the detailed route.
+proc repair_global_route {} {
+  global setup_margin max_util_place build_dir
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {$max_util_place * 100}]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  write_stage 5_1_grt
+}
