@@ -108,3 +108,23 @@ plan is kept beside this table.
      - 53
      -
      - 116,590 (with partitions)
+   * - T4
+     - swc_top
+     - clock trunk of the plan, tap trees, hold cells freed
+     - final
+     - -20 functional, -135 scan_in (flow SDC)
+     -
+     - -37.8 (FF, tx_data)
+     - 1,065
+     - 3,604
+     - 15,669 (top's own)
+   * - T5
+     - swc_top
+     - register-file pin edges kept clear, setup repair after global route
+     - final
+     - +67.7
+     - 0
+     - +6.5 (FF)
+     - 1,028
+     - 0
+     - 17,645 (top's own)
