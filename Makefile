@@ -186,5 +186,20 @@ signoff:
 	signoff run signoff/swc_top.toml
 	$(MAKE) -k checks
 
-views:
-	$(MAKE) $(VIEWS_TARGET)
+# Hand-off views of both levels: GDS, LEF, Liberty of the partition,
+# netlists, parasitics per corner and constraints per mode
+HANDOFF := build/handoff
+
+views: $(HANDOFF)/swc_port/swc_port.v $(HANDOFF)/swc_top/swc_top.v
+
+$(HANDOFF)/swc_port/swc_port.v: $(VIEWS_TARGET) port-final
+$(HANDOFF)/swc_top/swc_top.v: $(TOP_FINAL_TARGET)
+
+$(HANDOFF)/%.v:
+	mkdir -p $(@D) build/$(notdir $(@D))/logs
+	DESIGN=$(notdir $(@D)) BUILD_DIR=build/$(notdir $(@D)) SDC_FILE=constraints/$(notdir $(@D)).sdc HANDOFF_DIR=$(@D) \
+	  $(call place_and_route,flow/handoff.tcl,build/$(notdir $(@D))/logs/handoff.log) > /dev/null \
+	  || (tail -20 build/$(notdir $(@D))/logs/handoff.log; exit 1)
+	cp build/$(notdir $(@D))/6_final.gds $(@D)/$(notdir $(@D)).gds
+	cp constraints/$(notdir $(@D)).func.sdc constraints/$(notdir $(@D)).scan.sdc $(@D)/
+	if [ $(notdir $(@D)) = swc_port ]; then cp build/swc_port/swc_port.*.lib $(@D)/; fi

@@ -10,23 +10,28 @@ Switch core integration notes
 1. Deliverables
 ===============
 
-The block is handed over as the views listed below. Every view is built by
-``make views`` from the repository and the installed tools. None of them is
-committed.
+The block is handed over as the views listed below. ``make views`` builds
+every one of them from the repository and the installed tools into
+build/handoff/, one folder a level. None of them is committed.
 
 ========================================  ==================================
-View                                      Path under build/
+View                                      File in build/handoff/LEVEL/
 ========================================  ==================================
-GDS of the top with the partitions        swc_top/final.gds
-GDS of the partition                      swc_port/final.gds
-LEF abstract of the top                   swc_top/swc_top.lef
-LEF abstract of the partition             swc_port/swc_port.lef
-Liberty of the partition, per corner      swc_port/swc_port_<corner>.lib
-Final netlists                            swc_*/final.v
-Parasitics, per corner                    swc_*/final_<corner>.spef
-Constraints, per mode                     constraints/swc_*.<mode>.sdc
-Timing reports                            swc_*/reports/
+GDS                                       LEVEL.gds (the top holds the
+                                          eight partitions)
+LEF abstract                              LEVEL.lef
+Liberty of the partition, per corner      swc_port.slow.lib, .typical.lib,
+                                          .fast.lib
+Final netlist, without and with supplies  LEVEL.v, LEVEL_pg.v
+Parasitics                                LEVEL.spef (one set of RC rules
+                                          serves every corner)
+Constraints, per mode                     LEVEL.func.sdc, LEVEL.scan.sdc
 ========================================  ==================================
+
+The timing reports of each level are those of the sign-off run, under
+build/signoff/LEVEL/timing/MODE/CORNER/. The partition's Liberty views are
+written one corner in a session, from constraints without the driving
+cell of the clock ports.
 
 2. Placement in the chip
 ========================
@@ -52,7 +57,10 @@ them, bounded to 1.0 ns.
 The block has two modes, ``func`` and ``scan``. In ``scan`` both ``scan_en``
 and ``test_mode`` are 1 and every clock runs at 100 MHz from its own pin.
 Each scan chain lies inside one clock domain and one partition. The chain
-numbering is given in the interface specification (section 4).
+numbering is given in the interface specification (section 4). The scan
+flip-flops of ASAP7 have only an inverting output, so every chain
+inverts at each flop, and a pattern arrives at ``scan_out`` inverted
+when the chain holds an odd number of flops.
 
 5. Resets
 =========
