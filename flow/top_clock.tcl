@@ -107,8 +107,10 @@ proc finish_clock_trees {} {
       }
     }
     set driver [lindex $best 1]
+    # Buffer and net take different names, because a netlist reader refuses
+    # a cell named like a net
     set name ram_clock_[incr count]
-    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
