@@ -1,11 +1,12 @@
 # ==========================================================================
 # eco_names.tcl
-# Rename register-file clock buffers on a routed top
+# Rename clock buffers named like nets on a routed top
 # ==========================================================================
 
-# Databases built before the clock script named these buffers apart from
-# their nets are renamed here, since a netlist reader refuses a cell that
-# carries a net's name. Only names change: no cell, wire or pin moves.
+# Databases built before the clock script named its trunk and
+# register-file buffers apart from their nets are renamed here, since a
+# netlist reader refuses a cell that carries a net's name. Only names
+# change: no cell, wire or pin moves.
 
 source flow/load.tcl
 
@@ -16,12 +17,12 @@ set block [ord::get_db_block]
 set renamed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^ram_clock_\d+$} $name] && [$block findNet $name] ne "NULL"} {
+  if {[$block findNet $name] ne "NULL"} {
     $inst rename ${name}_buffer
     incr renamed
   }
 }
-puts "renamed $renamed register-file clock buffers"
+puts "renamed $renamed cells named like nets"
 
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def

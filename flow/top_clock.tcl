@@ -148,7 +148,7 @@ proc core_clock_taps {root_name} {
 proc trunk_buffer {name x y input} {
   global trunk_buffer_cell trunk_insts trunk_nets
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer_cell] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer_cell] ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
