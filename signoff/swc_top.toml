@@ -94,3 +94,15 @@ reason = "scan flops are swapped in and stitched after placement, so the RTL tie
 [power]
 sources.VDD = [["M9", 5.0, 19.0], ["M9", 5.0, 25.0], ["M9", 5.0, 31.0], ["M9", 5.0, 69.0], ["M9", 5.0, 75.0], ["M9", 5.0, 81.0], ["M9", 5.0, 119.0], ["M9", 5.0, 125.0], ["M9", 5.0, 131.0], ["M9", 5.0, 169.0], ["M9", 5.0, 175.0], ["M9", 5.0, 181.0], ["M9", 5.0, 219.0], ["M9", 5.0, 225.0], ["M9", 5.0, 231.0], ["M9", 55.0, 19.0], ["M9", 55.0, 25.0], ["M9", 55.0, 31.0], ["M9", 55.0, 69.0], ["M9", 55.0, 75.0], ["M9", 55.0, 81.0], ["M9", 55.0, 119.0], ["M9", 55.0, 125.0], ["M9", 55.0, 131.0], ["M9", 55.0, 169.0], ["M9", 55.0, 175.0], ["M9", 55.0, 181.0], ["M9", 55.0, 219.0], ["M9", 55.0, 225.0], ["M9", 55.0, 231.0], ["M9", 105.0, 19.0], ["M9", 105.0, 25.0], ["M9", 105.0, 31.0], ["M9", 105.0, 69.0], ["M9", 105.0, 75.0], ["M9", 105.0, 81.0], ["M9", 105.0, 119.0], ["M9", 105.0, 125.0], ["M9", 105.0, 131.0], ["M9", 105.0, 169.0], ["M9", 105.0, 175.0], ["M9", 105.0, 181.0], ["M9", 105.0, 219.0], ["M9", 105.0, 225.0], ["M9", 105.0, 231.0], ["M9", 155.0, 19.0], ["M9", 155.0, 25.0], ["M9", 155.0, 31.0], ["M9", 155.0, 69.0], ["M9", 155.0, 75.0], ["M9", 155.0, 81.0], ["M9", 155.0, 119.0], ["M9", 155.0, 125.0], ["M9", 155.0, 131.0], ["M9", 155.0, 169.0], ["M9", 155.0, 175.0], ["M9", 155.0, 181.0], ["M9", 155.0, 219.0], ["M9", 155.0, 225.0], ["M9", 155.0, 231.0], ["M9", 205.0, 19.0], ["M9", 205.0, 25.0], ["M9", 205.0, 31.0], ["M9", 205.0, 69.0], ["M9", 205.0, 75.0], ["M9", 205.0, 81.0], ["M9", 205.0, 119.0], ["M9", 205.0, 125.0], ["M9", 205.0, 131.0], ["M9", 205.0, 169.0], ["M9", 205.0, 175.0], ["M9", 205.0, 181.0], ["M9", 205.0, 219.0], ["M9", 205.0, 225.0], ["M9", 205.0, 231.0], ["M9", 255.0, 19.0], ["M9", 255.0, 25.0], ["M9", 255.0, 31.0], ["M9", 255.0, 69.0], ["M9", 255.0, 75.0], ["M9", 255.0, 81.0], ["M9", 255.0, 119.0], ["M9", 255.0, 125.0], ["M9", 255.0, 131.0], ["M9", 255.0, 169.0], ["M9", 255.0, 175.0], ["M9", 255.0, 181.0], ["M9", 255.0, 219.0], ["M9", 255.0, 225.0], ["M9", 255.0, 231.0], ["M9", 305.0, 19.0], ["M9", 305.0, 25.0], ["M9", 305.0, 31.0], ["M9", 305.0, 69.0], ["M9", 305.0, 75.0], ["M9", 305.0, 81.0], ["M9", 305.0, 119.0], ["M9", 305.0, 125.0], ["M9", 305.0, 131.0], ["M9", 305.0, 169.0], ["M9", 305.0, 175.0], ["M9", 305.0, 181.0], ["M9", 305.0, 219.0], ["M9", 305.0, 225.0], ["M9", 305.0, 231.0], ["M9", 355.0, 19.0], ["M9", 355.0, 25.0], ["M9", 355.0, 31.0], ["M9", 355.0, 69.0], ["M9", 355.0, 75.0], ["M9", 355.0, 81.0], ["M9", 355.0, 119.0], ["M9", 355.0, 125.0], ["M9", 355.0, 131.0], ["M9", 355.0, 169.0], ["M9", 355.0, 175.0], ["M9", 355.0, 181.0], ["M9", 355.0, 219.0], ["M9", 355.0, 225.0], ["M9", 355.0, 231.0], ["M9", 405.0, 19.0], ["M9", 405.0, 25.0], ["M9", 405.0, 31.0], ["M9", 405.0, 69.0], ["M9", 405.0, 75.0], ["M9", 405.0, 81.0], ["M9", 405.0, 119.0], ["M9", 405.0, 125.0], ["M9", 405.0, 131.0], ["M9", 405.0, 169.0], ["M9", 405.0, 175.0], ["M9", 405.0, 181.0], ["M9", 405.0, 219.0], ["M9", 405.0, 225.0], ["M9", 405.0, 231.0], ["M9", 455.0, 19.0], ["M9", 455.0, 25.0], ["M9", 455.0, 31.0], ["M9", 455.0, 69.0], ["M9", 455.0, 75.0], ["M9", 455.0, 81.0], ["M9", 455.0, 119.0], ["M9", 455.0, 125.0], ["M9", 455.0, 131.0], ["M9", 455.0, 169.0], ["M9", 455.0, 175.0], ["M9", 455.0, 181.0], ["M9", 455.0, 219.0], ["M9", 455.0, 225.0], ["M9", 455.0, 231.0], ["M9", 505.0, 19.0], ["M9", 505.0, 25.0], ["M9", 505.0, 31.0], ["M9", 505.0, 69.0], ["M9", 505.0, 75.0], ["M9", 505.0, 81.0], ["M9", 505.0, 119.0], ["M9", 505.0, 125.0], ["M9", 505.0, 131.0], ["M9", 505.0, 169.0], ["M9", 505.0, 175.0], ["M9", 505.0, 181.0], ["M9", 505.0, 219.0], ["M9", 505.0, 225.0], ["M9", 505.0, 231.0], ["M9", 555.0, 19.0], ["M9", 555.0, 25.0], ["M9", 555.0, 31.0], ["M9", 555.0, 69.0], ["M9", 555.0, 75.0], ["M9", 555.0, 81.0], ["M9", 555.0, 119.0], ["M9", 555.0, 125.0], ["M9", 555.0, 131.0], ["M9", 555.0, 169.0], ["M9", 555.0, 175.0], ["M9", 555.0, 181.0], ["M9", 555.0, 219.0], ["M9", 555.0, 225.0], ["M9", 555.0, 231.0], ["M9", 605.0, 19.0], ["M9", 605.0, 25.0], ["M9", 605.0, 31.0], ["M9", 605.0, 69.0], ["M9", 605.0, 75.0], ["M9", 605.0, 81.0], ["M9", 605.0, 119.0], ["M9", 605.0, 125.0], ["M9", 605.0, 131.0], ["M9", 605.0, 169.0], ["M9", 605.0, 175.0], ["M9", 605.0, 181.0], ["M9", 605.0, 219.0], ["M9", 605.0, 225.0], ["M9", 605.0, 231.0], ["M9", 655.0, 19.0], ["M9", 655.0, 25.0], ["M9", 655.0, 31.0], ["M9", 655.0, 69.0], ["M9", 655.0, 75.0], ["M9", 655.0, 81.0], ["M9", 655.0, 119.0], ["M9", 655.0, 125.0], ["M9", 655.0, 131.0], ["M9", 655.0, 169.0], ["M9", 655.0, 175.0], ["M9", 655.0, 181.0], ["M9", 655.0, 219.0], ["M9", 655.0, 225.0], ["M9", 655.0, 231.0], ["M9", 705.0, 19.0], ["M9", 705.0, 25.0], ["M9", 705.0, 31.0], ["M9", 705.0, 69.0], ["M9", 705.0, 75.0], ["M9", 705.0, 81.0], ["M9", 705.0, 119.0], ["M9", 705.0, 125.0], ["M9", 705.0, 131.0], ["M9", 705.0, 169.0], ["M9", 705.0, 175.0], ["M9", 705.0, 181.0], ["M9", 705.0, 219.0], ["M9", 705.0, 225.0], ["M9", 705.0, 231.0]]
 sources.VSS = [["M9", 32.0, 44.0], ["M9", 32.0, 50.0], ["M9", 32.0, 56.0], ["M9", 32.0, 94.0], ["M9", 32.0, 100.0], ["M9", 32.0, 106.0], ["M9", 32.0, 144.0], ["M9", 32.0, 150.0], ["M9", 32.0, 156.0], ["M9", 32.0, 194.0], ["M9", 32.0, 200.0], ["M9", 32.0, 206.0], ["M9", 82.0, 44.0], ["M9", 82.0, 50.0], ["M9", 82.0, 56.0], ["M9", 82.0, 94.0], ["M9", 82.0, 100.0], ["M9", 82.0, 106.0], ["M9", 82.0, 144.0], ["M9", 82.0, 150.0], ["M9", 82.0, 156.0], ["M9", 82.0, 194.0], ["M9", 82.0, 200.0], ["M9", 82.0, 206.0], ["M9", 132.0, 44.0], ["M9", 132.0, 50.0], ["M9", 132.0, 56.0], ["M9", 132.0, 94.0], ["M9", 132.0, 100.0], ["M9", 132.0, 106.0], ["M9", 132.0, 144.0], ["M9", 132.0, 150.0], ["M9", 132.0, 156.0], ["M9", 132.0, 194.0], ["M9", 132.0, 200.0], ["M9", 132.0, 206.0], ["M9", 182.0, 44.0], ["M9", 182.0, 50.0], ["M9", 182.0, 56.0], ["M9", 182.0, 94.0], ["M9", 182.0, 100.0], ["M9", 182.0, 106.0], ["M9", 182.0, 144.0], ["M9", 182.0, 150.0], ["M9", 182.0, 156.0], ["M9", 182.0, 194.0], ["M9", 182.0, 200.0], ["M9", 182.0, 206.0], ["M9", 232.0, 44.0], ["M9", 232.0, 50.0], ["M9", 232.0, 56.0], ["M9", 232.0, 94.0], ["M9", 232.0, 100.0], ["M9", 232.0, 106.0], ["M9", 232.0, 144.0], ["M9", 232.0, 150.0], ["M9", 232.0, 156.0], ["M9", 232.0, 194.0], ["M9", 232.0, 200.0], ["M9", 232.0, 206.0], ["M9", 282.0, 44.0], ["M9", 282.0, 50.0], ["M9", 282.0, 56.0], ["M9", 282.0, 94.0], ["M9", 282.0, 100.0], ["M9", 282.0, 106.0], ["M9", 282.0, 144.0], ["M9", 282.0, 150.0], ["M9", 282.0, 156.0], ["M9", 282.0, 194.0], ["M9", 282.0, 200.0], ["M9", 282.0, 206.0], ["M9", 332.0, 44.0], ["M9", 332.0, 50.0], ["M9", 332.0, 56.0], ["M9", 332.0, 94.0], ["M9", 332.0, 100.0], ["M9", 332.0, 106.0], ["M9", 332.0, 144.0], ["M9", 332.0, 150.0], ["M9", 332.0, 156.0], ["M9", 332.0, 194.0], ["M9", 332.0, 200.0], ["M9", 332.0, 206.0], ["M9", 382.0, 44.0], ["M9", 382.0, 50.0], ["M9", 382.0, 56.0], ["M9", 382.0, 94.0], ["M9", 382.0, 100.0], ["M9", 382.0, 106.0], ["M9", 382.0, 144.0], ["M9", 382.0, 150.0], ["M9", 382.0, 156.0], ["M9", 382.0, 194.0], ["M9", 382.0, 200.0], ["M9", 382.0, 206.0], ["M9", 432.0, 44.0], ["M9", 432.0, 50.0], ["M9", 432.0, 56.0], ["M9", 432.0, 94.0], ["M9", 432.0, 100.0], ["M9", 432.0, 106.0], ["M9", 432.0, 144.0], ["M9", 432.0, 150.0], ["M9", 432.0, 156.0], ["M9", 432.0, 194.0], ["M9", 432.0, 200.0], ["M9", 432.0, 206.0], ["M9", 482.0, 44.0], ["M9", 482.0, 50.0], ["M9", 482.0, 56.0], ["M9", 482.0, 94.0], ["M9", 482.0, 100.0], ["M9", 482.0, 106.0], ["M9", 482.0, 144.0], ["M9", 482.0, 150.0], ["M9", 482.0, 156.0], ["M9", 482.0, 194.0], ["M9", 482.0, 200.0], ["M9", 482.0, 206.0], ["M9", 532.0, 44.0], ["M9", 532.0, 50.0], ["M9", 532.0, 56.0], ["M9", 532.0, 94.0], ["M9", 532.0, 100.0], ["M9", 532.0, 106.0], ["M9", 532.0, 144.0], ["M9", 532.0, 150.0], ["M9", 532.0, 156.0], ["M9", 532.0, 194.0], ["M9", 532.0, 200.0], ["M9", 532.0, 206.0], ["M9", 582.0, 44.0], ["M9", 582.0, 50.0], ["M9", 582.0, 56.0], ["M9", 582.0, 94.0], ["M9", 582.0, 100.0], ["M9", 582.0, 106.0], ["M9", 582.0, 144.0], ["M9", 582.0, 150.0], ["M9", 582.0, 156.0], ["M9", 582.0, 194.0], ["M9", 582.0, 200.0], ["M9", 582.0, 206.0], ["M9", 632.0, 44.0], ["M9", 632.0, 50.0], ["M9", 632.0, 56.0], ["M9", 632.0, 94.0], ["M9", 632.0, 100.0], ["M9", 632.0, 106.0], ["M9", 632.0, 144.0], ["M9", 632.0, 150.0], ["M9", 632.0, 156.0], ["M9", 632.0, 194.0], ["M9", 632.0, 200.0], ["M9", 632.0, 206.0], ["M9", 682.0, 44.0], ["M9", 682.0, 50.0], ["M9", 682.0, 56.0], ["M9", 682.0, 94.0], ["M9", 682.0, 100.0], ["M9", 682.0, 106.0], ["M9", 682.0, 144.0], ["M9", 682.0, 150.0], ["M9", 682.0, 156.0], ["M9", 682.0, 194.0], ["M9", 682.0, 200.0], ["M9", 682.0, 206.0]]
+
+# Inputs that no register reads
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is 32 bits wide and word aligned, so the byte address bits are not decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the slave starts an access on psel, so that an access whose setup phase falls in the last cycles of an APB reset still completes, and ends it with pready"

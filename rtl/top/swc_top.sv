@@ -247,13 +247,11 @@ module swc_top (
   logic [31:0] ack_rdata;
   logic        core_ready;
 
-  // Chains inside the partitions are stitched after placement, so their
-  // outputs stay open here and the top's scan outputs are tied low.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // The top's own chains 0 to 8 are stitched after placement and tied low
+  // here. Port n's chain k leaves on scan_out[9 + 13 n + k].
   logic [PORTS-1:0][PORT_CHAINS-1:0] port_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign scan_out = '0;
+  assign scan_out = {port_scan_out, 9'b0};
 
   // Core reset
   swc_reset_sync u_core_rst (
