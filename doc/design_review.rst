@@ -34,7 +34,7 @@ covers it. A row stays open until that test or run exists and passes.
        two allocations and eight returns per cycle; one link write per
        non-first cell, one descriptor write per packet.
      - bench ``test=workload``
-     - open: 79.5% of line rate
+     - open: 84.4% of line rate
    * - R2
      - 4-word packets on all ports bring 1.54 first words per cycle against
        one admission, nothing is retried and staging FIFOs overflow.
@@ -122,14 +122,14 @@ covers it. A row stays open until that test or run exists and passes.
      - None in the design. Scan ports are inserted ports in the sign-off
        configuration and scan_en and test_mode are held at 0.
      - equivalence of the scan-stitched netlist
-     - closed: placed netlist proved
+     - open: partition proved; top scan outputs tied in the laid-out RTL
    * - R14
      - The top's cell count was understated.
      - minor
      - Staging FIFOs are a unit of their own. The first synthesis sets the
        planned size.
      - cell count per unit at the first synthesis
-     - open: top 85,159 cells against 48,000
+     - open: top 88,671 cells against 48,000
    * - R15
      - The partition's flop count was low.
      - minor
@@ -142,7 +142,7 @@ covers it. A row stays open until that test or run exists and passes.
      - Port and boundary registers clocked within 20 ps; the top counts
        the hold cells.
      - boundary skew script, hold at FF
-     - open: top not routed
+     - open: flow figures -9 to +20 ps; project check could not read the top's port nets
    * - R17
      - The transport register stood in two places.
      - minor

@@ -49,6 +49,14 @@ load_ff = 3.0
 
 # Crossings
 
+# The partitions take their reset pins raw and synchronize each in its own
+# clock domain. The partition's own sign-off checks those synchronizers.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "p*_rx_rst_n*", "p*_tx_rst_n"]
+to     = ["u_port*.core_rst_n", "u_port*.rx_rst_n*", "u_port*.tx_rst_n"]
+reason = "reset pins passed straight to the hardened partitions, each synchronized there by two stages in the clock domain it resets"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "apb_presetn"]

@@ -42,7 +42,7 @@ involve the SRAMs are estimates.
 | rx and tx skew | <= 80 ps | 13 ps | 6a9d600, P5 | closed |
 | Gray pointer bit to first synchronizer | <= 1.0 ns | 190.8 ps, 10 buses | 7b67f4b, check_gray on P5 | closed |
 | Gray bus spread | <= 250 ps | 64.3 ps | 7b67f4b, check_gray on P5 | closed |
-| SLVT share | <= 35% | 1.7% partition, 5.6% top (synthesis) | P5, 2c05bd8 | closed |
+| SLVT share | <= 35% | 2.3% partition, 9.7% top (final netlists) | 87386dc, check_slvt on P5 and T5 | closed |
 | Static IR drop, partition | <= 1.0% | 0.26% | 6a9d600, P5 | closed |
 | Static IR drop, top and sum | <= 2.0%, <= 3% | TOP_IR | T5 | TOP_IR_STATUS |
 | Partition cells | <= 50,000 (75,000 synthesized) | 33,109 | 6a9d600 | closed |
