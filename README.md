@@ -31,10 +31,10 @@ involve the SRAMs are estimates.
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
 | Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 6a9d600, P5 whole run | closed |
-| Sign-off, top, func and scan | SIGNOFF PASS | fails size, structure, gatesim, mutants (timing checks see below) | 6b3521b, T5 whole run | open |
+| Sign-off, top, func and scan | SIGNOFF PASS | fails size, structure, gatesim, mutants, crossings; timing, drc, lvs, power and ir unfinished at landing | 6b3521b, T6 whole run | open |
 | Core clock period, partition setup at SS | 1.25 ns | +134.6 ps slack | 6a9d600, P5 | closed |
 | Hold at FF, partition | >= 0 | +5.3 ps | 6a9d600, P5 | closed |
-| Core clock period, top (flow SDC, extracted) | 1.25 ns | +67.7 ps (flow) | 517a0bf, T5 | TOP_SLACK |
+| Core clock period, top, func mode | 1.25 ns | setup +84.7 ps at SS, hold +6.1 ps at FF (sign-off reports; the slack verdict and scan mode had not finished) | 6b3521b, T6 | met in func mode, not signed off |
 | Core insertion, corner pin to every flop and SRAM | <= 600 ps | 499 to 534 ps (flow, SS) | bdc0939, T4 | met in the flow, not by the project's check |
 | Core skew across top and partitions | <= 100 ps | about 35 ps (flow) | bdc0939, T4 | met in the flow, not by the project's check |
 | Partition port and top boundary registers | <= 20 ps apart | -9 to +20 ps (flow, per tap) | bdc0939, T4 | at the limit, not by the project's check |
@@ -42,11 +42,11 @@ involve the SRAMs are estimates.
 | rx and tx skew | <= 80 ps | 13 ps | 6a9d600, P5 | closed |
 | Gray pointer bit to first synchronizer | <= 1.0 ns | 190.8 ps, 10 buses | 7b67f4b, check_gray on P5 | closed |
 | Gray bus spread | <= 250 ps | 64.3 ps | 7b67f4b, check_gray on P5 | closed |
-| SLVT share | <= 35% | 2.3% partition, 9.7% top (final netlists) | 87386dc, check_slvt on P5 and T5 | closed |
+| SLVT share | <= 35% | 2.3% partition, 9.7% top (final netlists) | 87386dc, check_slvt on P5 and T6 | closed |
 | Static IR drop, partition | <= 1.0% | 0.26% | 6a9d600, P5 | closed |
-| Static IR drop, top and sum | <= 2.0%, <= 3% | TOP_IR | T5 | TOP_IR_STATUS |
+| Static IR drop, top and sum | <= 2.0%, <= 3% | not measured: the top's sign-off had not reached ir | T6 | open |
 | Partition cells | <= 50,000 (75,000 synthesized) | 33,109 | 6a9d600 | closed |
-| Top cells of its own | <= 32,000 (48,000 synthesized) | 88,671 | 6b3521b, T5 | missed |
+| Top cells of its own | <= 32,000 (48,000 synthesized) | 88,671 | 6b3521b, T6 | missed |
 | Line rate, workload | >= 99% | 84.4% | 6a9d600, bench | missed |
 | First-word latency | <= 13 cycles | 12 (project check), 11 (unit bench) | 7b67f4b | closed |
 | 20 ns lane skew at full load | no block lost | bench run skew passes | 6a9d600 | closed |
