@@ -31,7 +31,7 @@ involve the SRAMs are estimates.
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
 | Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 6a9d600, P5 whole run | closed |
-| Sign-off, top, func and scan | SIGNOFF PASS | fails size, structure, gatesim, mutants, crossings; timing, drc, lvs, power and ir unfinished at landing | 6b3521b, T6 whole run | open |
+| Sign-off, top, func and scan | SIGNOFF PASS | fails size, structure, gatesim, mutants, crossings; timing, drc, power and ir unfinished at landing; lvs and macros pass | 6b3521b, T6 whole run | open |
 | Core clock period, partition setup at SS | 1.25 ns | +134.6 ps slack | 6a9d600, P5 | closed |
 | Hold at FF, partition | >= 0 | +5.3 ps | 6a9d600, P5 | closed |
 | Core clock period, top, func mode | 1.25 ns | setup +84.7 ps at SS, hold +6.1 ps at FF (sign-off reports; the slack verdict and scan mode had not finished) | 6b3521b, T6 | met in func mode, not signed off |
