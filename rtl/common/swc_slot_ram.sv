@@ -23,8 +23,8 @@ module swc_slot_ram (
 
   // Slot s sits in row s[7:2], bits 16 s[1:0] and up
   always_comb begin
-    wr_mask = '0;
-    wr_mask[16 * wr_slot[1:0] +: 16] = 16'hFFFF;
+    for (int lane = 0; lane < 4; lane++)
+      wr_mask[16 * lane +: 16] = {16{wr_slot[1:0] == 2'(lane)}};
   end
 
   fakeregfile_64x64 u_ram (

@@ -851,13 +851,22 @@ module swc_egress_ctrl (
   // Checks
   // ==========================================================================
 
-  buffer_no_overflow : assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  // A check starts once the core reset has been seen: from a random
+  // power-up state the counters hold arbitrary values until then. The flag
+  // loads nothing but the checks.
+  bit core_reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst) core_reset_seen <= 1'b1;
+  end
+
+  buffer_no_overflow : assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !core_reset_seen)
     !(egr_valid && buffer_count == 6'(BUFFER_WORDS) && !pop));
 
-  table_no_overflow : assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  table_no_overflow : assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !core_reset_seen)
     !(allocate && table_used == 6'(ENTRIES)));
 
-  replay_one_outstanding : assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  replay_one_outstanding : assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !core_reset_seen)
     !(request && replay_outstanding));
 
 endmodule

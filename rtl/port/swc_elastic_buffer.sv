@@ -251,15 +251,32 @@ module swc_elastic_buffer #(
 
   // An unknown reset at power-up counts as reset
 
-  wr_gray_step : assert property (@(posedge rd_clk) disable iff (rd_side_rst !== 1'b0)
+  // From a random power-up state the synchronizers carry arbitrary codes
+  // until each side's reset has acted once, so a check starts only after
+  // its own reset has been seen. These flags load nothing but the checks.
+  bit rd_reset_seen    = 1'b0;
+  bit rd_clear_seen    = 1'b0;
+  bit wr_reset_seen    = 1'b0;
+
+  always @(posedge rd_clk) begin
+    if (rd_side_rst) rd_reset_seen <= 1'b1;
+    if (rd_clear)    rd_clear_seen <= 1'b1;
+  end
+
+  always @(posedge wr_clk) begin
+    if (wr_side_rst) wr_reset_seen <= 1'b1;
+  end
+
+
+  wr_gray_step : assert property (@(posedge rd_clk) disable iff (rd_side_rst !== 1'b0 || !rd_reset_seen)
     $countones(wr_gray_in_rd ^ $past(wr_gray_in_rd)) <= 1);
 
-  rd_gray_step : assert property (@(posedge rd_clk) disable iff (rd_clear !== 1'b0)
+  rd_gray_step : assert property (@(posedge rd_clk) disable iff (rd_clear !== 1'b0 || !rd_clear_seen)
     $countones(rd_gray ^ $past(rd_gray)) <= 1);
 
   // The reader can step twice in one write cycle, so on the write clock the
   // pointer is checked to be a code of the sequence that never runs back.
-  rd_gray_legal : assert property (@(posedge wr_clk) disable iff (wr_side_rst !== 1'b0)
+  rd_gray_legal : assert property (@(posedge wr_clk) disable iff (wr_side_rst !== 1'b0 || !wr_reset_seen)
     (position(rd_gray_in_wr) < 8'(STATES))
     && (((position(rd_gray_in_wr) + 8'(STATES) - position($past(rd_gray_in_wr))) % 8'(STATES)) <= 8'(DEPTH)));
 

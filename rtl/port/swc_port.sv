@@ -424,7 +424,16 @@ module swc_port (
   // Checks
   // ==========================================================================
 
-  cfg_answer_is_pulse : assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  // A check starts once the core reset has been seen: from a random
+  // power-up state the counters hold arbitrary values until then. The flag
+  // loads nothing but the checks.
+  bit core_reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst) core_reset_seen <= 1'b1;
+  end
+
+  cfg_answer_is_pulse : assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !core_reset_seen)
     cfg_ack |=> !cfg_ack);
 
 endmodule

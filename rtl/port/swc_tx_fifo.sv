@@ -283,15 +283,29 @@ module swc_tx_fifo #(
       column_in_packet <= lane_block[3][66];
   end
 
-  no_underrun_in_packet : assert property (@(posedge tx_clk) disable iff (tx_side_rst !== 1'b0)
+  // A check starts once its side's reset has been seen: from a random
+  // power-up state the pointers hold arbitrary codes until then. These
+  // flags load nothing but the checks.
+  bit tx_reset_seen   = 1'b0;
+  bit core_reset_seen = 1'b0;
+
+  always @(posedge tx_clk) begin
+    if (tx_side_rst) tx_reset_seen <= 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_side_rst) core_reset_seen <= 1'b1;
+  end
+
+  no_underrun_in_packet : assert property (@(posedge tx_clk) disable iff (tx_side_rst !== 1'b0 || !tx_reset_seen)
     !(column_in_packet && !column_present));
 
   // Each pointer steps by one Gray bit in its own clock. Its synchronized
   // copy may skip steps when the far clock is slower.
-  write_pointer_one_bit : assert property (@(posedge core_clk) disable iff (core_side_rst !== 1'b0)
+  write_pointer_one_bit : assert property (@(posedge core_clk) disable iff (core_side_rst !== 1'b0 || !core_reset_seen)
     $countones(write_gray ^ $past(write_gray)) <= 1);
 
-  read_pointer_one_bit : assert property (@(posedge tx_clk) disable iff (tx_side_rst !== 1'b0)
+  read_pointer_one_bit : assert property (@(posedge tx_clk) disable iff (tx_side_rst !== 1'b0 || !tx_reset_seen)
     $countones(read_gray ^ $past(read_gray)) <= 1);
 
 endmodule

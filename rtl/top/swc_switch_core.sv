@@ -175,6 +175,9 @@ module swc_switch_core
     .st_free_cells   (st_free_cells)
   );
 
+  // Staging FIFOs' credits, returned with the admission result
+  logic [7:0]       fifo_credit;
+
   // Admission result back to the ports
   for (genvar port = 0; port < 8; port++) begin : g_result
     logic [2:0] result;
@@ -212,7 +215,6 @@ module swc_switch_core
   // ==========================================================================
   // Staging FIFOs and writers
   // ==========================================================================
-  logic [7:0]       fifo_credit;
   logic [7:0][4:0]  fifo_max;
   logic [7:0][63:0] head_data;
   logic [7:0]       spare_valid;
