@@ -851,13 +851,16 @@ module swc_egress_ctrl (
   // Checks
   // ==========================================================================
 
-  // A check starts once the core reset has been seen: from a random
-  // power-up state the counters hold arbitrary values until then. The flag
+  // A check starts once the core reset has been held for eight cycles:
+  // from a random power-up state the counters hold arbitrary values until
+  // then, and the reset synchronizer can give a shorter run of ones. The flag
   // loads nothing but the checks.
-  bit core_reset_seen = 1'b0;
+  bit [7:0] core_reset_history = '0;
+  bit       core_reset_seen = 1'b0;
 
   always @(posedge core_clk) begin
-    if (core_rst) core_reset_seen <= 1'b1;
+    core_reset_history <= {core_reset_history[6:0], core_rst};
+    if (&core_reset_history) core_reset_seen <= 1'b1;
   end
 
   buffer_no_overflow : assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !core_reset_seen)

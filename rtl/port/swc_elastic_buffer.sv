@@ -249,24 +249,29 @@ module swc_elastic_buffer #(
   // Pointer checks
   // --------------------------------------------------------------------------
 
-  // An unknown reset at power-up counts as reset
-
   // From a random power-up state the synchronizers carry arbitrary codes
-  // until each side's reset has acted once, so a check starts only after
-  // its own reset has been seen. These flags load nothing but the checks.
-  bit rd_reset_seen    = 1'b0;
-  bit rd_clear_seen    = 1'b0;
-  bit wr_reset_seen    = 1'b0;
+  // until each side's reset has acted, so a check starts only after its own
+  // reset has been held for eight cycles. A shorter run of ones can come
+  // from the random start of the reset synchronizers. These flags load
+  // nothing but the checks, and an unknown reset counts as reset.
+  bit [7:0] rd_reset_history = '0;
+  bit       rd_reset_seen = 1'b0;
+  bit [7:0] rd_clear_history = '0;
+  bit       rd_clear_seen = 1'b0;
+  bit [7:0] wr_reset_history = '0;
+  bit       wr_reset_seen = 1'b0;
 
   always @(posedge rd_clk) begin
-    if (rd_side_rst) rd_reset_seen <= 1'b1;
-    if (rd_clear)    rd_clear_seen <= 1'b1;
+    rd_reset_history <= {rd_reset_history[6:0], rd_side_rst};
+    if (&rd_reset_history) rd_reset_seen <= 1'b1;
+    rd_clear_history <= {rd_clear_history[6:0], rd_clear};
+    if (&rd_clear_history) rd_clear_seen <= 1'b1;
   end
 
   always @(posedge wr_clk) begin
-    if (wr_side_rst) wr_reset_seen <= 1'b1;
+    wr_reset_history <= {wr_reset_history[6:0], wr_side_rst};
+    if (&wr_reset_history) wr_reset_seen <= 1'b1;
   end
-
 
   wr_gray_step : assert property (@(posedge rd_clk) disable iff (rd_side_rst !== 1'b0 || !rd_reset_seen)
     $countones(wr_gray_in_rd ^ $past(wr_gray_in_rd)) <= 1);

@@ -283,18 +283,23 @@ module swc_tx_fifo #(
       column_in_packet <= lane_block[3][66];
   end
 
-  // A check starts once its side's reset has been seen: from a random
-  // power-up state the pointers hold arbitrary codes until then. These
+  // A check starts once its side's reset has been held for eight cycles:
+  // from a random power-up state the pointers hold arbitrary codes until
+  // then, and the reset synchronizers can give a shorter run of ones. These
   // flags load nothing but the checks.
-  bit tx_reset_seen   = 1'b0;
-  bit core_reset_seen = 1'b0;
+  bit [7:0] tx_reset_history = '0;
+  bit       tx_reset_seen = 1'b0;
+  bit [7:0] core_reset_history = '0;
+  bit       core_reset_seen = 1'b0;
 
   always @(posedge tx_clk) begin
-    if (tx_side_rst) tx_reset_seen <= 1'b1;
+    tx_reset_history <= {tx_reset_history[6:0], tx_side_rst};
+    if (&tx_reset_history) tx_reset_seen <= 1'b1;
   end
 
   always @(posedge core_clk) begin
-    if (core_side_rst) core_reset_seen <= 1'b1;
+    core_reset_history <= {core_reset_history[6:0], core_side_rst};
+    if (&core_reset_history) core_reset_seen <= 1'b1;
   end
 
   no_underrun_in_packet : assert property (@(posedge tx_clk) disable iff (tx_side_rst !== 1'b0 || !tx_reset_seen)
