@@ -299,7 +299,7 @@ def output_net(flat, path, pin):
 
 
 def leads_on(flat, scan_outputs, entry, depth):
-    if depth > 8:
+    if depth > 64:
         return False
     net = output_net(flat, entry[0], entry[2])
     if net is None:
