@@ -653,7 +653,8 @@ module swc_link_partner
     return block[66:65] == HEADER_CONTROL && block[63:56] == TYPE_ALIGN;
   endfunction
 
-  always @(negedge transmit_clock) begin
+  // Outputs are judged only once the transmit reset has been released
+  always @(negedge transmit_clock) if (ctl.tx_released) begin
     logic [66:0] block;
     logic [63:0] payload;
     logic        scrambled;

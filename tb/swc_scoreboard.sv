@@ -310,6 +310,7 @@ package swc_tb_pkg;
     int            corrupt_sop;
     int            corrupt_nop;
     bit            expect_rx_loss;
+    bit            tx_released;
     bit            trace;
 
     // Requests to the partner

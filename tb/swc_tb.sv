@@ -486,6 +486,8 @@ module swc_tb;
       rx_rst_n[n] = 4'b1111;
       tx_rst_n[n] = 1'b1;
     end
+    for (int n = 0; n < 8; n++)
+      ctl[n].tx_released = 1;
     wait_ns(150.0);
     for (int n = 0; n < 8; n++)
       ctl[n].retrain_request = 1;
