@@ -3,6 +3,8 @@
 // APB3 master for register accesses
 // ============================================================================
 
+`timescale 1ns/1ps
+
 module swc_apb_driver (
   input  logic        pclk,
   output logic        psel,

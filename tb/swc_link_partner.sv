@@ -3,6 +3,8 @@
 // Serial RapidIO link partner of one switch port
 // ============================================================================
 
+`timescale 1ns/1ps
+
 module swc_link_partner
   import swc_tb_pkg::*;
 (

@@ -3,6 +3,11 @@
 // Self-checking testbench of the switch core
 // ============================================================================
 
+// The bench sets its own units, because its clock edges fall on fractions
+// of a nanosecond and a simulator's default can round them to whole
+// nanoseconds, leaving clock phases of zero width.
+`timescale 1ns/1ps
+
 module swc_tb;
 
   import swc_tb_pkg::*;
