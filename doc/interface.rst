@@ -413,7 +413,8 @@ Offset     Name          Acc.  Function
 =========  ============  ====  ===========================================
 
 Route entries reset to invalid. A route write and a lookup of the same
-entry in one cycle give the lookup the old entry.
+entry in one cycle give the lookup the old entry. An offset that is not
+listed reads 0, and writes to it or to a read-only register are ignored.
 
 6.3 Accesses and core reset
 ---------------------------

@@ -324,10 +324,12 @@ module swc_tb;
   endfunction
 
   function automatic swc_packet make_packet(int n, int output_port, int priority_level, int length);
+    return make_packet_to(n, dest_of(output_port), priority_level, length);
+  endfunction
+
+  function automatic swc_packet make_packet_to(int n, logic [7:0] dest, int priority_level, int length);
     swc_packet packet;
-    int        dest;
-    dest   = int'(dest_of(output_port));
-    packet = new(n, next_sequence[n], priority_level, dest, length);
+    packet = new(n, next_sequence[n], priority_level, int'(dest), length);
     next_sequence[n]++;
     made[n]++;
     packet.inject  = inject_next[n];
@@ -453,7 +455,7 @@ module swc_tb;
   // ==========================================================================
 
   string   test_name;
-  realtime watchdog_ns = 14000.0;
+  realtime watchdog_ns = 20000.0;
 
   initial begin
     wait (board != null);
@@ -1024,6 +1026,61 @@ module swc_tb;
     finish_run();
   endtask
 
+  // One short packet from a port to every destination ID
+  int lookups_running;
+
+  task automatic destination_sweep(int n);
+    for (int d = 0; d < 256; d++) begin
+      while (ctl[n].send_queue.size() >= 4)
+        wait_ns(1.0);
+      void'(make_packet_to(n, 8'(d), d % 4, 1 + d % 2));
+    end
+    lookups_running--;
+  endtask
+
+  task automatic wait_quiet();
+    int tries;
+    tries = 0;
+    while (!all_quiet() && tries < 1000) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    if (!all_quiet())
+      board.fail("partners still hold unacknowledged packets after 10 us");
+  endtask
+
+  // Every entry of every table is looked up once, after the eight entries
+  // one address bit away from entry 8n + 2 of port n were written. Entry
+  // 8n + 2 must stay invalid, so a decoder that aliases any address bit of
+  // it shows, as does any entry written along with another.
+  task automatic route_table_check();
+    int base;
+    for (int n = 0; n < 8; n++) begin
+      base = 8 * n + 2;
+      for (int k = 0; k < 8; k++)
+        program_route(n, 8'(base ^ (1 << k)), {1'b1, 3'(k)});
+    end
+    lookups_running = 8;
+    for (int n = 0; n < 8; n++)
+      fork
+        automatic int port = n;
+        destination_sweep(port);
+      join_none
+    wait (lookups_running == 0);
+    wait_quiet();
+  endtask
+
+  // Unlisted port offsets read 0 after a write
+  task automatic unlisted_port_offsets();
+    logic [31:0] data;
+    logic [11:0] offsets[4] = '{12'h404, 12'h42C, 12'h800, 12'hFFC};
+    for (int n = 0; n < 8; n++) begin
+      reg_write(port_address(n, offsets[n % 4]), 32'hFFFF_FFFF);
+      reg_read(port_address(n, offsets[n % 4]), data);
+      expect_true(data == 32'd0, $sformatf("port %0d offset %h reads %h, unlisted", n, offsets[n % 4], data));
+    end
+  endtask
+
   // Route table updates in traffic and route misses
   task automatic run_route();
     logic [31:0] data;
@@ -1033,6 +1090,24 @@ module swc_tb;
     outputs[4] = '{5, -1};
     counter_ports = '{4};
     bring_up();
+
+    // Staging fill, first from one port alone
+    reg_read(REG_STAGE_MAX, data);
+    expect_true(data == 32'd0, $sformatf("STAGE_MAX reads %0d before any traffic", data));
+    packet_limit[2] = 2;
+    start_traffic(8'b0000_0100);
+    wait_ns(300.0);
+    stop_traffic();
+    expect_true(ctl[3].delivered_packets == 2, $sformatf("output 3 delivered %0d of 2 packets", ctl[3].delivered_packets));
+    reg_read(REG_STAGE_MAX, data);
+    expect_true(data >= 32'd1 && data <= 32'd16, $sformatf("STAGE_MAX reads %0d after two packets of port 2", data));
+    packet_limit[2] = 1000000;
+
+    // Registers and the whole route table
+    unlisted_port_offsets();
+    reg_write(port_address(4, PORT_ROUTE_MISS[11:0]), 32'h0000_00FF);
+    route_table_check();
+
     start_sweep(2, 240, 255);
     start_traffic(8'hFF);
     wait_ns(800.0);
@@ -1048,7 +1123,7 @@ module swc_tb;
     wait_ns(1500.0);
     misses = 0;
     foreach (board.packets[k])
-      if (board.packets[k].source == 4 && board.packets[k].dest_id == dest_of(-1))
+      if (board.packets[k].source == 4 && board.packets[k].accepted && board.packets[k].allowed == (1 << 8))
         misses++;
     reg_read(port_address(4, PORT_ROUTE_MISS[11:0]), data);
     expect_true(data == misses, $sformatf("ROUTE_MISS of port 4 reads %0d, %0d misses sent", data, misses));
