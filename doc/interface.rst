@@ -437,6 +437,11 @@ the core                                            completion if the
                                                     answer arrived first
 ==================================================  ========================
 
+While the core is held in reset, an access ends with ``PSLVERR`` after 16
+wait states. An access whose setup phase falls in the first cycle after
+``apb_presetn`` rises has 19 wait states, because the slave first leaves its
+own reset and refills its synchronizers.
+
 An access that completes without ``PSLVERR`` always returns its own answer,
 never one left from before a core reset. A request that was pending when
 the core reset began is never carried out after the reset. While

@@ -20,6 +20,7 @@ module swc_apb_driver (
   int      timeout_cycles = 400;
   int      accesses;
   int      hangs;
+  int      last_cycles;
   bit      busy;
   realtime last_end = -1.0;
 
@@ -60,6 +61,7 @@ module swc_apb_driver (
       timed_out = 1;
       hangs++;
     end
+    last_cycles = cycles;
     rdata = prdata;
     error = pslverr;
     @(negedge pclk);

@@ -691,7 +691,23 @@ module swc_tb;
     set_permutation(2, 9, 4);
     for (int n = 0; n < 8; n++)
       ctl[n].link_timeout_ns = 600.0;
+
+    // APB released while the core stays in reset. The release follows the
+    // clock edge by 1 ns, so the synchronizer sees it at the next edge.
+    wait_ns(200.0);
+    @(posedge apb_pclk);
+    wait_ns(1.0);
+    apb_presetn = 1'b1;
+    apb_first_cycle(REG_WM1, data, error);
+    expect_true(error && data == 32'd0 && u_apb.last_cycles - 1 == 19,
+                $sformatf("read in the first cycle after an APB reset, core in reset: PSLVERR %0d, data %h, %0d wait states",
+                          error, data, u_apb.last_cycles - 1));
+    u_apb.write(REG_WM0, 32'd3, error);
+    expect_true(error && u_apb.last_cycles - 1 == 16,
+                $sformatf("write with the core in reset: PSLVERR %0d, %0d wait states", error, u_apb.last_cycles - 1));
     bring_up();
+    reg_read(REG_WM0, data);
+    expect_true(data == 32'd15, $sformatf("WM0 reads %0d after a write refused in core reset, reset value 15", data));
     start_traffic(8'hFF);
     reg_write(REG_WM1, 32'd12);
     wait_ns(600.0);
