@@ -351,7 +351,8 @@ Transmit side (egress):
    A transmission ended by stomp uses no ackID. Packets are entered in the
    table at their first word from the top.
 2. On packet-accepted(k): every packet up to k is retired and its cells are
-   returned on ``ret_``.
+   returned on ``ret_``. A packet-accepted whose ackID is not outstanding
+   retires nothing.
 3. On packet-retry(k): retire every packet before k, send
    restart-from-retry, then retransmit every
    packet from k, highest priority first and in their first order within a

@@ -79,6 +79,7 @@ module swc_link_partner
     realtime due;
     int      stype0;
     int      param;
+    bit      stray;
   } ack_t;
 
   outstanding_t outstanding[$];
@@ -134,19 +135,22 @@ module swc_link_partner
   function automatic logic [66:0] symbol_block(int stype1, bit corrupt);
     int          stype0;
     int          param;
+    bit          stray;
     logic [63:0] payload;
     stype0 = ACK_STATUS;
     param  = rx_expected;
     if (!corrupt && !ctl.hold_acks && ack_queue.size() > 0 && ack_queue[0].due <= $realtime) begin
       stype0 = ack_queue[0].stype0;
       param  = ack_queue[0].param;
+      stray  = ack_queue[0].stray;
       void'(ack_queue.pop_front());
-      case (stype0)
-        ACK_ACCEPTED:     ctl.sent_accept_symbols++;
-        ACK_RETRY:        ctl.sent_retry_symbols++;
-        ACK_NOT_ACCEPTED: ctl.sent_nack_symbols++;
-        default: ;
-      endcase
+      if (!stray)
+        case (stype0)
+          ACK_ACCEPTED:     ctl.sent_accept_symbols++;
+          ACK_RETRY:        ctl.sent_retry_symbols++;
+          ACK_NOT_ACCEPTED: ctl.sent_nack_symbols++;
+          default: ;
+        endcase
     end
     payload = make_symbol(stype0, param, stype1);
     if (corrupt)
@@ -418,7 +422,7 @@ module swc_link_partner
   function automatic void queue_ack(int stype0, int param, real delay);
     if (ctl.trace && stype0 != ACK_ACCEPTED)
       $display("[%0t] port %0d to switch: stype0 %0d ackID %0d", $time, port_index, stype0, param);
-    ack_queue.push_back('{$realtime + delay, stype0, param});
+    ack_queue.push_back('{$realtime + delay, stype0, param, 1'b0});
   endfunction
 
   function automatic int key_of(logic [63:0] word);
@@ -743,6 +747,12 @@ module swc_link_partner
     if (ctl.retrain_request) begin
       ctl.retrain_request = 0;
       retrain();
+    end
+
+    // Packet-accepted for an ackID that the switch has not sent
+    if (ctl.stray_accepts > 0) begin
+      ctl.stray_accepts--;
+      ack_queue.push_back('{$realtime, ACK_ACCEPTED, (rx_expected + 40) % 64, 1'b1});
     end
 
     // Repeat a stop answer that the switch seems to have missed

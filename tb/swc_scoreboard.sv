@@ -311,6 +311,7 @@ package swc_tb_pkg;
     bit            retry_low_until_high;
     int            corrupt_sop;
     int            corrupt_nop;
+    int            stray_accepts;
     bit            expect_rx_loss;
     bit            tx_released;
     bit            trace;

@@ -960,14 +960,18 @@ module swc_tb;
     finish_run();
   endtask
 
-  // R2: 32-byte packets at full load
+  // R2: 32-byte packets at full load, and a packet-accepted for an ackID
+  // not yet sent on every link
   task automatic run_short();
     set_permutation(6, 4, 4);
     counter_ports = '{3};
     bring_up();
     start_sweep(6, 144, 167);
     start_traffic(8'hFF);
-    wait_ns(2500.0);
+    wait_ns(1000.0);
+    for (int n = 0; n < 8; n++)
+      ctl[n].stray_accepts = 1;
+    wait_ns(1500.0);
     finish_run();
   endtask
 
