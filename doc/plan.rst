@@ -229,15 +229,19 @@ the bank row is crossed by every port's write bus and every bank's read
 data, about 1,100 data wires and 1,400 with control, on M4 and M6. The
 strip's own cells fill only 28% of it. A 77.76 um strip overflowed by
 25,127 at the first global route, nearly all horizontally over the bank
-row, and 95.04 um brought this to 53 after the clock tree. The die is
-therefore 707.184 x 235.44 um (2 x 70.20 + 95.04), a ratio of 3.0.
+row, and 95.04 um brought this to 53 after the clock tree. A band of
+4.32 um (16 rows) between each long die edge and its partitions holds the
+buffers of the SerDes ports. The die is therefore 707.184 x 244.08 um
+(2 x 4.32 + 2 x 70.20 + 95.04), a ratio of 2.9.
 
 6. Floorplan
 ============
 
-Four partitions sit along each long edge with their SerDes pins on the die
-edge. Ports 0 to 3 run left to right along the bottom edge and ports 4 to 7
-along the top edge, mirrored about the x axis. The center strip holds the
+Four partitions sit along each long edge with their SerDes pins facing the
+die edge. Each SerDes port is placed on the die edge under its partition
+pin, and its buffer stands in the band between them. Ports 0 to 3 run left
+to right along the bottom edge and ports 4 to 7 along the top edge,
+mirrored about the x axis. The center strip holds the
 SRAMs and the top logic.
 
 In the center strip the APB block sits at the left end, with its pins on

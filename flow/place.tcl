@@ -116,8 +116,8 @@ if {$step eq "global"} {
 
   # Every switching port gets a buffer of its own, clock ports aside
   buffer_ports
-  if {[llength [info procs unbuffer_level_ports]]} {
-    unbuffer_level_ports
+  if {[llength [info procs hold_level_ports]]} {
+    hold_level_ports
   }
 
   # The enable of every scan flop gets its buffer tree here

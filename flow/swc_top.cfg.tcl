@@ -38,16 +38,18 @@ set macro_views [dict create \
 # site (0.054) and the M5 track (0.048), so their pins stay on the top's
 # tracks. A 4.32 um corridor, four partitions of 168.480 um and three
 # channels of 8.208 um give 702.9 um, and 4.32 um closes the right edge.
-# The core is the whole die, because the partitions abut the die edge that
-# faces their SerDes quads.
+# The core is the whole die. A band of 4.32 um lies between each long die
+# edge and its row of partitions, for the buffers of the SerDes ports that
+# face the partitions' pins.
 #
 # The center strip is 95.04 um high, so the die is 3.0 to 1. The first
 # global route at a strip of 77.76 um overflowed by 25,000 horizontal
 # tracks (M2, M4 and M6) over the middle of the bank row, where every
 # port's write data and every bank's read data pass. The 17 um added there
 # give about 470 horizontal tracks on M4 and M6 after derating.
+set serdes_band    4.320
 set die_width      707.184
-set die_height     235.440
+set die_height     244.080
 set core_margin    0.000
 set target_util    0.45
 set util_tolerance 0.25
@@ -83,10 +85,17 @@ set clock_pin   core_clk
 set clock_pin_x 2.0
 set clock_pin_y 0.0
 
-# Partition pins are met head on, one top pin over each partition pin
+# Partition pins are met head on, one top pin under each partition pin.
+# The M4 tracks end 0.036 um below the top die edge and 0.012 um above the
+# bottom one, so a pin of the default 0.084 um held one whole track at the
+# top edge, and neighbouring pins there could not all be reached cleanly.
+# Pins of 0.132 um hold two at either edge.
+set serdes_pin_size {0.024 0.132}
+
 proc place_level_pins {} {
-  global port_pattern pin_layer_vertical
+  global port_pattern pin_layer_vertical serdes_pin_size
   set block [ord::get_db_block]
+  set die_top [microns [[$block getDieArea] yMax]]
   foreach inst [instances_matching swc_port $port_pattern] {
     regexp $port_pattern [$inst getName] -> number
     foreach iterm [$inst getITerms] {
@@ -100,9 +109,9 @@ proc place_level_pins {} {
       }
       set box [$iterm getBBox]
       set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [expr {[$box yMin] <= 0 ? 0.0 : [microns [[$block getDieArea] yMax]]}]
+      set y [expr {[microns [$box yMin]] < $die_top / 2 ? 0.0 : $die_top}]
       place_pin -pin_name [$bterm getName] -layer $pin_layer_vertical \
-        -location [list $x $y] -force_to_die_boundary
+        -location [list $x $y] -pin_size $serdes_pin_size -force_to_die_boundary
     }
   }
 }
@@ -119,7 +128,7 @@ proc on_grid {value {step 0.048}} {
 
 proc place_level_macros {} {
   global die_width die_height partition_width partition_height clock_corridor partition_gap
-  global bank_pattern slot_pattern port_pattern bank_channel bank_pair_gap slot_gap
+  global serdes_band bank_pattern slot_pattern port_pattern bank_channel bank_pair_gap slot_gap
 
   # Ports 0 to 3 along the bottom edge, 4 to 7 mirrored along the top
   foreach inst [instances_matching swc_port $port_pattern] {
@@ -127,10 +136,10 @@ proc place_level_macros {} {
     set column [expr {$number % 4}]
     set x [expr {$clock_corridor + $column * ($partition_width + $partition_gap)}]
     if {$number < 4} {
-      place_macro -macro_name [$inst getName] -location [list $x 0] -orientation R0
+      place_macro -macro_name [$inst getName] -location [list $x $serdes_band] -orientation R0
     } else {
       place_macro -macro_name [$inst getName] \
-        -location [list $x [expr {$die_height - $partition_height}]] -orientation MX
+        -location [list $x [expr {$die_height - $serdes_band - $partition_height}]] -orientation MX
     }
   }
 

@@ -81,9 +81,10 @@ proc place_level_registers {} {
 
   set total 0
   set seen [dict create]
+  set middle [expr {[[$block getDieArea] yMax] / 2}]
   foreach partition [instances_matching swc_port $port_pattern] {
     set box [$partition getBBox]
-    set bottom [expr {[$box yMin] == 0}]
+    set bottom [expr {[$box yMin] < $middle}]
     set edge_y [expr {$bottom ? [$box yMax] + $halo : [$box yMin] - $halo}]
 
     # Rows of the band over the partition's span
@@ -153,33 +154,31 @@ proc place_level_registers {} {
   puts "boundary registers: $total placed"
 }
 
-# The SerDes ports meet partition pins head on at the die edge. A port
-# buffer would sit in the center strip and turn each lane bit into two
-# wires across the partition, so those buffers are taken out again and the
-# partition's own port buffers serve. The nets are then held as they are,
+# Each SerDes port's buffer stands in the band between the die edge and
+# its partition. Both nets of the buffer are then held as they are,
 # because hold repair at the clock tree stage otherwise put 2,144 buffers
-# on the transmit lanes in the strip.
-proc unbuffer_level_ports {} {
+# on the transmit lanes in the center strip.
+proc hold_level_ports {} {
   set block [ord::get_db_block]
-  set buffers {}
-  set nets {}
+  set count 0
   foreach bterm [$block getBTerms] {
     if {![regexp {^p[0-7]_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
       continue
     }
-    lappend nets [$bterm getName]
-    foreach iterm [[$bterm getNet] getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {![$master isBlock] && [string match BUF* [$master getName]]} {
-        lappend buffers [[$iterm getInst] getName]
+    set net [$bterm getNet]
+    $net setDoNotTouch 1
+    incr count
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+          [$other getNet] setDoNotTouch 1
+        }
       }
     }
   }
-  if {[llength $buffers]} {
-    remove_buffers {*}$buffers
-  }
-  foreach name $nets {
-    [[$block findBTerm $name] getNet] setDoNotTouch 1
-  }
-  puts "port buffers: [llength $buffers] taken off the SerDes ports"
+  puts "port buffers: nets of $count SerDes ports held"
 }

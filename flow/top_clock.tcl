@@ -122,10 +122,6 @@ proc finish_clock_trees {} {
   }
   global_connect
   puts "register file clocks: $count pins on buffers of their own"
-
-  # Lane and transmit clocks go straight into their partition at the die
-  # edge, so the one buffer that the tree builder gives each is taken out
-  unbuffer_level_ports
 }
 
 # Nets that the leaf trees of a clock hang from: the trunk's taps where

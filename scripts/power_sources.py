@@ -51,7 +51,7 @@ def toml_list(entries):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--width", type=float, default=707.184)
-    parser.add_argument("--height", type=float, default=235.44)
+    parser.add_argument("--height", type=float, default=244.08)
     args = parser.parse_args()
 
     vdd = points(column_positions(VDD_FIRST, args.width), row_positions(25.0, args.height))
