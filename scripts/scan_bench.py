@@ -257,16 +257,41 @@ def flatten(modules, top):
 # Chain tracing
 # ----------------------------------------------------------------------------
 
+class Chain:
+    def __init__(self, scan_in, scan_out, flops, flop_inversions, inverters):
+        self.scan_in = scan_in
+        self.scan_out = scan_out
+        self.flops = flops
+        self.length = len(flops)
+        self.flop_inversions = flop_inversions
+        self.inverters = inverters
+
+
+def trace_chains(flat, module):
+    scan_outputs = port_bits(module, "scan_out")
+    flat.scan_nets = {flat.find(name): name for name in scan_outputs}
+    chains = []
+    for scan_in in reversed(port_bits(module, "scan_in")):
+        flops, flop_inversions, inverters, scan_out = trace(flat, scan_outputs, scan_in)
+        if not flops:
+            broken(f"{module.name} {scan_in} reaches {scan_out} through no scan flop")
+        chains.append(Chain(scan_in, scan_out, flops, flop_inversions, inverters))
+    used = [chain.scan_out for chain in chains]
+    if len(set(used)) != len(used):
+        broken(f"{module.name}: two scan inputs reach one scan output")
+    return chains
+
+
 def trace(flat, scan_outputs, start):
-    """Scan flops and inversions from one scan input to the scan output it reaches."""
+    """Scan flops, inverting flops and inverters from one scan input to the scan output it reaches."""
     net = flat.find(start)
-    flops, inversions, seen = 0, 0, set()
+    flops, flop_inversions, inverters, seen = [], 0, 0, set()
     while True:
         if net in seen:
             broken(f"chain from {start} loops at net {net}")
         seen.add(net)
         if net in flat.scan_nets:
-            return flops, inversions, flat.scan_nets[net]
+            return flops, flop_inversions, inverters, flat.scan_nets[net]
         successors = []
         for path, cell, pin in flat.pins.get(net, []):
             if SCAN_FLOP.match(cell) and pin == "SI":
@@ -281,14 +306,14 @@ def trace(flat, scan_outputs, start):
         else:
             step = next((entry for entry in successors if leads_on(flat, scan_outputs, entry, 0)), None)
         if step is None:
-            broken(f"chain from {start} ends at net {net} after {flops} flops")
+            broken(f"chain from {start} ends at net {net} after {len(flops)} flops")
         path, cell, output = step
         if SCAN_FLOP.match(cell):
-            flops += 1
+            flops.append(path)
             if output == "QN":
-                inversions += 1
+                flop_inversions += 1
         elif INVERTER.match(cell):
-            inversions += 1
+            inverters += 1
         net = output_net(flat, path, output)
         if net is None:
             broken(f"{path} has no {output} net")
@@ -371,7 +396,7 @@ def port_bits(module, port):
 
 
 def write_bench(module, chains, path):
-    steps = max(length for _, length, _, _ in chains) + EXTRA_STEPS
+    steps = max(chain.length for chain in chains) + EXTRA_STEPS
     lines = ["`timescale 1ns/10ps", "", "module scan_shift_tb;", ""]
     lines.append("  reg clock = 1'b0;")
     lines.append(f"  always #{PERIOD_NS / 2} clock = ~clock;")
@@ -411,21 +436,23 @@ def write_bench(module, chains, path):
     lines.append("      errors[chain] = 0;")
     lines.append("    @(negedge clock);")
     lines.append(f"    for (step = 0; step < {steps}; step = step + 1) begin")
-    for index, (scan_in, length, inversions, scan_out) in enumerate(chains):
+    for index, chain in enumerate(chains):
         lines.append(f"      state = {{state[30:0], state[31] ^ state[21] ^ state[1] ^ state[0]}};")
         lines.append(f"      history[{index}][step] = state[0];")
-        lines.append(f"      {scan_in} = state[0];")
+        lines.append(f"      {chain.scan_in} = state[0];")
     lines.append("      @(negedge clock);")
-    for index, (scan_in, length, inversions, scan_out) in enumerate(chains):
-        expected = f"history[{index}][step + 1 - {length}]" + (" ^ 1'b1" if inversions % 2 else "")
-        lines.append(f"      if (step + 1 >= {length} && {scan_out} !== ({expected})) begin")
+    # Only the flops set the polarity. Inverters that buffering adds must
+    # come in pairs, or a pattern built from the stitched chain arrives inverted.
+    for index, chain in enumerate(chains):
+        expected = f"history[{index}][step + 1 - {chain.length}]" + (" ^ 1'b1" if chain.flop_inversions % 2 else "")
+        lines.append(f"      if (step + 1 >= {chain.length} && {chain.scan_out} !== ({expected})) begin")
         lines.append(f"        if (errors[{index}] == 0)")
-        lines.append(f"          $display(\"chain {index} {scan_in} to {scan_out}: step %0d got %b\", step, {scan_out});")
+        lines.append(f"          $display(\"chain {index} {chain.scan_in} to {chain.scan_out}: step %0d got %b\", step, {chain.scan_out});")
         lines.append(f"        errors[{index}] = errors[{index}] + 1;")
         lines.append("      end")
     lines.append("    end")
-    for index, (scan_in, length, inversions, scan_out) in enumerate(chains):
-        lines.append(f"    $display(\"chain {index} {scan_in} length {length} inversions {inversions}: %0d mismatches\", errors[{index}]);")
+    for index, chain in enumerate(chains):
+        lines.append(f"    $display(\"chain {index} {chain.scan_in} length {chain.length} inverters {chain.inverters}: %0d mismatches\", errors[{index}]);")
         lines.append(f"    if (errors[{index}] != 0) failed = failed + 1;")
     lines.append(f"    if (failed == 0) $display(\"SCAN PASS {len(chains)} chains, {steps} shifts\");")
     lines.append(f"    else $display(\"SCAN FAIL %0d of {len(chains)} chains\", failed);")
@@ -458,28 +485,18 @@ def main():
         cannot_run(f"{options.top} has no scan_in or scan_out port")
 
     flat = flatten(modules, options.top)
-    scan_outputs = port_bits(top, "scan_out")
-    flat.scan_nets = {flat.find(name): name for name in scan_outputs}
-    chains = []
-    for scan_in in reversed(port_bits(top, "scan_in")):
-        length, inversions, scan_out = trace(flat, scan_outputs, scan_in)
-        if length == 0:
-            broken(f"{scan_in} reaches {scan_out} through no scan flop")
-        chains.append((scan_in, length, inversions, scan_out))
-    used = [chain[3] for chain in chains]
-    if len(set(used)) != len(used):
-        broken("two scan inputs reach one scan output")
+    chains = trace_chains(flat, top)
 
     os.makedirs(options.out, exist_ok=True)
     models = write_models(options.models, options.out)
     models.append(write_physical_stubs(modules, options.out))
     write_bench(top, chains, os.path.join(options.out, "scan_shift_tb.v"))
     with open(os.path.join(options.out, "chains.txt"), "w", encoding="utf-8") as handle:
-        for scan_in, length, inversions, scan_out in chains:
-            handle.write(f"{scan_in:<16} {scan_out:<16} {length:>6} {inversions:>6}\n")
+        for chain in chains:
+            handle.write(f"{chain.scan_in:<16} {chain.scan_out:<16} {chain.length:>6} {chain.inverters:>4}\n")
     with open(os.path.join(options.out, "models.f"), "w", encoding="utf-8") as handle:
         handle.write("\n".join(models) + "\n")
-    print(f"traced {len(chains)} chains, {sum(chain[1] for chain in chains)} scan flops")
+    print(f"traced {len(chains)} chains, {sum(chain.length for chain in chains)} scan flops")
     return 0
 
 
