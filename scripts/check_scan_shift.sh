@@ -50,12 +50,18 @@ status=${PIPESTATUS[0]}
 # Compile and shift
 # ----------------------------------------------------------------------------
 
-timeout "${SCAN_COMPILE_TIMEOUT:-1800}" iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_tb \
+compile_limit=${SCAN_COMPILE_TIMEOUT:-1800}
+timeout "$compile_limit" iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_tb \
   "$out/scan_shift_tb.v" "${netlists[@]}" ${extra[@]+"${extra[@]}"} $(cat "$out/models.f") \
-  > "$out/compile.log" 2>&1 || { tail -5 "$out/compile.log"; cannot_run "compile failed, see $out/compile.log"; }
-
-timeout "${SCAN_RUN_TIMEOUT:-3600}" vvp -n "$out/scan_shift.vvp" > "$out/shift.log" 2>&1
+  > "$out/compile.log" 2>&1
 status=$?
+[ $status -ne 124 ] || cannot_run "compile timed out after $compile_limit s"
+[ $status -eq 0 ] || { tail -5 "$out/compile.log"; cannot_run "compile failed, see $out/compile.log"; }
+
+run_limit=${SCAN_RUN_TIMEOUT:-3600}
+timeout "$run_limit" vvp -n "$out/scan_shift.vvp" > "$out/shift.log" 2>&1
+status=$?
+[ $status -ne 124 ] || cannot_run "simulation timed out after $run_limit s"
 [ $status -eq 0 ] || cannot_run "simulation exited with $status, see $out/shift.log"
 
 grep -E '^chain .*: [1-9][0-9]* mismatches|step' "$out/shift.log" | head -20

@@ -71,6 +71,7 @@ expect ir_not_run       2 python3 scripts/check_ir_sum.py $cases/ir/port_no_ir.j
 expect scan_good        0 scripts/check_scan_shift.sh --top swc_port --out "$out/scan_good" $cases/scan/chains.v
 expect scan_stuck_se    1 scripts/check_scan_shift.sh --top swc_port --out "$out/scan_bad" $cases/scan/chains_bad.v
 expect scan_inverted    1 scripts/check_scan_shift.sh --top swc_port --out "$out/scan_inverted" $cases/scan/chains_inverted.v
+expect scan_timeout     2 env SCAN_COMPILE_TIMEOUT=0.001 scripts/check_scan_shift.sh --top swc_port --out "$out/scan_slow" $cases/scan/chains.v
 expect x_reset_unreset  1 scripts/check_x_reset.sh "$out/unreset.sim.log" -- bash -c "iverilog -g2012 -o $out/unreset.vvp $cases/x_reset/unreset_tb.sv && vvp -n $out/unreset.vvp"
 expect x_reset_no_sim   2 scripts/check_x_reset.sh "$out/none.sim.log" --
 expect latency_slow     1 scripts/check_latency.sh "$out/slow.sim.log" -- bash -c "iverilog -g2012 -o $out/slow.vvp $cases/latency/slow_tb.sv && vvp -n $out/slow.vvp"
