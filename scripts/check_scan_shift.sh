@@ -9,18 +9,20 @@ set -u -o pipefail
 name=check_scan_shift
 here=$(cd "$(dirname "$0")" && pwd)
 
-usage="usage: $0 --top MODULE --out FOLDER [--model FILE]... NETLIST..."
+usage="usage: $0 --top MODULE --out FOLDER [--model FILE]... [--abstract MODULE]... NETLIST..."
 top=""
 out=""
 extra=()
+abstract=()
 netlists=()
 while [ $# -gt 0 ]; do
   case "$1" in
-    --top)   top=$2; shift 2 ;;
-    --out)   out=$2; shift 2 ;;
-    --model) extra+=("$2"); shift 2 ;;
-    -*)      echo "$usage" >&2; echo "$name: FAIL (cannot run) unknown option $1"; exit 2 ;;
-    *)       netlists+=("$1"); shift ;;
+    --top)      top=$2; shift 2 ;;
+    --out)      out=$2; shift 2 ;;
+    --model)    extra+=("$2"); shift 2 ;;
+    --abstract) abstract+=(--abstract "$2"); shift 2 ;;
+    -*)         echo "$usage" >&2; echo "$name: FAIL (cannot run) unknown option $1"; exit 2 ;;
+    *)          netlists+=("$1"); shift ;;
   esac
 done
 
@@ -42,7 +44,7 @@ mkdir -p "$out"
 # Chains and bench
 # ----------------------------------------------------------------------------
 
-python3 "$here/scan_bench.py" --top "$top" --out "$out" "${netlists[@]}" | tee "$out/trace.log"
+python3 "$here/scan_bench.py" --top "$top" --out "$out" ${abstract[@]+"${abstract[@]}"} "${netlists[@]}" | tee "$out/trace.log"
 status=${PIPESTATUS[0]}
 [ $status -eq 0 ] || exit $status
 
@@ -52,7 +54,7 @@ status=${PIPESTATUS[0]}
 
 compile_limit=${SCAN_COMPILE_TIMEOUT:-1800}
 timeout "$compile_limit" iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_tb \
-  "$out/scan_shift_tb.v" "${netlists[@]}" ${extra[@]+"${extra[@]}"} $(cat "$out/models.f") \
+  "$out/scan_shift_tb.v" $(cat "$out/sources.f") ${extra[@]+"${extra[@]}"} $(cat "$out/models.f") \
   > "$out/compile.log" 2>&1
 status=$?
 [ $status -ne 124 ] || cannot_run "compile timed out after $compile_limit s"

@@ -65,10 +65,13 @@ check-slvt:
 check-ir-sum:
 	@python3 scripts/check_ir_sum.py $(PORT_OUT)/report.json $(TOP_OUT)/report.json
 
+# The top runs with each partition replaced by shift registers of its traced
+# chains, because the flat top with eight partitions is too slow to simulate.
+# The partition's own chains are simulated on its netlist by the first run.
 check-scan-shift:
 	@failed=0; \
 	scripts/check_scan_shift.sh --top swc_port --out $(CHECK_DIR)/scan_port $(SCAN_PORT_NETLISTS) || failed=1; \
-	scripts/check_scan_shift.sh --top swc_top --out $(CHECK_DIR)/scan_top \
+	scripts/check_scan_shift.sh --top swc_top --out $(CHECK_DIR)/scan_top --abstract swc_port \
 	  $(foreach model,$(wildcard rtl/macros/*.sv),--model $(model)) $(SCAN_TOP_NETLISTS) || failed=1; \
 	test $$failed -eq 0
 

@@ -16,6 +16,8 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 SCAN_FLOP = re.compile(r"^SDF")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 INVERTER = re.compile(r"^INV")
+CLOCK_INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CLOCK_PORT = re.compile(r"clk")
 RESET_PORT = re.compile(r"(rst_n|presetn)")
@@ -41,8 +43,9 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()
 
 
 class Module:
-    def __init__(self, name):
+    def __init__(self, name, path):
         self.name = name
+        self.path = path
         self.ports = []
         self.direction = {}
         self.width = {}
@@ -84,7 +87,7 @@ def read_netlists(paths):
                 module = None
                 continue
             if statement[0] == "module":
-                module = Module(unescape(statement[1]))
+                module = Module(unescape(statement[1]), path)
                 continue
             if module is None:
                 cannot_run(f"{path}: statement outside a module: {' '.join(statement[:6])}")
@@ -340,6 +343,118 @@ def leads_on(flat, scan_outputs, entry, depth):
 
 
 # ----------------------------------------------------------------------------
+# Chain clocks
+# ----------------------------------------------------------------------------
+
+def clock_source(flat, clock_ports, flop):
+    """Input port and inverter count behind a flop's clock pin."""
+    net = output_net(flat, flop, "CLK")
+    inversions = 0
+    for _ in range(64):
+        if net is None:
+            return None, 0
+        if net in clock_ports:
+            return clock_ports[net], inversions
+        drivers = [entry for entry in flat.pins.get(net, []) if entry[2] in OUTPUT_PINS]
+        if len(drivers) != 1:
+            return None, 0
+        path, cell, _ = drivers[0]
+        if CLOCK_GATE.match(cell):
+            net = output_net(flat, path, "CLK")
+        elif PASS_THROUGH.match(cell) or CLOCK_INVERTER.match(cell):
+            net = output_net(flat, path, "A")
+            if CLOCK_INVERTER.match(cell):
+                inversions += 1
+        else:
+            return None, 0
+    return None, 0
+
+
+def chain_clock(flat, module, chain):
+    clock_ports = {}
+    for port in module.ports:
+        if module.direction[port] == "input":
+            for bit in port_bits(module, port):
+                clock_ports[flat.find(bit)] = bit
+    sources = set()
+    for flop in chain.flops:
+        port, inversions = clock_source(flat, clock_ports, flop)
+        if port is None:
+            broken(f"{module.name} {chain.scan_in}: clock of {flop} reaches no input port")
+        sources.add((port, inversions % 2))
+    if len(sources) != 1:
+        clocks = ", ".join(sorted(f"{port}{' inverted' if inverted else ''}" for port, inverted in sources))
+        broken(f"{module.name} {chain.scan_in} runs on more than one clock: {clocks}")
+    return sources.pop()
+
+
+# ----------------------------------------------------------------------------
+# Partition model
+# ----------------------------------------------------------------------------
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+
+
+def verilog_bit(bit):
+    if "[" not in bit:
+        return verilog_name(bit)
+    name, index = bit[:-1].split("[")
+    return f"{verilog_name(name)}[{index}]"
+
+
+# The block's chains become plain shift registers of the traced length and
+# polarity on the traced clock pin. They shift only while scan_en and
+# test_mode are both 1 at the block's pins, and turn unknown otherwise, so
+# the parent's scan wiring is still checked in full. The block's own cells
+# are simulated by its own check on its own netlist.
+def write_abstract(module, flat, chains, path):
+    if "scan_en" not in module.direction:
+        cannot_run(f"{module.name} has no scan_en port")
+    condition = "scan_en === 1'b1"
+    if "test_mode" in module.direction:
+        condition += " && test_mode === 1'b1"
+
+    lines = ["`timescale 1ns/10ps", "", f"module {verilog_name(module.name)} ("]
+    lines.append(",\n".join(f"    {verilog_name(port)}" for port in module.ports) + ");")
+    for port in module.ports:
+        declared = f"[{module.width[port][0]}:{module.width[port][1]}] " if port in module.width else ""
+        lines.append(f"  {module.direction[port]} {declared}{verilog_name(port)};")
+    lines.append("")
+    lines.append(f"  wire shifting = {condition};")
+
+    driven = set()
+    summary = []
+    for index, chain in enumerate(chains):
+        clock, inverted = chain_clock(flat, module, chain)
+        register = f"chain{index}"
+        length = chain.length
+        scan_in = verilog_bit(chain.scan_in)
+        shifted = scan_in if length == 1 else f"{{{register}[{length - 2}:0], {scan_in}}}"
+        invert = "~" if (chain.flop_inversions + chain.inverters) % 2 else ""
+        lines.append("")
+        lines.append(f"  reg [{length - 1}:0] {register};")
+        lines.append(f"  always @({'negedge' if inverted else 'posedge'} {verilog_bit(clock)})")
+        lines.append(f"    {register} <= shifting ? {shifted} : {{{length}{{1'bx}}}};")
+        lines.append(f"  assign #0.05 {verilog_bit(chain.scan_out)} = {invert}{register}[{length - 1}];")
+        driven.add(chain.scan_out)
+        summary.append((chain, clock, inverted))
+
+    lines.append("")
+    for port in module.ports:
+        if module.direction[port] != "output":
+            continue
+        for bit in port_bits(module, port):
+            if bit not in driven:
+                lines.append(f"  assign {verilog_bit(bit)} = 1'bx;")
+    lines.append("")
+    lines.append("endmodule")
+    with open(path, "w", encoding="utf-8") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return summary
+
+
+# ----------------------------------------------------------------------------
 # Cell models
 # ----------------------------------------------------------------------------
 
@@ -472,22 +587,48 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--abstract", action="append", default=[])
     parser.add_argument("--models", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                         "platforms", "asap7", "verilog", "stdcell"))
     parser.add_argument("netlists", nargs="+")
     options = parser.parse_args()
 
     modules = read_netlists(options.netlists)
-    if options.top not in modules:
-        cannot_run(f"no module {options.top} in {' '.join(options.netlists)}")
+    for name in [options.top] + options.abstract:
+        if name not in modules:
+            cannot_run(f"no module {name} in {' '.join(options.netlists)}")
+        if "scan_in" not in modules[name].direction or "scan_out" not in modules[name].direction:
+            cannot_run(f"{name} has no scan_in or scan_out port")
     top = modules[options.top]
-    if "scan_in" not in top.direction or "scan_out" not in top.direction:
-        cannot_run(f"{options.top} has no scan_in or scan_out port")
 
     flat = flatten(modules, options.top)
     chains = trace_chains(flat, top)
-
     os.makedirs(options.out, exist_ok=True)
+
+    # Blocks simulated as models
+    sources = []
+    for name in options.abstract:
+        block = modules[name]
+        block_flat = flatten(modules, name)
+        model = os.path.join(options.out, f"abstract_{name}.v")
+        summary = write_abstract(block, block_flat, trace_chains(block_flat, block), model)
+        sources.append(model)
+        with open(os.path.join(options.out, f"abstract_{name}.txt"), "w", encoding="utf-8") as handle:
+            for chain, clock, inverted in summary:
+                edge = "fall" if inverted else "rise"
+                handle.write(f"{chain.scan_in:<16} {chain.scan_out:<16} {chain.length:>6} {chain.inverters:>4}  {clock} {edge}\n")
+        print(f"{name}: {len(summary)} chains, {sum(chain.length for chain, _, _ in summary)} scan flops "
+              f"simulated as shift registers")
+
+    # Netlists compiled as they are
+    for path in options.netlists:
+        defined = [module for module in modules.values() if module.path == path]
+        kept = [module.name for module in defined if module.name not in options.abstract]
+        if kept and len(kept) < len(defined):
+            cannot_run(f"{path} holds both a modelled block and {kept[0]}")
+        if kept:
+            sources.append(path)
+
     models = write_models(options.models, options.out)
     models.append(write_physical_stubs(modules, options.out))
     write_bench(top, chains, os.path.join(options.out, "scan_shift_tb.v"))
@@ -496,6 +637,8 @@ def main():
             handle.write(f"{chain.scan_in:<16} {chain.scan_out:<16} {chain.length:>6} {chain.inverters:>4}\n")
     with open(os.path.join(options.out, "models.f"), "w", encoding="utf-8") as handle:
         handle.write("\n".join(models) + "\n")
+    with open(os.path.join(options.out, "sources.f"), "w", encoding="utf-8") as handle:
+        handle.write("\n".join(sources) + "\n")
     print(f"traced {len(chains)} chains, {sum(chain.length for chain in chains)} scan flops")
     return 0
 

@@ -72,6 +72,14 @@ expect scan_good        0 scripts/check_scan_shift.sh --top swc_port --out "$out
 expect scan_stuck_se    1 scripts/check_scan_shift.sh --top swc_port --out "$out/scan_bad" $cases/scan/chains_bad.v
 expect scan_inverted    1 scripts/check_scan_shift.sh --top swc_port --out "$out/scan_inverted" $cases/scan/chains_inverted.v
 expect scan_timeout     2 env SCAN_COMPILE_TIMEOUT=0.001 scripts/check_scan_shift.sh --top swc_port --out "$out/scan_slow" $cases/scan/chains.v
+
+scan_top="scripts/check_scan_shift.sh --top swc_top --abstract swc_port"
+expect scan_top_good    0 $scan_top --out "$out/scan_top_good" $cases/scan/top.v $cases/scan/chains.v
+expect scan_top_cut     1 $scan_top --out "$out/scan_top_cut" $cases/scan/top_cut.v $cases/scan/chains.v
+expect scan_top_invert  1 $scan_top --out "$out/scan_top_invert" $cases/scan/top_inverted.v $cases/scan/chains.v
+expect scan_top_se_low  1 $scan_top --out "$out/scan_top_se_low" $cases/scan/top_scan_en_low.v $cases/scan/chains.v
+expect scan_top_no_port 2 $scan_top --out "$out/scan_top_no_port" $cases/scan/top.v
+
 expect x_reset_unreset  1 scripts/check_x_reset.sh "$out/unreset.sim.log" -- bash -c "iverilog -g2012 -o $out/unreset.vvp $cases/x_reset/unreset_tb.sv && vvp -n $out/unreset.vvp"
 expect x_reset_no_sim   2 scripts/check_x_reset.sh "$out/none.sim.log" --
 expect latency_slow     1 scripts/check_latency.sh "$out/slow.sim.log" -- bash -c "iverilog -g2012 -o $out/slow.vvp $cases/latency/slow_tb.sv && vvp -n $out/slow.vvp"
