@@ -7,6 +7,16 @@
 
 source /opt/signoff/sdc.tcl
 
+# Each clock's mean arrival is measured once, because a measurement after
+# a new port delay retimes the whole design.
+set ::clock_sides [dict create]
+proc clock_side {clock} {
+  if {![dict exists $::clock_sides $clock]} {
+    dict set ::clock_sides $clock [at_mean_arrival $clock]
+  }
+  return [dict get $::clock_sides $clock]
+}
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -30,6 +40,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Every clock is measured here, ahead of the first port delay
+foreach clock [all_clocks] {
+  clock_side [get_property $clock name]
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
@@ -37,7 +52,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # The layout flow sets ::sdc_flow to leave both test pins free, so that
 # placement and the clock tree repair shift paths for hold as well.
 if {[info exists ::sdc_flow] && $::sdc_flow} {
-  set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}[clock_side core_clk] 0 [get_ports {scan_en test_mode}]
   # Shift runs every domain from its own clock at 100 MHz and both test
   # pins are held by case analysis in every sign-off mode, so the flow
   # leaves their paths into the lane and APB domains untimed.
@@ -88,7 +103,7 @@ foreach port {0 1 2 3 4 5 6 7} {
 # APB (apb_pclk)
 # ----------------------------------------------------------------------------
 
-set apb_side [at_mean_arrival apb_pclk]
+set apb_side [clock_side apb_pclk]
 
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
@@ -118,8 +133,8 @@ proc chain_clock {chain} {
 for {set chain 0} {$chain < 113} {incr chain} {
   set clock  [chain_clock $chain]
   set period [get_property [get_clocks $clock] period]
-  set_input_delay  {*}[at_mean_arrival $clock] [expr {0.2 * $period}] [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}[at_mean_arrival $clock] [expr {0.2 * $period}] [get_ports "scan_out\[$chain\]"]
+  set_input_delay  {*}[clock_side $clock] [expr {0.2 * $period}] [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}[clock_side $clock] [expr {0.2 * $period}] [get_ports "scan_out\[$chain\]"]
 }
 
 # ----------------------------------------------------------------------------

@@ -66,13 +66,28 @@ set_load 3 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Each clock's mean arrival is measured once, because a measurement after
+# a new port delay retimes the whole design.
+set ::clock_sides [dict create]
+proc clock_side {clock} {
+  if {![dict exists $::clock_sides $clock]} {
+    dict set ::clock_sides $clock [at_mean_arrival $clock]
+  }
+  return [dict get $::clock_sides $clock]
+}
+
+# Every clock is measured here, ahead of the first port delay
+foreach clock [all_clocks] {
+  clock_side [get_property $clock name]
+}
+
 foreach port {0 1 2 3 4 5 6 7} {
   foreach lane {0 1 2 3} {
-    set lane_side [at_mean_arrival p${port}_rx_clk$lane]
+    set lane_side [clock_side p${port}_rx_clk$lane]
     set_input_delay {*}$lane_side -max 2900 [get_ports p${port}_rx_data$lane*]
     set_input_delay {*}$lane_side -min 300  [get_ports p${port}_rx_data$lane*]
   }
-  set tx_side [at_mean_arrival p${port}_tx_clk]
+  set tx_side [clock_side p${port}_tx_clk]
   set_output_delay {*}$tx_side -max 2600 [get_ports p${port}_tx_data*]
   set_output_delay {*}$tx_side -min -200 [get_ports p${port}_tx_data*]
 }
@@ -81,7 +96,7 @@ foreach port {0 1 2 3 4 5 6 7} {
 # APB (apb_pclk)
 # ----------------------------------------------------------------------------
 
-set apb_side [at_mean_arrival apb_pclk]
+set apb_side [clock_side apb_pclk]
 
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
@@ -111,8 +126,8 @@ proc chain_clock {chain} {
 for {set chain 0} {$chain < 113} {incr chain} {
   set clock  [chain_clock $chain]
   set period [get_property [get_clocks $clock] period]
-  set_input_delay  {*}[at_mean_arrival $clock] [expr {0.2 * $period}] [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}[at_mean_arrival $clock] [expr {0.2 * $period}] [get_ports "scan_out\[$chain\]"]
+  set_input_delay  {*}[clock_side $clock] [expr {0.2 * $period}] [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}[clock_side $clock] [expr {0.2 * $period}] [get_ports "scan_out\[$chain\]"]
 }
 
 # ----------------------------------------------------------------------------
