@@ -206,14 +206,16 @@ set pdn_m7_spacing    0.096
 set pdn_m7_pitch      10.8
 set pdn_m7_offset     2.0
 # Straps of 1.6 um on M8 and M9 run over the whole die, so the kit's
-# width table asks 1.0 um between each pair.
+# width table asks 1.0 um between each pair. At a pitch of 25 um the top
+# dropped 3.5% in the middle of the center strip (run T10), against 2.0%,
+# so each rail has a strap every 12.5 um, and a bump's pad covers two.
 set pdn_m8_width      1.6
 set pdn_m8_spacing    1.0
-set pdn_m8_pitch      25.0
+set pdn_m8_pitch      12.5
 set pdn_m8_offset     5.0
 set pdn_m9_width      1.6
 set pdn_m9_spacing    1.0
-set pdn_m9_pitch      25.0
+set pdn_m9_pitch      12.5
 set pdn_m9_offset     5.0
 set pdn_m7_cut_pitch  {0.34 0.08}
 set pdn_m9_cut_pitch  0.114
@@ -281,6 +283,11 @@ set cts_clock_layer  M5
 set cts_max_skew     25
 set hold_margin      6
 set setup_margin     0
+
+# Hold after global routing read 7.3 ps with a margin of 6, and sign-off
+# found three misses of up to 2.2 ps at the fast corner (run T10), so the
+# repair on the global-route estimate keeps 12 ps in hand.
+set route_hold_margin 12
 
 # Core clock trunk. Buffers stand at most trunk_step apart. Each partition
 # pin's buffer sits just beyond the boundary register band, and the tap of
