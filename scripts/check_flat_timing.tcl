@@ -20,6 +20,12 @@ load_levels $corner
 require_annotation
 read_mode_sdc [setting sdc]
 
+# The partitions' own exceptions, on the top's names
+set extra [need_file [setting extra_sdc]]
+if {[catch {read_sdc $extra} message]} {
+  cannot_run "read_sdc $extra: $message"
+}
+
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
@@ -45,7 +51,7 @@ foreach check $checks {
   if {$slack < 0} {
     incr failures
     puts "worst $name path, $mode $corner:"
-    report_checks -path_delay $check -group_path_count 1 -fields {slew cap} -digits 1
+    report_checks -path_delay $check -group_path_count 1 -sort_by_slack -fields {slew cap} -digits 1
   }
   lappend figures "$name WNS [ps $slack] ps TNS [ps $total] ps"
 }

@@ -56,7 +56,8 @@ check-clock-tree:
 check-flat-timing:
 	@failed=0; for mode in $(TIMING_MODES); do for corner in SS FF; do \
 	  ( $(call timing_check,scripts/check_flat_timing.tcl,$(CHECK_DIR)/flat_$${mode}_$$corner.log, \
-	    $(LEVEL_SETTINGS) CHECK_SDC=constraints/swc_top.$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner) ) || failed=1; \
+	    $(LEVEL_SETTINGS) CHECK_SDC=constraints/swc_top.$$mode.sdc CHECK_EXTRA_SDC=constraints/swc_top.flat.sdc \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner) ) || failed=1; \
 	done; done; test $$failed -eq 0
 
 check-slvt:
