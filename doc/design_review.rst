@@ -122,14 +122,14 @@ covers it. A row stays open until that test or run exists and passes.
      - None in the design. Scan ports are inserted ports in the sign-off
        configuration and scan_en and test_mode are held at 0.
      - equivalence of the scan-stitched netlist
-     - open: partition proved; top scan outputs tied in the laid-out RTL
+     - closed: both levels proved in functional mode, and a shift through all 113 top chains passes on the routed netlists
    * - R14
      - The top's cell count was understated.
      - minor
      - Staging FIFOs are a unit of their own. The first synthesis sets the
        planned size.
      - cell count per unit at the first synthesis
-     - open: top 88,671 cells against 48,000
+     - open: top 88,840 cells against 48,000
    * - R15
      - The partition's flop count was low.
      - minor
@@ -142,7 +142,7 @@ covers it. A row stays open until that test or run exists and passes.
      - Port and boundary registers clocked within 20 ps; the top counts
        the hold cells.
      - boundary skew script, hold at FF
-     - open: flow figures -9 to +20 ps; project check could not read the top's port nets
+     - open: 43.1 ps at SS and 29.2 ps at FF against 20 ps (project check on run T11)
    * - R17
      - The transport register stood in two places.
      - minor

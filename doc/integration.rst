@@ -39,7 +39,10 @@ cell of the clock ports.
 The core clock pin ``core_clk`` is on the lower-left corner, where the
 chip PLL sits. Each port's lane pins face its SerDes quad on the long edges
 (ports 0 to 3 along the bottom edge, left to right, and ports 4 to 7 along
-the top edge). The APB3 pins are on the left short edge.
+the top edge). Each lane pin lies under its partition pin, and every
+switching SerDes port has its own buffer in a 4.32 um band between the die
+edge and the partition. The APB3 pins are on the left short edge. The die
+is 707.184 x 244.08 um.
 
 3. Timing at the pins
 =====================

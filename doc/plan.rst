@@ -332,4 +332,8 @@ over the SRAMs, whose M4 supply pins are crossed by M5 straps. Static IR
 drop is held to 1.0% in a partition and 2.0% in the top, so the sum stays
 within 3%. Macro power for the analysis is 1.2 mW per 128x64 macro and
 0.8 mW per 64x64. The top is fed at bump-pitch points, not over every
-strap. SLVT cells are held to 35% of cells at each level.
+strap. Supply bumps stand on a 50 um grid, each rail's row offset by half
+a pitch from the other's, and each 16 um pad covers two M9 straps of its
+rail. The M8 and M9 straps are 1.6 um wide, with one of each rail every
+12.5 um. At 25 um the center strip dropped 3.5%. SLVT cells are held to
+35% of cells at each level.

@@ -128,3 +128,73 @@ plan is kept beside this table.
      - 1,028
      - 0
      - 17,645 (top's own)
+   * - P6
+     - swc_port
+     - rebuilt from an empty build folder at 73b65f6 (assertion guards)
+     - sign-off
+     - +117 (sign-off +134.6)
+     - 0
+     - +4.9 (sign-off +5.3)
+     - 0 after routing
+     - 0
+     - 7,069.7
+   * - P7
+     - swc_port
+     - assertions wait for eight cycles of reset (297e157)
+     - sign-off
+     - +117 (sign-off +134.6)
+     - 0
+     - +4.9 (sign-off +5.3)
+     - 0 after routing
+     - 0
+     - 7,069.7
+   * - T7
+     - swc_top
+     - rebuilt from an empty build folder at 73b65f6
+     - sign-off, stopped in the timing audit
+     - +50.1 (sign-off slack passed)
+     - 0
+     - -0.8 (sign-off slack passed)
+     - 12,550
+     - 0
+     -
+   * - T8
+     - swc_top
+     - 4.32 um band between die edge and partitions, SerDes ports buffered in it
+     - route
+     - +57.4
+     - 0
+     - -0.7
+     - 972
+     - 49
+     -
+   * - T9
+     - swc_top
+     - SerDes pins of 0.132 um
+     - route
+     - +28.7
+     - 0
+     - -19.4
+     - 1,209
+     - 0
+     -
+   * - T10
+     - swc_top
+     - hold repair on the global-route estimate (498052c)
+     - sign-off, stopped in the timing audit
+     - +28.7 (sign-off setup passed)
+     - 0
+     - +7.3 (sign-off -2.2, FF, 3 endpoints)
+     - 1,209
+     - 0
+     -
+   * - T11
+     - swc_top
+     - hold repair with 12 ps in hand, M8 and M9 straps every 12.5 um (f24b434)
+     - sign-off
+     - +49.3 (sign-off slack passed)
+     - 0
+     - +12.0 (sign-off slack passed)
+     - 921
+     - 0
+     -

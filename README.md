@@ -10,51 +10,74 @@ core clock in per-lane elastic buffers, are stored as 64-byte cells striped
 over eight banks and leave on eight transmit clocks.
 
 **The design is not signed off.** The partition `swc_port` gives SIGNOFF
-PASS in both modes. The top `swc_top` does not, and the line-rate goal is
-missed. What is closed and what is open is listed below.
+PASS in both modes. The top `swc_top` reaches GDS and a complete sign-off
+report in both modes, but misses its cell ceiling and the boundary
+register skew, and the line-rate goal is missed. What is closed and what is open is listed below.
 
 ![Routed top with the eight partitions](doc/layout.png)
 
-The picture shows the routed top (707.184 x 235.44 um): four partitions
-along each long edge, ports 0 to 3 at the bottom, and the centre strip with
-the bank row, the queue manager and the APB block at the left end.
+The picture shows the routed top (707.184 x 244.08 um): four partitions
+along each long edge, ports 0 to 3 at the bottom, the SerDes port buffers
+in a 4.32 um band between each long edge and its partitions, and the
+centre strip with the bank row, the queue manager and the APB block at the
+left end.
 
 ## Targets and results
 
 Each target of the specification is listed against the last measured
 figure, with the commit and run that made it. Runs are recorded in
-`runs/`. Figures marked (flow) are the router's own extracted timing; the
-others come from the sign-off command or the project's checks. SRAM timing
+`runs/`. The figures come from the sign-off command or the project's
+checks. SRAM timing
 rests on the register-file macros' typical-only Liberty, so figures that
 involve the SRAMs are estimates.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 6a9d600, P5 whole run | closed |
-| Sign-off, top, func and scan | SIGNOFF PASS | fails size, structure, gatesim, mutants, crossings; timing, drc, power and ir unfinished at landing; lvs and macros pass | 6b3521b, T6 whole run | open |
-| Core clock period, partition setup at SS | 1.25 ns | +134.6 ps slack | 6a9d600, P5 | closed |
-| Hold at FF, partition | >= 0 | +5.3 ps | 6a9d600, P5 | closed |
-| Core clock period, top, func mode | 1.25 ns | setup +84.7 ps at SS, hold +6.1 ps at FF (sign-off reports; the slack verdict and scan mode had not finished) | 6b3521b, T6 | met in func mode, not signed off |
-| Core insertion, corner pin to every flop and SRAM | <= 600 ps | 499 to 534 ps (flow, SS) | bdc0939, T4 | met in the flow, not by the project's check |
-| Core skew across top and partitions | <= 100 ps | about 35 ps (flow) | bdc0939, T4 | met in the flow, not by the project's check |
-| Partition port and top boundary registers | <= 20 ps apart | -9 to +20 ps (flow, per tap) | bdc0939, T4 | at the limit, not by the project's check |
-| rx and tx insertion, partition | <= 350 ps | 141 ps (rx), 93 ps (tx) | 6a9d600, P5 | closed |
-| rx and tx skew | <= 80 ps | 13 ps | 6a9d600, P5 | closed |
-| Gray pointer bit to first synchronizer | <= 1.0 ns | 190.8 ps, 10 buses | 7b67f4b, check_gray on P5 | closed |
-| Gray bus spread | <= 250 ps | 64.3 ps | 7b67f4b, check_gray on P5 | closed |
-| SLVT share | <= 35% | 2.3% partition, 9.7% top (final netlists) | 87386dc, check_slvt on P5 and T6 | closed |
-| Static IR drop, partition | <= 1.0% | 0.26% | 6a9d600, P5 | closed |
-| Static IR drop, top and sum | <= 2.0%, <= 3% | not measured: the top's sign-off had not reached ir | T6 | open |
-| Partition cells | <= 50,000 (75,000 synthesized) | 33,109 | 6a9d600 | closed |
-| Top cells of its own | <= 32,000 (48,000 synthesized) | 88,671 | 6b3521b, T6 | missed |
-| Line rate, workload | >= 99% | 84.4% | 6a9d600, bench | missed |
-| First-word latency | <= 13 cycles | 12 (project check), 11 (unit bench) | 7b67f4b | closed |
-| 20 ns lane skew at full load | no block lost | bench run skew passes | 6a9d600 | closed |
-| Scan shift through every chain, partition | every chain | 13 chains, 11,166 flops | 7b67f4b, P5 | closed |
-| Scan shift, top | every chain | not run: top chains reach the pins only in the RTL at 3863242 | | open |
-| No unknown control output after reset | none | none over 400 cycles | 3863242 | closed |
+| Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF PASS, 26 checks | fc22f61, P7 whole run | closed |
+| Sign-off, top, func and scan | SIGNOFF PASS | every check reached passes but size (88,840 cells, open); the timing audit behind clocks, sdc, constrained and exceptions had not ended at landing | f24b434, T11 whole run | open |
+| Core clock period, partition setup at SS | 1.25 ns | +134.6 ps slack | fc22f61, P7 | closed |
+| Hold at FF, partition | >= 0 | +5.3 ps | fc22f61, P7 | closed |
+| Core clock period, top, both modes | 1.25 ns | slack check passes 36 of 36 (setup at SS, hold at FF and every corner) | f24b434, T11 | closed |
+| Flat timing across both levels, func and scan at SS and FF | >= 0 | func SS setup +74.1, hold +22.2; func FF hold +5.0; scan SS setup +221.7, hold +22.2; scan FF hold +5.0 (ps) | 4bf2610, check_flat_timing on T11 | closed |
+| Core insertion, corner pin to every flop and SRAM | <= 600 ps | 578.6 ps at SS, 404.9 ps at FF (project check) | 4bf2610, check_clock_tree on T11 | closed |
+| Core skew across top and partitions | <= 100 ps | 70.9 ps at SS, 52.1 ps at FF (project check) | 4bf2610, check_clock_tree on T11 | closed |
+| Partition port and top boundary registers | <= 20 ps apart | 43.1 ps at SS, 29.2 ps at FF, worst of 2,184 pairs; 272 pins without a register pair | 4bf2610, check_clock_tree on T11 | missed |
+| rx and tx insertion, pin to every lane and transmit flop | <= 350 ps | 156.0 ps at SS across top and partition (project check) | 4bf2610, check_clock_tree on T11 | closed |
+| rx and tx skew | <= 80 ps | 13.4 ps at SS (project check) | 4bf2610, check_clock_tree on T11 | closed |
+| Gray pointer bit to first synchronizer | <= 1.0 ns | 190.8 ps, 10 buses | 4bf2610, check_gray on P7 | closed |
+| Gray bus spread | <= 250 ps | 64.3 ps | 4bf2610, check_gray on P7 | closed |
+| SLVT share | <= 35% | 2.3% partition, 7.1% top (final netlists) | 4bf2610, check_slvt on P7 and T11 | closed |
+| Static IR drop, partition | <= 1.0% | 0.25% VDD, 0.26% VSS | fc22f61, P7 | closed |
+| Static IR drop, top and sum | <= 2.0%, <= 3% | 1.85% VDD, 1.83% VSS; with the partition's 0.26%, 2.11% in all | f24b434, T11 | closed |
+| Partition cells | <= 50,000 (75,000 synthesized) | 33,109 | fc22f61, P7 | closed |
+| Top cells of its own | <= 32,000 (48,000 synthesized) | 88,840 | f24b434, T11 | missed |
+| Line rate, workload | >= 99% | 84.4% | f24b434, T11 bench | missed |
+| First-word latency | <= 13 cycles | 12 (project check), 11 (unit bench) | 4bf2610, check_latency | closed |
+| 20 ns lane skew at full load | no block lost | bench run skew passes | f24b434, T11 bench | closed |
+| Scan shift through every chain, partition | every chain | 13 chains, 11,166 flops | 4bf2610, check_scan_shift on P7 | closed |
+| Scan shift, top | every chain | 113 chains, 110,152 flops, with the partitions as chain models of their own checked chains | 4bf2610, check_scan_shift on T11 | closed |
+| No unknown control output after reset | none | none over 400 cycles | 4bf2610, check_x_reset | closed |
+| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 15 of 20 | f24b434, T11 | closed |
 | Partition utilization at start | 58% | 58% of the core before taps, 62.9% placed | P5 | closed |
 
+Later figures in this table come from commits after the RTL freeze. The
+RTL changes since the freeze are listed with their reasons in
+`runs/rtl-changes.rst`.
+
+## Known weaknesses
+
+The weaknesses below were found by the benches, the checks or by reading,
+and are not yet answered by a test or a change.
+
+| Area | Weakness |
+|---|---|
+| Bench, route table | A full write and read of all 2,048 route entries does not fit the bench's time budget, so only 8 entries of each port are written. Every entry is looked up, but an address-bit alias is caught only for entry 8n+2. |
+| Bench, resets run | It changes APB and lane resets in the same time step as the clock edge that samples them, so which edge sees the release depends on the simulator's ordering. |
+| Bench, transmit lanes | The link partner reads an unknown bit on a transmit lane as 0, so an X at an output shows as a CRC or header error, not as an X. |
+| Bench, ppm run | It accepts packet-not-accepted answers once the staging FIFO rose above its retry threshold (two at the default seed, cause not proved). |
+| Design, egress | Any packet-accepted restarts the egress response timer, also one for an ackID that is not outstanding, so a partner that sends stray accepts can postpone the link timeout. |
+| Mutants, top | Survivors with no test: free-map first grant (5), reader pick timing (7), early packet-accepted on port 7 (9), egress entry 0 completion flag (0), and control mutants 90, 94, 95, 96 and 104 (see `build/signoff/swc_top/mutants/mutants.csv`). |
+| Models | Model counterexamples L5, L6, Q2 and Q3 have no directed test (`doc/design_review.rst`). |
 
 ## RTL freeze and outline
 
@@ -64,7 +87,7 @@ need a report, a review finding or a failing test, recorded in `runs/`.
 | Level | Outline | Basis |
 |---|---|---|
 | swc_port | 168.480 x 70.200 um | 6,558 um2 of cells after scan at 58% |
-| swc_top | 707.184 x 235.440 um | 4 partitions, 3 channels of 8.208 um, 4.32 um corridors, 95.04 um centre strip |
+| swc_top | 707.184 x 244.080 um | 4 partitions, 3 channels of 8.208 um, 4.32 um corridors, 95.04 um centre strip, 4.32 um SerDes buffer bands |
 
 ## Building
 
