@@ -23,7 +23,7 @@ markers.
 
 Every check that the run reached passed, except size, which stays open.
 The timing audit behind the clocks, sdc, constrained and exceptions
-checks had not ended after 60 minutes when the run was stopped to
+checks had not ended after 72 minutes when the run was stopped to
 land, so those four checks, levels, goals and record have no verdict
 from this run.
 
