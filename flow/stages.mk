@@ -102,14 +102,20 @@ endef
 PORT_VIEWS := $(FLOW_BUILD)/swc_port/swc_port.lef \
               $(FLOW_BUILD)/swc_port/swc_port.slow.lib \
               $(FLOW_BUILD)/swc_port/swc_port.typical.lib \
-              $(FLOW_BUILD)/swc_port/swc_port.fast.lib
+              $(FLOW_BUILD)/swc_port/swc_port.fast.lib \
+              $(FLOW_BUILD)/swc_port/swc_port.slow.latency \
+              $(FLOW_BUILD)/swc_port/swc_port.fast.latency
 
-$(FLOW_BUILD)/swc_port/swc_port.%.lib: $(call flow_stamps,$(FLOW_BUILD)/swc_port/6_final.odb flow/views.tcl flow/swc_port.cfg.tcl $(FLOW_COMMON))
+$(FLOW_BUILD)/swc_port/swc_port.%.lib: $(call flow_stamps,$(FLOW_BUILD)/swc_port/6_final.odb flow/views.tcl tools/pnr.tcl flow/pin_registers.tcl flow/swc_port.cfg.tcl $(FLOW_COMMON))
 	mkdir -p $(swc_port_LOG) && DESIGN=swc_port BUILD_DIR=$(FLOW_BUILD)/swc_port SDC_FILE=$(SDC_swc_port) VIEW_CORNER=$* \
 	  $(call place_and_route,flow/views.tcl,$(swc_port_LOG)/views_$*.log) > /dev/null \
 	  || (tail -20 $(swc_port_LOG)/views_$*.log; exit 1)
 
 $(FLOW_BUILD)/swc_port/swc_port.lef: $(FLOW_BUILD)/swc_port/swc_port.slow.lib
+
+# Pin register latency of each corner, written with its view
+$(FLOW_BUILD)/swc_port/swc_port.%.latency: $(FLOW_BUILD)/swc_port/swc_port.%.lib
+	test -s $@
 
 .PHONY: port-views
 port-views: $(PORT_VIEWS)
