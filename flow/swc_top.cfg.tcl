@@ -304,6 +304,17 @@ set trunk_pin_offset  6.0
 set trunk_tap_depth   16.0
 set tap_delay_buffers {3 3 3 3 3 2 2 3}
 
+# The boundary registers opposite each partition hang on a tap of their
+# own beside the partition's pin buffer, with a chain of buffers of the
+# partition tree's kind. After the trees the chain is set so that their
+# mean arrival meets the partition's pin registers, whose latency behind
+# the clock pin the partition's slow view records.
+set boundary_tap_cell    BUFx8_ASAP7_75t_SL
+set boundary_tap_buffers 6
+set latency_file [open $port_dir/swc_port.slow.latency]
+set port_register_latency [lindex [read $latency_file] 0]
+close $latency_file
+
 # The width table of M6 and M7 allows 0.032 um and then 0.16 um, so the
 # router narrowed a trunk of twice the width to the least one. The trunk
 # takes the next legal width at twice the spacing.

@@ -141,10 +141,13 @@ proc core_clock_taps {root_name} {
 # --------------------------------------------------------------------------
 
 # One trunk buffer at a point, driving a new net
-proc trunk_buffer {name x y input} {
+proc trunk_buffer {name x y input {cell ""}} {
   global trunk_buffer_cell trunk_insts trunk_nets
+  if {$cell eq ""} {
+    set cell $trunk_buffer_cell
+  }
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer_cell] ${name}_buffer]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
@@ -198,10 +201,13 @@ proc pin_center {iterm} {
 proc build_core_trunk {} {
   global clock_pin port_pattern macro_halo trunk_insts trunk_nets trunk_taps
   global trunk_corner_y trunk_pin_offset trunk_tap_depth tap_delay_buffers
+  global boundary_taps boundary_tap_buffers boundary_tap_cell
   set block [ord::get_db_block]
   set trunk_insts {}
   set trunk_nets {}
   set trunk_taps {}
+  set boundary_taps {}
+  set boundary_tap_of [dict create]
 
   # Spine height, below the lowest macro of the center strip
   set spine_y 1e9
@@ -258,15 +264,37 @@ proc build_core_trunk {} {
           set tap_net [trunk_buffer trunk_tap${number}_$k $x $tap_y $tap_net]
         }
         lappend trunk_taps [list $tap_net $x $tap_y]
+
+        # Tap of this partition's boundary registers, beside its pin buffer
+        set chain {}
+        set bnd_net $port_net
+        for {set k 0} {$k < $boundary_tap_buffers} {incr k} {
+          set bnd_net [trunk_buffer trunk_bnd${number}_$k $x $driver_y $bnd_net $boundary_tap_cell]
+          lappend chain [lindex $trunk_insts end]
+        }
+        set registers {}
+        foreach pair [boundary_register_pairs $partition] {
+          set inst [lindex $pair 1]
+          dict set boundary_tap_of [$inst getName] $bnd_net
+          lappend registers [$inst getName]
+        }
+        lappend boundary_taps [list $bnd_net $partition $port_net $chain [lsort -unique $registers]]
       }
     }
   }
 
-  # Top registers to the nearest tap
+  # Boundary registers to their partition's tap, the others to the nearest
   set moved 0
+  set moved_boundary 0
   foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     if {[lsearch -exact $trunk_insts $inst] >= 0 || [$iterm isOutputSignal]} {
+      continue
+    }
+    if {[dict exists $boundary_tap_of [$inst getName]]} {
+      $iterm disconnect
+      $iterm connect [dict get $boundary_tap_of [$inst getName]]
+      incr moved_boundary
       continue
     }
     lassign [pin_center $iterm] x y
@@ -284,7 +312,7 @@ proc build_core_trunk {} {
   }
 
   # Tap nets belong to the tree builder, which must stay free to buffer them
-  set tap_nets [lmap tap $trunk_taps {lindex $tap 0}]
+  set tap_nets [concat [lmap tap $trunk_taps {lindex $tap 0}] [lmap tap $boundary_taps {lindex $tap 0}]]
   set held {}
   foreach net $trunk_nets {
     if {[lsearch -exact $tap_nets $net] < 0} {
@@ -302,6 +330,7 @@ proc build_core_trunk {} {
   set_dont_touch [lmap net $trunk_nets {$net getName}]
   route_core_trunk
   puts "clock trunk: [llength $trunk_insts] buffers, [llength $trunk_taps] taps, $moved sinks moved to taps"
+  puts "clock trunk: $moved_boundary boundary registers on [llength $boundary_taps] taps of their own"
 }
 
 # The rule stays in the database, the layer range is given again in every
@@ -326,10 +355,10 @@ proc route_core_trunk {} {
 # Leaf trees grow from the taps only, so the trunk stays as placed. The
 # APB clock gets an ordinary tree.
 proc build_clock_trees {} {
-  global trunk_taps cts_buffers cts_root_buffer cts_max_skew
+  global trunk_taps boundary_taps cts_buffers cts_root_buffer cts_max_skew
   build_core_trunk
   set leaves {}
-  foreach tap $trunk_taps {
+  foreach tap [concat $trunk_taps $boundary_taps] {
     lappend leaves [[lindex $tap 0] getName]
   }
   lappend leaves [[[[ord::get_db_block] findBTerm apb_pclk] getNet] getName]
@@ -348,4 +377,114 @@ proc build_clock_trees {} {
 # no room for twice as many.
 proc prepare_level_repair {} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  estimate_parasitics -placement
+  balance_boundary_taps
+}
+
+# --------------------------------------------------------------------------
+# Boundary taps
+# --------------------------------------------------------------------------
+
+proc pin_arrival {name} {
+  set value [get_property [get_pins $name] arrival_max_rise]
+  if {![string is double -strict $value]} {
+    error "boundary taps: no clock arrival at $name"
+  }
+  return $value
+}
+
+# Mean arrival of a boundary tap's registers behind the partition's clock
+# pin, less the partition's own latency to its pin registers
+proc boundary_offset {tap} {
+  global clock_pin port_register_latency
+  lassign $tap tap_net partition port_net chain registers
+  set sum 0.0
+  set count 0
+  foreach name $registers {
+    set inst [[ord::get_db_block] findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked]} {
+        set sum [expr {$sum + [pin_arrival $name/[[$iterm getMTerm] getName]]}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "boundary taps: no register on [$tap_net getName]"
+  }
+  set pin [pin_arrival [$partition getName]/$clock_pin]
+  return [expr {$sum / $count - $pin - $port_register_latency}]
+}
+
+proc set_chain_touch {chain value} {
+  foreach inst $chain {
+    $inst setDoNotTouch $value
+    [[$inst findITerm Y] getNet] setDoNotTouch $value
+  }
+}
+
+# Each tap's buffer chain is shortened or lengthened by whole buffers
+# until its registers arrive with the partition's pin registers, judged at
+# the slow corner on the placement estimate. One buffer is worth about
+# 15 ps, so the mean lands within half of that.
+proc balance_boundary_taps {} {
+  global boundary_taps trunk_buffer_cell
+  set block [ord::get_db_block]
+  set balanced {}
+  foreach tap $boundary_taps {
+    lassign $tap tap_net partition port_net chain registers
+    set offset [boundary_offset $tap]
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    set span [expr {[pin_arrival [$last getName]/Y] - [pin_arrival [$first getName]/A]}]
+    set step [expr {$span / [llength $chain]}]
+    set change [expr {round($offset / $step)}]
+    set_chain_touch $chain 0
+    $port_net setDoNotTouch 0
+    if {$change > 0} {
+      # Late: the first buffers go, and the next one takes the pin's net
+      set change [expr {min($change, [llength $chain] - 1)}]
+      set keep [lindex $chain $change]
+      foreach inst [lrange $chain 0 [expr {$change - 1}]] {
+        set net [[$inst findITerm Y] getNet]
+        [$inst findITerm A] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+      }
+      [$keep findITerm A] disconnect
+      [$keep findITerm A] connect $port_net
+      set chain [lrange $chain $change end]
+    } elseif {$change < 0} {
+      # Early: new buffers between the pin's net and the chain
+      set location [$first getLocation]
+      set input $port_net
+      set added {}
+      for {set k 0} {$k < -$change} {incr k} {
+        set name [$tap_net getName]_early$k
+        set inst [odb::dbInst_create $block [$first getMaster] ${name}_buffer]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$inst findITerm A] connect $input
+        [$inst findITerm Y] connect $net
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        lappend added $inst
+        set input $net
+      }
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect $input
+      set chain [concat $added $chain]
+    }
+    set_chain_touch $chain 1
+    $port_net setDoNotTouch 1
+    lappend balanced [list $tap_net $partition $port_net $chain $registers]
+    puts [format "boundary taps: %s %+.1f ps with %d buffers of %.1f ps, %+d" \
+      [$partition getName] $offset [llength $chain] $step $change]
+  }
+  set boundary_taps $balanced
+  global_connect
+  estimate_parasitics -placement
+  foreach tap $boundary_taps {
+    puts [format "boundary taps: %s now %+.1f ps" [[lindex $tap 1] getName] [boundary_offset $tap]]
+  }
 }
