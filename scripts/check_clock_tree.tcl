@@ -132,13 +132,22 @@ proc register_clock_pins {pins} {
 
 set pairs       0
 set unpaired    {}
+set pathless    {}
 set worst_pair  0.0
 set worst_names ""
 foreach instance $block_instances {
   foreach prefix $port_prefixes {
     foreach pin [get_pins -quiet $instance/$prefix*] {
-      set upstream   [register_clock_pins [get_fanin -to $pin -startpoints_only -flat]]
-      set downstream [register_clock_pins [get_fanout -from $pin -endpoints_only -flat]]
+      set starts [get_fanin -to $pin -startpoints_only -flat]
+      set ends   [get_fanout -from $pin -endpoints_only -flat]
+      # A pin that one side leaves unread or undriven carries no path, so
+      # no pair of registers meets across it
+      if {![llength $starts] || ![llength $ends]} {
+        lappend pathless [get_full_name $pin]
+        continue
+      }
+      set upstream   [register_clock_pins $starts]
+      set downstream [register_clock_pins $ends]
       if {![llength $upstream] || ![llength $downstream]} {
         lappend unpaired [get_full_name $pin]
         continue
@@ -163,6 +172,9 @@ if {[llength $block_instances]} {
   puts "boundary pairs $pairs, worst [ps $worst_pair] ps: $worst_names"
   if {$worst_pair > $boundary_skew} {
     lappend failures "boundary skew [ps $worst_pair] ps ($worst_names)"
+  }
+  if {[llength $pathless]} {
+    puts "pins that carry no path: [llength $pathless], first [lindex $pathless 0]"
   }
   if {[llength $unpaired]} {
     puts "pins without a register on both sides: [llength $unpaired], first [lindex $unpaired 0]"
