@@ -292,17 +292,17 @@ set route_hold_margin 12
 # Core clock trunk. Buffers stand at most trunk_step apart. Each partition
 # pin's buffer sits just beyond the boundary register band, and the tap of
 # the top's own registers in that half column trunk_tap_depth from the
-# edge. The partition's tree puts its port registers 201 to 204 ps behind
-# its clock pin at the slow corner and 116 to 121 ps at the fast one, so
-# each tap gets delay buffers of about 17 ps, listed by port, until its
-# leaf tree arrives as late. Taps 5 and 6 drive the register file clock
-# pins and need one less.
+# edge. Each tap has delay buffers of about 17 ps, listed by port. With
+# three, two at taps 5 and 6 that also drive the register file clock pins,
+# the deepest leaves came 612 ps after the corner pin at SS and 113 ps
+# after the boundary registers (run T13), against 600 and 100, so each tap
+# has two fewer.
 set trunk_buffer_cell BUFx16f_ASAP7_75t_SL
 set trunk_step        120.0
 set trunk_corner_y    1.0
 set trunk_pin_offset  6.0
 set trunk_tap_depth   16.0
-set tap_delay_buffers {3 3 3 3 3 2 2 3}
+set tap_delay_buffers {1 1 1 1 1 0 0 1}
 
 # The boundary registers opposite each partition hang on a tap of their
 # own beside the partition's pin buffer, with a chain of buffers of the
