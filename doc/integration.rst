@@ -31,7 +31,17 @@ Constraints, per mode                     LEVEL.func.sdc, LEVEL.scan.sdc
 The timing reports of each level are those of the sign-off run, under
 build/signoff/LEVEL/timing/MODE/CORNER/. The partition's Liberty views are
 written one corner in a session, from constraints without the driving
-cell of the clock ports.
+cell of the clock ports, with the routed partition's extracted wires.
+Each view session also writes swc_port.CORNER.latency: the mean, least and
+greatest clock latency from ``core_clk`` to the registers behind the
+partition's core-side pins, and their count. Views built before run T13
+carried pin loads alone and put those registers about 40 ps early at the
+slow corner; they should not be used.
+
+The top clocks each partition's boundary registers from a tap of its own
+beside the partition's clock pin buffer. The tap's buffer chain is set
+after the trees so that these registers arrive with the partition's pin
+registers at the slow corner.
 
 2. Placement in the chip
 ========================
