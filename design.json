@@ -480,7 +480,8 @@
       "+test=group",
       "+test=recovery",
       "+test=ppm",
-      "+test=route"
+      "+test=route",
+      "+test=answers"
     ],
     "timescale": "1ns/1ps"
   },

@@ -122,6 +122,7 @@ module swc_link_partner
   longint       column_base;
   longint       lane_cycle[4];
   logic [57:0]  scramble_state[4];
+  int           aligned_columns;
 
   function automatic logic [66:0] control_block(logic [63:0] payload);
     return {HEADER_CONTROL, 1'b0, payload};
@@ -585,6 +586,8 @@ module swc_link_partner
     stype0 = int'(payload[55:52]);
     param  = int'(payload[51:46]);
     stype1 = int'(payload[39:36]);
+    if (stype0 != ACK_STATUS && ctl.answer_column < 0)
+      ctl.answer_column = aligned_columns;
     handle_ack(stype0, param);
     case (stype1)
       DELIM_SOP: begin
@@ -696,8 +699,10 @@ module swc_link_partner
         if (lane_queue[l].size() > 0)
           aligns++;
       end
-      if (aligns == 4)
-        ctl.rx_aligned = 1;
+      if (aligns == 4) begin
+        ctl.rx_aligned  = 1;
+        aligned_columns = 0;
+      end
     end
 
     while (ctl.rx_aligned && lane_queue[0].size() > 0 && lane_queue[1].size() > 0
@@ -718,6 +723,7 @@ module swc_link_partner
       else
         for (int l = 0; l < 4; l++)
           handle_block(column[l]);
+      aligned_columns++;
     end
   end
 

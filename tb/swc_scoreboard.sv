@@ -350,6 +350,10 @@ package swc_tb_pkg;
     bit            quiet;
     int            outstanding;
 
+    // First answer after the transmit lanes align: its column, counted
+    // from the ALIGN column, or -1 while none has come
+    int            answer_column = -1;
+
     function new(int port_number, swc_scoreboard board);
       port       = port_number;
       scoreboard = board;

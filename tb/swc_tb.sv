@@ -1150,6 +1150,58 @@ module swc_tb;
     finish_run();
   endtask
 
+  // Each reset port's partner sends one packet during the reset and nothing
+  // else, while long packets keep coming for its output. The accept has
+  // waited far past 47 cycles at the release, so it must leave in the first
+  // block after the ALIGN column, in the middle of a packet if need be.
+  task automatic transmit_reset_answers(logic [7:0] ports);
+    for (int n = 0; n < 8; n++)
+      if (ports[n]) begin
+        ctl[n].expect_rx_loss = 1;
+        ctl[n].link_disturbed = 1;
+      end
+    @(negedge tx_clk[0]);
+    for (int n = 0; n < 8; n++)
+      if (ports[n]) begin
+        tx_rst_n[n] = 1'b0;
+        void'(make_packet(n, outputs[n][0], 0, 4));
+      end
+    wait_ns(250.0);
+    @(posedge tx_clk[0]);
+    for (int n = 0; n < 8; n++)
+      if (ports[n]) begin
+        ctl[n].answer_column = -1;
+        tx_rst_n[n] = 1'b1;
+      end
+    wait_ns(600.0);
+    for (int n = 0; n < 8; n++)
+      if (ports[n]) begin
+        expect_true(ctl[n].answer_column == 1,
+                    $sformatf("port %0d: first answer after a transmit reset in column %0d of the restarted lanes, 1 expected",
+                              n, ctl[n].answer_column));
+        ctl[n].expect_rx_loss = 0;
+      end
+  endtask
+
+  // Packet-accepted held through transmit resets, four ports at a time
+  task automatic run_answers();
+    int tries;
+    set_permutation(4, 30, 35);
+    bring_up();
+    for (int half = 0; half < 2; half++) begin
+      start_traffic(half == 0 ? 8'h0F : 8'hF0);
+      wait_ns(500.0);
+      transmit_reset_answers(half == 0 ? 8'hF0 : 8'h0F);
+      stop_traffic();
+      tries = 0;
+      while (!all_quiet() && tries < 300) begin
+        wait_ns(10.0);
+        tries++;
+      end
+    end
+    finish_run();
+  endtask
+
   // ==========================================================================
   // Test selection
   // ==========================================================================
@@ -1178,6 +1230,7 @@ module swc_tb;
       "recovery":   run_recovery();
       "ppm":        run_ppm();
       "route":      run_route();
+      "answers":    run_answers();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
