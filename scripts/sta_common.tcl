@@ -176,7 +176,8 @@ proc require_annotation {} {
     } else {
       cannot_run "unparsed annotation report line: $name"
     }
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    # A driver pin on no net reads back as NULL and has no load
+    if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       incr missing
       if {$missing <= 5} {
         puts "  no parasitics: $name"
