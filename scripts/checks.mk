@@ -37,10 +37,10 @@ LEVEL_SETTINGS = CHECK_TOP=swc_top CHECK_TOP_DIR=$(TOP_OUT) CHECK_BLOCKS=swc_por
 # ----------------------------------------------------------------------------
 
 .PHONY: checks check-gray check-clock-tree check-flat-timing check-slvt check-ir-sum \
-        check-scan-shift check-x-reset check-latency check-faults
+        check-scan-shift check-x-reset check-latency check-faults count-boundary-hold
 
 checks: check-gray check-clock-tree check-flat-timing check-slvt check-ir-sum \
-        check-scan-shift check-x-reset check-latency
+        check-scan-shift check-x-reset check-latency count-boundary-hold
 
 # Ten pointer buses per partition: two per lane and two in the transmit FIFO
 check-gray:
@@ -85,6 +85,13 @@ check-x-reset:
 check-latency:
 	@scripts/check_latency.sh $(CHECK_DIR)/latency.log -- \
 	  $(call simulate_four_state,rtl/sim.f,swc_latency_tb,$(CELL_MODELS) tests/unit/swc_latency_tb.sv)
+
+# Hold cells between the partitions' pins and the top's registers, a count
+count-boundary-hold:
+	@mkdir -p $(CHECK_DIR)
+	@DESIGN=swc_top BUILD_DIR=build/swc_top $(call place_and_route,scripts/count_boundary_hold.tcl,$(CHECK_DIR)/boundary_hold.log) > /dev/null \
+	  || (tail -5 $(CHECK_DIR)/boundary_hold.log; exit 1)
+	@grep -E '^boundary hold cells' $(CHECK_DIR)/boundary_hold.log
 
 # Each check seen to fail on its own bad case
 check-faults:
