@@ -370,11 +370,11 @@ proc build_clock_trees {} {
 # Repair after the trees
 # --------------------------------------------------------------------------
 
-# Every path from a partition port register to the top's boundary register
-# misses hold at the fast corner by about 15 ps with matched clocks, since
-# OCV on the two trees outweighs clock-to-output. The kit's hold cells give
-# that delay in one cell where buffers took two, and the boundary band has
-# no room for twice as many.
+# The kit's hold cells give a hold repair's delay in one cell where
+# buffers took two. With partition views that lacked wires, the paths from
+# the partitions into the boundary band took 4,306 hold cells (run T11);
+# with the views corrected and the boundary taps balanced, none (run T14).
+# The boundary registers' taps are balanced here, before any repair.
 proc prepare_level_repair {} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   estimate_parasitics -placement
