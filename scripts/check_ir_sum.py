@@ -37,6 +37,9 @@ def ir_drop(path):
 
     for figures in (ir.get("figures") or {}, report.get("figures") or {}):
         value = figures.get(FIGURE)
+        # A check's own figures carry the value with its record settings
+        if isinstance(value, dict) and "value" in value:
+            value = value["value"]
         if value is not None:
             try:
                 return report.get("name", path), float(value)
