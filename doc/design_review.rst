@@ -141,8 +141,11 @@ covers it. A row stays open until that test or run exists and passes.
      - minor
      - Port and boundary registers clocked within 20 ps; the top counts
        the hold cells.
-     - boundary skew script, hold at FF
-     - open: 43.1 ps at SS and 29.2 ps at FF against 20 ps (project check on run T11)
+     - boundary skew script, hold at FF, boundary hold count
+     - closed: 18.4 ps at SS, 14.3 ps at TT and 12.4 ps at FF (check_clock_tree
+       on run T14); flat hold at FF +5.0 ps; no hold cell between the
+       partitions' pins and the top's registers (count_boundary_hold on run
+       T14, against 4,306 on run T11)
    * - R17
      - The transport register stood in two places.
      - minor

@@ -198,3 +198,33 @@ plan is kept beside this table.
      - 921
      - 0
      -
+   * - T12
+     - swc_top
+     - T11's layout signed off again with patience 6 (da2be6f); stopped when the partition views were found to carry no wires
+     - sign-off, stopped in the audit
+     - (sign-off slack passed on the wrong views)
+     - 0
+     - -
+     - 921
+     - 0
+     -
+   * - T13
+     - swc_top
+     - partition views with extracted wires; boundary registers on a tap of their own per partition (0ab5672)
+     - sign-off, stopped before the audit ended
+     - +51.2 (sign-off slack passed)
+     - 0
+     - +12.0 (sign-off slack passed)
+     - 1,118
+     - 0
+     -
+   * - T14
+     - swc_top
+     - two fewer delay buffers at each half column's tap (5d11012)
+     - sign-off
+     - +17.0 (sign-off +25.5)
+     - 0
+     - +12.0 (sign-off +5.0 at FF)
+     - 1,015
+     - 0
+     -

@@ -11,8 +11,9 @@ over eight banks and leave on eight transmit clocks.
 
 **The design is not signed off.** The partition `swc_port` gives SIGNOFF
 PASS in both modes. The top `swc_top` reaches GDS and a complete sign-off
-report in both modes, but misses its cell ceiling and the boundary
-register skew, and the line-rate goal is missed. What is closed and what is open is listed below.
+report in both modes (run T14): SIGNOFF OPEN, with 27 checks passing and
+two open, its cell ceiling and the line-rate goal. Every project check
+passes on that layout. What is closed and what is open is listed below.
 
 ![Routed top with the eight partitions](doc/layout.png)
 
@@ -34,33 +35,35 @@ involve the SRAMs are estimates.
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
 | Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF PASS, 26 checks | fc22f61, P7 whole run | closed |
-| Sign-off, top, func and scan | SIGNOFF PASS | every check reached passes but size (88,840 cells, open); the timing audit behind clocks, sdc, constrained and exceptions had not ended at landing | f24b434, T11 whole run | open |
+| Sign-off, top, func and scan | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; size (88,840 cells) and goals (line rate) open | 9001a06, T14 whole run | open |
 | Core clock period, partition setup at SS | 1.25 ns | +134.6 ps slack | fc22f61, P7 | closed |
 | Hold at FF, partition | >= 0 | +5.3 ps | fc22f61, P7 | closed |
-| Core clock period, top, both modes | 1.25 ns | slack check passes 36 of 36 (setup at SS, hold at FF and every corner) | f24b434, T11 | closed |
-| Flat timing across both levels, func and scan at SS and FF | >= 0 | func SS setup +74.1, hold +22.2; func FF hold +5.0; scan SS setup +221.7, hold +22.2; scan FF hold +5.0 (ps) | 4bf2610, check_flat_timing on T11 | closed |
-| Core insertion, corner pin to every flop and SRAM | <= 600 ps | 578.6 ps at SS, 404.9 ps at FF (project check) | 4bf2610, check_clock_tree on T11 | closed |
-| Core skew across top and partitions | <= 100 ps | 70.9 ps at SS, 52.1 ps at FF (project check) | 4bf2610, check_clock_tree on T11 | closed |
-| Partition port and top boundary registers | <= 20 ps apart | 43.1 ps at SS, 29.2 ps at FF, worst of 2,184 pairs; 272 pins without a register pair | 4bf2610, check_clock_tree on T11 | missed |
-| rx and tx insertion, pin to every lane and transmit flop | <= 350 ps | 156.0 ps at SS across top and partition (project check) | 4bf2610, check_clock_tree on T11 | closed |
-| rx and tx skew | <= 80 ps | 13.4 ps at SS (project check) | 4bf2610, check_clock_tree on T11 | closed |
-| Gray pointer bit to first synchronizer | <= 1.0 ns | 190.8 ps, 10 buses | 4bf2610, check_gray on P7 | closed |
-| Gray bus spread | <= 250 ps | 64.3 ps | 4bf2610, check_gray on P7 | closed |
-| SLVT share | <= 35% | 2.3% partition, 7.1% top (final netlists) | 4bf2610, check_slvt on P7 and T11 | closed |
+| Core clock period, top, both modes | 1.25 ns | setup +25.5 ps func, +547.6 ps scan at SS; hold +5.0 ps at FF; slack check 36 of 36 | 9001a06, T14 | closed |
+| Flat timing across both levels, func and scan at SS and FF | >= 0 | func SS setup +25.5, hold +22.2; func FF hold +5.0; scan SS setup +391.1, hold +22.2; scan FF hold +5.0 (ps) | 9001a06, check_flat_timing on T14 | closed |
+| Core insertion, corner pin to every flop and SRAM | <= 600 ps | 566.6 ps at SS, 452.1 ps at TT, 391.5 ps at FF (project check) | 9001a06, check_clock_tree on T14 | closed |
+| Core skew across top and partitions | <= 100 ps | 87.4 ps at SS, 65.0 ps at TT, 53.1 ps at FF (project check) | 9001a06, check_clock_tree on T14 | closed |
+| Partition port and top boundary registers | <= 20 ps apart | 18.4 ps at SS, 14.3 ps at TT, 12.4 ps at FF, worst of 2,184 pairs; 272 pins carry no path (ing_len[5:0] unread by the top, cfg_wdata[31:4] unread by the partition) | 9001a06, check_clock_tree on T14 | closed |
+| rx and tx insertion, pin to every lane and transmit flop | <= 350 ps | 155.9 ps at SS across top and partition (project check) | 9001a06, check_clock_tree on T14 | closed |
+| rx and tx skew | <= 80 ps | 13.4 ps at SS (project check) | 9001a06, check_clock_tree on T14 | closed |
+| Gray pointer bit to first synchronizer | <= 1.0 ns | 190.8 ps, 10 buses | 836e23d, check_gray on P7 | closed |
+| Gray bus spread | <= 250 ps | 64.3 ps | 836e23d, check_gray on P7 | closed |
+| SLVT share | <= 35% | 2.3% partition, 6.9% top (final netlists) | 9001a06, check_slvt on P7 and T14 | closed |
 | Static IR drop, partition | <= 1.0% | 0.25% VDD, 0.26% VSS | fc22f61, P7 | closed |
-| Static IR drop, top and sum | <= 2.0%, <= 3% | 1.85% VDD, 1.83% VSS; with the partition's 0.26%, 2.11% in all | f24b434, T11 | closed |
+| Static IR drop, top and sum | <= 2.0%, <= 3% | 1.93% VDD, 1.82% VSS; with the partition's 0.26%, 2.19% in all (check_ir_sum) | 9001a06, T14 and P7 | closed |
 | Partition cells | <= 50,000 (75,000 synthesized) | 33,109 | fc22f61, P7 | closed |
-| Top cells of its own | <= 32,000 (48,000 synthesized) | 88,840 | f24b434, T11 | missed |
-| Line rate, workload | >= 99% | 84.4% | f24b434, T11 bench | missed |
-| First-word latency | <= 13 cycles | 12 (project check), 11 (unit bench) | 4bf2610, check_latency | closed |
-| 20 ns lane skew at full load | no block lost | bench run skew passes | f24b434, T11 bench | closed |
-| Scan shift through every chain, partition | every chain | 13 chains, 11,166 flops | 4bf2610, check_scan_shift on P7 | closed |
-| Scan shift, top | every chain | 113 chains, 110,152 flops, with the partitions as chain models of their own checked chains | 4bf2610, check_scan_shift on T11 | closed |
-| No unknown control output after reset | none | none over 400 cycles | 4bf2610, check_x_reset | closed |
-| Mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 15 of 20 | f24b434, T11 | closed |
+| Top cells of its own | <= 32,000 (48,000 synthesized) | 88,840 | 9001a06, T14 | missed |
+| Line rate, workload | >= 99% | 84.4% | 9001a06, T14 bench | missed |
+| First-word latency | <= 13 cycles | 12 (project check), 11 (unit bench) | 836e23d, check_latency | closed |
+| 20 ns lane skew at full load | no block lost | bench run skew passes | 9001a06, T14 bench | closed |
+| Scan shift through every chain, partition | every chain | 13 chains, 11,166 flops | 9001a06, check_scan_shift on P7 | closed |
+| Scan shift, top | every chain | 113 chains, 110,152 flops, with the partitions as chain models of their own checked chains | 9001a06, check_scan_shift on T14 | closed |
+| No unknown control output after reset | none | none over 400 cycles | 836e23d, check_x_reset | closed |
+| Mutants, top | 26 of 30 and 14 of 20 | 27 of 30, 15 of 20 | 9001a06, T14 | closed |
 | Partition utilization at start | 58% | 58% of the core before taps, 62.9% placed | P5 | closed |
 
-Later figures in this table come from commits after the RTL freeze. The
+Figures named "on T14" come from the project's checks on the layout of
+run T14 (commit 9001a06), run with the check scripts of commits 9001a06
+to 9ee91f6, which differ only in a warning. Later figures in this table come from commits after the RTL freeze. The
 RTL changes since the freeze are listed with their reasons in
 `runs/rtl-changes.rst`.
 
@@ -76,7 +79,7 @@ and are not yet answered by a test or a change.
 | Bench, transmit lanes | The link partner reads an unknown bit on a transmit lane as 0, so an X at an output shows as a CRC or header error, not as an X. |
 | Bench, ppm run | It accepts packet-not-accepted answers once the staging FIFO rose above its retry threshold (two at the default seed, cause not proved). |
 | Design, egress | Any packet-accepted restarts the egress response timer, also one for an ackID that is not outstanding, so a partner that sends stray accepts can postpone the link timeout. |
-| Mutants, top | The mutants check alone (`signoff run --only mutants`) catches 27 of 30 and 15 of 20 at bedac31. The run test=answers catches mutant 9 (an accept on port 7 that never ages to 47 cycles). Mutant 0 is equivalent. It lets one completion flag of the port 3 egress load the registered egr_eop during a core reset, and that register is cleared by the same reset, so every flag leaves a reset of two cycles or more at 0. Mutants 5 (free map first grant), 90 (link write arbitration), 104 (end arbitration) and 7 (reader pick in the dequeue cycle) only delay or reorder an internal grant by a cycle. Mutant 96 (pick withdrawal) only lets a picked packet leave after a pause, and the egress then drops and replays it in order or sends it in its turn. Mutant 95 lets a packet start before it is whole while the egress holds credits back, which adds idle blocks inside packets, as ordinary traffic also does. The specification leaves such timing free, so these six have no test. Mutant 94 (write pointer code of one lane buffer) shows only once that buffer is full, which in legal use needs two lanes of a port 200 ppm apart for about 160 us, far beyond a bench run. |
+| Mutants, top | The whole run T14 catches 27 of 30 and 15 of 20. The run test=answers catches mutant 9 (an accept on port 7 that never ages to 47 cycles). Mutant 0 is equivalent. It lets one completion flag of the port 3 egress load the registered egr_eop during a core reset, and that register is cleared by the same reset, so every flag leaves a reset of two cycles or more at 0. Mutants 5 (free map first grant), 90 (link write arbitration), 104 (end arbitration) and 7 (reader pick in the dequeue cycle) only delay or reorder an internal grant by a cycle. Mutant 96 (pick withdrawal) only lets a picked packet leave after a pause, and the egress then drops and replays it in order or sends it in its turn. Mutant 95 lets a packet start before it is whole while the egress holds credits back, which adds idle blocks inside packets, as ordinary traffic also does. The specification leaves such timing free, so these six have no test. Mutant 94 (write pointer code of one lane buffer) shows only once that buffer is full, which in legal use needs two lanes of a port 200 ppm apart for about 160 us, far beyond a bench run. |
 | Models | Model counterexamples L5, L6, Q2 and Q3 have no directed test (`doc/design_review.rst`). |
 
 ## RTL freeze and outline
