@@ -481,7 +481,8 @@
       "+test=recovery",
       "+test=ppm",
       "+test=route",
-      "+test=answers"
+      "+test=answers",
+      "+test=lost"
     ],
     "timescale": "1ns/1ps"
   },

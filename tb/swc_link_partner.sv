@@ -80,6 +80,7 @@ module swc_link_partner
     int      stype0;
     int      param;
     bit      stray;
+    bit      lost;
   } ack_t;
 
   outstanding_t outstanding[$];
@@ -137,6 +138,7 @@ module swc_link_partner
     int          stype0;
     int          param;
     bit          stray;
+    bit          lost;
     logic [63:0] payload;
     stype0 = ACK_STATUS;
     param  = rx_expected;
@@ -144,8 +146,12 @@ module swc_link_partner
       stype0 = ack_queue[0].stype0;
       param  = ack_queue[0].param;
       stray  = ack_queue[0].stray;
+      lost   = ack_queue[0].lost;
       void'(ack_queue.pop_front());
-      if (!stray)
+      if (lost) begin
+        corrupt = 1;
+        ctl.lost_answer_time = $realtime;
+      end else if (!stray)
         case (stype0)
           ACK_ACCEPTED:     ctl.sent_accept_symbols++;
           ACK_RETRY:        ctl.sent_retry_symbols++;
@@ -420,10 +426,10 @@ module swc_link_partner
   // Receive side (from the switch)
   // --------------------------------------------------------------------------
 
-  function automatic void queue_ack(int stype0, int param, real delay);
+  function automatic void queue_ack(int stype0, int param, real delay, bit lost = 0);
     if (ctl.trace && stype0 != ACK_ACCEPTED)
       $display("[%0t] port %0d to switch: stype0 %0d ackID %0d", $time, port_index, stype0, param);
-    ack_queue.push_back('{$realtime + delay, stype0, param, 1'b0});
+    ack_queue.push_back('{$realtime + delay, stype0, param, 1'b0, lost});
   endfunction
 
   function automatic int key_of(logic [63:0] word);
@@ -566,7 +572,14 @@ module swc_link_partner
       return;
     end
 
-    queue_ack(ACK_ACCEPTED, ack_id, ctl.ack_delay_ns);
+    // A lost accept reaches the switch with a bad CRC
+    if (ctl.lose_accept_at == ctl.delivered_packets + 1) begin
+      queue_ack(ACK_ACCEPTED, ack_id, ctl.ack_delay_ns, 1);
+      if (ctl.retry_after_lost)
+        ctl.retry_next = 1;
+    end else begin
+      queue_ack(ACK_ACCEPTED, ack_id, ctl.ack_delay_ns);
+    end
     rx_expected = (rx_expected + 1) % 64;
     ctl.delivered_packets++;
     if (ctl.measuring)
@@ -619,7 +632,10 @@ module swc_link_partner
         in_packet     = 0;
         retry_stopped = 0;
         error_stopped = 0;
-        queue_ack(ACK_LINK_RESPONSE, rx_expected, 0.0);
+        ctl.link_request_times.push_back($realtime);
+        queue_ack(ACK_LINK_RESPONSE, rx_expected, 0.0, ctl.lose_responses > 0);
+        if (ctl.lose_responses > 0)
+          ctl.lose_responses--;
       end
       DELIM_NOP: ;
       default:
@@ -758,7 +774,7 @@ module swc_link_partner
     // Packet-accepted for an ackID that the switch has not sent
     if (ctl.stray_accepts > 0) begin
       ctl.stray_accepts--;
-      ack_queue.push_back('{$realtime, ACK_ACCEPTED, (rx_expected + 40) % 64, 1'b1});
+      ack_queue.push_back('{$realtime, ACK_ACCEPTED, (rx_expected + 40) % 64, 1'b1, 1'b0});
     end
 
     // Repeat a stop answer that the switch seems to have missed

@@ -312,6 +312,12 @@ package swc_tb_pkg;
     int            corrupt_sop;
     int            corrupt_nop;
     int            stray_accepts;
+
+    // Answers sent with a bad CRC: the accept of the n-th packet delivered,
+    // optionally followed by a retry, and the next link-responses
+    int            lose_accept_at;
+    bit            retry_after_lost;
+    int            lose_responses;
     bit            expect_rx_loss;
     bit            tx_released;
     bit            trace;
@@ -349,6 +355,10 @@ package swc_tb_pkg;
     bit            high_seen;
     bit            quiet;
     int            outstanding;
+
+    // Time of the last lost answer and of every link-request seen
+    realtime       lost_answer_time;
+    realtime       link_request_times[$];
 
     // First answer after the transmit lanes align: its column, counted
     // from the ALIGN column, or -1 while none has come

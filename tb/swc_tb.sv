@@ -1202,6 +1202,53 @@ module swc_tb;
     finish_run();
   endtask
 
+  // Link-request after a lost answer, one response timeout later
+  task automatic check_link_request(int n, int count);
+    real timeout_ns;
+    real interval_ns;
+    timeout_ns = 4095.0 * period_ns;
+    if (ctl[n].link_request_times.size() != count) begin
+      board.fail($sformatf("output %0d saw %0d link-requests, %0d expected", n, ctl[n].link_request_times.size(), count));
+      return;
+    end
+    interval_ns = ctl[n].link_request_times[count - 1] - ctl[n].lost_answer_time;
+    $display("output %0d: link-request %0.1f ns after the lost answer", n, interval_ns);
+    expect_true(interval_ns > timeout_ns - 300.0 && interval_ns < timeout_ns + 300.0,
+                $sformatf("output %0d: link-request %0.1f ns after the lost answer, timeout %0.1f ns", n, interval_ns,
+                          timeout_ns));
+  endtask
+
+  // Model cases L5 and L6. Output 5 loses the accept of its last packet and
+  // output 6 the link-response after a packet-not-accepted, so both wait for
+  // the timeout. Output 7 loses the accept of packet 2 and retries packet 3,
+  // which must retire packet 2 without a link-request.
+  task automatic run_lost();
+    int tries;
+    set_permutation(4, 9, 9);
+    for (int n = 1; n < 4; n++)
+      packet_limit[n] = 4;
+    ctl[5].lose_accept_at   = 4;
+    ctl[6].nack_index_mask  = 32'h2;
+    ctl[6].lose_responses   = 1;
+    ctl[7].lose_accept_at   = 2;
+    ctl[7].retry_after_lost = 1;
+    bring_up();
+    start_traffic(8'b0000_1110);
+
+    tries = 0;
+    while ((ctl[5].link_request_times.size() < 1 || ctl[6].link_request_times.size() < 2) && tries < 800) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    check_link_request(5, 1);
+    check_link_request(6, 2);
+    expect_true(ctl[7].link_request_times.size() == 0,
+                $sformatf("output 7 saw %0d link-requests after a packet-retry", ctl[7].link_request_times.size()));
+    expect_true(ctl[7].seen_restarts > 0, "output 7 never saw restart-from-retry");
+    expect_true(ctl[7].delivered_packets == 4, $sformatf("output 7 delivered %0d of 4 packets", ctl[7].delivered_packets));
+    finish_run();
+  endtask
+
   // ==========================================================================
   // Test selection
   // ==========================================================================
@@ -1231,6 +1278,7 @@ module swc_tb;
       "ppm":        run_ppm();
       "route":      run_route();
       "answers":    run_answers();
+      "lost":       run_lost();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
