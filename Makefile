@@ -87,6 +87,7 @@ lint:
 # Every run of the bench that sign-off makes, with the first clock's period
 unit:
 	SIMULATOR=$(SIM) tests/unit/run_tx.sh
+	SIMULATOR=$(SIM) tests/unit/run_queue.sh
 	tests/unit/run_eb.sh
 	tests/unit/run_port_rx.sh
 	tests/unit/run_core.sh
