@@ -232,11 +232,14 @@ L3     restart mark after every recovery               bench
                                                        ``test=recovery``
 L4     no restart mark at link up                      receive-side unit
                                                        bench, lane reset case
-L5     link timeout sends link-request again           none: the bench never
-                                                       corrupts an
-                                                       acknowledgment (open)
-L6     packet-retry retires earlier packets            none directed (open)
+L5     link timeout sends link-request again           bench ``test=lost``,
+                                                       outputs 5 and 6
+L6     packet-retry retires earlier packets            bench ``test=lost``,
+                                                       output 7
 Q1     allocation falls back to another group          bench ``test=group``
-Q2     one link write per cycle                        none directed (open)
-Q3     enqueue sees the same cycle's end               none directed (open)
+Q2     one link write per cycle                        queue manager unit
+                                                       bench, link write case
+Q3     enqueue sees the same cycle's end               queue manager unit
+                                                       bench, end and dequeue
+                                                       cases
 =====  ==============================================  =====================
