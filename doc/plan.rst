@@ -296,10 +296,16 @@ top flops and SRAM clock pins                              35 ps
 total, against 600 ps and 100 ps               540 ps     100 ps
 ==============================================  =========  ==========
 
-The trunk is routed before the top's signal nets. The top's tree is
-balanced against the partition's clock latency as its timing view gives
-it. A partition's port registers and the top's boundary registers facing
-them are clocked within 20 ps of each other at every corner.
+The trunk is routed before the top's signal nets. Beside each partition
+pin's buffer, the trunk feeds two taps: one for the top's registers in
+that half column, and one for the boundary registers facing that
+partition alone. After the trees are built, the boundary tap's chain of
+buffers is lengthened or shortened until its registers' mean arrival meets
+the latency from the partition's clock pin to its pin registers, which
+each of the partition's timing view sessions records (183 ps at the slow
+corner). A partition's port registers and the top's boundary registers
+facing them are clocked within 20 ps of each other at every corner (18.4
+ps at SS, 12.4 ps at FF in run T14).
 
 7.3 Lane clocks
 ---------------
