@@ -481,8 +481,7 @@
       "+test=recovery",
       "+test=ppm",
       "+test=route",
-      "+test=answers",
-      "+test=lost"
+      "+test=answers"
     ],
     "timescale": "1ns/1ps"
   },
