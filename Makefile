@@ -92,9 +92,14 @@ unit:
 	tests/unit/run_port_rx.sh
 	tests/unit/run_core.sh
 
+# The bench's runs, then the run that signoff/swc_top.toml lists as an
+# extra bench of the same top
+SIM_EXTRA_RUNS := +test=lost
+
 sim:
 	@mkdir -p build/sim
-	@python3 -c 'import json; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	@{ python3 -c 'import json; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"]]'; \
+	   for run in $(SIM_EXTRA_RUNS); do echo "$$run"; done; } | \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
 	  echo "bench $$plusargs"; \

@@ -232,9 +232,11 @@ L3     restart mark after every recovery               bench
                                                        ``test=recovery``
 L4     no restart mark at link up                      receive-side unit
                                                        bench, lane reset case
-L5     link timeout sends link-request again           bench ``test=lost``,
+L5     link timeout sends link-request again           extra bench run
+                                                       ``test=lost``,
                                                        outputs 5 and 6
-L6     packet-retry retires earlier packets            bench ``test=lost``,
+L6     packet-retry retires earlier packets            extra bench run
+                                                       ``test=lost``,
                                                        output 7
 Q1     allocation falls back to another group          bench ``test=group``
 Q2     one link write per cycle                        queue manager unit
