@@ -83,7 +83,7 @@ and are not yet answered by a test or a change.
 | Mutants, top | The whole run T14 catches 27 of 30 and 15 of 20. The run test=answers catches mutant 9 (an accept on port 7 that never ages to 47 cycles). Mutant 0 is equivalent. It lets one completion flag of the port 3 egress load the registered egr_eop during a core reset, and that register is cleared by the same reset, so every flag leaves a reset of two cycles or more at 0. Mutants 5 (free map first grant), 90 (link write arbitration), 104 (end arbitration) and 7 (reader pick in the dequeue cycle) only delay or reorder an internal grant by a cycle. Mutant 96 (pick withdrawal) only lets a picked packet leave after a pause, and the egress then drops and replays it in order or sends it in its turn. Mutant 95 lets a packet start before it is whole while the egress holds credits back, which adds idle blocks inside packets, as ordinary traffic also does. The specification leaves such timing free, so these six have no test. Mutant 94 (write pointer code of one lane buffer) shows only once that buffer is full, which in legal use needs two lanes of a port 200 ppm apart for about 160 us, far beyond a bench run. |
 | Clock, boundary registers | The boundary skew at SS is 18.4 ps against 20 ps. The boundary taps are balanced on the mean arrival at the placement estimate, in whole buffers of about 21 ps, so a later layout can move the worst pair over the limit without the flow noticing; only the project's clock tree check judges it. |
 | Unit bench, switch core | `make unit` fails four runs of the switch core's unit bench, which stay in as failing runs. In linerate, at each of seeds 1 to 3, 5, 19 and 14 of 1,600 packets offered at line rate are retried, so not every word is carried: the line-rate miss, seen from the core alone. In short at seed 1, a packet already under way found no credit for a later word 3 times, where the retry pacing should prevent it; seeds 2 and 3 pass. The sign-off bench does not run these. |
-| Models | Cases L5 and L6 are tested by the run test=lost, which stands as an extra bench of the top (the bench allows twelve runs), so coverage and mutants draw on it but the bench check and a release run do not; `make sim` runs it too. Cases Q2 and Q3 are tested in the queue manager unit bench, which `make unit` runs but sign-off does not, so the mutants check cannot draw on them. Of the rule behind Q2, only the link write is tested directly, not the single admission and descriptor write per cycle. |
+| Models | Cases L5 and L6 are tested by the run test=lost, which stands as an extra bench of the top (the bench allows twelve runs), so coverage and mutants draw on it but the bench check and a release run do not; `make sim` runs it too. With it, a coverage and mutants run at commit a7ff68a still caught 27 of 30 and 15 of 20, the same survivors as run T14. Cases Q2 and Q3 are tested in the queue manager unit bench, which `make unit` runs but sign-off does not, so the mutants check cannot draw on them. Of the rule behind Q2, only the link write is tested directly, not the single admission and descriptor write per cycle. |
 
 ## RTL freeze and outline
 
