@@ -48,11 +48,13 @@ expect gray_no_spef     2 env $port CHECK_TOP_DIR=$cases/timing/port CHECK_CORNE
 expect clock_good       0 env $top CHECK_TOP_DIR=$cases/timing/top CHECK_SDC=$cases/timing/top.func.sdc $sta scripts/check_clock_tree.tcl
 expect clock_late_port  1 env $top CHECK_TOP_DIR=$cases/timing/bad_clock CHECK_SDC=$cases/timing/top.func.sdc $sta scripts/check_clock_tree.tcl
 expect clock_late_ff    1 env $top CHECK_TOP_DIR=$cases/timing/bad_clock CHECK_SDC=$cases/timing/top.func.sdc CHECK_CORNER=FF $sta scripts/check_clock_tree.tcl
+expect clock_no_register 1 env $top CHECK_TOP_DIR=$cases/timing/no_register CHECK_SDC=$cases/timing/top.func.sdc $sta scripts/check_clock_tree.tcl
 
-expect flat_good_ss     0 env $top CHECK_TOP_DIR=$cases/timing/top CHECK_SDC=$cases/timing/top.func.sdc $sta scripts/check_flat_timing.tcl
-expect flat_good_ff     0 env $top CHECK_TOP_DIR=$cases/timing/top CHECK_SDC=$cases/timing/top.scan.sdc CHECK_CORNER=FF $sta scripts/check_flat_timing.tcl
-expect flat_fast_clock  1 env $top CHECK_TOP_DIR=$cases/timing/top CHECK_SDC=$cases/timing/top.fast.sdc $sta scripts/check_flat_timing.tcl
+expect flat_good_ss     0 env $top CHECK_TOP_DIR=$cases/timing/top CHECK_EXTRA_SDC=$cases/timing/top.flat.sdc CHECK_SDC=$cases/timing/top.func.sdc $sta scripts/check_flat_timing.tcl
+expect flat_good_ff     0 env $top CHECK_TOP_DIR=$cases/timing/top CHECK_EXTRA_SDC=$cases/timing/top.flat.sdc CHECK_SDC=$cases/timing/top.scan.sdc CHECK_CORNER=FF $sta scripts/check_flat_timing.tcl
+expect flat_fast_clock  1 env $top CHECK_TOP_DIR=$cases/timing/top CHECK_EXTRA_SDC=$cases/timing/top.flat.sdc CHECK_SDC=$cases/timing/top.fast.sdc $sta scripts/check_flat_timing.tcl
 expect flat_no_block    2 env CHECK_TOP=swc_top CHECK_TOP_DIR=$cases/timing/top CHECK_SDC=$cases/timing/top.func.sdc $sta scripts/check_flat_timing.tcl
+expect flat_no_extra    2 env $top CHECK_TOP_DIR=$cases/timing/top CHECK_SDC=$cases/timing/top.func.sdc $sta scripts/check_flat_timing.tcl
 
 # ----------------------------------------------------------------------------
 # Counts and sums
