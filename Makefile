@@ -132,12 +132,15 @@ PORT_PLACED_V      ?= build/swc_port/3_1_gpl.v
 PORT_PLACED_LOGS   ?= build/swc_port/logs
 PORT_PLACED_CHECK  ?= build/swc_port/3_1_gpl.check
 
-.PHONY: ci ci-design-port ci-design-top ci-placed ci-equiv ci-early-port ci-early-top ci-floorplan
+.PHONY: ci ci-design-port ci-design-top ci-placed ci-equiv ci-early-port ci-early-top ci-floorplan ci-faults
 
 # The targets are independent but for the placed partition, so CI runs them
 # side by side with make -j.
-ci: ci-design-port ci-design-top ci-placed ci-equiv ci-early-port ci-early-top ci-floorplan
+ci: ci-design-port ci-design-top ci-placed ci-equiv ci-early-port ci-early-top ci-floorplan ci-faults
 	@echo "CI PASS"
+
+# Each project check against its own good and bad cases
+ci-faults: check-faults
 
 ci-design-port:
 	signoff run signoff/swc_port.toml --only lock,design,bench --out build/ci/port
