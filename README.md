@@ -43,6 +43,7 @@ involve the SRAMs are estimates.
 | Core insertion, corner pin to every flop and SRAM | <= 600 ps | 566.6 ps at SS, 452.1 ps at TT, 391.5 ps at FF (project check) | 9001a06, check_clock_tree on T14 | closed |
 | Core skew across top and partitions | <= 100 ps | 87.4 ps at SS, 65.0 ps at TT, 53.1 ps at FF (project check) | 9001a06, check_clock_tree on T14 | closed |
 | Partition port and top boundary registers | <= 20 ps apart | 18.4 ps at SS, 14.3 ps at TT, 12.4 ps at FF, worst of 2,184 pairs; 272 pins carry no path (ing_len[5:0] unread by the top, cfg_wdata[31:4] unread by the partition) | 9001a06, check_clock_tree on T14 | closed |
+| Hold cells on the boundary paths | counted by the top | 0 between the partitions' pins and the top's registers (4,306 in run T11's layout) | 9001a06, count_boundary_hold on T14 | closed |
 | rx and tx insertion, pin to every lane and transmit flop | <= 350 ps | 155.9 ps at SS across top and partition (project check) | 9001a06, check_clock_tree on T14 | closed |
 | rx and tx skew | <= 80 ps | 13.4 ps at SS (project check) | 9001a06, check_clock_tree on T14 | closed |
 | Gray pointer bit to first synchronizer | <= 1.0 ns | 190.8 ps, 10 buses | 836e23d, check_gray on P7 | closed |
