@@ -28,6 +28,8 @@ Commit   Change                              Reason
                                              of reset from a random
                                              synchronizer state let the check
                                              compare arbitrary codes
+(this)   egress buffer and credits raised    Top sign-off, goals: line rate
+         from 16 to 20 words                 84.4% against 99% (run T14)
 =======  ==================================  ===================================
 
 1. Slot RAM write mask
@@ -56,3 +58,34 @@ for eight consecutive cycles. The flags load nothing but the checks, and
 synthesis removes them.
 
 None of these changes alters what the design does at its ports.
+
+3. Egress buffer of 20 words
+============================
+
+Run T14 measured 84.4% of line rate in the workload. Traced in the
+bench at a partner delay of 0, the output links carried packet words in
+85.6% of their slots against 93.1% at the inputs. Of 159 packets sent on
+port 0 in 4 us, 72 ended with an end-of-packet delimiter and idle blocks
+because the next packet had fewer than the 4 start words in the egress
+buffer. The reader then held 0 to 7 of its 16 credits: the credit loop
+(grant, seven register stages to the egress buffer, the credit's way
+back) takes about 12 cycles, which at link rate leaves about 6 words in
+the buffer, and a reader that starts a cell outside its bank slot waits
+up to 7 cycles. The output therefore fell behind its input, its queue
+grew, and admission retried at the inputs.
+
+The buffer and the top's credits per output are now 20 words. A larger
+count was tried and is worse: at 24 the sum of outstanding entries and
+credits reached the table's 32 entries at the 150 ns round trip, the
+partition paused the top, and the line rate fell to 77 to 80%.
+
+====================================  ============  ============
+Workload (bench seeds)                16 words      20 words
+====================================  ============  ============
+partner delay 120 ns, seeds 1 to 4    83.7 to 85.0  88.6 to 90.6
+partner delay 0, seeds 1 to 3         92.3 to 92.9  95.8 to 97.7
+====================================  ============  ============
+
+The bench's twelve runs and the run test=lost pass with the change, and
+the unit benches give the same results as before (the four listed misses
+of the switch core's unit bench remain, with the same retry counts).

@@ -17,7 +17,7 @@ package swc_pkg;
 
   // Flow control
   localparam int ING_CREDITS = 16;
-  localparam int EGR_CREDITS = 16;
+  localparam int EGR_CREDITS = 20;
 
   // Scan
   localparam int PORT_CHAINS = 13;

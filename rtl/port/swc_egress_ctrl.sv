@@ -47,6 +47,10 @@ module swc_egress_ctrl (
 
   import swc_pkg::*;
 
+  // The buffer holds the words of the credit loop (about 12 cycles at link
+  // rate), a reader's wait for its bank slot and the start threshold, so
+  // that the next packet can follow without an end-of-packet slot. More
+  // credits would keep the outstanding table tight at a 150 ns round trip.
   localparam int BUFFER_WORDS = EGR_CREDITS;
   localparam int BUFFER_BITS  = $clog2(BUFFER_WORDS);
   localparam int ENTRIES      = 32;
@@ -252,9 +256,9 @@ module swc_egress_ctrl (
       buffer_drop   <= '0;
     end else begin
       if (egr_valid)
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= (write_pointer == BUFFER_BITS'(BUFFER_WORDS - 1)) ? '0 : write_pointer + 1'b1;
       if (pop)
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= (read_pointer == BUFFER_BITS'(BUFFER_WORDS - 1)) ? '0 : read_pointer + 1'b1;
       buffer_count <= buffer_count + 6'(egr_valid) - 6'(pop);
       eop_count    <= eop_count + 6'(egr_valid & egr_eop) - 6'(pop & head_eop);
 
