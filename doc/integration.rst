@@ -3,9 +3,9 @@
 .. Hand-off notes for chip integration
 .. ==========================================================================
 
-============================
+=============================
 Switch core integration notes
-============================
+=============================
 
 1. Deliverables
 ===============

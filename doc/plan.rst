@@ -94,6 +94,16 @@ The output reader therefore starts the next packet without waiting for its
 descriptor when the queue manager already holds its successor, and reads
 ahead the descriptor of the packet expected next.
 
+The egress buffer and the top's credits for each output are 20 words. The
+credit loop, from a read grant through seven register stages to the egress
+buffer and back as a credit, takes about 12 cycles and holds about 9 words
+at link rate. The rest covers the start threshold of 4 words and a
+reader's wait of up to 7 cycles for its bank slot when a packet starts, so
+the next packet's first words are buffered when the previous packet ends.
+The limit is the outstanding table of 32 entries. Credits count against it
+as possible new packets, and with about 12 packets outstanding at a 150 ns
+round trip, 24 credits already paused the top and lowered the line rate.
+
 3.3 Allocation and admission
 ----------------------------
 
@@ -129,7 +139,7 @@ transmission.
 Quantity                                    Value
 ==========================================  =========
 cells                                       256
-reserved, one packet per port (8 x 5)      40
+reserved, one packet per port (8 x 5)       40
 priority-0 watermark (WM0 reset value)      15
 cells per port for priority-0 traffic       25.1
 holding time at 0.123 cells per ns          204 ns
@@ -144,9 +154,13 @@ the egress, 5 to the start of transmission, 18 of transmission and 50 to
 FIFO, the partner's lanes and the receive crossing. With the 204 ns of
 holding time that the reset watermarks leave, line rate can therefore hold
 only for a partner delay of up to about 85 ns. The workload runs with a
-partner delay of 120 ns (about 150 ns of round trip at the pins) and reaches
-83.2% of line rate there, and 93.2% with no partner delay, so the goal of
-99% is not met at any round trip.
+partner delay of 120 ns (about 150 ns of round trip at the pins). With
+the 20-word egress buffer it reaches 90.3% of line rate there and 95.8%
+with no partner delay (bench seed 1), so the goal of 99% is not met at any
+round trip. At 120 ns the buffer is the limit: in a run at bench seed 2 a
+mean of 53 cells was free but only 31 available, because packets still
+being received held about 23 cells reserved beyond their needs, against
+an admission need of 21 cells at priority 0.
 
 4. First-word latency
 =====================
@@ -204,7 +218,8 @@ whole partition                  33,774   11,427
 
 The partition is 35% above the plan's 25,000 cells, mostly in the egress
 control, whose outstanding table holds 32 packets with five cell indices
-each beside a 16-word buffer. ``EB_DEPTH`` sets the elastic buffer entries
+each beside a 16-word buffer (20 words since the change recorded in
+``runs/rtl-changes.rst``). ``EB_DEPTH`` sets the elastic buffer entries
 per lane (accepted range 6 to 12). It moves about 260 to 400 cells per
 entry, so no depth brings the partition to 25,000. It is set to 6, the
 depth nearest the plan, and the receive side absorbs 20 ns of lane skew at
@@ -293,7 +308,7 @@ Segment                                         Insertion  Skew share
 corner pin to the eight partition clock pins    360 ps     25 ps
 partition pin to its flops                      180 ps     40 ps
 top flops and SRAM clock pins                              35 ps
-total, against 600 ps and 100 ps               540 ps     100 ps
+total, against 600 ps and 100 ps                540 ps     100 ps
 ==============================================  =========  ==========
 
 The trunk is routed before the top's signal nets. Beside each partition

@@ -3,9 +3,9 @@
 .. Third whole sign-off run of the top
 .. ==========================================================================
 
-==================================
+====================================
 T10: third whole sign-off of swc_top
-==================================
+====================================
 
 1. Run
 ======

@@ -3,9 +3,9 @@
 .. Fourth whole sign-off run of the top
 .. ==========================================================================
 
-===================================
+=====================================
 T11: fourth whole sign-off of swc_top
-===================================
+=====================================
 
 1. Run
 ======

@@ -3,9 +3,9 @@
 .. Whole sign-off of the top, stopped when the partition views were found wrong
 .. ==========================================================================
 
-=========================================================
+=============================================================
 T12: sign-off of T11's layout, stopped on the partition views
-=========================================================
+=============================================================
 
 1. Run
 ======

@@ -3,9 +3,9 @@
 .. First complete sign-off report of the top
 .. ==========================================================================
 
-=============================================
+==============================================
 T14: first complete sign-off report of swc_top
-=============================================
+==============================================
 
 1. Run
 ======

@@ -23,14 +23,14 @@ spacing.
 The clock figures, from extracted timing with one corner loaded, are
 listed below.
 
-=====================================  ============  ==========
-Figure                                 SS            FF
-=====================================  ============  ==========
-corner pin to the partition pins       307 to 314 ps 199 to 204 ps
-top registers and SRAM clock pins      499 to 534 ps 324 to 349 ps
+=====================================  =============  =============
+Figure                                 SS             FF
+=====================================  =============  =============
+corner pin to the partition pins       307 to 314 ps  199 to 204 ps
+top registers and SRAM clock pins      499 to 534 ps  324 to 349 ps
 partition registers (pin + internal)   505 to 528 ps
 skew across both levels                about 35 ps
-=====================================  ============  ==========
+=====================================  =============  =============
 
 The routed top still had 3,604 router markers, all but about 37 at the
 register-file pins, and 1,065 of global-route overflow.

@@ -3,9 +3,9 @@
 .. First whole sign-off run of the top
 .. ==========================================================================
 
-=================================
+===================================
 T6: first whole sign-off of swc_top
-=================================
+===================================
 
 1. Run
 ======

@@ -3,9 +3,9 @@
 .. Second whole sign-off run of the top
 .. ==========================================================================
 
-=================================
+====================================
 T7: second whole sign-off of swc_top
-=================================
+====================================
 
 1. Run
 ======

@@ -28,7 +28,7 @@ Commit   Change                              Reason
                                              of reset from a random
                                              synchronizer state let the check
                                              compare arbitrary codes
-(this)   egress buffer and credits raised    Top sign-off, goals: line rate
+19897f6  egress buffer and credits raised    Top sign-off, goals: line rate
          from 16 to 20 words                 84.4% against 99% (run T14)
 =======  ==================================  ===================================
 

@@ -3,9 +3,9 @@
 .. Table of layout runs of both levels
 .. ==========================================================================
 
-==========
+===========
 Layout runs
-==========
+===========
 
 Every layout run that decided something is listed below, with the commit
 of the flow it ran on. Timing is at SS with 5% derates and the
