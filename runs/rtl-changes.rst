@@ -30,6 +30,9 @@ Commit   Change                              Reason
                                              compare arbitrary codes
 19897f6  egress buffer and credits raised    Top sign-off, goals: line rate
          from 16 to 20 words                 84.4% against 99% (run T14)
+(this)   a replay is chosen among waiting    Partition sign-off, bench
+         packets that are still arriving     test=downstream after 19897f6
+         too, and requested once whole
 =======  ==================================  ===================================
 
 1. Slot RAM write mask
@@ -89,3 +92,29 @@ partner delay 0, seeds 1 to 3         92.3 to 92.9  95.8 to 97.7
 The bench's twelve runs and the run test=lost pass with the change, and
 the unit benches give the same results as before (the four listed misses
 of the switch core's unit bench remain, with the same retry counts).
+
+4. Replay order with a packet still arriving
+============================================
+
+The partition's sign-off after the change above failed the bench run
+test=downstream in its simulator, at every seed:
+
+.. code-block:: text
+
+   port 6: packet 3/48 prio 1 arrived before packet 3/49 prio 2 that waits
+   for retransmission
+
+The egress had sent packet 3/49 (priority 2) as ackID 49 while the
+partner's retry of ackID 48 (packet 3/48, priority 1) was on its way. The
+retry stopped 3/49 a few words in, with most of its words still to come
+from the top. The replay choice only looked at waiting packets that had
+fully arrived, so it requested 3/48 first, against the rule that
+retransmissions leave highest priority first. The 16-word buffer had not
+met this timing in the bench, but nothing prevented it.
+
+A waiting packet now counts for the choice while it arrives, and the
+chosen one is requested once it is whole and not bad. The check on bad
+packets was added after the egress unit bench requested replays of
+packets that completed as bad in the cycle of the request. With both, the
+bench's twelve runs and test=lost pass in the sign-off's simulator and in
+``make sim``, and the transmit side's unit benches pass.

@@ -670,7 +670,9 @@ module swc_egress_ctrl (
   // Replay requests
   // ==========================================================================
 
-  // Pass 1: masks of waiting entries per priority
+  // Pass 1: masks of waiting entries per priority. A packet still arriving
+  // counts, so that a lower priority is not replayed ahead of it. It is
+  // requested only once whole.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       for (int prio = 0; prio < 4; prio++)
@@ -680,8 +682,8 @@ module swc_egress_ctrl (
       for (int prio = 0; prio < 4; prio++) begin
         pending_prio[prio] <= 1'b0;
         for (int entry = 0; entry < ENTRIES; entry++) begin
-          wait_mask[prio][entry] <= entry_state[entry] == ENTRY_WAIT && entry_complete[entry]
-                                  && !entry_bad[entry] && entry_prio[entry] == 2'(prio);
+          wait_mask[prio][entry] <= entry_state[entry] == ENTRY_WAIT && !(entry_complete[entry] && entry_bad[entry])
+                                  && entry_prio[entry] == 2'(prio);
           if ((entry_state[entry] == ENTRY_WAIT || entry_state[entry] == ENTRY_REQUEST)
               && entry_prio[entry] == 2'(prio))
             pending_prio[prio] <= 1'b1;
@@ -719,7 +721,8 @@ module swc_egress_ctrl (
   end
 
   assign request = ~replay_outstanding & (link_state == LINK_NORMAL) & (request_hold == 3'd0) & ~flush
-                 & candidate_valid & (entry_state[candidate_entry] == ENTRY_WAIT);
+                 & candidate_valid & (entry_state[candidate_entry] == ENTRY_WAIT) & entry_complete[candidate_entry]
+                 & ~entry_bad[candidate_entry];
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
