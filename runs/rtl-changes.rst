@@ -30,7 +30,7 @@ Commit   Change                              Reason
                                              compare arbitrary codes
 19897f6  egress buffer and credits raised    Top sign-off, goals: line rate
          from 16 to 20 words                 84.4% against 99% (run T14)
-(this)   a replay is chosen among waiting    Partition sign-off, bench
+d32dd88  a replay is chosen among waiting    Partition sign-off, bench
          packets that are still arriving     test=downstream after 19897f6
          too, and requested once whole
 =======  ==================================  ===================================
