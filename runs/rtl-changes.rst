@@ -110,7 +110,12 @@ retry stopped 3/49 a few words in, with most of its words still to come
 from the top. The replay choice only looked at waiting packets that had
 fully arrived, so it requested 3/48 first, against the rule that
 retransmissions leave highest priority first. The 16-word buffer had not
-met this timing in the bench, but nothing prevented it.
+met this timing in the bench, but nothing prevented it. The egress unit
+bench's link partner now checks the rule too: no packet is accepted while
+a refused packet of higher priority, or one begun while the partner was
+stopped, waits to come again. With that check the unit bench fails 5 of
+its 7 runs on the egress of run T14 and 4 on that of commit 19897f6, and
+passes all 7 with the fix.
 
 A waiting packet now counts for the choice while it arrives, and the
 chosen one is requested once it is whole and not bad. The check on bad

@@ -313,6 +313,7 @@ module swc_egress_ctrl_tb;
   logic [63:0]    expected_word;
   bit             higher_since_low;
   bit             low_retry;
+  bit             waiting [int];
 
   task automatic send_symbol(logic [3:0] stype0, int param0);
     if (symbol_time.size() != 0 && symbol_time[$] > cycle + latency / 3)
@@ -322,6 +323,13 @@ module swc_egress_ctrl_tb;
     symbol_value.push_back({stype0, 6'(param0)});
   endtask
 
+  // A packet refused, or begun while the partner is stopped, must come
+  // again before any packet of lower priority is accepted
+  function automatic void note_waiting(int id);
+    if (!packets[id].bad)
+      waiting[id] = 1'b1;
+  endfunction
+
   task automatic packet_end();
     int choice;
     if (!receive_ok || receive_words != packets[receive_id].len) begin
@@ -330,6 +338,7 @@ module swc_egress_ctrl_tb;
       return;
     end
     if (receive_ackid != expected_ackid) begin
+      note_waiting(receive_id);
       send_symbol(STYPE0_NOT_ACCEPTED, expected_ackid);
       partner_state = PARTNER_ERROR_STOPPED;
       nacks++;
@@ -338,14 +347,17 @@ module swc_egress_ctrl_tb;
     choice = $urandom_range(0, 99);
     if (low_retry && packets[receive_id].prio == 0 && !higher_since_low
         && prio_queue[1].size() + prio_queue[2].size() + prio_queue[3].size() != 0) begin
+      note_waiting(receive_id);
       send_symbol(STYPE0_RETRY, receive_ackid);
       partner_state = PARTNER_RETRY_STOPPED;
       retries++;
     end else if (choice < retry_pct) begin
+      note_waiting(receive_id);
       send_symbol(STYPE0_RETRY, receive_ackid);
       partner_state = PARTNER_RETRY_STOPPED;
       retries++;
     end else if (choice < retry_pct + nack_pct) begin
+      note_waiting(receive_id);
       send_symbol(STYPE0_NOT_ACCEPTED, receive_ackid);
       partner_state = PARTNER_ERROR_STOPPED;
       nacks++;
@@ -363,6 +375,15 @@ module swc_egress_ctrl_tb;
                packets[receive_id].prio, last_delivered[packets[receive_id].prio]);
         errors++;
       end
+      foreach (waiting[id])
+        if (id != receive_id && !packets[id].delivered && packets[id].prio > packets[receive_id].prio) begin
+          $error("packet %0d of priority %0d delivered while packet %0d of priority %0d waits for retransmission",
+                 receive_id, packets[receive_id].prio, id, packets[id].prio);
+          errors++;
+          break;
+        end
+      if (waiting.exists(receive_id))
+        waiting.delete(receive_id);
       last_delivered[packets[receive_id].prio] = receive_id;
       higher_since_low = packets[receive_id].prio != 0;
       packets[receive_id].delivered = 1'b1;
@@ -385,6 +406,8 @@ module swc_egress_ctrl_tb;
             if (receive_words == 0) begin
               receive_id    = int'(item_data[47:32]);
               receive_ackid = item_data[63:58];
+              if (partner_state != PARTNER_NORMAL)
+                note_waiting(receive_id);
             end
             expected_word = word_of(receive_id, receive_words);
             if (receive_words == 0 && item_data[57:0] != expected_word[57:0])
