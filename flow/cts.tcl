@@ -53,6 +53,7 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+restore_port_buffers
 detailed_placement
 check_placement -verbose
 

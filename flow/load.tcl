@@ -91,6 +91,36 @@ proc instances_matching {master_pattern name_pattern} {
   return $found
 }
 
+# A signal port meets one buffer of its own. Repair removes buffers that it
+# finds of no use, and once left an APB address input driving logic, so a
+# buffer is put back wherever a port has lost its own.
+proc restore_port_buffers {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set restored {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    if {[llength $iterms] == 1 && [string match {BUF*} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net
+    lappend restored [$bterm getName]
+  }
+  puts "port buffers restored: [llength $restored] $restored"
+}
+
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

@@ -170,6 +170,7 @@ set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design -max_utilization [expr {$max_util_place * 100}]
 repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {$max_util_place * 100}]
+restore_port_buffers
 
 foreach pair [pin_register_pairs] {
   [lindex $pair 1] setPlacementStatus PLACED

@@ -67,6 +67,7 @@ proc repair_global_route {} {
   # that met hold on placement wires
   repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin \
     -max_utilization [expr {$max_util_place * 100}]
+  restore_port_buffers
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repaired.rpt
   estimate_parasitics -global_routing
