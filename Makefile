@@ -92,9 +92,9 @@ unit:
 	tests/unit/run_port_rx.sh
 	tests/unit/run_core.sh
 
-# The bench's runs, then the run that signoff/swc_top.toml lists as an
-# extra bench of the same top
-SIM_EXTRA_RUNS := +test=lost
+# The bench's runs, then the runs that the sign-off configurations list
+# as extra benches of the same top
+SIM_EXTRA_RUNS := +test=lost +test=order
 
 sim:
 	@mkdir -p build/sim

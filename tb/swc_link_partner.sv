@@ -536,6 +536,10 @@ module swc_link_partner
       ctl.high_seen = 1;
     if (ctl.retry_low_until_high && !ctl.high_seen && packet_words[0][57:56] == 2'd0)
       do_retry = 1;
+    if (key == ctl.nack_key) begin
+      ctl.nack_key = -1;
+      do_nack      = 1;
+    end
     if (do_retry || do_nack) begin
     end else if (ctl.retry_next > 0) begin
       ctl.retry_next--;
@@ -633,7 +637,7 @@ module swc_link_partner
         retry_stopped = 0;
         error_stopped = 0;
         ctl.link_request_times.push_back($realtime);
-        queue_ack(ACK_LINK_RESPONSE, rx_expected, 0.0, ctl.lose_responses > 0);
+        queue_ack(ACK_LINK_RESPONSE, rx_expected, ctl.response_delay_ns, ctl.lose_responses > 0);
         if (ctl.lose_responses > 0)
           ctl.lose_responses--;
       end
@@ -657,6 +661,11 @@ module swc_link_partner
     end else if (block[63:56] == TYPE_CSYM) begin
       handle_symbol(block[63:0]);
     end else if (block[63:56] == TYPE_IDLE || block[63:56] == TYPE_ALIGN) begin
+      if (block[63:56] == TYPE_IDLE && in_packet && !retry_stopped && !error_stopped) begin
+        ctl.idle_inside++;
+        if (packet_words.size() < 8)
+          ctl.idle_inside_first_cell++;
+      end
       if (block[55:0] != 56'd0)
         fail($sformatf("%s block with content %h", block[63:56] == TYPE_IDLE ? "IDLE" : "ALIGN", block[55:0]));
     end else begin

@@ -331,6 +331,12 @@ package swc_tb_pkg;
     bit            check_replay_order;
     bit [31:0]     retry_index_mask;
     bit [31:0]     nack_index_mask;
+    int            nack_key = -1;
+    real           response_delay_ns;
+
+    // Idle blocks seen inside packets from the switch
+    int            idle_inside;
+    int            idle_inside_first_cell;
 
     // Counters
     int            delivered_packets;

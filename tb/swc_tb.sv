@@ -1249,6 +1249,87 @@ module swc_tb;
     finish_run();
   endtask
 
+  // Replay order with a packet in the outstanding table's first entry, and
+  // the egress start threshold. Output 4 takes 31 spaced packets
+  // from port 1, all of priority 3 except the ninth, so that the entry
+  // eight places after the first holds priority 0. Two more priority-3
+  // packets follow back to back into the last and the first entry. The
+  // first of them is refused with packet-not-accepted, which voids the
+  // second, and while the link-response is held back, port 2 queues
+  // priority-3 packets for the same output. They must wait until both
+  // refused packets have come again.
+  task automatic run_order();
+    int key;
+    int tries;
+    int nacks_before;
+    int requests_before;
+    set_permutation(0, 9, 9);
+    outputs[1] = '{4};
+    outputs[2] = '{4};
+    outputs[5] = '{6};
+    ctl[4].check_replay_order = 1;
+    bring_up();
+
+    for (int k = 0; k < 31; k++) begin
+      void'(make_packet(1, 4, k == 8 ? 0 : 3, 9));
+      wait_ns(40.0);
+    end
+    tries = 0;
+    while (ctl[4].delivered_packets < 31 && tries < 200) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    expect_true(ctl[4].delivered_packets == 31,
+                $sformatf("output 4 delivered %0d of the first 31 packets", ctl[4].delivered_packets));
+
+    key                      = 1 * 65536 + next_sequence[1];
+    nacks_before             = ctl[4].sent_nacks;
+    requests_before          = ctl[4].link_request_times.size();
+    ctl[4].nack_key          = key;
+    ctl[4].response_delay_ns = 250.0;
+    void'(make_packet(1, 4, 3, 9));
+    void'(make_packet(1, 4, 3, 9));
+    tries = 0;
+    while (ctl[4].link_request_times.size() == requests_before && tries < 200) begin
+      wait_ns(5.0);
+      tries++;
+    end
+    expect_true(ctl[4].sent_nacks == nacks_before + 1, "output 4 never refused the packet in the last entry");
+    expect_true(ctl[4].link_request_times.size() > requests_before, "no link-request after packet-not-accepted");
+    for (int k = 0; k < 4; k++)
+      void'(make_packet(2, 4, 3, 9));
+    ctl[4].response_delay_ns = 0.0;
+    tries = 0;
+    while (ctl[4].delivered_packets < 37 && tries < 300) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    expect_true(ctl[4].delivered_packets == 37,
+                $sformatf("output 4 delivered %0d of 37 packets", ctl[4].delivered_packets));
+
+    // Single flow: one port to one output, nothing else on the switch. The
+    // start threshold of 4 words keeps idle blocks out of a packet's first
+    // cell. At a later cell the reader can wait for the cell link behind
+    // the writer, so those idle blocks are counted but not judged.
+    for (int k = 0; k < 24; k++) begin
+      void'(make_packet(5, 6, k % 4, k % 2 == 0 ? 18 : 9));
+      wait_ns(60.0);
+    end
+    tries = 0;
+    while (ctl[6].delivered_packets < 24 && tries < 200) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    expect_true(ctl[6].delivered_packets == 24,
+                $sformatf("output 6 delivered %0d of 24 packets", ctl[6].delivered_packets));
+    $display("single flow: %0d idle blocks inside packets, %0d inside first cells", ctl[6].idle_inside,
+             ctl[6].idle_inside_first_cell);
+    expect_true(ctl[6].idle_inside_first_cell == 0,
+                $sformatf("a single flow put %0d idle blocks inside the first cell of packets on output 6",
+                          ctl[6].idle_inside_first_cell));
+    finish_run();
+  endtask
+
   // ==========================================================================
   // Test selection
   // ==========================================================================
@@ -1279,6 +1360,7 @@ module swc_tb;
       "route":      run_route();
       "answers":    run_answers();
       "lost":       run_lost();
+      "order":      run_order();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
