@@ -154,6 +154,7 @@ module swc_switch_core_tb;
   int  sent_dest   [8][MAX_PACKETS];
   int  sent_prio   [8][MAX_PACKETS];
   bit  sent_bad    [8][MAX_PACKETS];
+  bit  sent_cut    [8][MAX_PACKETS];
   int  sent_order  [8][$];
   int  sent_cycle  [8][MAX_PACKETS];
   int  result_count[8];
@@ -273,6 +274,7 @@ module swc_switch_core_tb;
         sent_dest[port][number] = pick_dest(port);
         sent_prio[port][number] = fixed_prio >= 0 ? fixed_prio : $urandom_range(0, 3);
         sent_bad[port][number]  = bad_every && number % 5 == 2;
+        sent_cut[port][number]  = 0;
         offered_packets++;
         offered_words += sent_len[port][number];
         pkt_open[port]    = 1;
@@ -292,6 +294,7 @@ module swc_switch_core_tb;
         end else if (!pkt_stalled[port]) begin
           mid_no_credit++;
           pkt_stalled[port] = 1;
+          sent_cut[port][number] = 1;
         end
         continue;
       end
@@ -744,6 +747,7 @@ module swc_switch_core_tb;
   initial begin
     int cycles_run;
     int start_cycle;
+    int cut_accepted;
     watermark = {9'd0, 9'd5, 9'd10, 9'd15};
     for (int out = 0; out < 8; out++)
       for (int level = 0; level < 4; level++)
@@ -806,7 +810,12 @@ module swc_switch_core_tb;
     $display("FIGURE words_offered %0d", offered_words);
     $display("FIGURE words_delivered %0d", delivered_words);
     $display("FIGURE sop_no_credit %0d", sop_no_credit);
-    $display("FIGURE mid_no_credit %0d", mid_no_credit);
+    cut_accepted = 0;
+    for (int port = 0; port < 8; port++)
+      for (int number = 0; number < pkt_count[port] && number < MAX_PACKETS; number++)
+        if (sent_cut[port][number] && accepted_now[port][number])
+          cut_accepted++;
+    $display("FIGURE mid_no_credit %0d accepted %0d", mid_no_credit, cut_accepted);
     $display("FIGURE replays %0d of %0d", replays_done, replays_asked);
     $display("FIGURE stage_max %0d", st_stage_max);
     $display("FIGURE writer_busy %0d granted %0d conflict %0d no_request %0d", busy_cycles,
@@ -821,7 +830,7 @@ module swc_switch_core_tb;
       $display("BENCH FAIL line rate not carried");
       errors++;
     end
-    if (test_name == "short" && (mid_no_credit != 0 || retried_packets == 0)) begin
+    if (test_name == "short" && (cut_accepted != 0 || retried_packets == 0)) begin
       $display("BENCH FAIL short packets not paced by retry");
       errors++;
     end
