@@ -228,3 +228,23 @@ plan is kept beside this table.
      - 1,015
      - 0
      -
+   * - P8
+     - swc_port
+     - egress buffer of 20 words, replay choice counts packets still arriving (996e4bd)
+     - sign-off
+     - +140.7 (sign-off +160.3)
+     - 0
+     - +4.9 (sign-off +4.6)
+     - 0 after routing
+     - 0
+     - 7,241.8
+   * - T15
+     - swc_top
+     - the same RTL at the top (996e4bd); stopped when a port was found without its buffer
+     - sign-off, stopped after 33 minutes
+     - +32.3 (sign-off slack passed)
+     - 0
+     - +12.0 (sign-off slack passed)
+     - 941
+     - 0
+     -
