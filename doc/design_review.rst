@@ -34,7 +34,7 @@ covers it. A row stays open until that test or run exists and passes.
        two allocations and eight returns per cycle; one link write per
        non-first cell, one descriptor write per packet.
      - bench ``test=workload``
-     - open: 84.4% of line rate
+     - open: 88.2% of line rate
    * - R2
      - 4-word packets on all ports bring 1.54 first words per cycle against
        one admission, nothing is retried and staging FIFOs overflow.
@@ -157,8 +157,11 @@ covers it. A row stays open until that test or run exists and passes.
      - Ports also meet in the middle of a cell.
      - minor
      - Staging FIFOs and the egress start threshold sized for it.
-     - bench ``test=workload`` reports the highest staging fill
-     - closed: highest fill 11
+     - bench ``test=workload`` reports the highest staging fill; unit
+       bench of the switch core, test ``linerate``
+     - open: highest fill 12 stays inside the 16 words, but a first word
+       that meets a fill of 8 or more is retried, and at line rate the
+       unit bench retries 5 to 19 of 1,600 packets
    * - R19
      - A packet's length is known only at its end.
      - minor

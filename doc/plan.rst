@@ -162,6 +162,18 @@ mean of 53 cells was free but only 31 available, because packets still
 being received held about 23 cells reserved beyond their needs, against
 an admission need of 21 cells at priority 0.
 
+Two more losses are known and not yet answered. A write port that idles
+for a cycle or starts a packet leaves its bank slot and waits for banks
+that other ports hold, so its staging FIFO fills, and a first word that
+meets a fill of 8 or more is retried. The switch core's unit bench
+retries 5 to 19 of 1,600 packets so at line rate. A reader close behind
+its writer also waits for the cell link at each cell crossing: a single
+flow from one port to one output carried 17 idle blocks inside 24 packets
+(bench run test=order), all after word 8 or 16. Placing a packet's first
+cell in a free bank slot, and handing a live packet's next cell from the
+writer to the reader, are the changes that these point to. Both alter
+sections 3.2 and 3.3 and need a review of their own.
+
 4. First-word latency
 =====================
 
