@@ -92,8 +92,9 @@ unit:
 	tests/unit/run_port_rx.sh
 	tests/unit/run_core.sh
 
-# The bench's runs, then the runs that the sign-off configurations list
-# as extra benches of the same top
+# The bench's runs, then the run that signoff/swc_top.toml lists as an
+# extra bench of the same top, and the run that only the partition's bench
+# lists
 SIM_EXTRA_RUNS := +test=lost +test=order
 
 sim:

@@ -121,7 +121,8 @@
       "+test=group",
       "+test=recovery",
       "+test=ppm",
-      "+test=route"
+      "+test=route",
+      "+test=order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -85,14 +85,6 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
-# The bench allows twelve runs, so the run of the replay order and the
-# egress start threshold stands as a bench of its own on the same top.
-[[extra_bench]]
-top       = "swc_tb"
-files     = ["tb/swc_scoreboard.sv", "tb/swc_apb_driver.sv", "tb/swc_link_partner.sv", "tb/swc_tb.sv"]
-plusargs  = ["+test=order"]
-timescale = "1ns/1ps"
-
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
