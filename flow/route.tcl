@@ -47,6 +47,7 @@ if {$::design eq "swc_top"} {
     detailed_route -output_drc $build_dir/5_route_drc.rpt {*}$pin_vias
     finish_route {*}$pin_vias
   }
+  clear_route_markers $pin_vias
   detailed_route -check_only -output_drc $build_dir/5_route_drc.rpt
 } else {
   detailed_route -output_drc $build_dir/5_route_drc.rpt

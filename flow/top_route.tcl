@@ -76,3 +76,48 @@ proc repair_global_route {} {
   report_tns
   write_stage 5_1_grt
 }
+
+# --------------------------------------------------------------------------
+# Markers left by the detailed route
+# --------------------------------------------------------------------------
+
+# A marker that the router leaves sits where more nets than tracks meet, so
+# every net with wire within 2 um of it loses that wire and is routed again
+# from its guides, with the rest of the layout held.
+proc clear_route_markers {pin_vias} {
+  global build_dir
+  set report $build_dir/5_route_markers.rpt
+  detailed_route -check_only -output_drc $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set boxes [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text]
+  if {![llength $boxes]} {
+    puts "route markers: none"
+    return
+  }
+  set margin 2.0
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {all x1 y1 x2 y2} $boxes {
+    set xl [dbu [expr {$x1 - $margin}]]
+    set yl [dbu [expr {$y1 - $margin}]]
+    set xh [dbu [expr {$x2 + $margin}]]
+    set yh [dbu [expr {$y2 + $margin}]]
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $nets} {
+        continue
+      }
+      set box [[$net getWire] getBBox]
+      if {[$box xMax] >= $xl && [$box xMin] <= $xh && [$box yMax] >= $yl && [$box yMin] <= $yh} {
+        lappend nets $net
+      }
+    }
+  }
+  puts "route markers: [expr {[llength $boxes] / 5}], nets routed again: [llength $nets]"
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $report {*}$pin_vias
+}
+
