@@ -311,6 +311,7 @@ set tap_delay_buffers {1 1 1 1 1 0 0 1}
 # the clock pin the partition's slow view records.
 set boundary_tap_cell    BUFx8_ASAP7_75t_SL
 set boundary_tap_buffers 6
+set boundary_tap_sizes   {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}
 set latency_file [open $port_dir/swc_port.slow.latency]
 set port_register_latency [lindex [read $latency_file] 0]
 close $latency_file

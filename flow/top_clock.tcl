@@ -487,4 +487,35 @@ proc balance_boundary_taps {} {
   foreach tap $boundary_taps {
     puts [format "boundary taps: %s now %+.1f ps" [[lindex $tap 1] getName] [boundary_offset $tap]]
   }
+  trim_boundary_taps
+}
+
+# Whole buffers leave each tap's mean up to half a buffer off. The first
+# two buffers of each chain then take, one after the other, the size among
+# the tap cell's family that brings the mean nearest the partition's.
+# Detailed placement later makes room for a wider one.
+proc trim_boundary_taps {} {
+  global boundary_taps boundary_tap_sizes
+  set db [ord::get_db]
+  foreach tap $boundary_taps {
+    lassign $tap tap_net partition port_net chain registers
+    set sizes {}
+    foreach inst [lrange $chain 0 1] {
+      set best [[$inst getMaster] getName]
+      set best_offset [boundary_offset $tap]
+      $inst setDoNotTouch 0
+      foreach name $boundary_tap_sizes {
+        $inst swapMaster [$db findMaster $name]
+        set offset [boundary_offset $tap]
+        if {abs($offset) < abs($best_offset)} {
+          set best $name
+          set best_offset $offset
+        }
+      }
+      $inst swapMaster [$db findMaster $best]
+      $inst setDoNotTouch 1
+      lappend sizes $best
+    }
+    puts [format "boundary taps: %s trimmed with %s, now %+.1f ps" [$partition getName] $sizes $best_offset]
+  }
 }
