@@ -248,3 +248,23 @@ plan is kept beside this table.
      - 941
      - 0
      -
+   * - P9
+     - swc_port
+     - bench run test=order in the partition's bench list, port buffers put back after each repair (dfdc8f7); layout as P8
+     - sign-off
+     - +140.7 (sign-off +160.3)
+     - 0
+     - +4.9 (sign-off +4.6)
+     - 0 after routing
+     - 0
+     - 7,241.8
+   * - T16
+     - swc_top
+     - the top at dfdc8f7, port buffers put back after each repair
+     - sign-off
+     - +62.2 (sign-off +100.7)
+     - 0
+     - +12.0 (sign-off +2.7 at FF)
+     - 943
+     - 1
+     -

@@ -15,19 +15,19 @@ swc_port,setup_slack_ns,0.160325
 swc_port,synth_cells,33802
 swc_port,timed_endpoints,47278
 swc_port,wire_length_um,230901
-swc_top,bench_cycles,6101
-swc_top,bench_line_rate_pct,84.4
-swc_top,bench_stage_max,11
-swc_top,cell_area_um2,18009.7
+swc_top,bench_cycles,6069
+swc_top,bench_line_rate_pct,88.2
+swc_top,bench_stage_max,12
+swc_top,cell_area_um2,17860.3
 swc_top,core_area_um2,172609
 swc_top,die_area_um2,172609
 swc_top,excepted_endpoints,560
 swc_top,exceptions,20
-swc_top,hold_slack_ns,0.004971
+swc_top,hold_slack_ns,0.002671
 swc_top,max_delays_ns,1
 swc_top,period_ns,1.25
-swc_top,power_mw,229.016
-swc_top,setup_slack_ns,0.025515
-swc_top,synth_cells,89013
+swc_top,power_mw,230.252
+swc_top,setup_slack_ns,0.100713
+swc_top,synth_cells,88868
 swc_top,timed_endpoints,97238
-swc_top,wire_length_um,1.51281e+06
+swc_top,wire_length_um,1.524e+06
