@@ -109,4 +109,7 @@ a sign-off run of that group alone, read:
 Its router estimate of setup fell to +4.9 ps, against +62.2 ps for T16,
 and the paths behind that were not read. Neither change has been signed
 off, so T16 remains the top's last whole run, and both misses stand in
-``signoff/pending``.
+``signoff/pending``. With the routing row added there, a sign-off run of
+the routing group alone on T16's layout reads the marker as open (SIGNOFF
+PARTIAL, open: routing); T16's own verdict, printed before the row
+existed, is SIGNOFF FAIL.
