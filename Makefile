@@ -213,3 +213,11 @@ $(HANDOFF)/%.v:
 	cp build/$(notdir $(@D))/6_final.gds $(@D)/$(notdir $(@D)).gds
 	cp constraints/$(notdir $(@D)).func.sdc constraints/$(notdir $(@D)).scan.sdc $(@D)/
 	if [ $(notdir $(@D)) = swc_port ]; then cp build/swc_port/swc_port.*.lib $(@D)/; fi
+	@test -s $(SIGNOFF_OUT)/$(notdir $(@D))/report.json \
+	  || (echo "views: no sign-off run of $(notdir $(@D)) in $(SIGNOFF_OUT), so no timing reports"; exit 1)
+	for report in $(SIGNOFF_OUT)/$(notdir $(@D))/timing/*/*/*.rpt; do \
+	  corner_dir=$$(dirname $$report); \
+	  target=$(@D)/timing/$$(basename $$(dirname $$corner_dir))/$$(basename $$corner_dir); \
+	  mkdir -p $$target && cp $$report $$target/ || exit 1; \
+	done
+	cp $(SIGNOFF_OUT)/$(notdir $(@D))/report.json $(@D)/signoff.json

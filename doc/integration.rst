@@ -26,10 +26,13 @@ Final netlist, without and with supplies  LEVEL.v, LEVEL_pg.v
 Parasitics                                LEVEL.spef (one set of RC rules
                                           serves every corner)
 Constraints, per mode                     LEVEL.func.sdc, LEVEL.scan.sdc
+Timing reports, per mode and corner       timing/MODE/CORNER/\*.rpt
+Sign-off report                           signoff.json
 ========================================  ==================================
 
-The timing reports of each level are those of the sign-off run, under
-build/signoff/LEVEL/timing/MODE/CORNER/. The partition's Liberty views are
+The timing reports and the sign-off report are copied from the level's
+last sign-off run in build/signoff/LEVEL/, so ``make views`` fails for a
+level that has no such run. The partition's Liberty views are
 written one corner in a session, from constraints without the driving
 cell of the clock ports, with the routed partition's extracted wires.
 Each view session also writes swc_port.CORNER.latency: the mean, least and
