@@ -268,3 +268,13 @@ plan is kept beside this table.
      - 943
      - 1
      -
+   * - T17
+     - swc_top
+     - the top at 211640c, marker repair and boundary taps trimmed by size
+     - sign-off
+     - +4.9 (sign-off +37.3)
+     - 0
+     - +12.0 (sign-off +4.7 at FF)
+     - 992
+     - 0
+     - 17,732.6 (sign-off)
