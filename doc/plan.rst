@@ -330,9 +330,11 @@ partition alone. After the trees are built, the boundary tap's chain of
 buffers is lengthened or shortened until its registers' mean arrival meets
 the latency from the partition's clock pin to its pin registers, which
 each of the partition's timing view sessions records (183 ps at the slow
-corner). A partition's port registers and the top's boundary registers
-facing them are clocked within 20 ps of each other at every corner (18.4
-ps at SS, 12.4 ps at FF in run T14).
+corner). Whole buffers move the mean by about 21 ps, so the first two
+buffers of the chain are then sized among BUFx2 to BUFx10 to bring it
+nearest the partition's latency. A partition's port registers and the
+top's boundary registers facing them are clocked within 20 ps of each
+other at every corner (17.7 ps at SS, 10.7 ps at FF in run T17).
 
 7.3 Lane clocks
 ---------------
