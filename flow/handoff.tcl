@@ -7,7 +7,7 @@ source flow/load.tcl
 
 set out_dir $::env(HANDOFF_DIR)
 file mkdir $out_dir
-read_libraries {slow typical fast}
+read_libraries
 read_db $build_dir/6_final.odb
 read_constraints
 
