@@ -63,6 +63,7 @@ involve the SRAMs are estimates.
 | No unknown control output after reset | none | none over 400 cycles | dfdc8f7, check_x_reset | closed |
 | Mutants, partition | 85% and 70% | 26 of 30 (86.7%), 20 of 20; survivors 1, 9, 21 and 30 | dfdc8f7, P9 | closed |
 | Mutants, top | 26 of 30 and 14 of 20 | 27 of 30, 14 of 20 | 211640c, T17 | closed |
+| DRC, sampled windows | no judged marker | PASS on three draws of 355 of the top's 1,775 windows and five of 36 of the partition's 136 (overlap not counted) | 211640c, T17 and P9, with DRC-only runs at seeds 2 and 3 (top) and 2 to 5 (partition) | closed |
 | Router markers, top | 0 | 0, routing check 5 of 5 (1 in T16, at a jog of the clock trunk net trunk_column2_1) | 211640c, T17 | closed |
 | Partition utilization at start | 58% | 58% of the core before taps, 62.9% placed | P5 | closed |
 
