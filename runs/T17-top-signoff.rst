@@ -122,12 +122,74 @@ Against T16, the boundary skew at SS fell from 21.5 to 17.7 ps, and the
 check now passes at every corner. Flat setup at SS fell from +100.7 to
 +37.3 ps, as section 2 explains.
 
-5. Open
+5. Further DRC draws
+====================
+
+The sign-off's DRC runs its deck on a random draw of windows: 355 of the
+top's 1,775, and 36 of the partition's 136. Runs of the DRC check alone,
+each in an output folder of its own, drew other windows on the same
+layouts. The table below lists them. Every draw passed 3 of 3 items.
+Overlap between draws was not counted, so the share of the die covered
+is not known.
+
+==========  ==========  =============  =========
+Level       Seed        Windows        Result
+==========  ==========  =============  =========
+swc_top     default     355 of 1,775   PASS
+swc_top     2           355 of 1,775   PASS
+swc_top     3           355 of 1,775   PASS
+swc_port    default     36 of 136      PASS (P9)
+swc_port    2 to 5      36 of 136      PASS
+==========  ==========  =============  =========
+
+6. Mutants of a second draw
+===========================
+
+To probe the benches beyond the draw that sign-off judges, the mutants
+check alone ran at seed 2 on both levels, each in an output folder of its
+own. The top passes. The partition fails its first item, so the partition
+bench is weaker than its sign-off draw shows.
+
+==========  =====================  =====================  =======
+Level       all (85% needed)       control (70% needed)   Result
+==========  =====================  =====================  =======
+swc_top     26 of 30 (86.7%)       17 of 20 (85.0%)       PASS
+swc_port    22 of 30 (73.3%),      16 of 20 (80.0%)       FAIL
+            2 more equivalent
+==========  =====================  =====================  =======
+
+The partition's survivors at seed 2:
+
+::
+
+   2   swc_lane_align.sv:63    hold_count[0] stuck at 0
+   6   swc_port.sv:382         reset value of ret_cell, bit 1 inverted
+   14  swc_sync2.sv:18         u_tx_fifo.u_sync_core_rst.stage2 stuck at 0
+   16  swc_egress_ctrl.sv:658  reset value of table_tail, bit 3 inverted
+   17  swc_egress_ctrl.sv:520  ack_timeout with the link state test inverted
+   18  swc_egress_ctrl.sv:687  entry_state bit 1 stuck at 0 in pending_prio
+   20  swc_egress_ctrl.sv:291  arrival_drop stuck at 0
+   27  swc_egress_ctrl.sv:633  ENTRY_CLAIMED code, bit 0 inverted
+   92  swc_egress_ctrl.sv:470  tx_state bit 2 inverted on the way to idle
+   93  swc_ingress_ctrl.sv:304 respond condition stuck at 1
+   99  swc_egress_ctrl.sv:728  reset value of request_hold, bit 1 inverted
+   103 swc_egress_ctrl.sv:581  response_timer bit 5 stuck at 1 on a response
+
+Survivors 6, 14, 16 and 99 change reset values, or the transmit side's
+copy of the core reset. The partition's resets run applies a core reset
+in mid-traffic, but these mutants survive it, and why each one survives
+has not been analysed. Survivors 17 and 103 change the link response
+timeout. The run test=lost, which tests that timeout, stands only as an
+extra bench of the top, so the partition's mutants check does not draw
+on it. None of these has a better test yet.
+
+7. Open
 =======
 
 The top is not signed off. Its own cell count (88,616 against 48,000)
 and the workload's line rate (88.2% against 99%) stand open in
 ``signoff/pending`` with their causes, and neither changes without a
-reviewed change of the architecture. The Gray pointer check, the
+reviewed change of the architecture. The partition bench misses the
+mutants bar at a second draw (section 6). The Gray pointer check, the
 first-word latency and the four-state reset simulation were not run again,
 since neither the partition nor the RTL changed since they last ran.

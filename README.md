@@ -61,7 +61,7 @@ involve the SRAMs are estimates.
 | Scan shift through every chain, partition | every chain | 13 chains, 11,456 flops | dfdc8f7, check_scan_shift on P9 | closed |
 | Scan shift, top | every chain | 113 chains, 112,472 flops, with the partitions as chain models of their own checked chains | 211640c, check_scan_shift on T17 | closed |
 | No unknown control output after reset | none | none over 400 cycles | dfdc8f7, check_x_reset | closed |
-| Mutants, partition | 85% and 70% | 26 of 30 (86.7%), 20 of 20; survivors 1, 9, 21 and 30 | dfdc8f7, P9 | closed |
+| Mutants, partition | 85% and 70% | 26 of 30 (86.7%), 20 of 20; survivors 1, 9, 21 and 30. 22 of 30 (73.3%) and 16 of 20 at a second draw (seed 2) | dfdc8f7, P9; mutants check alone at seed 2 on 211640c | closed for the sign-off draw; open at seed 2 |
 | Mutants, top | 26 of 30 and 14 of 20 | 27 of 30, 14 of 20 | 211640c, T17 | closed |
 | DRC, sampled windows | no judged marker | PASS on three draws of 355 of the top's 1,775 windows and five of 36 of the partition's 136 (overlap not counted) | 211640c, T17 and P9, with DRC-only runs at seeds 2 and 3 (top) and 2 to 5 (partition) | closed |
 | Router markers, top | 0 | 0, routing check 5 of 5 (1 in T16, at a jog of the clock trunk net trunk_column2_1) | 211640c, T17 | closed |
@@ -86,7 +86,7 @@ and are not yet answered by a test or a change.
 | Bench, transmit lanes | The link partner reads an unknown bit on a transmit lane as 0, so an X at an output shows as a CRC or header error, not as an X. |
 | Bench, ppm run | It accepts packet-not-accepted answers once the staging FIFO rose above its retry threshold (two at the default seed, cause not proved). |
 | Design, egress | Any packet-accepted restarts the egress response timer, also one for an ackID that is not outstanding, so a partner that sends stray accepts can postpone the link timeout. |
-| Mutants, partition | Run P9 catches 26 of 30 and 20 of 20 with the run test=order, which was written for mutants 27 (pause built from the wrong table entry) and 31 (a packet started short of its start words) of run P8. Survivor 21 delays a replay request by two cycles, 9 lets a packet-accepted go alone after 45 cycles in place of 47, 30 leaves priority 2 unpaused while the egress drops its new packets on arrival and replays them in order, and 1 leaves one output register of the partition out of a core reset that also clears its source. None changes what the ports show beyond a few cycles, so they have no test. |
+| Mutants, partition | Run P9 catches 26 of 30 and 20 of 20 with the run test=order, which was written for mutants 27 (pause built from the wrong table entry) and 31 (a packet started short of its start words) of run P8. Survivor 21 delays a replay request by two cycles, 9 lets a packet-accepted go alone after 45 cycles in place of 47, 30 leaves priority 2 unpaused while the egress drops its new packets on arrival and replays them in order, and 1 leaves one output register of the partition out of a core reset that also clears its source. None changes what the ports show beyond a few cycles, so they have no test. A second draw (seed 2, mutants check alone) catches only 22 of 30 (73.3%, below the 85% bar) and 16 of 20. Its twelve survivors, listed in `runs/T17-top-signoff.rst`, have no better test yet. The top passes that draw (26 of 30, 17 of 20). |
 | Mutants, top | The whole runs T16 and T17 catch 27 of 30 and 14 of 20, the least that passes for the second draw. The run test=answers catches mutant 9 (an accept on port 7 that never ages to 47 cycles). Mutant 0 is equivalent. It lets one completion flag of the port 3 egress load the registered egr_eop during a core reset, and that register is cleared by the same reset, so every flag leaves a reset of two cycles or more at 0. Mutants 5 (free map first grant), 90 (link write arbitration), 104 (end arbitration) and 7 (reader pick in the dequeue cycle) only delay or reorder an internal grant by a cycle. Mutant 101 keeps the reader from using a read-ahead descriptor at a pick, so a packet starts a few cycles later. Mutant 96 (pick withdrawal) only lets a picked packet leave after a pause, and the egress then drops and replays it in order or sends it in its turn. Mutant 95 lets a packet start before it is whole while the egress holds credits back, which adds idle blocks inside packets, as ordinary traffic also does. The specification leaves such timing free, so these seven have no test. Mutant 94 (write pointer code of one lane buffer) shows only once that buffer is full, which in legal use needs two lanes of a port 200 ppm apart for about 160 us, far beyond a bench run. |
 | Line rate | At 88.2% the workload is limited by the buffer at the 150 ns round trip: packets being received hold about 23 cells reserved beyond their needs, and priority-0 admission needs 21 free. Outputs also lose slots where a reader close behind its writer waits for the cell link at a cell crossing (17 idle blocks inside 24 packets of a single flow, bench run test=order). Section 3.4 of the plan names the changes these point to; none is made. |
 | Earlier layouts | The layouts of runs P7 and T14 carry an egress that could request the replay of an older lower-priority packet ahead of a higher-priority one still arriving, against the replay order of the interface specification. It was found by the partition's sign-off bench after the egress buffer change and fixed in d32dd88; the egress unit bench now checks the rule and fails 5 of 7 runs on that egress. |
