@@ -15,7 +15,9 @@ sign-off report in both modes (run T17): SIGNOFF OPEN, with 27 checks
 passing and two open, its cell ceiling and the line-rate goal. Both stand
 in `signoff/pending` with their causes, and neither can be closed without
 a reviewed change of the architecture. Every project check passes on runs
-P9 and T17. What is closed and what is open is listed below.
+P9 and T17. A second draw of mutants, outside sign-off, shows the
+partition bench below its bar (22 of 30 against 85%). What is closed and
+what is open is listed below.
 
 ![Routed top with the eight partitions](doc/layout.png)
 
