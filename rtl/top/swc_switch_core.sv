@@ -333,17 +333,25 @@ module swc_switch_core
   end
 
   // Highest staging fill
+  // The eight fills are compared as a tree of pairs, because a chain of
+  // seven compares was the slowest path of the top at the slow corner.
+  logic [3:0][4:0] pair_max;
+  logic [1:0][4:0] quad_max;
+  logic [4:0]      fill_highest;
+
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++)
+      pair_max[pair] = (fifo_max[2 * pair + 1] > fifo_max[2 * pair]) ? fifo_max[2 * pair + 1] : fifo_max[2 * pair];
+    for (int quad = 0; quad < 2; quad++)
+      quad_max[quad] = (pair_max[2 * quad + 1] > pair_max[2 * quad]) ? pair_max[2 * quad + 1] : pair_max[2 * quad];
+    fill_highest = (quad_max[1] > quad_max[0]) ? quad_max[1] : quad_max[0];
+  end
+
   always_ff @(posedge core_clk) begin
-    logic [4:0] highest;
-    if (core_rst) begin
+    if (core_rst)
       st_stage_max <= '0;
-    end else begin
-      highest = '0;
-      for (int port = 0; port < 8; port++)
-        if (fifo_max[port] > highest)
-          highest = fifo_max[port];
-      st_stage_max <= {1'b0, highest};
-    end
+    else
+      st_stage_max <= {1'b0, fill_highest};
   end
 
   swc_free_map u_free_map (
