@@ -155,9 +155,10 @@ proc place_level_registers {} {
 }
 
 # Each SerDes port's buffer stands in the band between the die edge and
-# its partition. Both nets of the buffer are then held as they are,
+# its partition. The buffer and both its nets are then held as they are,
 # because hold repair at the clock tree stage otherwise put 2,144 buffers
-# on the transmit lanes in the center strip.
+# on the transmit lanes in the center strip, and a setup repair that is
+# kept removes the buffer, which can't be put back on a held net.
 proc hold_level_ports {} {
   set block [ord::get_db_block]
   set count 0
@@ -173,6 +174,7 @@ proc hold_level_ports {} {
       if {[[$inst getMaster] isBlock]} {
         continue
       }
+      $inst setDoNotTouch 1
       foreach other [$inst getITerms] {
         if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
           [$other getNet] setDoNotTouch 1
