@@ -33,6 +33,8 @@ Commit   Change                              Reason
 d32dd88  a replay is chosen among waiting    Partition sign-off, bench
          packets that are still arriving     test=downstream after 19897f6
          too, and requested once whole
+fbd62f2  highest staging fill compared as    Top sign-off, timing: the
+         a tree of pairs                     slowest path at SS (run T17)
 =======  ==================================  ===================================
 
 1. Slot RAM write mask
@@ -123,3 +125,27 @@ packets was added after the egress unit bench requested replays of
 packets that completed as bad in the cycle of the request. With both, the
 bench's twelve runs and test=lost pass in the sign-off's simulator and in
 ``make sim``, and the transmit side's unit benches pass.
+
+5. Highest staging fill as a tree
+=================================
+
+The worst setup path of the top's sign-off in run T17 ended at the status
+register of the highest staging fill, 33 cells deep, with 37.3 ps to
+spare at SS:
+
+.. code-block:: text
+
+   Startpoint: u_core.g_writer[0].u_fifo.fill_max[2]$_SDFFE_PP0P_
+   Endpoint: u_core.st_stage_max[0]$_SDFF_PP0_
+       1.6360   data arrival time
+       1.6733   data required time
+       0.0373   slack (MET)
+
+The eight ports' fills were compared one after another, so each compare
+waited for the running highest. They are now compared in pairs, then in
+pairs of pairs, which takes three compares in series. Both forms were
+written as small modules of eight 5-bit fills and compared by a SAT proof
+in the synthesis front end, run once outside the repository: no input
+gives a different highest fill. The same proof fails on a tree whose last
+compare keeps the lower value. The register's reset is unchanged.
+
