@@ -707,9 +707,26 @@ module swc_link_partner
         payload[i] = scrambled ^ descramble_state[l][38] ^ descramble_state[l][57];
         descramble_state[l] = {descramble_state[l][56:0], scrambled};
       end
-      lane_queue[l].push_back({block[66:65], 1'b0, payload});
+      column[l] = {block[66:65], 1'b0, payload};
+      lane_queue[l].push_back(column[l]);
       if (lane_queue[l].size() > 16)
         void'(lane_queue[l].pop_front());
+    end
+
+    // Nothing sent before a core reset may come out after it. Only headers
+    // and block types are judged, because the first block after the reset
+    // has wrong low payload bits while the descrambler still holds zeros.
+    if (ctl.reset_quiet) begin
+      if (is_align(column[0]) || is_align(column[1]) || is_align(column[2]) || is_align(column[3]))
+        ctl.reset_quiet = 0;
+      else
+        for (int l = 0; l < 4; l++)
+          if (column[l][66:65] == HEADER_DATA || (column[l][66:65] == HEADER_CONTROL && column[l][63:56] == TYPE_CSYM)) begin
+            fail($sformatf("lane %0d carried %s between a core reset and the next ALIGN column", l,
+                           column[l][66:65] == HEADER_DATA ? "a data block" : "a control symbol"));
+            ctl.reset_quiet = 0;
+            break;
+          end
     end
 
     // Deskew on ALIGN columns

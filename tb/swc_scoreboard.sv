@@ -318,6 +318,10 @@ package swc_tb_pkg;
     int            lose_accept_at;
     bit            retry_after_lost;
     int            lose_responses;
+
+    // Set from inside a core reset until the next ALIGN column on the
+    // transmit lanes, which may carry nothing but reset or IDLE blocks
+    bit            reset_quiet;
     bit            expect_rx_loss;
     bit            tx_released;
     bit            trace;

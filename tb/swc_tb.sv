@@ -755,6 +755,16 @@ module swc_tb;
     core_rst_n = 1'b0;
     for (int n = 0; n < 8; n++)
       ctl[n].reset_request = 1;
+
+    // By 35 ns the reset has passed both synchronizers into every transmit
+    // domain, and it lasts 40 ns at least
+    fork
+      begin
+        wait_ns(35.0);
+        for (int n = 0; n < 8; n++)
+          ctl[n].reset_quiet = 1;
+      end
+    join_none
     repeat (12)
       @(posedge core_clk);
     u_apb.read(REG_WM0, data, error);
@@ -777,8 +787,10 @@ module swc_tb;
     start_sweep(2, 48, 71);
     wait_ns(400.0);
     board.lose_window = 0;
-    for (int n = 0; n < 8; n++)
+    for (int n = 0; n < 8; n++) begin
       ctl[n].expect_rx_loss = 0;
+      expect_true(!ctl[n].reset_quiet, $sformatf("port %0d sent no ALIGN column after the core reset", n));
+    end
     previous = board.delivered_packets;
     wait_ns(1500.0);
     expect_true(board.delivered_packets > previous + 50,
