@@ -1230,34 +1230,50 @@ module swc_tb;
                           timeout_ns));
   endtask
 
-  // Model cases L5 and L6. Output 5 loses the accept of its last packet and
-  // output 6 the link-response after a packet-not-accepted, so both wait for
-  // the timeout. Output 7 loses the accept of packet 2 and retries packet 3,
+  // Model cases L5 and L6. The first output (5 unless +lost_output=N names
+  // another) loses the accept of its last packet and the next one the
+  // link-response after a packet-not-accepted, so both wait for the
+  // timeout. The third loses the accept of packet 2 and retries packet 3,
   // which must retire packet 2 without a link-request.
   task automatic run_lost();
-    int tries;
+    int         tries;
+    int         accept_output;
+    int         response_output;
+    int         retry_output;
+    logic [7:0] sources;
+    accept_output = 5;
+    void'($value$plusargs("lost_output=%d", accept_output));
+    accept_output   = accept_output % 8;
+    response_output = (accept_output + 1) % 8;
+    retry_output    = (accept_output + 2) % 8;
     set_permutation(4, 9, 9);
-    for (int n = 1; n < 4; n++)
-      packet_limit[n] = 4;
-    ctl[5].lose_accept_at   = 4;
-    ctl[6].nack_index_mask  = 32'h2;
-    ctl[6].lose_responses   = 1;
-    ctl[7].lose_accept_at   = 2;
-    ctl[7].retry_after_lost = 1;
+    sources = '0;
+    for (int k = 0; k < 3; k++) begin
+      packet_limit[(accept_output + 4 + k) % 8] = 4;
+      sources[(accept_output + 4 + k) % 8] = 1'b1;
+    end
+    ctl[accept_output].lose_accept_at   = 4;
+    ctl[response_output].nack_index_mask = 32'h2;
+    ctl[response_output].lose_responses  = 1;
+    ctl[retry_output].lose_accept_at    = 2;
+    ctl[retry_output].retry_after_lost  = 1;
     bring_up();
-    start_traffic(8'b0000_1110);
+    start_traffic(sources);
 
     tries = 0;
-    while ((ctl[5].link_request_times.size() < 1 || ctl[6].link_request_times.size() < 2) && tries < 800) begin
+    while ((ctl[accept_output].link_request_times.size() < 1 || ctl[response_output].link_request_times.size() < 2)
+           && tries < 800) begin
       wait_ns(10.0);
       tries++;
     end
-    check_link_request(5, 1);
-    check_link_request(6, 2);
-    expect_true(ctl[7].link_request_times.size() == 0,
-                $sformatf("output 7 saw %0d link-requests after a packet-retry", ctl[7].link_request_times.size()));
-    expect_true(ctl[7].seen_restarts > 0, "output 7 never saw restart-from-retry");
-    expect_true(ctl[7].delivered_packets == 4, $sformatf("output 7 delivered %0d of 4 packets", ctl[7].delivered_packets));
+    check_link_request(accept_output, 1);
+    check_link_request(response_output, 2);
+    expect_true(ctl[retry_output].link_request_times.size() == 0,
+                $sformatf("output %0d saw %0d link-requests after a packet-retry", retry_output,
+                          ctl[retry_output].link_request_times.size()));
+    expect_true(ctl[retry_output].seen_restarts > 0, $sformatf("output %0d never saw restart-from-retry", retry_output));
+    expect_true(ctl[retry_output].delivered_packets == 4,
+                $sformatf("output %0d delivered %0d of 4 packets", retry_output, ctl[retry_output].delivered_packets));
     finish_run();
   endtask
 
