@@ -228,6 +228,11 @@ module swc_link_partner
         return data_block(send_words[send_index - 1]);
       end
       sending = 0;
+      if (ctl.request_after_packets > 0) begin
+        ctl.request_after_packets--;
+        need_link_request = 1;
+        return symbol_block(DELIM_EOP, 0);
+      end
       if (can_start())
         return start_packet();
       return symbol_block(DELIM_EOP, 0);

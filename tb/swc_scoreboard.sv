@@ -319,6 +319,10 @@ package swc_tb_pkg;
     bit            retry_after_lost;
     int            lose_responses;
 
+    // Link-requests sent right behind the next packets, each once that
+    // packet's last word has gone
+    int            request_after_packets;
+
     // Set from inside a core reset until the next ALIGN column on the
     // transmit lanes, which may carry nothing but reset or IDLE blocks
     bit            reset_quiet;

@@ -1358,6 +1358,66 @@ module swc_tb;
     finish_run();
   endtask
 
+  // Port 0's partner sends link-requests right behind its packets while
+  // output 0 is busy, so the packet-accepted may still wait for a delimiter.
+  // Then lane 2 of port 0 misses an ALIGN column in its reset, and the link
+  // must come up at the next one, 256 columns later.
+  task automatic run_link();
+    logic [31:0] data;
+    realtime     align_time;
+    int          nacks;
+    int          previous;
+    int          tries;
+    set_permutation(1, 9, 18);
+    counter_ports = '{1};
+    bring_up();
+    start_traffic(8'hFF);
+    wait_ns(500.0);
+
+    // Link-requests behind packets
+    for (int k = 0; k < 12; k++) begin
+      ctl[0].request_after_packets = 1;
+      wait_ns(100.0 + 7.0 * k);
+    end
+    wait_ns(200.0);
+    expect_true(ctl[0].seen_link_responses >= 12,
+                $sformatf("port 0 saw %0d link-responses to 12 link-requests", ctl[0].seen_link_responses));
+
+    // ALIGN column lost on one lane
+    traffic_on[0] = 0;
+    tries = 0;
+    while (!ctl[0].quiet && tries < 200) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    ctl[0].link_disturbed = 1;
+    @(negedge rx_clk[0][2]);
+    rx_rst_n[0][2] = 1'b0;
+    repeat (6)
+      @(posedge rx_clk[0][2]);
+    ctl[0].retrain_request = 1;
+    align_time = $realtime;
+    repeat (6)
+      @(posedge rx_clk[0][2]);
+    rx_rst_n[0][2] = 1'b1;
+    wait_ns(256.0 * ctl[0].rx_period + 300.0 - ($realtime - align_time));
+    reg_read(port_address(0, PORT_LINK[11:0]), data);
+    expect_true(data[0] == 1'b1,
+                $sformatf("port 0 link not up %0.0f ns after an ALIGN column lost on lane 2 (LINK %h)",
+                          $realtime - align_time, data));
+
+    // Traffic again, without errors
+    nacks    = ctl[0].seen_nacks;
+    previous = ctl[1].delivered_packets;
+    traffic_on[0] = 1;
+    wait_ns(1000.0);
+    expect_true(ctl[0].seen_nacks == nacks,
+                $sformatf("port 0 saw %0d packet-not-accepted after the link came up", ctl[0].seen_nacks - nacks));
+    expect_true(ctl[1].delivered_packets > previous + 10,
+                $sformatf("output 1 got %0d packets from port 0 after its link came up", ctl[1].delivered_packets - previous));
+    finish_run();
+  endtask
+
   // ==========================================================================
   // Test selection
   // ==========================================================================
@@ -1389,6 +1449,7 @@ module swc_tb;
       "answers":    run_answers();
       "lost":       run_lost();
       "order":      run_order();
+      "link":       run_link();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
