@@ -89,6 +89,8 @@ module swc_link_partner
   bit           sending;
   logic [63:0]  send_words[$];
   int           send_index;
+  bit           spread_words;
+  int           spread_gap;
   bit           abort_send;
   bit           need_restart;
   bit           need_link_request;
@@ -196,6 +198,8 @@ module swc_link_partner
       for (int w = 0; w < 6; w++)
         send_words.push_back({$urandom, $urandom});
 
+    spread_words = packet.spread && packet.sends == 0;
+    spread_gap   = 0;
     ctl.scoreboard.transmitted(packet, send_words.size());
     if (ctl.measuring)
       ctl.offered_words_window += packet.length;
@@ -224,6 +228,12 @@ module swc_link_partner
       if (ack_urgent())
         return symbol_block(DELIM_NOP, 0);
       if (send_index < send_words.size()) begin
+        // A spread packet sends one word per column
+        if (spread_words && spread_gap > 0) begin
+          spread_gap--;
+          return control_block({TYPE_IDLE, 56'd0});
+        end
+        spread_gap = 3;
         send_index++;
         return data_block(send_words[send_index - 1]);
       end

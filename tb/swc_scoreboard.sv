@@ -93,6 +93,7 @@ package swc_tb_pkg;
     bit          delivered;
     bit          may_lose;
     int          inject;
+    bit          spread;
     int          sends;
 
     // Word 0 carries the source and serial so a delivery names its packet

@@ -1418,6 +1418,40 @@ module swc_tb;
     finish_run();
   endtask
 
+  // Replay pause while a refused packet still arrives. Port 1 sends output
+  // 0 a short priority-0 packet and then a priority-3 packet whose words
+  // come one per column, and port 2 queues another priority-3 packet behind
+  // them. Output 0 refuses the first while the second still arrives, so the
+  // third must wait until the second has come again. Each round opens three
+  // entries of the outstanding table, so in 32 rounds the spread packet
+  // takes every entry once.
+  task automatic run_pause();
+    swc_packet refused;
+    swc_packet spread;
+    int        tries;
+    set_permutation(7, 9, 9);
+    outputs[2] = '{0};
+    ctl[0].check_replay_order = 1;
+    bring_up();
+    for (int round = 1; round <= 32; round++) begin
+      refused = make_packet(1, 0, 0, 2);
+      spread  = make_packet(1, 0, 3, 35);
+      spread.spread = 1;
+      ctl[0].nack_key = refused.key();
+      wait_ns(100.0);
+      void'(make_packet(2, 0, 3, 9));
+      tries = 0;
+      while (ctl[0].delivered_packets < 3 * round && tries < 100) begin
+        wait_ns(10.0);
+        tries++;
+      end
+      expect_true(ctl[0].delivered_packets == 3 * round,
+                  $sformatf("output 0 delivered %0d of %0d packets", ctl[0].delivered_packets, 3 * round));
+    end
+    expect_true(ctl[0].sent_nacks == 32, $sformatf("output 0 refused %0d of 32 packets", ctl[0].sent_nacks));
+    finish_run();
+  endtask
+
   // ==========================================================================
   // Test selection
   // ==========================================================================
@@ -1450,6 +1484,7 @@ module swc_tb;
       "lost":       run_lost();
       "order":      run_order();
       "link":       run_link();
+      "pause":      run_pause();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
