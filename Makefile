@@ -93,14 +93,14 @@ unit:
 	tests/unit/run_core.sh
 
 # The bench's runs, then the run that signoff/swc_top.toml lists as an
-# extra bench of the same top, and the run that only the partition's bench
-# lists
-SIM_EXTRA_RUNS := +test=lost +test=order
+# extra bench of the same top, the run that only the partition's bench
+# lists and the runs of the partition's extra bench, one run between bars
+SIM_EXTRA_RUNS := +test=lost|+test=order|+test=lost +lost_output=0|+test=lost +lost_output=7|+test=link|+test=pause
 
 sim:
 	@mkdir -p build/sim
 	@{ python3 -c 'import json; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"]]'; \
-	   for run in $(SIM_EXTRA_RUNS); do echo "$$run"; done; } | \
+	   echo '$(SIM_EXTRA_RUNS)' | tr '|' '\n'; } | \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
 	  echo "bench $$plusargs"; \
