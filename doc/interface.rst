@@ -504,7 +504,14 @@ core_rst_n                all core state clears, every cell is free, all
                           FIFOs toward the core are emptied, links come up
                           again after the FIFOs refill; APB accesses to
                           core registers end with PSLVERR meanwhile
+                          (see below for the transmit lanes)
 apb_presetn               APB slave returns to idle; the core is untouched
 ========================  ===============================================
 
 No port accepts a transfer while the logic behind it is in reset.
+
+A core reset also empties each transmit FIFO as one unit. From 35 ns after
+``core_rst_n`` falls until the next ALIGN column, the transmit lanes carry
+no data block and no control symbol, so nothing written before the reset
+is sent after it. The 35 ns cover the reset synchronizer of the transmit
+side and the columns already in the lane pipeline.
