@@ -1113,9 +1113,38 @@ module swc_tb;
     end
   endtask
 
+  // Staging high-water. Each port sends its own burst to the next output,
+  // sized so that the high-waters differ between ports: one 9-word packet
+  // fills a staging FIFO to 1 here, four of them to 2, and 20 one-word
+  // packets to 3.
+  int stage_counts[8]  = '{1, 4, 1, 4, 1, 20, 1, 4};
+  int stage_lengths[8] = '{9, 9, 9, 9, 9, 1, 9, 9};
+
+  task automatic stage_burst(int n, output logic [31:0] data);
+    int output_port;
+    int target;
+    int tries;
+    output_port = (n + 1) % 8;
+    target      = ctl[output_port].delivered_packets + stage_counts[n];
+    for (int k = 0; k < stage_counts[n]; k++)
+      void'(make_packet(n, output_port, k % 4, stage_lengths[n]));
+    tries = 0;
+    while ((ctl[output_port].delivered_packets < target || !ctl[n].quiet) && tries < 100) begin
+      wait_ns(5.0);
+      tries++;
+    end
+    expect_true(ctl[output_port].delivered_packets == target && ctl[n].quiet,
+                $sformatf("burst of port %0d: output %0d delivered %0d of %0d packets, %0d unacknowledged", n,
+                          output_port, stage_counts[n] - target + ctl[output_port].delivered_packets,
+                          stage_counts[n], ctl[n].outstanding));
+    reg_read(REG_STAGE_MAX, data);
+  endtask
+
   // Route table updates in traffic and route misses
   task automatic run_route();
     logic [31:0] data;
+    logic [31:0] in_turn[8];
+    logic [31:0] previous;
     int          misses;
     set_permutation(1, 9, 4);
     outputs[0] = '{1, 2};
@@ -1123,17 +1152,17 @@ module swc_tb;
     counter_ports = '{4};
     bring_up();
 
-    // Staging fill, first from one port alone
+    // Staging fill, ports in turn
     reg_read(REG_STAGE_MAX, data);
     expect_true(data == 32'd0, $sformatf("STAGE_MAX reads %0d before any traffic", data));
-    packet_limit[2] = 2;
-    start_traffic(8'b0000_0100);
-    wait_ns(300.0);
-    stop_traffic();
-    expect_true(ctl[3].delivered_packets == 2, $sformatf("output 3 delivered %0d of 2 packets", ctl[3].delivered_packets));
-    reg_read(REG_STAGE_MAX, data);
-    expect_true(data >= 32'd1 && data <= 32'd16, $sformatf("STAGE_MAX reads %0d after two packets of port 2", data));
-    packet_limit[2] = 1000000;
+    previous = 0;
+    for (int n = 0; n < 8; n++) begin
+      stage_burst(n, in_turn[n]);
+      $display("STAGE_MAX %0d after ports 0 to %0d in turn", in_turn[n], n);
+      expect_true(in_turn[n] >= previous && in_turn[n] >= 32'd1 && in_turn[n] <= 32'd16,
+                  $sformatf("STAGE_MAX reads %0d after the burst of port %0d, %0d before it", in_turn[n], n, previous));
+      previous = in_turn[n];
+    end
 
     // Registers and the whole route table
     unlisted_port_offsets();
