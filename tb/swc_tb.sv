@@ -459,7 +459,8 @@ module swc_tb;
 
   initial begin
     wait (board != null);
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     $display("[%0t] watchdog: %0d errors, first: %s", $time, board.errors, board.first_error);
     for (int n = 0; n < 8; n++)
       $display("port %0d: queued %0d outstanding %0d quiet %0d aligned %0d", n, ctl[n].send_queue.size(),
@@ -1140,12 +1141,60 @@ module swc_tb;
     reg_read(REG_STAGE_MAX, data);
   endtask
 
+  // Core reset with every partner quiet, after which port n has its route
+  // and link again
+  task automatic stage_reset(int n);
+    logic [31:0] data;
+    int          tries;
+    for (int k = 0; k < 8; k++)
+      ctl[k].expect_rx_loss = 1;
+    @(posedge core_clk);
+    core_rst_n = 1'b0;
+    for (int k = 0; k < 8; k++)
+      ctl[k].reset_request = 1;
+    repeat (32)
+      @(posedge core_clk);
+    @(posedge apb_pclk);
+    core_rst_n = 1'b1;
+    for (int k = 0; k < 8; k++)
+      board.route[k] = '{default: 4'd0};
+    fork
+      begin
+        wait_ns(150.0);
+        for (int k = 0; k < 8; k++)
+          ctl[k].retrain_request = 1;
+      end
+    join_none
+    reg_read(REG_STAGE_MAX, data);
+    expect_true(data == 32'd0, $sformatf("STAGE_MAX reads %0d right after a core reset", data));
+    program_route(n, dest_of((n + 1) % 8), {1'b1, 3'((n + 1) % 8)});
+    tries = 0;
+    do begin
+      reg_read(port_address(n, PORT_LINK[11:0]), data);
+      tries++;
+    end while (!data[0] && tries < 20);
+    expect_true(data[0], $sformatf("port %0d link not up after a core reset, LINK %h", n, data));
+    for (int k = 0; k < 8; k++) begin
+      tries = 0;
+      while (!ctl[k].rx_aligned && tries < 100) begin
+        wait_ns(5.0);
+        tries++;
+      end
+      expect_true(ctl[k].rx_aligned, $sformatf("output %0d saw no ALIGN column after a core reset", k));
+      ctl[k].expect_rx_loss = 0;
+    end
+  endtask
+
   // Route table updates in traffic and route misses
   task automatic run_route();
     logic [31:0] data;
     logic [31:0] in_turn[8];
+    logic [31:0] highest;
     logic [31:0] previous;
     int          misses;
+
+    // Longer than the other runs, by its staging checks
+    watchdog_ns = 24000.0;
     set_permutation(1, 9, 4);
     outputs[0] = '{1, 2};
     outputs[4] = '{5, -1};
@@ -1188,6 +1237,41 @@ module swc_tb;
         misses++;
     reg_read(port_address(4, PORT_ROUTE_MISS[11:0]), data);
     expect_true(data == misses, $sformatf("ROUTE_MISS of port 4 reads %0d, %0d misses sent", data, misses));
+
+    // Staging fill, two ports at a time from a core reset, the even port
+    // alone and then the odd one. The in-turn reads must follow the
+    // highest of these. Counters restart at the reset, so port 4's are
+    // checked ahead of it. The odd port's route is written during the even
+    // port's burst, and its link retrains with the others.
+    wait (sweep_done);
+    wait_quiet();
+    check_counters(4);
+    counter_ports.delete();
+    highest = 0;
+    for (int n = 0; n < 8; n++) begin
+      if (n % 2 == 0) begin
+        stage_reset(n);
+        previous = 0;
+        fork
+          automatic int port = n + 1;
+          program_route(port, dest_of((port + 1) % 8), {1'b1, 3'((port + 1) % 8)});
+        join_none
+      end
+      stage_burst(n, data);
+      if (n % 2 == 0)
+        $display("STAGE_MAX %0d after port %0d alone", data, n);
+      else
+        $display("STAGE_MAX %0d after port %0d behind port %0d", data, n, n - 1);
+      expect_true(data >= 32'd1 && data >= previous && data <= 32'd16,
+                  $sformatf("STAGE_MAX reads %0d after the burst of port %0d from a core reset, %0d before it", data,
+                            n, previous));
+      previous = data;
+      if (data > highest)
+        highest = data;
+      expect_true(in_turn[n] == highest,
+                  $sformatf("STAGE_MAX read %0d after ports 0 to %0d in turn, %0d after the same bursts from resets",
+                            in_turn[n], n, highest));
+    end
     finish_run();
   endtask
 
