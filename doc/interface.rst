@@ -388,7 +388,8 @@ Address    Name         Acc.  Function
 16'h001C   WM3          RW    priority 3 (reset 0)
 16'h0020   STAGE_RETRY  RW    staging FIFO retry threshold (reset 8)
 16'h0030   FREE         RO    free cells, not reserved
-16'h0034   STAGE_MAX    RO    highest staging FIFO fill since reset
+16'h0034   STAGE_MAX    RO    highest fill, in words, of any port's
+                              staging FIFO since the last core reset
 16'h0100+  OUT_CAP      RW    cap of output o at priority p, at
                               16'h0100 + 16 o + 4 p (reset 96 + 10 p)
 =========  ===========  ====  ============================================
