@@ -394,6 +394,10 @@ Address    Name         Acc.  Function
                               16'h0100 + 16 o + 4 p (reset 96 + 10 p)
 =========  ===========  ====  ============================================
 
+Every word that a port sends to the top is written into its staging FIFO
+and held there for one cycle at least, so STAGE_MAX reads 1 or more once
+any port has sent a packet.
+
 6.2 Port registers
 ------------------
 
