@@ -278,3 +278,23 @@ plan is kept beside this table.
      - 992
      - 0
      - 17,732.6 (sign-off)
+   * - P10
+     - swc_port
+     - extra bench of four runs (lost at outputs 0 and 7, link, pause), tests against the second mutant draw (cca453f); layout as P9, rebuilt from a clean checkout
+     - sign-off
+     - +140.7 (sign-off +160.3)
+     - 0
+     - +4.9 (sign-off +4.6)
+     - 0 after routing
+     - 0
+     - 7,241.8
+   * - T18
+     - swc_top
+     - highest staging fill compared as a tree (fbd62f2), SerDes port buffers held (2862bca); run at cca453f
+     - sign-off
+     - +25.4 (sign-off T18_SETUP)
+     - 0
+     - +12.0 (sign-off T18_HOLD)
+     - 1,096
+     - 0
+     - T18_AREA (sign-off)
