@@ -142,10 +142,10 @@ covers it. A row stays open until that test or run exists and passes.
      - Port and boundary registers clocked within 20 ps; the top counts
        the hold cells.
      - boundary skew script, hold at FF, boundary hold count
-     - closed: 17.7 ps at SS, 12.9 ps at TT and 10.7 ps at FF (check_clock_tree
-       on run T17, after 21.5 ps at SS in run T16); flat hold at FF +4.6 ps;
+     - closed: 19.1 ps at SS, 13.6 ps at TT and 11.1 ps at FF (check_clock_tree
+       on run T18, after 21.5 ps at SS in run T16); flat hold at FF +4.6 ps;
        no hold cell between the partitions' pins and the top's registers
-       (count_boundary_hold on run T17, against 4,306 on run T11)
+       (count_boundary_hold on run T18, against 4,306 on run T11)
    * - R17
      - The transport register stood in two places.
      - minor

@@ -334,7 +334,7 @@ corner). Whole buffers move the mean by about 21 ps, so the first two
 buffers of the chain are then sized among BUFx2 to BUFx10 to bring it
 nearest the partition's latency. A partition's port registers and the
 top's boundary registers facing them are clocked within 20 ps of each
-other at every corner (17.7 ps at SS, 10.7 ps at FF in run T17).
+other at every corner (19.1 ps at SS, 11.1 ps at FF in run T18).
 
 7.3 Lane clocks
 ---------------
