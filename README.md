@@ -91,7 +91,7 @@ and are not yet answered by a test or a change.
 |---|---|
 | Bench, route table | A full write and read of all 2,048 route entries does not fit the bench's time budget, so only 8 entries of each port are written. Every entry is looked up, but an address-bit alias is caught only for entry 8n+2. |
 | Bench, resets run | It changes APB and lane resets in the same time step as the clock edge that samples them, so which edge sees the release depends on the simulator's ordering. |
-| Bench, quiet flag | A link partner's quiet flag is refreshed once per lane-0 column, so it can still read true just after packets are queued for it. The route run's staging bursts wait on delivered packets as well for this reason; other waits on all partners being quiet, polled right after packets are queued, could end early. |
+| Bench, quiet flag | A link partner's quiet flag is refreshed once per lane-0 column, so it can read true with an empty send queue while a packet just taken from that queue is still being sent. The route run's staging bursts wait on delivered packets as well for this reason; other waits on all partners being quiet, polled right after packets are queued, could end early. |
 | Bench, transmit lanes | The link partner reads an unknown bit on a transmit lane as 0, so an X at an output shows as a CRC or header error, not as an X. |
 | Bench, ppm run | It accepts packet-not-accepted answers once the staging FIFO rose above its retry threshold (two at the default seed, cause not proved). |
 | Design, egress | Any packet-accepted restarts the egress response timer, also one for an ackID that is not outstanding, so a partner that sends stray accepts can postpone the link timeout. |
