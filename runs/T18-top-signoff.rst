@@ -107,10 +107,12 @@ levels at commit 63850bf, each in an output folder of its own:
 Level       bench               all (85% needed)     control (70%)
 ==========  ==================  ===================  ==================
 swc_top     56 of 56            27 of 30 (90.0%)     14 of 20 (70.0%)
-swc_port    not ended           not ended            not ended
+swc_port    20 of 20            26 of 30 (86.7%)     20 of 20 (100%)
 ==========  ==================  ===================  ==================
 
-Coverage and gate simulation passed on the top. The top's survivors are
+Coverage and gate simulation passed on both levels, with the partition's
+coverage unchanged at 97.964% of lines and 96.169% of branches. The
+partition's survivors are those of P10: 1, 9, 21 and 30. The top's survivors are
 those of T17: 0, 5 and 7, and 90, 94, 95, 96, 101 and 104 of the control
 draw, which the README lists with their reasons.
 
@@ -126,7 +128,7 @@ Check                  Result                           Limit
 flat timing, func      SS setup +55.9, hold +27.0;      >= 0
                        FF hold +4.6 ps
 flat timing, scan      SS setup +306.4, hold +27.0;     >= 0
-                       FF not yet run
+                       FF hold +7.2 ps
 core insertion         542.2 / 436.8 / 381.0 ps         600 ps
                        (SS / TT / FF)
 core skew              58.0 / 47.2 / 41.5 ps            100 ps
@@ -156,6 +158,6 @@ The top is not signed off. Its own cell count (88,875 against 48,000) and
 the workload's line rate (88.2% against 99%) stand open in
 ``signoff/pending`` with their causes, and neither changes without a
 reviewed change of the architecture. The sign-off run had not ended its
-timing audit (section 2). The flat scan check at FF and the IR sum, which
-reads the finished sign-off report, had not run on T18. The top's drop of
+timing audit (section 2). The IR sum, which reads the finished sign-off
+report, had not run on T18. The top's drop of
 1.81% and the partition's 0.20% add up to 2.01%, within 3%, by hand.

@@ -48,7 +48,7 @@ involve the SRAMs are estimates.
 | Core clock period, partition setup at SS | 1.25 ns | +160.3 ps slack | cca453f, P10 | closed |
 | Hold at FF, partition | >= 0 | +4.6 ps | cca453f, P10 | closed |
 | Core clock period, top, both modes | 1.25 ns | setup +55.8 ps func, +452.0 ps scan at SS; hold +11.2 ps at FF; slack check 36 of 36 | cca453f, T18 | closed |
-| Flat timing across both levels, func and scan at SS and FF | >= 0 | func SS setup +55.9, hold +27.0; func FF hold +4.6; scan SS setup +306.4, hold +27.0; scan FF hold not yet run on T18 (+4.7 on T17) (ps) | cca453f, check_flat_timing on T18 | closed for the three runs made |
+| Flat timing across both levels, func and scan at SS and FF | >= 0 | func SS setup +55.9, hold +27.0; func FF hold +4.6; scan SS setup +306.4, hold +27.0; scan FF hold +7.2 (ps) | cca453f, check_flat_timing on T18 | closed |
 | Core insertion, corner pin to every flop and SRAM | <= 600 ps | 542.2 ps at SS, 436.8 ps at TT, 381.0 ps at FF (project check) | cca453f, check_clock_tree on T18 | closed |
 | Core skew across top and partitions | <= 100 ps | 58.0 ps at SS, 47.2 ps at TT, 41.5 ps at FF (project check) | cca453f, check_clock_tree on T18 | closed |
 | Partition port and top boundary registers | <= 20 ps apart | 19.1 ps at SS, 13.6 ps at TT, 11.1 ps at FF, worst of 2,184 pairs (17.7 ps at SS in T17); 272 pins carry no path (ing_len[5:0] unread by the top, cfg_wdata[31:4] unread by the partition) | cca453f, check_clock_tree on T18 | closed |
