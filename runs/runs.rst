@@ -292,9 +292,9 @@ plan is kept beside this table.
      - swc_top
      - highest staging fill compared as a tree (fbd62f2), SerDes port buffers held (2862bca); run at cca453f
      - sign-off
-     - +25.4 (sign-off T18_SETUP)
+     - +25.4 (sign-off +55.8)
      - 0
-     - +12.0 (sign-off T18_HOLD)
+     - +12.0 (sign-off +11.2 at FF)
      - 1,096
      - 0
-     - T18_AREA (sign-off)
+     - not written: the sign-off run had not ended
