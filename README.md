@@ -44,7 +44,7 @@ involve the SRAMs are estimates.
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
 | Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF PASS, 26 checks | cca453f, P10 whole run | closed |
-| Sign-off, top, func and scan | SIGNOFF PASS | T18: size open (88,875 cells), 23 groups pass, and the groups constrained, exceptions, clocks, sdc, levels, goals and record had not ended at this commit. T17 at 211640c: SIGNOFF OPEN, 27 checks pass, size and goals (line rate) open | cca453f, T18 whole run | open |
+| Sign-off, top, func and scan | SIGNOFF PASS | T18: size open (88,875 cells), 22 groups pass, and the groups constrained, exceptions, clocks, sdc, levels, goals and record had not ended at this commit. T17 at 211640c: SIGNOFF OPEN, 27 checks pass, size and goals (line rate) open | cca453f, T18 whole run | open |
 | Core clock period, partition setup at SS | 1.25 ns | +160.3 ps slack | cca453f, P10 | closed |
 | Hold at FF, partition | >= 0 | +4.6 ps | cca453f, P10 | closed |
 | Core clock period, top, both modes | 1.25 ns | setup +55.8 ps func, +452.0 ps scan at SS; hold +11.2 ps at FF; slack check 36 of 36 | cca453f, T18 | closed |
