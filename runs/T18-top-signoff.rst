@@ -35,24 +35,25 @@ took 23 minutes, and its top reproduced the figures of that build:
 2. Sign-off
 ===========
 
-The whole sign-off run of the top started at commit cca453f. Every group
-but the timing audit's had ended after 100 minutes:
+The whole sign-off run of the top at commit cca453f took 6 hours 12
+minutes, of which the timing audit of each mode took about 5 hours; it
+shared the machine with the project checks and the runs of section 3. It
+printed:
 
 ::
 
+   SIGNOFF OPEN swc_top (not signed off): 27 passed; open: size, goals
    OPEN  size      88875 cells (at most 48000), buffers and ties aside
+   OPEN  goals     bench_line_rate_pct: 88.2 (at least 99)
    PASS  bench 56 of 56, equiv 6 of 6, coverage 3 of 3, crossings 6 of 6,
          gatesim 24 of 24, macros 15 of 15, mutants 2 of 2 (26 of 30,
-         14 of 20), power 44 of 44, parasitics 3 of 3, electrical 13 of 13,
-         slack 36 of 36, corners 11 of 11, rtl 7 of 7, lvs 7 of 7,
-         ir 2 of 2, routing 5 of 5, drc 3 of 3 and the rest
+         14 of 20), power 44 of 44, slack 36 of 36, lvs 7 of 7,
+         ir 2 of 2, routing 5 of 5, drc 3 of 3, exceptions 3 of 3,
+         clocks 16 of 16, constrained 19 of 19, sdc 63 of 63 and the rest
    drop/VDD 1.72 %, drop/VSS 1.81 % (at most 2)
-
-The timing audit of both modes, which feeds the groups constrained,
-exceptions, clocks and sdc, was still running after four hours and forty
-minutes when this record was written, and the groups levels, goals and
-record wait for it. T14's audit took 2 hours 25 minutes; this one shared
-the machine with the project checks and the runs of section 3.
+   figures: setup_slack_ns=0.055839 hold_slack_ns=0.011233
+            synth_cells=89001 cell_area_um2=17840 power_mw=230.17
+            bench_line_rate_pct=88.2
 
 The sign-off's timing of the routed top gives these worst slacks:
 
@@ -74,12 +75,15 @@ The table below compares the two runs.
 =========================  ===========  ===========
 Figure                     T17          T18
 =========================  ===========  ===========
+verdict                    OPEN         OPEN
 own cells                  88,616       88,875
 routing markers            0            0
 setup at SS, func          +37.3 ps     +55.8 ps
 hold at FF                 +4.7 ps      +11.2 ps
 IR drop, VSS               1.96%        1.81%
 mutants, top               27 of 30     26 of 30
+power                      229.82 mW    230.17 mW
+cell area, um2             17,732.6     17,839.5
 =========================  ===========  ===========
 
 The top's mutants draw changed with the RTL. Its new mutant 27 inverts
@@ -136,7 +140,7 @@ boundary skew          19.1 / 13.6 / 11.1 ps            20 ps
 rx and tx lanes, SS    157.5 ps insertion, 14.0 skew    350, 80 ps
 boundary hold cells    0 of 2,200 partition pins        counted
 SLVT share             1.8% partition, 13.1% top        35%
-IR drop, sum           not yet run                      3%
+IR drop, sum           0.20% + 1.81% = 2.02%            3%
 scan shift             13 and 113 chains                every chain
 Gray buses, partition  169.7 ps per bit, 26.7 spread    1000, 250 ps
 first-word latency     12 cycles                        13 cycles
@@ -157,7 +161,5 @@ the queue manager now, from queue_head[132] to desc_rd_slot[5], at
 The top is not signed off. Its own cell count (88,875 against 48,000) and
 the workload's line rate (88.2% against 99%) stand open in
 ``signoff/pending`` with their causes, and neither changes without a
-reviewed change of the architecture. The sign-off run had not ended its
-timing audit (section 2). The IR sum, which reads the finished sign-off
-report, had not run on T18. The top's drop of
-1.81% and the partition's 0.20% add up to 2.01%, within 3%, by hand.
+reviewed change of the architecture. At the second mutant draw the
+partition's own bench alone stays below the release bar (run P10).

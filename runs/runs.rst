@@ -297,4 +297,4 @@ plan is kept beside this table.
      - +12.0 (sign-off +11.2 at FF)
      - 1,096
      - 0
-     - not written: the sign-off run had not ended
+     - 17,839.5 (sign-off)

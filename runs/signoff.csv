@@ -18,16 +18,16 @@ swc_port,wire_length_um,230901
 swc_top,bench_cycles,6069
 swc_top,bench_line_rate_pct,88.2
 swc_top,bench_stage_max,12
-swc_top,cell_area_um2,17732.6
+swc_top,cell_area_um2,17839.5
 swc_top,core_area_um2,172609
 swc_top,die_area_um2,172609
 swc_top,excepted_endpoints,560
 swc_top,exceptions,20
-swc_top,hold_slack_ns,0.004723
+swc_top,hold_slack_ns,0.011233
 swc_top,max_delays_ns,1
 swc_top,period_ns,1.25
-swc_top,power_mw,229.823
-swc_top,setup_slack_ns,0.037317
-swc_top,synth_cells,88868
+swc_top,power_mw,230.173
+swc_top,setup_slack_ns,0.055839
+swc_top,synth_cells,89001
 swc_top,timed_endpoints,97238
-swc_top,wire_length_um,1.52558e+06
+swc_top,wire_length_um,1.50093e+06
