@@ -144,10 +144,10 @@ ci: ci-design-port ci-design-top ci-placed ci-equiv ci-early-port ci-early-top c
 ci-faults: check-faults
 
 ci-design-port:
-	signoff run signoff/swc_port.toml --only lock,design,bench --out build/ci/port
+	signoff run signoff/swc_port.toml --only lock,design,bench,coverage,mutants --out build/ci/port
 
 ci-design-top:
-	signoff run signoff/swc_top.toml --only lock,design,bench --out build/ci/top
+	signoff run signoff/swc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top
 
 # Through global placement of the partition, then its logs and a fresh
 # reading of the placed design, which must show no unconstrained endpoint,

@@ -126,6 +126,13 @@ The flow runs from a checkout with the installed tools and the ASAP7 kit in
 | `make checks` | the project's own checks |
 | `make ci` | the test command of CI (`.ci/run` calls it) |
 
+CI runs the sign-off command's lock, design, bench, coverage and mutants
+checks on both levels, the partition's flow through global placement with
+its floorplan and scan rules, the equivalence of that placed netlist, the
+early checks of both levels and the fault cases of the project's checks.
+With coverage and mutants it takes about 25 minutes on 15 cores, where
+the mutants of the top alone take 24.
+
 The project needs the sign-off command `signoff`, which judges each level
 against `signoff/NAME.toml` and the specification's locked limits in
 `signoff/NAME.limits.toml`. Open items stand in `signoff/pending`. The
