@@ -57,7 +57,7 @@ involve the SRAMs are estimates.
 | Static IR drop, partition | <= 1.0% | 0.20% VDD, 0.19% VSS | cca453f, P10 | closed |
 | Static IR drop, top and sum | <= 2.0%, <= 3% | 1.72% VDD, 1.81% VSS; with the partition's 0.20%, 2.02% in all (check_ir_sum) | cca453f, T18 and P10 | closed |
 | Partition cells | <= 50,000 (75,000 synthesized) | 33,802 | cca453f, P10 | closed |
-| Top cells of its own | <= 32,000 (48,000 synthesized) | 88,875 (88,616 in T17) | cca453f, T18 | missed |
+| Top cells of its own | <= 32,000 (48,000 synthesized) | 88,875 (88,616 in T17); flip-flops and their output inverters alone take 34,628 (`runs/T18-top-size.rst`) | cca453f, T18 | missed |
 | Line rate, workload | >= 99% | 88.2% (84.4% in T14, before the 20-word egress buffer) | cca453f, T18 bench | missed |
 | First-word latency | <= 13 cycles | 12 (project check), 11 (unit bench) | cca453f, check_latency | closed |
 | 20 ns lane skew at full load | no block lost | bench run skew passes | cca453f, T18 bench | closed |
