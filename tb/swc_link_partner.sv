@@ -185,6 +185,10 @@ module swc_link_partner
     bit          corrupt;
     packet = ctl.send_queue.pop_front();
     outstanding.push_back('{packet, next_ack_id});
+
+    // The status refresh runs once per column, so the flag drops here, or
+    // a wait for quiet partners could end while this packet is sent
+    ctl.quiet = 0;
     if (outstanding.size() == 1)
       last_progress = $realtime;
     send_words = packet.words;
@@ -445,6 +449,7 @@ module swc_link_partner
     if (ctl.trace && stype0 != ACK_ACCEPTED)
       $display("[%0t] port %0d to switch: stype0 %0d ackID %0d", $time, port_index, stype0, param);
     ack_queue.push_back('{$realtime + delay, stype0, param, 1'b0, lost});
+    ctl.quiet = 0;
   endfunction
 
   function automatic int key_of(logic [63:0] word);

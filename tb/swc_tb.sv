@@ -675,7 +675,7 @@ module swc_tb;
     rx_rst_n[n][l] = 1'b0;
     repeat (6)
       @(posedge rx_clk[n][l]);
-    @(posedge apb_pclk);
+    @(negedge rx_clk[n][l]);
     rx_rst_n[n][l] = 1'b1;
     apb_first_cycle(port_address(n, PORT_LINK[11:0]), data, error);
     expect_true(!error, $sformatf("port %0d LINK read after a lane reset ended with PSLVERR", n));
@@ -725,7 +725,7 @@ module swc_tb;
     tx_rst_n[4] = 1'b0;
     repeat (6)
       @(posedge tx_clk[4]);
-    @(posedge apb_pclk);
+    @(negedge tx_clk[4]);
     tx_rst_n[4] = 1'b1;
     apb_first_cycle(port_address(4, PORT_LINK[11:0]), data, error);
     expect_true(!error, "LINK read after a transmit reset ended with PSLVERR");
@@ -733,10 +733,11 @@ module swc_tb;
     ctl[4].expect_rx_loss = 0;
 
     // APB reset; the core keeps its registers
-    @(posedge apb_pclk);
+    @(negedge apb_pclk);
     apb_presetn = 1'b0;
     repeat (5)
       @(posedge apb_pclk);
+    wait_ns(1.0);
     apb_presetn = 1'b1;
     apb_first_cycle(REG_WM1, data, error);
     if (!error)
@@ -752,7 +753,7 @@ module swc_tb;
     end
     board.lose_window = 1;
     board.core_reset_loss();
-    @(posedge core_clk);
+    @(negedge core_clk);
     core_rst_n = 1'b0;
     for (int n = 0; n < 8; n++)
       ctl[n].reset_request = 1;
