@@ -197,7 +197,7 @@ signoff:
 	$(MAKE) -k checks
 
 # Hand-off views of both levels: GDS, LEF, Liberty of the partition,
-# netlists, parasitics per corner and constraints per mode
+# netlists, parasitics and constraints per mode
 HANDOFF := build/handoff
 
 views: $(HANDOFF)/swc_port/swc_port.v $(HANDOFF)/swc_top/swc_top.v

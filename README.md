@@ -75,7 +75,9 @@ layouts of runs T18 and P10, both built at commit cca453f from a clean
 checkout. The partition's layout is the same as P9's. Commit 63850bf adds
 the route run's staging checks, which change only the bench and the
 interface document.
-Later commits change the hand-off target and the records. The RTL changes
+Later commits change the hand-off target and the records. At commit
+e874e58 a clean checkout built both levels and `make views` again, with
+DEFs and partition Liberty files equal to those of runs P10 and T18. The RTL changes
 since the freeze are listed with their reasons in `runs/rtl-changes.rst`.
 
 ## Known weaknesses
@@ -130,8 +132,9 @@ CI runs the sign-off command's lock, design, bench, coverage and mutants
 checks on both levels, the partition's flow through global placement with
 its floorplan and scan rules, the equivalence of that placed netlist, the
 early checks of both levels and the fault cases of the project's checks.
-With coverage and mutants it takes about 25 minutes on 15 cores, where
-the mutants of the top alone take 24.
+With coverage and mutants, `.ci/run` passed from a clean clone with an
+empty home folder in 30 minutes 29 seconds at commit ae4e023, on 15 cores
+shared with other runs, of which the top's mutants took 30 minutes.
 
 The project needs the sign-off command `signoff`, which judges each level
 against `signoff/NAME.toml` and the specification's locked limits in
