@@ -64,8 +64,8 @@ involve the SRAMs are estimates.
 | Scan shift through every chain, partition | every chain | 13 chains, 11,456 flops | cca453f, check_scan_shift on P10 | closed |
 | Scan shift, top | every chain | 113 chains, 112,472 flops, with the partitions as chain models of their own checked chains | cca453f, check_scan_shift on T18 | closed |
 | No unknown control output after reset | none | none over 400 cycles | cca453f, check_x_reset | closed |
-| Mutants, partition | 85% and 70% | 26 of 30 (86.7%), 20 of 20; survivors 1, 9, 21 and 30. At a second draw (seed 2), 26 of 30 and 18 of 20, of which the design's own bench alone catches 76.7% and 80% | cca453f, P10; mutants check alone at seed 2 on cca453f | closed for both draws with the extra bench; open for a release at seed 2 |
-| Mutants, top | 85% and 70% | 27 of 30 (90%), 14 of 20 with the route run's staging checks; 26 of 30 and 14 of 20 in the whole run T18, before them | 63850bf, bench, coverage, gatesim and mutants alone; cca453f, T18 | closed |
+| Mutants, partition | 85% and 70% | 26 of 30 (86.7%), 20 of 20; survivors 1, 9, 21 and 30. At a second draw (seed 2), 26 of 30 and 18 of 20, of which the design's own bench alone catches 76.7% and 80% | cca453f, P10; 76e162c, bench, coverage, gatesim and mutants alone, and mutants alone at seed 2 (same figures) | closed for both draws with the extra bench; open for a release at seed 2 |
+| Mutants, top | 85% and 70% | 27 of 30 (90%), 14 of 20 with the route run's staging checks; 26 of 30 and 14 of 20 in the whole run T18, before them | 63850bf and 76e162c, bench, coverage, gatesim and mutants alone; cca453f, T18 | closed |
 | DRC, sampled windows | no judged marker | PASS on the sign-off draws of T18 (355 of the top's 1,775 windows) and P10 (36 of the partition's 136); the layouts of T17 and P9 also passed draws at seeds 2 and 3 (top) and 2 to 5 (partition), overlap not counted | cca453f, T18 and P10; T17 and P9 for the further draws | closed |
 | Router markers, top | 0 | 0, routing check 5 of 5 (1 in T16, at a jog of the clock trunk net trunk_column2_1) | cca453f, T18 | closed |
 | Partition utilization at start | 58% | 58% of the core before taps, 62.9% placed | P5 | closed |
@@ -73,12 +73,15 @@ involve the SRAMs are estimates.
 Figures named "on T18" or "on P10" come from the project's checks on the
 layouts of runs T18 and P10, both built at commit cca453f from a clean
 checkout. The partition's layout is the same as P9's. Commit 63850bf adds
-the route run's staging checks, which change only the bench and the
-interface document.
-Later commits change the hand-off target and the records. At commit
-e874e58 a clean checkout built both levels and `make views` again, with
-DEFs and partition Liberty files equal to those of runs P10 and T18. The RTL changes
-since the freeze are listed with their reasons in `runs/rtl-changes.rst`.
+the route run's staging checks, and commit 76e162c changes how the bench
+waits for quiet link partners and where its resets fall
+(`runs/bench-waits.rst`). Both change only the bench and the interface
+document, and the bench, coverage, gatesim and mutant checks of both
+levels gave the same figures after them. Later commits change CI, the
+hand-off target and the records. At commit e874e58 a clean checkout built
+both levels and `make views` again, with DEFs and partition Liberty files
+equal to those of runs P10 and T18. The RTL changes since the freeze are
+listed with their reasons in `runs/rtl-changes.rst`.
 
 ## Known weaknesses
 
@@ -88,8 +91,6 @@ and are not yet answered by a test or a change.
 | Area | Weakness |
 |---|---|
 | Bench, route table | A full write and read of all 2,048 route entries does not fit the bench's time budget, so only 8 entries of each port are written. Every entry is looked up, but an address-bit alias is caught only for entry 8n+2. |
-| Bench, resets run | It changes APB and lane resets in the same time step as the clock edge that samples them, so which edge sees the release depends on the simulator's ordering. |
-| Bench, quiet flag | A link partner's quiet flag is refreshed once per lane-0 column, so it can read true with an empty send queue while a packet just taken from that queue is still being sent. The route run's staging bursts wait on delivered packets as well for this reason; other waits on all partners being quiet, polled right after packets are queued, could end early. |
 | Bench, transmit lanes | The link partner reads an unknown bit on a transmit lane as 0, so an X at an output shows as a CRC or header error, not as an X. |
 | Bench, ppm run | It accepts packet-not-accepted answers once the staging FIFO rose above its retry threshold (two at the default seed, cause not proved). |
 | Design, egress | Any packet-accepted restarts the egress response timer, also one for an ackID that is not outstanding, so a partner that sends stray accepts can postpone the link timeout. |
