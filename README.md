@@ -75,8 +75,8 @@ layouts of runs T18 and P10, both built at commit cca453f from a clean
 checkout. The partition's layout is the same as P9's. Commit 63850bf adds
 the route run's staging checks, and commit 76e162c changes how the bench
 waits for quiet link partners and where its resets fall
-(`runs/bench-waits.rst`). Both change only the bench and the interface
-document, and the bench, coverage, gatesim and mutant checks of both
+(`runs/bench-waits.rst`). They change only the bench and, in 63850bf, the
+interface document, and the bench, coverage, gatesim and mutant checks of both
 levels gave the same figures after them. Later commits change CI, the
 hand-off target and the records. At commit e874e58 a clean checkout built
 both levels and `make views` again, with DEFs and partition Liberty files
