@@ -118,8 +118,8 @@
       "+test=errors",
       "+test=downstream",
       "+test=short",
-      "+test=group",
-      "+test=recovery",
+      "+test=link",
+      "+test=lost +lost_output=7",
       "+test=ppm",
       "+test=route",
       "+test=order"

@@ -85,12 +85,14 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
-# The partition's twelve runs fill its bench, so the runs aimed at port 0
-# stand as a bench of their own, with the same top and files. The lost
-# answers (model cases L5 and L6) run with port 0 first in the accept case
-# and then in the link-response case. The run test=link sends link-requests
-# right behind port 0's packets and drops an ALIGN column on one lane, and
-# test=pause refuses a packet while the one behind it still arrives.
+# Twelve runs fill the partition's bench, which takes the runs aimed at
+# port 0 in place of test=group and test=recovery, whose cases lie in the
+# top or on port 3. Those two stand here with the rest, with the same top
+# and files. The lost answers (model cases L5 and L6) run with port 0 in the
+# link-response case in the bench and in the accept case here. The run
+# test=link sends link-requests right behind port 0's packets and drops an
+# ALIGN column on one lane, and test=pause refuses a packet while the one
+# behind it still arrives.
 [[extra_bench]]
 top       = "swc_tb"
 files     = ["rtl/common/swc_bank_ram.sv", "rtl/common/swc_slot_ram.sv",
@@ -100,7 +102,7 @@ files     = ["rtl/common/swc_bank_ram.sv", "rtl/common/swc_slot_ram.sv",
              "rtl/top/swc_queue_mgr.sv", "rtl/top/swc_switch_core.sv", "rtl/top/swc_apb_slave.sv",
              "rtl/top/swc_cfg_master.sv", "rtl/top/swc_top_regs.sv", "rtl/top/swc_top.sv",
              "tb/swc_scoreboard.sv", "tb/swc_apb_driver.sv", "tb/swc_link_partner.sv", "tb/swc_tb.sv"]
-plusargs  = ["+test=lost +lost_output=0", "+test=lost +lost_output=7", "+test=link", "+test=pause"]
+plusargs  = ["+test=lost +lost_output=0", "+test=group", "+test=recovery", "+test=pause"]
 timescale = "1ns/1ps"
 
 [[inserted]]
