@@ -235,12 +235,16 @@ L3     restart mark after every recovery               bench
                                                        ``test=recovery``
 L4     no restart mark at link up                      receive-side unit
                                                        bench, lane reset case
-L5     link timeout sends link-request again           extra bench run
-                                                       ``test=lost``,
-                                                       outputs 5 and 6
-L6     packet-retry retires earlier packets            extra bench run
-                                                       ``test=lost``,
-                                                       output 7
+L5     link timeout sends link-request again           bench ``test=lost``,
+                                                       outputs 7 and 0 in
+                                                       the partition's list,
+                                                       5 and 6 in the top's
+                                                       extra bench
+L6     packet-retry retires earlier packets            bench ``test=lost``,
+                                                       output 1 in the
+                                                       partition's list,
+                                                       7 in the top's extra
+                                                       bench
 Q1     allocation falls back to another group          bench ``test=group``
 Q2     one link write per cycle                        queue manager unit
                                                        bench, link write case

@@ -17,7 +17,7 @@ and the line-rate goal. Both stand in `signoff/pending` with their causes,
 and neither can be closed without a reviewed change of the architecture.
 Every project check passes on runs P10 and T18. At a second draw of
 mutants, outside sign-off, the partition passes with its extra bench (26
-of 30), but its own bench alone catches 76.7%, below the 85% that a
+of 30), but its own bench alone catches 83.3%, below the 85% that a
 release applies. What is closed and what is open is listed below.
 
 ![Routed top with the eight partitions](doc/layout.png)
@@ -64,7 +64,7 @@ involve the SRAMs are estimates.
 | Scan shift through every chain, partition | every chain | 13 chains, 11,456 flops | cca453f, check_scan_shift on P10 | closed |
 | Scan shift, top | every chain | 113 chains, 112,472 flops, with the partitions as chain models of their own checked chains | cca453f, check_scan_shift on T18 | closed |
 | No unknown control output after reset | none | none over 400 cycles | cca453f, check_x_reset | closed |
-| Mutants, partition | 85% and 70% | 26 of 30 (86.7%), 20 of 20; survivors 1, 9, 21 and 30. At a second draw (seed 2), 26 of 30 and 18 of 20, of which the design's own bench alone catches 76.7% and 80% | cca453f, P10; 76e162c, bench, coverage, gatesim and mutants alone, and mutants alone at seed 2 (same figures) | closed for both draws with the extra bench; open for a release at seed 2 |
+| Mutants, partition | 85% and 70% | 26 of 30 (86.7%), 20 of 20; survivors 1, 9, 21 and 30. At a second draw (seed 2), 26 of 30 and 18 of 20, of which the design's own bench alone catches 83.3% and 90% (76.7% and 80% before 158a2ff) | cca453f, P10; 158a2ff, design, bench, coverage, gatesim and mutants alone, and mutants alone at seed 2 | closed for both draws with the extra bench; open for a release at seed 2 |
 | Mutants, top | 85% and 70% | 27 of 30 (90%), 14 of 20 with the route run's staging checks; 26 of 30 and 14 of 20 in the whole run T18, before them | 63850bf and 76e162c, bench, coverage, gatesim and mutants alone; cca453f, T18 | closed |
 | DRC, sampled windows | no judged marker | PASS on the sign-off draws of T18 (355 of the top's 1,775 windows) and P10 (36 of the partition's 136); the layouts of T17 and P9 also passed draws at seeds 2 and 3 (top) and 2 to 5 (partition), overlap not counted | cca453f, T18 and P10; T17 and P9 for the further draws | closed |
 | Router markers, top | 0 | 0, routing check 5 of 5 (1 in T16, at a jog of the clock trunk net trunk_column2_1) | cca453f, T18 | closed |
@@ -94,12 +94,12 @@ and are not yet answered by a test or a change.
 | Bench, transmit lanes | The link partner reads an unknown bit on a transmit lane as 0, so an X at an output shows as a CRC or header error, not as an X. |
 | Bench, ppm run | It accepts packet-not-accepted answers once the staging FIFO rose above its retry threshold (two at the default seed, cause not proved). |
 | Design, egress | Any packet-accepted restarts the egress response timer, also one for an ackID that is not outstanding, so a partner that sends stray accepts can postpone the link timeout. |
-| Mutants, partition | Run P10 catches 26 of 30 and 20 of 20 at the sign-off draw, as P9 did with the run test=order, which was written for mutants 27 (pause built from the wrong table entry) and 31 (a packet started short of its start words) of run P8. Survivor 21 delays a replay request by two cycles, 9 lets a packet-accepted go alone after 45 cycles in place of 47, 30 leaves priority 2 unpaused while the egress drops its new packets on arrival and replays them in order, and 1 leaves one output register of the partition out of a core reset that also clears its source. None changes what the ports show beyond a few cycles, so they have no test. At a second draw (seed 2, mutants check alone at cca453f) the partition catches 26 of 30 and 18 of 20, up from 22 of 30 and 16 of 20 in T17, through the core-reset check of the run test=resets and an extra bench of four runs (test=lost at outputs 0 and 7, test=link, test=pause). The partition's bench list holds twelve runs already, so these stand as an extra bench, and the design's own bench alone catches 76.7% of that draw, below the 85% that a release applies. The six survivors left (6, 16, 20, 27, 92, 99) are read in `runs/P10-partition-extra-bench.rst` and have no test. |
+| Mutants, partition | Run P10 catches 26 of 30 and 20 of 20 at the sign-off draw, as P9 did with the run test=order, which was written for mutants 27 (pause built from the wrong table entry) and 31 (a packet started short of its start words) of run P8. Survivor 21 delays a replay request by two cycles, 9 lets a packet-accepted go alone after 45 cycles in place of 47, 30 leaves priority 2 unpaused while the egress drops its new packets on arrival and replays them in order, and 1 leaves one output register of the partition out of a core reset that also clears its source. None changes what the ports show beyond a few cycles, so they have no test. At a second draw (seed 2) the partition catches 26 of 30 and 18 of 20, up from 22 of 30 and 16 of 20 in T17, through the core-reset check of the run test=resets and the runs test=lost, test=link and test=pause. Since commit 158a2ff the partition's twelve-run bench list holds test=link and test=lost at output 7 in place of test=group and test=recovery, which act on the top or on port 3 and stay in the top's list (`runs/partition-bench-list.rst`). Its own bench alone then catches 83.3% and 90% of that draw, up from 76.7% and 80%, still below the 85% that a release applies: mutant 18 is caught only by test=pause, in the extra bench. The six survivors left (6, 16, 20, 27, 92, 99) are read in `runs/P10-partition-extra-bench.rst` and have no test. |
 | Mutants, top | The whole run T18 catches 26 of 30 and 14 of 20. Its new survivor 27 inverts one bit of port 5's fill in a compare of the staging-fill tree, and the route run's staging checks, added after T18, catch it (27 of 30 and 14 of 20 when bench, coverage, gatesim and mutants run alone at 63850bf). The 14 of 20 is the least that passes for the second draw. The run test=answers catches mutant 9 (an accept on port 7 that never ages to 47 cycles). Mutant 0 is equivalent. It lets one completion flag of the port 3 egress load the registered egr_eop during a core reset, and that register is cleared by the same reset, so every flag leaves a reset of two cycles or more at 0. Mutants 5 (free map first grant), 90 (link write arbitration), 104 (end arbitration) and 7 (reader pick in the dequeue cycle) only delay or reorder an internal grant by a cycle. Mutant 101 keeps the reader from using a read-ahead descriptor at a pick, so a packet starts a few cycles later. Mutant 96 (pick withdrawal) only lets a picked packet leave after a pause, and the egress then drops and replays it in order or sends it in its turn. Mutant 95 lets a packet start before it is whole while the egress holds credits back, which adds idle blocks inside packets, as ordinary traffic also does. The specification leaves such timing free, so these seven have no test. Mutant 94 (write pointer code of one lane buffer) shows only once that buffer is full, which in legal use needs two lanes of a port 200 ppm apart for about 160 us, far beyond a bench run. |
 | Line rate | At 88.2% the workload is limited by the buffer at the 150 ns round trip: packets being received hold about 23 cells reserved beyond their needs, and priority-0 admission needs 21 free. Outputs also lose slots where a reader close behind its writer waits for the cell link at a cell crossing (17 idle blocks inside 24 packets of a single flow, bench run test=order). Section 3.4 of the plan names the changes these point to; none is made. |
 | Earlier layouts | The layouts of runs P7 and T14 carry an egress that could request the replay of an older lower-priority packet ahead of a higher-priority one still arriving, against the replay order of the interface specification. It was found by the partition's sign-off bench after the egress buffer change and fixed in d32dd88; the egress unit bench now checks the rule and fails 5 of 7 runs on that egress. |
 | Unit bench, switch core | `make unit` fails three runs of the switch core's unit bench, which stay in as failing runs. In linerate, at seeds 1 to 3, 5, 19 and 14 of 1,600 packets offered at line rate are retried because a first word met a staging fill of 8 or more, and at seed 2 one accepted 18-word packet is cut by a credit stall. Write ports that leave their bank slot wait for banks that other ports hold (review R18). The sign-off bench does not run these. The run short now fails only on a cut packet that admission had accepted, since the specification lets a credit stall end a packet that was retried; it passes at seeds 1 to 3. |
-| Models | Cases L5 and L6 are tested by the run test=lost, which stands as an extra bench of the top and, at outputs 0 and 7, of the partition (each level's bench list already holds twelve runs), so coverage and mutants draw on it but the bench check and a release run do not; `make sim` runs it too. The run test=order stands in the partition's own bench list. Cases Q2 and Q3 are tested in the queue manager unit bench, which `make unit` runs but sign-off does not, so the mutants check cannot draw on them. Of the rule behind Q2, only the link write is tested directly, not the single admission and descriptor write per cycle. |
+| Models | Cases L5 and L6 are tested by the run test=lost. In the partition's own bench list it runs at output 7, where port 0 meets case L5; at output 0 it stands in the partition's extra bench, and at its default outputs in the top's extra bench (the top's list already holds twelve runs). Coverage and mutants draw on the extra benches, but the bench check and a release run do not; `make sim` runs them all. The run test=order stands in the partition's own bench list. Cases Q2 and Q3 are tested in the queue manager unit bench, which `make unit` runs but sign-off does not, so the mutants check cannot draw on them. Of the rule behind Q2, only the link write is tested directly, not the single admission and descriptor write per cycle. |
 
 ## RTL freeze and outline
 
