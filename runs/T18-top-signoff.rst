@@ -155,6 +155,11 @@ to +55.9 ps. The sign-off's own timing puts the worst setup path at SS in
 the queue manager now, from queue_head[132] to desc_rd_slot[5], at
 +55.8 ps.
 
+The drc check alone ran once more on this layout at seed 2, which draws
+another 355 of the 1,775 windows (overlap with the first draw not
+counted). It passed, with 235,939 markers in the 15 rules that stock
+blocks break too, which the check does not judge.
+
 5. Open
 =======
 

@@ -66,7 +66,7 @@ involve the SRAMs are estimates.
 | No unknown control output after reset | none | none over 400 cycles | cca453f, check_x_reset | closed |
 | Mutants, partition | 85% and 70% | 26 of 30 (86.7%), 20 of 20; survivors 1, 9, 21 and 30. At a second draw (seed 2), 26 of 30 and 18 of 20, of which the design's own bench alone catches 83.3% and 90% (76.7% and 80% before 158a2ff) | cca453f, P10; 158a2ff, design, bench, coverage, gatesim and mutants alone, and mutants alone at seed 2 | closed for both draws with the extra bench; open for a release at seed 2 |
 | Mutants, top | 85% and 70% | 27 of 30 (90%), 14 of 20 with the route run's staging checks; 26 of 30 and 14 of 20 in the whole run T18, before them | 63850bf and 76e162c, bench, coverage, gatesim and mutants alone; cca453f, T18 | closed |
-| DRC, sampled windows | no judged marker | PASS on the sign-off draws of T18 (355 of the top's 1,775 windows) and P10 (36 of the partition's 136); the layouts of T17 and P9 also passed draws at seeds 2 and 3 (top) and 2 to 5 (partition), overlap not counted | cca453f, T18 and P10; T17 and P9 for the further draws | closed |
+| DRC, sampled windows | no judged marker | PASS on the sign-off draws of T18 (355 of the top's 1,775 windows) and P10 (36 of the partition's 136), and on a second draw of T18's layout (seed 2, 355 windows); the layouts of T17 and P9 also passed draws at seeds 2 and 3 (top) and 2 to 5 (partition), overlap not counted | cca453f, T18 and P10; the drc check alone at seed 2 on T18's layout; T17 and P9 for the further draws | closed |
 | Router markers, top | 0 | 0, routing check 5 of 5 (1 in T16, at a jog of the clock trunk net trunk_column2_1) | cca453f, T18 | closed |
 | Partition utilization at start | 58% | 58% of the core before taps, 62.9% placed | P5 | closed |
 
