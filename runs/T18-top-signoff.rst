@@ -147,8 +147,12 @@ first-word latency     12 cycles                        13 cycles
 four-state reset       every output known               none unknown
 =====================  ===============================  ===========
 
-The SLVT share of the top rose from 7.2% in T17 to 13.1%. The cause was
-not traced. Against T17, core insertion at SS fell from 555.7 to 542.2 ps and skew
+The SLVT share of the top rose from 7.2% in T17 to 13.1%. In T18's
+routed top, 9,456 of the 15,766 SLVT cells are buffers, of which 4,527
+are the SerDes port buffers, in SLVT from global placement on, and 2,647
+come from the timing repair during placement (10.0% SLVT after global
+placement, 10.8% after detailed placement). T17's layout was not kept, so
+the rise was not traced to its cells. Against T17, core insertion at SS fell from 555.7 to 542.2 ps and skew
 from 76.1 to 58.0 ps. The boundary skew at SS rose from 17.7 to 19.1 ps,
 within its limit by 0.9 ps. The flat setup margin at SS rose from +37.3
 to +55.9 ps. The sign-off's own timing puts the worst setup path at SS in
