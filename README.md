@@ -53,7 +53,7 @@ involve the SRAMs are estimates.
 | rx and tx skew | <= 80 ps | 14.0 ps at SS (project check) | cca453f, check_clock_tree on T18 | closed |
 | Gray pointer bit to first synchronizer | <= 1.0 ns | 169.7 ps, 10 buses | cca453f, check_gray on P10 | closed |
 | Gray bus spread | <= 250 ps | 26.7 ps | cca453f, check_gray on P10 | closed |
-| SLVT share | <= 35% | 1.8% partition, 13.1% top (final netlists; 7.2% top in T17; in T18, 4,527 SLVT cells are SerDes port buffers) | cca453f, check_slvt on P10 and T18 | closed |
+| SLVT share | <= 35% | 1.8% partition, 13.1% top (final netlists; 7.2% top in T17; in T18, 4,336 SLVT cells are SerDes port buffers) | cca453f, check_slvt on P10 and T18 | closed |
 | Static IR drop, partition | <= 1.0% | 0.20% VDD, 0.19% VSS | cca453f, P10 | closed |
 | Static IR drop, top and sum | <= 2.0%, <= 3% | 1.72% VDD, 1.81% VSS; with the partition's 0.20%, 2.02% in all (check_ir_sum) | cca453f, T18 and P10 | closed |
 | Partition cells | <= 50,000 (75,000 synthesized) | 33,802 | cca453f, P10 | closed |
