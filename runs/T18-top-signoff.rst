@@ -150,7 +150,8 @@ four-state reset       every output known               none unknown
 The SLVT share of the top rose from 7.2% in T17 to 13.1%. In T18's
 routed top, 9,456 of the 15,766 SLVT cells are buffers. Of these, 4,336
 are SerDes port buffers (4,527 in SLVT after global placement), 3,604
-come from timing repair and 769 belong to the clock trees. The share is
+come from timing repair, 559 from slew, length and fanout repair, and 957
+belong to the clock trees. The share is
 10.0% after global placement and 10.8% after detailed placement. T17's layout was not kept, so
 the rise was not traced to its cells. Against T17, core insertion at SS fell from 555.7 to 542.2 ps and skew
 from 76.1 to 58.0 ps. The boundary skew at SS rose from 17.7 to 19.1 ps,
