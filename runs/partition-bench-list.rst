@@ -57,3 +57,22 @@ machine.
 
 All 18 runs of ``make sim`` pass in the four-state simulator at commit
 76e162c, the bench of this list included.
+
+3. Sign-off
+===========
+
+The whole sign-off run P11 of the partition at commit c1346f0, on the
+layout of P10, printed SIGNOFF PASS with 27 checks. Its figures equal
+those of P10 and of ``runs/signoff.csv``, which the record check now
+compares (18 of 18):
+
+::
+
+   SIGNOFF PASS swc_port: 27 passed; not applicable: frozen, macros,
+                antenna, rebuilt, levels, goals, faults
+   PASS  bench      20 of 20; the runs took 44 s in all, beside CI
+   PASS  coverage   98.0% lines and 96.2% branches by the own bench alone
+   PASS  mutants    86.7% and 100% by the own bench alone
+   PASS  record     18 of 18 items passed
+   setup +160.3 ps (func, SS), hold +4.6 ps (FF), IR 0.20% VDD and
+   0.19% VSS, 33,802 cells, 10.682 mW

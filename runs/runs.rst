@@ -288,6 +288,16 @@ plan is kept beside this table.
      - 0 after routing
      - 0
      - 7,241.8
+   * - P11
+     - swc_port
+     - bench list with test=link and test=lost at output 7 (158a2ff), bench waits (76e162c); run at c1346f0, layout as P10
+     - sign-off
+     - +140.7 (sign-off +160.3)
+     - 0
+     - +4.9 (sign-off +4.6)
+     - 0 after routing
+     - 0
+     - 7,241.8
    * - T18
      - swc_top
      - highest staging fill compared as a tree (fbd62f2), SerDes port buffers held (2862bca); run at cca453f

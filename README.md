@@ -10,7 +10,7 @@ core clock in per-lane elastic buffers, are stored as 64-byte cells striped
 over eight banks and leave on eight transmit clocks.
 
 **The design is not signed off.** The partition `swc_port` gives SIGNOFF
-PASS in both modes (run P10). The top `swc_top` reaches GDS and a complete
+PASS in both modes (run P11, on the current bench and configuration). The top `swc_top` reaches GDS and a complete
 sign-off report in both modes (run T18, on the RTL with the staging-fill
 tree): SIGNOFF OPEN, with 27 checks passing and two open, its cell ceiling
 and the line-rate goal. Both stand in `signoff/pending` with their causes,
@@ -39,10 +39,10 @@ involve the SRAMs are estimates.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF PASS, 26 checks | cca453f, P10 whole run | closed |
+| Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF PASS, 27 checks (26 in P10, where the record check had nothing to compare) | c1346f0, P11 whole run; cca453f, P10 | closed |
 | Sign-off, top, func and scan | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; size (88,875 cells) and goals (line rate) open | cca453f, T18 whole run | open |
-| Core clock period, partition setup at SS | 1.25 ns | +160.3 ps slack | cca453f, P10 | closed |
-| Hold at FF, partition | >= 0 | +4.6 ps | cca453f, P10 | closed |
+| Core clock period, partition setup at SS | 1.25 ns | +160.3 ps slack | c1346f0, P11 (as P10) | closed |
+| Hold at FF, partition | >= 0 | +4.6 ps | c1346f0, P11 (as P10) | closed |
 | Core clock period, top, both modes | 1.25 ns | setup +55.8 ps func, +452.0 ps scan at SS; hold +11.2 ps at FF; slack check 36 of 36 | cca453f, T18 | closed |
 | Flat timing across both levels, func and scan at SS and FF | >= 0 | func SS setup +55.9, hold +27.0; func FF hold +4.6; scan SS setup +306.4, hold +27.0; scan FF hold +7.2 (ps) | cca453f, check_flat_timing on T18 | closed |
 | Core insertion, corner pin to every flop and SRAM | <= 600 ps | 542.2 ps at SS, 436.8 ps at TT, 381.0 ps at FF (project check) | cca453f, check_clock_tree on T18 | closed |
@@ -54,9 +54,9 @@ involve the SRAMs are estimates.
 | Gray pointer bit to first synchronizer | <= 1.0 ns | 169.7 ps, 10 buses | cca453f, check_gray on P10 | closed |
 | Gray bus spread | <= 250 ps | 26.7 ps | cca453f, check_gray on P10 | closed |
 | SLVT share | <= 35% | 1.8% partition, 13.1% top (final netlists; 7.2% top in T17; in T18, 4,336 SLVT cells are SerDes port buffers) | cca453f, check_slvt on P10 and T18 | closed |
-| Static IR drop, partition | <= 1.0% | 0.20% VDD, 0.19% VSS | cca453f, P10 | closed |
+| Static IR drop, partition | <= 1.0% | 0.20% VDD, 0.19% VSS | cca453f, P10; c1346f0, P11 | closed |
 | Static IR drop, top and sum | <= 2.0%, <= 3% | 1.72% VDD, 1.81% VSS; with the partition's 0.20%, 2.02% in all (check_ir_sum) | cca453f, T18 and P10 | closed |
-| Partition cells | <= 50,000 (75,000 synthesized) | 33,802 | cca453f, P10 | closed |
+| Partition cells | <= 50,000 (75,000 synthesized) | 33,802 | c1346f0, P11 (as P10) | closed |
 | Top cells of its own | <= 32,000 (48,000 synthesized) | 88,875 (88,616 in T17); flip-flops and their output inverters alone take 34,628 (`runs/T18-top-size.rst`) | cca453f, T18 | missed |
 | Line rate, workload | >= 99% | 88.2% (84.4% in T14, before the 20-word egress buffer) | cca453f, T18 bench | missed |
 | First-word latency | <= 13 cycles | 12 (project check), 11 (unit bench) | cca453f, check_latency | closed |
@@ -64,7 +64,7 @@ involve the SRAMs are estimates.
 | Scan shift through every chain, partition | every chain | 13 chains, 11,456 flops | cca453f, check_scan_shift on P10 | closed |
 | Scan shift, top | every chain | 113 chains, 112,472 flops, with the partitions as chain models of their own checked chains | cca453f, check_scan_shift on T18 | closed |
 | No unknown control output after reset | none | none over 400 cycles | cca453f, check_x_reset | closed |
-| Mutants, partition | 85% and 70% | 26 of 30 (86.7%), 20 of 20; survivors 1, 9, 21 and 30. At a second draw (seed 2), 26 of 30 and 18 of 20, of which the design's own bench alone catches 83.3% and 90% (76.7% and 80% before 158a2ff) | cca453f, P10; 158a2ff, design, bench, coverage, gatesim and mutants alone, and mutants alone at seed 2 | closed for both draws with the extra bench; open for a release at seed 2 |
+| Mutants, partition | 85% and 70% | 26 of 30 (86.7%), 20 of 20; survivors 1, 9, 21 and 30. At a second draw (seed 2), 26 of 30 and 18 of 20, of which the design's own bench alone catches 83.3% and 90% (76.7% and 80% before 158a2ff) | c1346f0, P11 (as P10 at cca453f); 158a2ff, mutants alone at seed 2 | closed for both draws with the extra bench; open for a release at seed 2 |
 | Mutants, top | 85% and 70% | 27 of 30 (90%), 14 of 20 with the route run's staging checks; 26 of 30 and 14 of 20 in the whole run T18, before them | 63850bf and 76e162c, bench, coverage, gatesim and mutants alone; cca453f, T18 | closed |
 | DRC, sampled windows | no judged marker | PASS on the sign-off draws of T18 (355 of the top's 1,775 windows) and P10 (36 of the partition's 136), and on a second draw of T18's layout (seed 2, 355 windows); the layouts of T17 and P9 also passed draws at seeds 2 and 3 (top) and 2 to 5 (partition), overlap not counted | cca453f, T18 and P10; the drc check alone at seed 2 on T18's layout; T17 and P9 for the further draws | closed |
 | Router markers, top | 0 | 0, routing check 5 of 5 (1 in T16, at a jog of the clock trunk net trunk_column2_1) | cca453f, T18 | closed |
@@ -134,8 +134,9 @@ checks on both levels, the partition's flow through global placement with
 its floorplan and scan rules, the equivalence of that placed netlist, the
 early checks of both levels and the fault cases of the project's checks.
 With coverage and mutants, `.ci/run` passed from a clean clone with an
-empty home folder in 30 minutes 29 seconds at commit ae4e023, on 15 cores
-shared with other runs, of which the top's mutants took 30 minutes.
+empty home folder in 30 minutes 29 seconds at commit ae4e023 and in 41
+minutes 56 seconds at commit c1346f0, on 15 cores shared with other runs
+(a whole sign-off of the partition in the second case).
 
 The project needs the sign-off command `signoff`, which judges each level
 against `signoff/NAME.toml` and the specification's locked limits in
