@@ -90,7 +90,7 @@ and are not yet answered by a test or a change.
 
 | Area | Weakness |
 |---|---|
-| CI time | With coverage and mutants of both levels, CI took 30 and 42 minutes at its last two runs on this machine, against the 20 minutes it aims at. The top's mutants alone take 24 to 30 minutes. |
+| CI time | With coverage and mutants of both levels, CI took 30 and 42 minutes at its last two runs on this machine, against the 20 minutes it aims at. The top's mutants check alone took 24 to 51 minutes in the runs recorded here, depending on the load. |
 | Bench, route table | A full write and read of all 2,048 route entries does not fit the bench's time budget, so only 8 entries of each port are written. Every entry is looked up, but an address-bit alias is caught only for entry 8n+2. |
 | Bench, transmit lanes | The link partner reads an unknown bit on a transmit lane as 0, so an X at an output shows as a CRC or header error, not as an X. |
 | Bench, ppm run | It accepts packet-not-accepted answers once the staging FIFO rose above its retry threshold (two at the default seed, cause not proved). |
