@@ -10,8 +10,8 @@ core clock in per-lane elastic buffers, are stored as 64-byte cells striped
 over eight banks and leave on eight transmit clocks.
 
 **The design is not signed off.** The partition `swc_port` gives SIGNOFF
-PASS in both modes (run P11, on the current bench and configuration). The top `swc_top` reaches GDS and a complete
-sign-off report in both modes (run T18, on the RTL with the staging-fill
+PASS in both modes (run P11, on the current bench and configuration). The
+top `swc_top` reaches GDS and a complete sign-off report in both modes (run T18, on the RTL with the staging-fill
 tree): SIGNOFF OPEN, with 27 checks passing and two open, its cell ceiling
 and the line-rate goal. Both stand in `signoff/pending` with their causes,
 and neither can be closed without a reviewed change of the architecture.
@@ -76,8 +76,10 @@ checkout. The partition's layout is the same as P9's. Commit 63850bf adds
 the route run's staging checks, and commit 76e162c changes how the bench
 waits for quiet link partners and where its resets fall
 (`runs/bench-waits.rst`). They change only the bench and, in 63850bf, the
-interface document, and the bench, coverage, gatesim and mutant checks of both
-levels gave the same figures after them. Later commits change CI, the
+interface document, and the bench, coverage, gatesim and mutant checks of
+both levels gave the same figures after them. Commit 158a2ff changes the
+partition's bench list (`runs/partition-bench-list.rst`), and run P11
+signed off the partition again on it. Later commits change CI, the
 hand-off target and the records. At commit e874e58 a clean checkout built
 both levels and `make views` again, with DEFs and partition Liberty files
 equal to those of runs P10 and T18. The RTL changes since the freeze are
