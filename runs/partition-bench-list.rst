@@ -76,3 +76,8 @@ compares (18 of 18):
    PASS  record     18 of 18 items passed
    setup +160.3 ps (func, SS), hold +4.6 ps (FF), IR 0.20% VDD and
    0.19% VSS, 33,802 cells, 10.682 mW
+
+The partition was then run once more at the release bars (``--release``)
+at commit 0687ca2, which judge the design's own bench alone and allow
+nothing open. It printed SIGNOFF PASS with the same 27 checks, mutants at
+26 of 30 and 20 of 20.

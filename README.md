@@ -39,7 +39,7 @@ involve the SRAMs are estimates.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF PASS, 27 checks (26 in P10, where the record check had nothing to compare) | c1346f0, P11 whole run; cca453f, P10 | closed |
+| Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF PASS, 27 checks (26 in P10, where the record check had nothing to compare), also at the release bars | c1346f0, P11 whole run; 0687ca2, release run; cca453f, P10 | closed |
 | Sign-off, top, func and scan | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; size (88,875 cells) and goals (line rate) open | cca453f, T18 whole run | open |
 | Core clock period, partition setup at SS | 1.25 ns | +160.3 ps slack | c1346f0, P11 (as P10) | closed |
 | Hold at FF, partition | >= 0 | +4.6 ps | c1346f0, P11 (as P10) | closed |
