@@ -4,7 +4,8 @@
 
 kind = "block"
 kit = "asap7"
-cells = 50000                  # ceiling: twice the planned 25,000 cells
+cells = 50000                  # ceiling: twice the first estimate of 25,000 cells; 34,000 are planned
+                               # after the first synthesis at EB_DEPTH 6
 
 [limits]
 ir_drop_pct = 1.0              # the partition's share of the 3% static drop; the top holds 2.0
@@ -61,3 +62,9 @@ name = ["*rx_clk*", "*tx_clk*"]
 modes = ["scan"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.150]
+
+# Outline fixed at RTL freeze: 168.480 x 70.200 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 11828

@@ -5,7 +5,8 @@
 
 kind = "block"
 kit = "asap7"
-cells = 32000                  # ceiling: twice the planned 16,000 cells of the top's own logic
+cells = 150000                 # ceiling: twice the 75,000 cells planned for the top's own logic
+                               # after the first synthesis (the first estimate was 16,000)
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% static drop; each partition holds 1.0
@@ -89,3 +90,9 @@ uncertainty_ns = [0.010, 0.300]
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 99.0
+
+# Outline fixed at RTL freeze: 707.184 x 244.080 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 172610
