@@ -101,16 +101,28 @@ ing_prio            out  2      priority, 3 highest (valid with sop)
 ing_restart         out  1      first packet after a link recovery (sop)
 ing_len             out  6      packet length in words (valid with eop)
 ing_bad             out  1      CRC error, stomp or abort (valid with eop)
-ing_credit          in   1      one staging FIFO word freed in the top
+ing_credit          in   1      one skid word freed in the top
 ==================  ===  =====  ==========================================
 
-The partition starts with ``ING_CREDITS`` credits (``swc_pkg``), spends one
-per word and regains one per ``ing_credit`` cycle. It cannot stall its
-lanes: a packet that finds no credit mid-packet is ended at once with
-``ing_eop`` and ``ing_bad`` on its next word slot that has a credit, the
-rest of it is discarded, and it is answered with packet-not-accepted.
-A packet that finds no credit at its first word is not sent to the top and
-is answered with packet-retry.
+The partition starts with ``ING_CREDITS`` = 16 credits (``swc_pkg``),
+spends one per word and regains one per ``ing_credit`` cycle. The top
+raises ``ing_credit`` for one cycle for each word of the port that leaves
+its skid into a bank, and for each word that it discards at the skid's
+entry (every word of a packet whose admission result is "retried" or
+"dropped", and any word beyond the packet's reservation, section 7.2).
+The skid holds 16 words, so it never overflows. A credit returns to the
+partition at most 20 cycles after the partition spent it when the
+buffer's waits are those of section 7.1, and the lanes deliver at most
+16 words in 20 cycles, so those waits never leave the partition without
+a credit: a word that waits for its bank slot or its cell delays the
+packet and never ends it.
+
+If the partition finds no credit anyway, it cannot stall its lanes. A
+packet that finds no credit mid-packet is ended at once with ``ing_eop``
+and ``ing_bad`` on its next word slot that has a credit, the rest of it is
+discarded, and it is answered with packet-not-accepted. A packet that
+finds no credit at its first word is not sent to the top and is answered
+with packet-retry.
 
 Admission result, top to partition:
 
@@ -122,7 +134,11 @@ adm_code            in   2      0 accepted, 1 retried, 2 dropped
 ==================  ===  =====  ==========================================
 
 Exactly one result is returned for every packet sent on ``ing_``, in
-order, at most 8 cycles after its ``ing_sop`` leaves the partition.
+order. The partition's ``adm_`` pin register captures it at most 6 cycles
+after the partition's ``ing_`` pin register captured the packet's
+``ing_sop`` (``adm_valid`` is on the pins at most 5 cycles after
+``ing_sop`` was), whatever the number of first words that reach the top
+in one cycle, since the top decides all of them in the same cycle.
 "Dropped" is returned for packets the top discards because an earlier
 packet of the port was retried (section 7.3); the partition sends no
 acknowledgment for those.
@@ -299,10 +315,31 @@ Word 0      Field
 ==========  ========================================================
 [63:58]     ackID
 [57:56]     prio, 3 highest
-[55:50]     reserved (transport and type fields, not interpreted)
+[55:54]     tt, transport type (not interpreted)
+[53:50]     ftype, format type
 [49:42]     destination ID
-[41:0]      not interpreted
+[41:23]     not interpreted
+[22:17]     SIZE, the packet's length in words, when ftype is 5
+[16:0]      not interpreted
 ==========  ========================================================
+
+A packet's header bounds its length when ftype is 5 and SIZE is 1 to 35:
+its bound is SIZE words and ceil(SIZE / 8) cells. Any other packet,
+including one of ftype 5 with SIZE 0 or above 35, is bounded only by the
+35-word (276-byte) limit and 5 cells. The bound in cells is therefore:
+
+==========================================  ==================
+Header                                      Bound in cells
+==========================================  ==================
+ftype 5, SIZE 1 to 8                        1
+ftype 5, SIZE 9 to 16                       2
+ftype 5, SIZE 17 to 24                      3
+ftype 5, SIZE 25 to 32                      4
+ftype 5, SIZE 33 to 35                      5
+any other                                   5
+==========================================  ==================
+
+A packet may be shorter than its bound.
 
 The last word's bits [15:0] hold CRC-16 (x^16+x^12+x^5+1, initial value
 all ones) of all earlier bits of the packet, MSB first, with the ackID
@@ -310,8 +347,13 @@ bits taken as 0. Computed over the whole packet, CRC field included and
 ackID as 0, it leaves a remainder of 0. Because the ackID is outside the
 CRC, an egress rewrites it without touching the CRC.
 
-A packet of more than 35 words is ended by the ingress at word 36 as an
-error (``ing_bad``) and answered with packet-not-accepted.
+A packet that passes the length its header allowed is ended by the
+ingress as soon as its next word arrives: the ingress sends the allowed
+words, the last of them with ``ing_eop`` and ``ing_bad``, discards the
+rest and answers the packet with packet-not-accepted. The allowed length
+is SIZE words for a bounded packet and 35 words otherwise, so a packet of
+ftype 5 and SIZE 9 is ended at its tenth word, and any packet at its
+36th.
 
 5.4 Acknowledgment and retry
 ----------------------------
@@ -326,8 +368,9 @@ Receive side (ingress):
 2. Admission "retried", or no credit at the first word: packet-retry(ackID);
    the receiver enters input-retry-stopped and discards every packet until
    it receives restart-from-retry.
-3. A CRC error, an unexpected ackID, an over-long packet, a packet ended
-   by stomp, or a credit stall mid-packet: packet-not-accepted(ackID); the
+3. A CRC error, an unexpected ackID, a packet longer than its header
+   allowed (section 5.3), a packet ended by stomp, or no credit
+   mid-packet (section 3.2): packet-not-accepted(ackID); the
    receiver enters input-error-stopped and discards every packet until it
    receives link-request, which it answers with link-response(expected
    ackID).
@@ -386,17 +429,21 @@ Address    Name         Acc.  Function
 16'h0014   WM1          RW    priority 1 (reset 10)
 16'h0018   WM2          RW    priority 2 (reset 5)
 16'h001C   WM3          RW    priority 3 (reset 0)
-16'h0020   STAGE_RETRY  RW    staging FIFO retry threshold (reset 8)
+16'h0020   SKID_RETRY   RW    skid retry threshold, words, bits [5:0]
+                              (reset 12)
 16'h0030   FREE         RO    free cells, not reserved
-16'h0034   STAGE_MAX    RO    highest fill, in words, of any port's
-                              staging FIFO since the last core reset
+16'h0034   SKID_MAX     RO    highest fill, in words, of any port's
+                              skid since the last core reset
 16'h0100+  OUT_CAP      RW    cap of output o at priority p, at
                               16'h0100 + 16 o + 4 p (reset 96 + 10 p)
 =========  ===========  ====  ============================================
 
-Every word that a port sends to the top is written into its staging FIFO
-and held there for one cycle at least, so STAGE_MAX reads 1 or more once
-any port has sent a packet.
+Every word of an accepted packet is written into its port's skid and held
+there for one cycle at least, so SKID_MAX reads 1 or more once any packet
+has been accepted. The fill of a skid is the number of words it holds at
+the end of a cycle. SKID_MAX reads 11 at most while the only waits are
+those of section 7.1, because slot and allocation waits alone fill a skid
+to 11 words.
 
 6.2 Port registers
 ------------------
@@ -462,14 +509,49 @@ the core reset began is never carried out after the reset. While
 Word w of cell c is in bank (c + w) mod 8, row c. A packet of L words takes
 ceil(L / 8) cells, chained in the link RAM.
 
+Let t count core cycles from the end of the core reset. Port n writes
+bank (t + n) mod 8 in cycle t, its slot, so the words of one cell are
+written in consecutive cycles of one port. Each port's words wait for
+their slot in its skid of 16 words. A word that reaches the skid later
+than the cycle after the word before it in its cell misses its slot and
+is written eight cycles after the slot it missed, and the words behind it
+follow it back to back. A cell's first word may be written in any slot:
+its cell is taken from the free cells c with c mod 8 equal to the bank of
+that slot.
+
+Up to two cells are allocated per cycle. When more than two ports want a
+cell for cycle t, or the free cells of a port's slot bank run out, the
+ports are ranked from port (t mod 8) upward and the first two whose slot
+bank has a free cell get one. Every other port's cell starts in the next
+slot that can serve it, ranked again for that cycle. Eight first words
+that meet in one cycle are thus all written within four cycles, the last
+three cycles late.
+
+Writes never meet on a bank. Reads meet on a bank when two outputs want
+it in one cycle: the output whose slot it is, output (b - t) mod 8 for
+bank b, wins, and otherwise the order from that output upward decides.
+
 7.2 Admission
 -------------
 
-At a packet's first word the top accepts a packet of priority p only if the
-free cells, less those reserved, exceed WM<p> plus 5; the port's staging
-FIFO holds fewer words than STAGE_RETRY; and output o holds, queued and
-reserved, fewer cells than OUT_CAP(o, p). It reserves 5 cells at
-acceptance and releases the unused ones at the packet's end.
+At a packet's first word the top accepts a packet of priority p from
+port n to output o, with bound B cells (section 5.3), only if all three
+tests pass:
+
+1. the free cells, less those reserved, exceed WM<p> plus B plus the
+   bounds of the first words of ports below n in the same cycle;
+2. port n's skid holds fewer words than SKID_RETRY;
+3. output o holds, queued and reserved, fewer cells than OUT_CAP(o, p)
+   less the bounds of the first words of ports below n to output o in
+   the same cycle.
+
+First words that reach the top in the same cycle are decided together in
+that cycle, so the order between them is by port number as above. The
+top reserves B cells at acceptance, never allocates a cell beyond them,
+and releases the unused ones at the packet's end. A word that would need
+a cell beyond the reservation is discarded (its credit returned) and the
+packet ends as bad: it is marked bad in its descriptor, and its egress
+drops it or ends it with stomp.
 
 7.3 Drop after retry
 --------------------

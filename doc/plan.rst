@@ -14,8 +14,8 @@ The switch core connects eight x4 Serial RapidIO ports through a shared
 packet buffer of 256 cells of 64 bytes (16 KB). It is built in ASAP7 at an
 800 MHz core clock. Each port is one partition (``swc_port``), hardened once
 and placed eight times. The top level (``swc_top``) holds the eighteen SRAM
-macros, the write and read crossbars, the bank scheduler, the staging FIFOs,
-the queue manager and the APB3 registers. SerDes and PLL are outside the
+macros, the write and read crossbars, the bank scheduler, one skid per
+port, the queue manager and the APB3 registers. SerDes and PLL are outside the
 block.
 
 A packet arrives on four lanes of 67-bit blocks. Each lane's blocks are
@@ -76,15 +76,161 @@ wrapper with one write and one read per cycle. Cell links and descriptors
 use one ``fakeregfile_64x64`` each, as 256 slots of 16 bits written with
 the bit mask. Read data is registered beside each macro.
 
-3.2 Scheduling
+3.2 Write slots
+---------------
+
+Let t count core cycles from the end of the core reset, and let a word be
+written in cycle t when it enters the crossbar register at the end of
+cycle t (the macro is written in cycle t + 1). Port p writes bank
+(t + p) mod 8 in cycle t. In every cycle the eight ports hold eight
+different banks, so writes never conflict, the bank scheduler takes no
+write requests, and the write crossbar is a fixed rotation: in cycle t
+bank b takes the word of port (b - t) mod 8.
+
+Word w of cell c is in bank (c + w) mod 8 (section 3.1), so the words of
+one cell are written in consecutive cycles, and a cell starts in the slot
+whose bank is c mod 8. A word that reaches its skid one or more cycles
+after the word before it in the same cell misses its slot. It waits for
+the port's next turn at that bank, eight cycles after the slot it missed,
+and the words behind it are then written back to back from the skid. The
+first word of a packet, and the first word of each later cell, starts in
+any slot (section 3.4), so it never waits for a slot, only for its
+allocation.
+
+3.3 Skids
+---------
+
+Each port has one skid in the top, beside the bank row between the port's
+transport register and the crossbar: a FIFO of 16 words
+(``SKID_WORDS``) with one read port, which replaces the staging FIFO. Each
+word of an accepted packet is written into it at the end of the cycle in
+which it stands in the transport register, and leaves it in the port's
+slot, one cycle later at the earliest. Every word therefore spends one
+cycle in the skid at least. The words of a packet that admission retries
+or drops, and any word beyond a packet's reservation (section 3.6), are
+not written into the skid.
+
+The figures that size the skid are listed below. The column cadence is
+the lanes' delivery: four words in at most four consecutive cycles, one
+column every 5.2 cycles on average, and at least one cycle without a word
+between two columns.
+
+==============================================  =====  ===================
+Quantity                                        Value  Basis
+==============================================  =====  ===================
+delay of a word in the skid, on time            1      one skid cycle
+delay of a word that misses its slot            8      next turn at its
+                                                       bank
+wait of a first word when eight first words     3      two allocations per
+meet in one cycle                                      cycle (section 3.4)
+longest delay of a word in the skid             11     8 + 3, a first word
+                                                       behind a missed one
+highest fill from slot and allocation waits     11     8 words by one slot
+                                                       wait, 3 more during
+                                                       an allocation wait
+cycles a credit is away from the partition      9 + d  d = delay in the
+                                                       skid, chain below
+longest time a credit is away                   20     9 + 11
+words the lanes deliver in 20 cycles            16     25 ns, at most four
+                                                       columns
+partition credits (``ING_CREDITS``)             16     = words in 20 cycles
+skid depth                                      16     = credits, so the
+                                                       skid cannot overflow
+==============================================  =====  ===================
+
+A credit makes the following round. The partition sends a word in cycle
+S and spends a credit. The word passes the ingress output register (S),
+the partition's pin register (S + 1), the top's boundary register
+(S + 2) and transport register (S + 3), and is written into the skid
+(S + 4). It leaves the skid at the end of cycle S + 4 + d, and the top
+returns its credit through the credit register, the credit's transport
+and boundary registers and the partition's pin register to the
+partition's credit count, which the partition can spend from cycle
+S + 9 + d + 1. A credit is therefore away 9 + d cycles, 10 for a word on
+time and 20 at the longest delay. In 20 cycles (25 ns, less than four
+lane cycles of 6.497 ns) the lanes deliver at most four columns, 16
+words. With 16 credits, slot waits and allocation waits alone never leave
+the partition without a credit: a slot wait delays a packet's words in
+the skid, and it never stalls the ingress or ends a packet.
+
+Credits can still run out if a skid stalls longer than 11 cycles, which
+happens only when free-map groups run empty or allocations fall behind
+for many cycles. The partition cannot stall its lanes, so it then ends the
+packet as bad at once and answers it with packet-not-accepted, or answers
+packet-retry when no credit is left at the first word (interface
+section 3.2). Admission keeps this rare: it retries a first word when the
+port's skid holds ``SKID_RETRY`` words or more, 12 at reset, one above
+the highest fill that slot and allocation waits alone give (11), so those
+waits alone never cause a retry. A skid reaches 12 words only when
+allocations fall behind, as with packets shorter than 6 words on all
+ports (review finding R2). ``SKID_MAX`` reports the highest fill of any
+skid since the core reset.
+
+3.4 Allocation
 --------------
 
-The bank scheduler holds eight write and eight read requests. A port that
-is granted bank b requests bank b + 1 in the next cycle, so ports fall into
-a rotation and the request to grant to next-request loop stays in one cycle
-inside the top. Ports still meet in the middle of a cell, because the lanes
-deliver four words every 5.2 cycles. The staging FIFOs and the egress start
-threshold of 4 words absorb those waits.
+The free map holds 256 bits in eight groups by c mod 8, and takes back up
+to eight returned cells per cycle. A cell is allocated from the group
+whose first bank is the port's slot in the cycle in which the cell's first
+word is written: group (t + p) mod 8 for port p in cycle t. The slot of
+every port in the next cycle is known, so the allocation for cycle t is
+decided in cycle t - 1 and the cell index is registered with it. Up to two
+cells are allocated per cycle. The eight ports' slots lie in eight
+different groups, so two allocations of one cycle never take from one
+group.
+
+When more than two first words want a cell for the same cycle t, or a
+port's group is empty, the ports are ranked from port (t mod 8) upward,
+and the first two ranked ports whose group holds a free cell win. A first
+word that does not win stays at the head of its skid and starts in the
+next slot whose group can serve it, ranked again for that cycle. Eight
+first words that meet in one cycle are therefore all served within four
+cycles when their groups hold free cells, and the last waits three
+cycles. A port's rank falls by one each cycle, so a first word waits at
+most seven cycles for its rank while its groups hold cells.
+
+The free map keeps each group's lowest and highest free cell, one cycle
+behind the map. A group serves its lowest free cell, and in the cycle
+after it served, its highest free cell when that is not the cell just
+taken. A group whose only free cell was just taken counts as empty for
+that cycle.
+
+The link RAM takes one write per cell after a packet's first, at most one
+write per cycle. A non-first cell's link is written after its allocation.
+Each port allocates at most one non-first cell in eight cycles, so the
+eight ports' link writes, served in the order of their allocation, are
+all done within eight cycles of it, before the same port's next hand-off
+(section 3.5). The descriptor RAM holds one write per packet, as before.
+
+3.5 Reads and the reader hand-off
+---------------------------------
+
+Reads keep the bank scheduler. Each output's reader requests one bank per
+cycle. Bank b serves first the reader whose slot it is, output
+(b - t) mod 8, and then the others in rotation order, so a reader in its
+own slot keeps it as it moves one bank per cycle. A reader that follows
+its writer in its own slot keeps a fixed lag behind it, because both move
+one bank per cycle, and a slot wait of the writer moves the writer by
+eight cycles, which leaves the lag unchanged.
+
+A reader that follows a packet still being written takes each next
+cell's index from the writer. When writer p allocates the next cell of its
+packet, it presents a hand-off: the previous cell, the next cell and a
+valid flag, held until its next hand-off or the packet's end. A reader
+that reads cell c of writer p's packet and needs the next cell takes it
+from the hand-off when the flag is set and the previous cell is c.
+Otherwise it has joined the packet after that hand-off, and it reads the
+link RAM at c, where the link is already written, because the writer
+makes its next hand-off only after that link write is done.
+
+The hand-off is presented in the cycle in which the cell's first word is
+written, because the allocation was decided a cycle before, and the
+writer's count of written words, which bounds what a reader may read,
+includes that word no earlier. A reader at its writer's heels therefore
+sees the next cell's index as soon as it sees the cell's first word,
+requests that word in its next slot like any other word of the packet,
+and no cell boundary costs it a cycle. At line rate a packet then carries
+no idle block inside it that the buffer causes (section 3.7).
 
 Each output link is as fast as each input link, so an output loaded at
 its full rate has no spare slot in which to catch up. Every link slot that
@@ -94,101 +240,227 @@ The output reader therefore starts the next packet without waiting for its
 descriptor when the queue manager already holds its successor, and reads
 ahead the descriptor of the packet expected next.
 
+3.6 Reservation and admission
+-----------------------------
+
+Admission reserves what a packet can still need. A packet whose header
+bounds its size (interface specification, section 5.3: format type 5
+with a size of 1 to 35 words) reserves its bound, ceil(size / 8) cells;
+any other packet reserves one maximum packet, 5 cells (35 words,
+276 bytes).
+
+Admission is decided at the first word, in the cycle in which it stands
+in the transport register (section 4), for all first words of that cycle
+together. A packet of priority p from port n, with bound B, is accepted
+only if all three tests pass:
+
+1. the free cells less the reserved cells exceed WM<p> plus B plus the
+   bounds of the first words of ports below n in the same cycle;
+2. port n's skid holds fewer than ``SKID_RETRY`` words;
+3. output o holds, queued and reserved, fewer cells than
+   OUT_CAP(o, p) less the bounds of the first words of ports below n to
+   output o in the same cycle.
+
+The packet's bound is reserved at acceptance. The top never allocates a
+cell beyond it: a word that would open cell B + 1 is discarded at the
+skid's entry, its credit is returned, and the packet ends as bad. At the
+packet's end the cells it did not use are released. The ingress also ends
+a packet as bad as soon as it passes the size its header allowed
+(interface section 5.3), so a faulty partner or a bit error in the type
+or size field cannot take cells that another accepted packet counts on.
+
+The admission result reaches the partition's ``adm_`` pins 6 cycles after
+the first word leaves the partition's ``ing_`` pins, counted below, and
+the eight decisions of one cycle are made together, so the bound holds
+with eight first words in one cycle.
+
+=====  ==============================================================
+Cycle  Step of the admission result
+=====  ==============================================================
+0      first word at the partition's ``ing_`` pin register
+1      top boundary register; bounds and ranks of the cycle's first
+       words computed from the word's type and size fields
+2      transport register; bounds, needs and cap limits registered
+3      decision for every first word of the cycle, result register
+4      result transport register
+5      result boundary register, on the ``adm_`` pins in cycle 6
+=====  ==============================================================
+
+The partition's ingress keeps eight records of packets awaiting their
+answer and eight admission results. A packet takes at least two blocks
+(one word and a delimiter), so at most three packets of a port start
+within the 6 cycles of its result, well inside the eight records.
+
+3.7 Egress start threshold
+--------------------------
+
+The egress starts transmitting a packet when 9 of its words, or all of
+it, are in its buffer. This is the only start threshold.
+
+The threshold covers the variation of a word's delay on its way to the
+egress. The writer adds 7 cycles to a word that misses its slot (a delay
+of 8 in the skid against 1), a reader at its writer's heels keeps a fixed
+lag (section 3.5), a cell's first word may wait 1 cycle when three first
+words meet for one cycle (3 when eight meet), and the output's column
+phase against the input's adds up to 1 cycle. The words that arrive after
+transmission starts must therefore lag the link by at most
+7 + 1 + 1 = 9 cycles. The output link sends one word per block at the
+same rate at which the input delivers them, so transmission that starts
+with 9 words buffered runs dry only if the 8 word steps after the first
+word spanned fewer than 9 cycles at the input. Eight consecutive words
+of a packet cross at least two column boundaries, each with at least one
+cycle without a word, so they span 10 cycles at least and 10.4 on average.
+A threshold of 9 words thus keeps every idle block out of a packet at
+line rate, with one cycle to spare, which also covers a first word that
+waits 2 cycles.
+
 The egress buffer and the top's credits for each output are 20 words. The
 credit loop, from a read grant through seven register stages to the egress
-buffer and back as a credit, takes about 12 cycles and holds about 9 words
-at link rate. The rest covers the start threshold of 4 words and a
-reader's wait of up to 7 cycles for its bank slot when a packet starts, so
-the next packet's first words are buffered when the previous packet ends.
-The limit is the outstanding table of 32 entries. Credits count against it
-as possible new packets, and with about 12 packets outstanding at a 150 ns
-round trip, 24 credits already paused the top and lowered the line rate.
+buffer and back as a credit, takes about 12 cycles and holds about 9.2
+words at line rate (12 x 0.77). With 9 words buffered at the start, 11
+credits remain for the loop, so the reader keeps line rate while the
+first words are sent. The limit is the outstanding table of 32 entries.
+Credits count against it as possible new packets, and more than 20
+credits (24 were tried) already paused the top at a 150 ns round trip and
+lowered the line rate.
 
-3.3 Allocation and admission
-----------------------------
+3.8 Own time of a cell
+----------------------
 
-The free map holds 256 bits in eight groups by c mod 8. Up to two cells are
-allocated per cycle, each from the group whose first bank matches the
-requesting port's place in the rotation. When that group is empty the cell
-is taken from the next group that has one, and the port's next bank request
-moves to the new cell's first bank. Up to eight returned cells are taken
-back per cycle.
+A cell is held from its packet's admission until the admission count sees
+it free again. The cycles of the first cell of a 72-byte packet (9 words)
+at line rate without contention and with no partner delay are listed
+below. Rows marked "measured" were measured in the workload of the first
+full pass at bench seed 1 (partner delay 0, output 3, 103 packets), as the
+mean from the egress's end-of-packet item to the partner's end of packet
+and from there to the acknowledgment at the egress; the others are counted
+from the RTL.
 
-Admission is decided at a packet's first word by the three tests of the
-interface specification (section 7.2): free cells less reserved cells above
-the priority's watermark plus one maximum packet, the port's staging FIFO
-below its retry threshold, and the output's queued and reserved cells below
-its cap for that priority. The cap is held per output and per priority, so
-cells queued at a low priority never close an output to a higher one.
-Five cells are reserved at acceptance and the unused ones are released at
-the packet's end, so an accepted packet never runs out of cells.
+===  ===========================================================  ======  ======
+Row  Stage                                                        Before  After
+===  ===========================================================  ======  ======
+1    admission (cycle 3) to the crossbar register, one skid    1       1
+     cycle
+2    crossbar register to the egress partition's input register   7       7
+     (cycles 5 to 11 of section 4)
+3    egress buffer write                                          1       1
+4    start threshold: 8 more words at 0.77 words per cycle        3.9     10.4
+     (3 more before, at 4 words)
+5    transmission, start symbol to end symbol: 10 blocks          13.0    13.0
+6    end symbol to the partner's end of packet: transmit FIFO     19.5    19.5
+     fill, write pointer synchronizer, lane output register,
+     pins (measured)
+7    partner's acknowledgment on its next delimiter, its lane     34.2    34.2
+     output, receive capture, elastic buffer and its pointer
+     synchronizer, lane align column and block registers,
+     receive link stages A, B and its symbol register (measured)
+8    symbol to retire: target ackID register                      1       1
+9    retire to the egress's ``ret_`` pin register: entry state,   6       4
+     return mask, return pick, return register, ``ret_``
+     register, pin register
+10   top boundary, transport, free map and return sum,            4       4
+     admission count
+     **own time, core cycles**                                    90.6    95.1
+     **own time, ns**                                             113.3   118.9
+===  ===========================================================  ======  ======
 
-3.4 Buffer round trip
----------------------
+Two register stages are removed, both in the egress's return path of the
+partition. Neither is a timing or synchronizer stage:
 
-A cell stays allocated from its first word until the downstream partner
-acknowledges its packet. The worst fill is a 72-byte packet (9 words), which
-takes two cells and arrives every 10 blocks, that is every 16.24 ns at line
-rate. One port then holds 2 / 16.24 = 0.123 cells per ns of holding time.
+* the return mask register: the return pick is registered directly from
+  the entry states (a 3-bit compare per entry and a 32-entry first-set),
+  one stage in place of two;
+* the egress's own ``ret_valid`` and ``ret_cell`` register: the partition's
+  pin register takes the return register's cell directly.
 
-The budget of the plan is listed below. Its own time of a cell in the
-switch (45 ns) counts the path to the egress, the start threshold and the
-transmission.
+No other stage is removed. Rows 6 and 7 hold the transmit FIFO's fill
+mark, which keeps its lanes from running dry (review finding R10), the
+synchronizers, the partner and the receive side's CRC stages, which
+timing needs. The receive link's symbol register also stays: the symbol
+decode feeds the egress's flush and start logic, which reaches the
+transmit FIFO's write in the same cycle. The start threshold of row 4
+rises from 4 to 9 words (section 3.7), so the own time rises from 90.6 to
+95.1 cycles (118.9 ns) after the two removals, about the 94 cycles
+(118 ns) the bench measured in the first full pass. The bench measures it
+again after the revision.
 
-==========================================  =========
-Quantity                                    Value
-==========================================  =========
-cells                                       256
-reserved, one packet per port (8 x 5)       40
-priority-0 watermark (WM0 reset value)      15
-cells per port for priority-0 traffic       25.1
-holding time at 0.123 cells per ns          204 ns
-time of a cell in the switch (plan)         45 ns
-round trip for which line rate holds        159 ns
-==========================================  =========
+3.9 Buffer budget and round trip
+--------------------------------
 
-The bench measured a longer own time. A cell is held about 94 core cycles
-(118 ns) with no delay at the partner: about 13 cycles from admission to
-the egress, 5 to the start of transmission, 18 of transmission and 50 to
-55 from the packet's end to its acknowledgment, which include the transmit
-FIFO, the partner's lanes and the receive crossing. With the 204 ns of
-holding time that the reset watermarks leave, line rate can therefore hold
-only for a partner delay of up to about 85 ns. The workload runs with a
-partner delay of 120 ns (about 150 ns of round trip at the pins). With
-the 20-word egress buffer it reaches 90.3% of line rate there and 95.8%
-with no partner delay (bench seed 1), so the goal of 99% is not met at any
-round trip. At 120 ns the buffer is the limit: in a run at bench seed 2 a
-mean of 53 cells was free but only 31 available, because packets still
-being received held about 23 cells reserved beyond their needs, against
-an admission need of 21 cells at priority 0.
+The cells in use are the allocated and reserved cells, 256 less the free
+cells not reserved. At line rate each packet adds its cells at admission
+and gives them back one own time plus the partner's delay later, so the
+cells in use are the fill rate times the holding time:
 
-Two more losses are known and not yet answered. A write port that idles
-for a cycle or starts a packet leaves its bank slot and waits for banks
-that other ports hold, so its staging FIFO fills, and a first word that
-meets a fill of 8 or more is retried. The switch core's unit bench
-retries 5 to 19 of 1,600 packets so at line rate. A reader close behind
-its writer also waits for the cell link at each cell crossing: a single
-flow from one port to one output carried 17 idle blocks inside 24 packets
-(bench run test=order), all after word 8 or 16. Placing a packet's first
-cell in a free bank slot, and handing a live packet's next cell from the
-writer to the reader, are the changes that these point to. Both alter
-sections 3.2 and 3.3 and need a review of their own.
+   U = f x (T_own + d) + R_u
+
+where f is the fill rate, T_own the own time (section 3.8), d the
+partner's delay of its acknowledgment and R_u the cells reserved beyond
+what packets use. Admission of a priority-0 packet with bound B passes
+while U + B < 256 - WM0, and U moves around its mean by the steps of the
+packets being admitted and returned. The budget is therefore
+
+   256 = WM0 + (B + 1) + M + R_u + f x (T_own + d)
+
+with the terms listed below for the workload's worst fill.
+
+==================================================  ==========  ==========
+Term                                                Value       Basis
+==================================================  ==========  ==========
+cells                                               256
+priority-0 watermark WM0 (reset value)              15
+admission need B + 1, 72-byte packet                3           bound 2
+margin M for the steps of eight ports' counts       5           3 sigma
+unused reservations R_u, exact bounds               0           section 3.6
+fill rate f, 72-byte packets on eight ports         0.985 / ns  2 cells per
+                                                                10 blocks
+own time T_own                                      118.9 ns    section 3.8
+held cells f x (T_own + d)                          233         remainder
+holding time T_own + d                              236.5 ns    233 / 0.985
+partner delay d for line rate                       117.6 ns
+==================================================  ==========  ==========
+
+The workload's packets are 72 and 144 bytes (9 and 18 words) from every
+port to a permutation of outputs. The worst fill is the 72-byte packet,
+80 bytes on the link in 10 blocks, every 16.24 ns per port: 2 cells per
+10 blocks, 0.123 cells per ns per port and 0.985 for eight ports. A
+144-byte packet fills 3 cells per 19 blocks, 0.778 cells per ns for eight
+ports, and holds its cells 14.6 ns longer, which needs fewer cells at any
+partner delay. Each port's count steps by one packet's cells (2) at each
+admission and return, so it lies within one cell of its mean with a
+standard deviation of 0.58 cells, 1.63 cells for eight independent ports,
+and M is three of those, 5 cells.
+
+Line rate therefore holds up to a partner delay of 117.6 ns, about 148 ns
+of round trip at the pins. The workload runs with a partner delay of
+115 ns (``ack_delay_ns``), which leaves 2.5 cells of the budget, keeps
+its packets and prints ``FIGURE line_rate_pct``. It also runs once with a
+partner delay of 120 ns (about 150 ns at the pins), the delay of the
+first full pass, and prints ``FIGURE line_rate_pct_120ns``. At 120 ns the
+held cells are 235.3, 2.3 above the budget, so a small shortfall is
+expected there. Packets whose headers give no bound reserve 3 cells more
+than a 72-byte packet uses until their end, about 22 cells for eight
+ports, which would lower the partner delay for line rate to about 95 ns.
 
 4. First-word latency
 =====================
 
 The first word of a packet must reach the egress partition within 13 core
 cycles of leaving the ingress partition, without contention. The budget is
-listed below. Cycle n ends with the clock edge that captures the step.
+listed below, with every cycle of the skid. Cycle n ends with the clock
+edge that captures the step.
 
 =====  ===================================================================
 Cycle  Step
 =====  ===================================================================
-0      ingress partition output register
+0      ingress partition output register (``ing_`` pin register)
 1      top boundary register beside the partition
 2      transport register at the bank cluster
-3      staging FIFO, write request, tag to the queue manager
-4      write grant, crossbar register, output scheduler sees the packet
+3      admission decision; skid write; allocation for the port's slot of
+       cycle 4; tag to the queue manager
+4      crossbar register in the port's slot, row of the allocated cell;
+       hand-off of the cell; queue linked, output scheduler sees the
+       packet
 5      macro write, read request and grant for word 0
 6      read address presented to the macro
 7      bank read register
@@ -198,9 +470,35 @@ Cycle  Step
 11     egress partition input register
 =====  ===================================================================
 
-This leaves two cycles of margin. The output schedulers are in the top, so a
-new packet never waits for a round trip to the egress partition. Only
-replays are requested by the egress.
+The first word spends one cycle in the skid (cycle 3 to cycle 4), which
+takes the place of the staging FIFO's cycle, and is written in the first
+slot it can take. This leaves two cycles of margin. A first word that
+waits for its allocation, when more than two first words want a cell for
+one cycle, arrives one cycle later per cycle of wait, three at most when
+eight meet. The output schedulers are in the top, so a new packet never
+waits for a round trip to the egress partition. Only replays are
+requested by the egress.
+
+The budget is the same whichever lane the start of the packet arrives in,
+because the ingress holds no word for a later word. The receive link
+passes each word on as soon as the next block shows whether it was the
+last, and the lane changes only when that block comes, before cycle 0,
+and when word 1 reaches the skid, as listed below.
+
+=============  ==========================  =================================
+Word 0's lane  Next block                  Word 1 in the skid
+=============  ==========================  =================================
+0, 1 or 2      next cycle, same column     next cycle, written in the next
+                                           slot
+3              first block of the next     1 or 2 cycles late: misses its
+               column, after the column    slot and is written 8 cycles
+               gap (1 or 2 cycles)         after it, covered by the start
+                                           threshold (section 3.7)
+=============  ==========================  =================================
+
+In every row word 0 leaves the skid in cycle 4, and the packet's
+start-of-packet symbol, one block before word 0 (in the lane before it),
+adds nothing after cycle 0.
 
 5. Sizes
 ========
@@ -237,11 +535,48 @@ entry, so no depth brings the partition to 25,000. It is set to 6, the
 depth nearest the plan, and the receive side absorbs 20 ns of lane skew at
 that depth. Skew tolerance follows the depth, throughput does not.
 
-The top synthesizes to 85,159 cells and 20,368 registers of its own, with
-the partitions as black boxes. The staging FIFOs alone take 25,893 cells
-(8 ports of 16 words with two read ports), against 4,000 in the plan.
+The partition's planned size is 34,000 cells, with a ceiling of 50,000,
+after its first synthesis at ``EB_DEPTH`` 6 (33,802 cells in the run the
+limits record). The revision adds no storage to the partition: the words
+that wait for a slot wait in the top's skids, so the partition's outline
+stays as frozen.
 
-5.2 Outline
+5.2 Top
+-------
+
+The top synthesized to 88,875 cells of its own in run T18, with the
+partitions as black boxes. The staging FIFOs (8 ports of 16 words with
+two read ports) took 26,663 of them. After the revision the top is
+planned at 75,000 cells, with a ceiling of 150,000: about 62,000 without
+the staging FIFOs and about 13,000 for the eight skids of 16 words with
+one read port.
+
+Both levels stand above the requirements' estimates (25,000 and 16,000
+cells) for two reasons. ASAP7's flip-flops have only an inverted output,
+so a register read in its true form needs an inverter: 13,804 of the
+top's 17,491 inverters stand at flip-flop outputs (``runs/T18-top-size.rst``).
+The egress also keeps 32 outstanding packets with their cell lists. No
+logic is added or removed to meet a size.
+
+The counts by unit after the revision are listed below. They are filled
+in from the first synthesis after the revision; "pending" marks each
+figure still to come.
+
+==================================  =======  =========
+Unit                                Cells    Registers
+==================================  =======  =========
+skids (8)                           pending  pending
+write slots and crossbar            pending  pending
+read crossbar and bank scheduler    pending  pending
+free map and allocation             pending  pending
+admission                           pending  pending
+queue manager and readers           pending  pending
+boundary and transport registers    pending  pending
+APB registers                       pending  pending
+whole top                           pending  pending
+==================================  =======  =========
+
+5.3 Outline
 -----------
 
 The partition's cell area is 5,681 um2 after synthesis and 6,558 um2
@@ -275,7 +610,7 @@ In the center strip the APB block sits at the left end, with its pins on
 the left short edge. The 16 data macros form one row at mid-height, one
 bank to a pair. The two macros of a pair are mirrored so that their
 left-edge M4 pins face a shared channel holding the bank's registers. The
-bank row is centered in x, with the scheduler, the staging FIFOs, the
+bank row is centered in x, with the scheduler, the skids, the
 transport registers and the crossbars beside it. The link and descriptor
 macros and the queue manager sit next to the bank row. Each port's boundary
 registers sit opposite its partition's inner-edge pins. Macros keep R0 or
