@@ -530,6 +530,8 @@ three cycles late.
 Writes never meet on a bank. Reads meet on a bank when two outputs want
 it in one cycle: the output whose slot it is, output (b - t) mod 8 for
 bank b, wins, and otherwise the order from that output upward decides.
+Link RAM and descriptor RAM writes that meet in one cycle are served in
+an order that the design is free to choose; no port sees it.
 
 7.2 Admission
 -------------
@@ -588,7 +590,8 @@ rx_rst_n<l>               lane l's elastic buffer is emptied as one unit
 tx_rst_n                  the transmit FIFO of the port is emptied as one
                           unit; the core side holds until it is ready
 core_rst_n                all core state clears, every cell is free, all
-                          FIFOs toward the core are emptied, links come up
+                          FIFOs toward the core and the skids are
+                          emptied, the slot count t restarts, links come up
                           again after the FIFOs refill; APB accesses to
                           core registers end with PSLVERR meanwhile
                           (see below for the transmit lanes)

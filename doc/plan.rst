@@ -49,7 +49,7 @@ Quantity                               Value            Basis
 =====================================  ===============  ==================
 blocks per port per core cycle         0.770            4 / (6.497 x 0.8)
 words per cycle, eight ports           6.16             8 x 0.770
-packet admissions per cycle            1                one descriptor
+packets per cycle                      1                one descriptor
                                                         write per cycle
 shortest packet at line rate           6 words          8 x 0.77 / 1 - 1
 cells per cycle, 9-word packets        1.23             2 cells per 10
@@ -60,8 +60,9 @@ cell returns per cycle                 8                one per egress
 
 Each packet on a link takes one delimiter block besides its words, so eight
 ports at line rate offer 8 x 0.77 / (L + 1) packets per cycle for packets of
-L words. With one admission per cycle, line rate holds for L of 6 words
-(48 bytes, 56 on the link) and longer. Shorter packets are paced by retry.
+L words. Admission decides every first word of a cycle together, but each
+packet takes one descriptor write, one per cycle, so line rate holds for L
+of 6 words (48 bytes, 56 on the link) and longer. Shorter packets are paced by retry.
 
 3. Buffer and queues
 ====================
@@ -113,7 +114,9 @@ not written into the skid.
 The figures that size the skid are listed below. The column cadence is
 the lanes' delivery: four words in at most four consecutive cycles, one
 column every 5.2 cycles on average, and at least one cycle without a word
-between two columns.
+between two columns. Two columns follow each other without a gap only
+when the elastic buffers hold a column ahead, which happens at link-up and
+while lane skew settles, not in steady traffic.
 
 ==============================================  =====  ===================
 Quantity                                        Value  Basis
@@ -331,7 +334,8 @@ A cell is held from its packet's admission until the admission count sees
 it free again. The cycles of the first cell of a 72-byte packet (9 words)
 at line rate without contention and with no partner delay are listed
 below. Rows marked "measured" were measured in the workload of the first
-full pass at bench seed 1 (partner delay 0, output 3, 103 packets), as the
+full pass (commit 3276556) at bench seed 1 (partner delay 0, output 3,
+103 packets), as the
 mean from the egress's end-of-packet item to the partner's end of packet
 and from there to the acknowledgment at the egress; the others are counted
 from the RTL.
@@ -433,10 +437,12 @@ and M is three of those, 5 cells.
 
 Line rate therefore holds up to a partner delay of 117.6 ns, about 148 ns
 of round trip at the pins. The workload runs with a partner delay of
-115 ns (``ack_delay_ns``), which leaves 2.5 cells of the budget, keeps
+115 ns (``ack_delay_ns``), which leaves 2.6 cells of the budget, keeps
 its packets and prints ``FIGURE line_rate_pct``. It also runs once with a
 partner delay of 120 ns (about 150 ns at the pins), the delay of the
-first full pass, and prints ``FIGURE line_rate_pct_120ns``. At 120 ns the
+first full pass, and prints ``FIGURE line_rate_pct_120ns``. After the
+115 ns run it prints ``FIGURE skid_max``, the value of ``SKID_MAX``, in
+place of the staging FIFO's ``stage_max``. At 120 ns the
 held cells are 235.3, 2.3 above the budget, so a small shortfall is
 expected there. Packets whose headers give no bound reserve 3 cells more
 than a 72-byte packet uses until their end, about 22 cells for eight
@@ -472,7 +478,10 @@ Cycle  Step
 
 The first word spends one cycle in the skid (cycle 3 to cycle 4), which
 takes the place of the staging FIFO's cycle, and is written in the first
-slot it can take. This leaves two cycles of margin. A first word that
+slot it can take. This leaves two cycles of margin. The admission decision
+and the allocation share cycle 3; if timing needs a register between
+them, the allocation moves to its own cycle and the first word arrives in
+cycle 12, within the 13. A first word that
 waits for its allocation, when more than two first words want a cell for
 one cycle, arrives one cycle later per cycle of wait, three at most when
 eight meet. The output schedulers are in the top, so a new packet never
