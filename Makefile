@@ -205,28 +205,156 @@ signoff:
 	  test $$top = 0 && test "$$(cat $(SIGNOFF_LOG)/swc_port.status)" = 0
 	$(MAKE) -k checks
 
-# Hand-off views of both levels: GDS, LEF, Liberty of the partition,
-# netlists, parasitics and constraints per mode
-HANDOFF := build/handoff
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
 
-views: $(HANDOFF)/swc_port/swc_port.v $(HANDOFF)/swc_top/swc_top.v
+# Views of both levels from their routed layouts and last sign-off runs,
+# which must exist. The layouts are read where the variables point and are
+# never rebuilt from here. Each timing tool session takes one level, mode
+# and corner, so 'make -j2 views' runs two at a time.
+HANDOFF         ?= build/handoff
+HANDOFF_WORK    ?= $(HANDOFF)/work
+PORT_BUILD      ?= build/swc_port
+TOP_BUILD       ?= build/swc_top
+SIGNOFF_HELPER  ?= /opt/signoff/sdc.tcl
+OPEN_TIMER      ?= openroad -no_init -threads $(TOOL_THREADS) -exit
 
-$(HANDOFF)/swc_port/swc_port.v: $(VIEWS_TARGET) port-final
-$(HANDOFF)/swc_top/swc_top.v: $(TOP_FINAL_TARGET)
+HANDOFF_LEVELS  := swc_port swc_top
+HANDOFF_MODES   := func scan
+HANDOFF_CORNERS := SS TT FF
 
-$(HANDOFF)/%.v:
-	mkdir -p $(@D) build/$(notdir $(@D))/logs
-	DESIGN=$(notdir $(@D)) BUILD_DIR=build/$(notdir $(@D)) SDC_FILE=constraints/$(notdir $(@D)).sdc HANDOFF_DIR=$(@D) \
-	  $(call place_and_route,flow/handoff.tcl,build/$(notdir $(@D))/logs/handoff.log) > /dev/null \
-	  || (tail -20 build/$(notdir $(@D))/logs/handoff.log; exit 1)
-	cp build/$(notdir $(@D))/6_final.gds $(@D)/$(notdir $(@D)).gds
-	cp constraints/$(notdir $(@D)).func.sdc constraints/$(notdir $(@D)).scan.sdc $(@D)/
-	if [ $(notdir $(@D)) = swc_port ]; then cp build/swc_port/swc_port.*.lib $(@D)/; fi
-	@test -s $(SIGNOFF_OUT)/$(notdir $(@D))/report.json \
-	  || (echo "views: no sign-off run of $(notdir $(@D)) in $(SIGNOFF_OUT), so no timing reports"; exit 1)
-	for report in $(SIGNOFF_OUT)/$(notdir $(@D))/timing/*/*/*.rpt; do \
-	  corner_dir=$$(dirname $$report); \
-	  target=$(@D)/timing/$$(basename $$(dirname $$corner_dir))/$$(basename $$corner_dir); \
-	  mkdir -p $$target && cp $$report $$target/ || exit 1; \
+build_of_swc_port   = $(PORT_BUILD)
+build_of_swc_top    = $(TOP_BUILD)
+signoff_of_swc_port = $(PORT_OUT)
+signoff_of_swc_top  = $(TOP_OUT)
+
+# Sign-off's clock gates pass an edge with ENA or SE held at 1. The kit's
+# sequential Liberty says otherwise in a 'when' of the gated clock arc, so
+# the timer would leave every gated register of scan mode untimed; run-time
+# copies drop that line.
+ICG_WHEN := when : "(ENA) + (!ENA \* SE)";
+
+$(HANDOFF_WORK)/libraries/done:
+	mkdir -p $(@D)
+	for file in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_220123.lib; do \
+	  sed '/$(ICG_WHEN)/d' $$file > $(@D)/$$(basename $$file) || exit 1; \
 	done
-	cp $(SIGNOFF_OUT)/$(notdir $(@D))/report.json $(@D)/signoff.json
+	touch $@
+
+# $(call handoff_env,LEVEL): the inputs of a level's timing sessions
+handoff_env = HANDOFF_LEVEL=$(1) HANDOFF_LIBRARIES=$(HANDOFF_WORK)/libraries HANDOFF_BLOCK_VIEWS=$(PORT_BUILD) \
+  HANDOFF_DB=$(build_of_$(1))/6_final.odb HANDOFF_DEF=$(build_of_$(1))/6_final.def \
+  HANDOFF_SPEF=$(signoff_of_$(1))/parasitics SIGNOFF_HELPER=$(SIGNOFF_HELPER)
+
+# Inputs of a level by content, so that views are remade on a new layout
+# or sign-off run and never on a newer date alone
+define handoff_inputs
+$(HANDOFF_WORK)/$(1).inputs: FORCE
+	@test -s $(build_of_$(1))/6_final.odb || { echo "views: no routed layout in $(build_of_$(1))"; exit 1; }
+	@test -s $(signoff_of_$(1))/report.json || { echo "views: no sign-off run of $(1) in $(signoff_of_$(1))"; exit 1; }
+	@mkdir -p $$(@D)
+	@md5sum $(build_of_$(1))/6_final.odb $(build_of_$(1))/6_final.def $(build_of_$(1))/6_final.gds \
+	  $(signoff_of_$(1))/report.json $(signoff_of_$(1))/parasitics/*.spef \
+	  $(if $(filter swc_top,$(1)),$(PORT_BUILD)/swc_port.*.lib $(PORT_BUILD)/swc_port.lef) \
+	  constraints/$(1).*.sdc > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+# Netlists, abstract, GDS, parasitics, timing reports of one level
+define handoff_level
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_WORK)/$(1).inputs flow/handoff.tcl
+	mkdir -p $$(@D) $(HANDOFF_WORK)/logs
+	HANDOFF_LEVEL=$(1) HANDOFF_DIR=$$(@D) HANDOFF_DB=$(build_of_$(1))/6_final.odb \
+	  $$(call place_and_route,flow/handoff.tcl,$(HANDOFF_WORK)/logs/$(1).handoff.log) > /dev/null \
+	  || (tail -20 $(HANDOFF_WORK)/logs/$(1).handoff.log; exit 1)
+
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1).inputs flow/handoff_gds.py
+	mkdir -p $$(@D)
+	cp $(build_of_$(1))/6_final.gds $$@
+	python3 flow/handoff_gds.py $$@ --top $(1) --out $$@.txt \
+	  $(if $(filter swc_top,$(1)),--black-box fakeregfile_128x64 --black-box fakeregfile_64x64 --block swc_port=8) \
+	  || { rm -f $$@; exit 1; }
+
+$(HANDOFF_WORK)/$(1).spef.done: $(HANDOFF_WORK)/$(1).inputs
+	mkdir -p $(HANDOFF)/$(1)
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(signoff_of_$(1))/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1).$$$$corner.spef || exit 1; \
+	done
+	touch $$@
+
+$(HANDOFF)/$(1)/timing: $(HANDOFF_WORK)/$(1).inputs
+	rm -rf $$@
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  mkdir -p $$@/$$$$mode/$$$$corner; \
+	  cp $(signoff_of_$(1))/timing/$$$$mode/$$$$corner/*.rpt $$@/$$$$mode/$$$$corner/ || exit 1; \
+	done; done
+	cp $(signoff_of_$(1))/report.json $$(@D)/signoff.json
+
+HANDOFF_VIEWS += $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).gds $(HANDOFF_WORK)/$(1).spef.done $(HANDOFF)/$(1)/timing
+endef
+
+# Stand-alone SDC of one mode, timed against the committed one at the
+# setup corner, where both must give the same slacks. Sign-off picks each
+# clock's reference register at each corner alone, so the SDC takes the
+# picks of that corner.
+HANDOFF_SDC_CORNER ?= SS
+
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1).$(2).sdc: $(HANDOFF_WORK)/$(1).inputs $(HANDOFF_WORK)/libraries/done \
+  flow/handoff_session.tcl flow/handoff_sdc.tcl flow/handoff_check.tcl
+	mkdir -p $$(@D) $(HANDOFF_WORK)/logs
+	$$(call handoff_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_CORNERS=$(HANDOFF_SDC_CORNER) \
+	  HANDOFF_SDC=constraints/$(1).$(2).sdc HANDOFF_OUT=$$@ HANDOFF_SLACK=$(HANDOFF_WORK)/$(1).$(2).committed.slack \
+	  $(OPEN_TIMER) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/logs/$(1).$(2).sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/logs/$(1).$(2).sdc.log; rm -f $$@; exit 1; }
+	$$(call handoff_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_CORNERS=$(HANDOFF_SDC_CORNER) \
+	  HANDOFF_SDC=$$@ HANDOFF_SLACK=$(HANDOFF_WORK)/$(1).$(2).handoff.slack \
+	  $(OPEN_TIMER) flow/handoff_check.tcl > $(HANDOFF_WORK)/logs/$(1).$(2).check.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/logs/$(1).$(2).check.log; rm -f $$@; exit 1; }
+	paste $(HANDOFF_WORK)/$(1).$(2).committed.slack $(HANDOFF_WORK)/$(1).$(2).handoff.slack
+	cmp -s $(HANDOFF_WORK)/$(1).$(2).committed.slack $(HANDOFF_WORK)/$(1).$(2).handoff.slack \
+	  || { echo "views: $(1) $(2) hand-off SDC slacks differ from the committed SDC's"; rm -f $$@; exit 1; }
+
+HANDOFF_VIEWS += $(HANDOFF)/$(1)/$(1).$(2).sdc
+endef
+
+# Timing view of one mode and corner, written in a session of its own,
+# because with several corners loaded the fast view gets the slow
+# clock-to-output
+define handoff_liberty
+$(HANDOFF)/$(1)/$(1).$(2).$(3).lib: $(HANDOFF)/$(1)/$(1).$(2).sdc flow/handoff_session.tcl flow/handoff_liberty.tcl
+	$$(call handoff_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_CORNERS=$(3) HANDOFF_SDC=$$< HANDOFF_OUT=$$@ \
+	  $$(call place_and_route,flow/handoff_liberty.tcl,$(HANDOFF_WORK)/logs/$(1).$(2).$(3).lib.log) > /dev/null \
+	  || { tail -20 $(HANDOFF_WORK)/logs/$(1).$(2).$(3).lib.log; rm -f $$@; exit 1; }
+
+HANDOFF_VIEWS += $(HANDOFF)/$(1)/$(1).$(2).$(3).lib
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_inputs,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_liberty,$(level),$(mode),$(corner))))))
+
+$(HANDOFF)/timing_summary.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).inputs) flow/handoff_timing.py
+	mkdir -p $(@D)
+	python3 flow/handoff_timing.py $(foreach level,$(HANDOFF_LEVELS),$(level)=$(signoff_of_$(level))) --out $@ > /dev/null
+
+views: $(HANDOFF_VIEWS) $(HANDOFF)/timing_summary.txt
+	@cat $(HANDOFF)/timing_summary.txt
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+.PHONY: picture
+
+# Floorplan picture of the routed top for the README
+PICTURE ?= doc/layout.png
+
+picture:
+	python3 flow/layout_picture.py --def $(TOP_BUILD)/6_final.def --out $(PICTURE) \
+	  --lef $(PORT_BUILD)/swc_port.lef \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
