@@ -324,17 +324,21 @@ class Switch:
         answers = []
         below = 0
         below_output = [0] * PORTS
+        unreserved = self.unreserved()
+        queued = list(self.queued_cells)
         for port, packet in sorted(first_words, key=lambda item: item[0]):
             output = self.regs.route[port][packet.dest_id]
             bound = header_bound(packet.ftype, packet.size)
             answers.append(self._admit_one(port, packet, output, bound,
-                                           below, below_output))
+                                           unreserved - below,
+                                           queued, below_output))
             below += bound
             if output is not None:
                 below_output[output] += bound
         return answers
 
-    def _admit_one(self, port, packet, output, bound, below, below_output):
+    def _admit_one(self, port, packet, output, bound, room_left, queued,
+                   below_output):
         if output is None:
             self.route_miss[port] += 1
             return ACCEPTED
@@ -345,10 +349,9 @@ class Switch:
         self.dropping[port] = False
 
         prio = packet.prio
-        room = (self.unreserved()
-                > self.regs.watermark[prio] + bound + below)
+        room = room_left > self.regs.watermark[prio] + bound
         backlog = self.skid[port] < self.regs.skid_retry
-        capped = (self.queued_cells[output] + below_output[output]
+        capped = (queued[output] + below_output[output]
                   < self.regs.out_cap[output][prio])
         if not (self.regs.enable and room and backlog and capped):
             self.dropping[port] = True
@@ -592,8 +595,8 @@ def self_test(wrong=False):
     free_map = FreeMap()
     waiting = set(range(PORTS))
     served_at = {}
-    cycle = 0
-    while waiting and cycle < 16:
+    cycle = 5
+    while waiting and cycle < 21:
         grants = free_map.cycle(cycle, waiting)
         for port, cell in grants.items():
             check(f"port {port} cell in its slot group",
@@ -602,8 +605,8 @@ def self_test(wrong=False):
         waiting -= set(grants)
         cycle += 1
     check("eight first words served within four cycles",
-          max(served_at.values()) == 3)
-    check("ranked from port t mod 8", served_at[0] == 0 and served_at[1] == 0)
+          max(served_at.values()) == 8)
+    check("ranked from port t mod 8", served_at[5] == 5 and served_at[6] == 5)
 
     # an empty group defers the cell to the next slot; no cell twice
     free_map = FreeMap()
@@ -649,8 +652,8 @@ def self_test(wrong=False):
     skid_switch = Switch(Registers())
     for port in range(PORTS):
         skid_switch.regs.set_route(port, 0, 0)
-    skid_switch.skid_fill(2, 11)
     skid_switch.skid_fill(2, 12)
+    skid_switch.skid_fill(3, 4)
     check("skid at threshold retries",
           skid_switch.admit(2, Packet("s", 0, 3, 1)) == RETRIED)
     check("SKID_MAX keeps the highest fill", skid_switch.regs.skid_max == 12)
