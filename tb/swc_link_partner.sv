@@ -126,6 +126,7 @@ module swc_link_partner
   longint       lane_cycle[4];
   logic [57:0]  scramble_state[4];
   int           aligned_columns;
+  int           block_lane;
 
   function automatic logic [66:0] control_block(logic [63:0] payload);
     return {HEADER_CONTROL, 1'b0, payload};
@@ -177,7 +178,7 @@ module swc_link_partner
 
   function automatic bit can_start();
     return ctl.send_queue.size() > 0 && !need_restart && !need_link_request && !waiting_response
-           && outstanding.size() < 32;
+           && outstanding.size() < 32 && (ctl.start_lane < 0 || ctl.start_lane == block_lane);
   endfunction
 
   function automatic logic [66:0] start_packet();
@@ -201,6 +202,14 @@ module swc_link_partner
     if (packet.sends == 0 && packet.inject == 2)
       for (int w = 0; w < 6; w++)
         send_words.push_back({$urandom, $urandom});
+
+    // A packet longer than its header's SIZE, with a good CRC, sent so
+    // until the switch refuses it
+    if (packet.inject == 3) begin
+      while (send_words.size() < 35)
+        send_words.push_back({$urandom, $urandom});
+      send_words[34][15:0] = packet_crc(send_words);
+    end
 
     spread_words = packet.spread && packet.sends == 0;
     spread_gap   = 0;
@@ -284,8 +293,10 @@ module swc_link_partner
       for (int l = 0; l < 4; l++)
         column[l] = control_block({TYPE_ALIGN, 56'd0});
     end else begin
-      for (int l = 0; l < 4; l++)
-        column[l] = next_block();
+      for (int l = 0; l < 4; l++) begin
+        block_lane = l;
+        column[l]  = next_block();
+      end
     end
     if (stream_on)
       align_count = (align_count + 1) % 256;
@@ -416,6 +427,10 @@ module swc_link_partner
       end
       ACK_NOT_ACCEPTED: begin
         ctl.seen_nacks++;
+        if (position >= 0 && outstanding[position].packet.inject == 3) begin
+          outstanding[position].packet.inject = 0;
+          ctl.cut_packets++;
+        end
         if (!waiting_response) begin
           need_link_request = 1;
           if (sending)

@@ -30,6 +30,8 @@ package swc_tb_pkg;
   localparam int DELIM_LINK_REQUEST = 4;
   localparam int DELIM_NOP          = 7;
 
+  localparam logic [3:0] FTYPE_BOUNDED = 4'd5;
+
   function automatic logic [23:0] symbol_crc(input logic [39:0] bits);
     logic [23:0] crc;
     logic        feedback;
@@ -59,6 +61,20 @@ package swc_tb_pkg;
       crc      = {crc[14:0], 1'b0};
       if (feedback)
         crc = crc ^ 16'h1021;
+    end
+    return crc;
+  endfunction
+
+  // CRC field of a packet's last word, ackID taken as 0
+  function automatic logic [15:0] packet_crc(input logic [63:0] words[$]);
+    logic [15:0] crc;
+    logic [63:0] word;
+    crc = 16'hFFFF;
+    foreach (words[i]) begin
+      word = words[i];
+      if (i == 0)
+        word[63:58] = 6'd0;
+      crc = packet_crc_step(crc, word, i == words.size() - 1 ? 48 : 64);
     end
     return crc;
   endfunction
@@ -95,19 +111,26 @@ package swc_tb_pkg;
     int          inject;
     bit          spread;
     int          sends;
+    bit          bounded;
 
-    // Word 0 carries the source and serial so a delivery names its packet
-    function new(int source_port, int seq, int priority_level, int destination, int word_count);
+    // Word 0 carries the source and serial so a delivery names its packet.
+    // A bounded packet has ftype 5 and its length as SIZE, so admission
+    // reserves exactly its cells; any other has ftype 0 and reserves five.
+    function new(int source_port, int seq, int priority_level, int destination, int word_count,
+                 bit size_in_header = 1);
       logic [15:0] crc;
       logic [63:0] word;
+      logic [3:0]  ftype;
       source   = source_port;
-      serial = seq;
+      serial   = seq;
       prio     = 2'(priority_level);
       dest_id  = 8'(destination);
       length   = word_count;
+      bounded  = size_in_header;
+      ftype    = size_in_header ? FTYPE_BOUNDED : 4'd0;
       for (int w = 0; w < word_count; w++) begin
         if (w == 0)
-          word = {6'd0, prio, 6'd0, dest_id, source_port[2:0], seq[15:0], word_count[5:0], 17'd0};
+          word = {6'd0, prio, 2'd0, ftype, dest_id, source_port[2:0], seq[15:0], word_count[5:0], 17'd0};
         else
           word = {$urandom, $urandom};
         words.push_back(word);
@@ -324,6 +347,9 @@ package swc_tb_pkg;
     // packet's last word has gone
     int            request_after_packets;
 
+    // Lane of every start-of-packet symbol, or -1 for the first free block
+    int            start_lane = -1;
+
     // Set from inside a core reset until the next ALIGN column on the
     // transmit lanes, which may carry nothing but reset or IDLE blocks
     bit            reset_quiet;
@@ -364,6 +390,7 @@ package swc_tb_pkg;
     int            seen_link_responses;
     int            seen_stomps;
     int            seen_restarts;
+    int            cut_packets;
     int            link_downs;
     int            errors;
     bit            rx_aligned;

@@ -282,9 +282,10 @@ module swc_tb;
   localparam logic [15:0] REG_ID          = 16'h0000;
   localparam logic [15:0] REG_WM0         = 16'h0010;
   localparam logic [15:0] REG_WM1         = 16'h0014;
-  localparam logic [15:0] REG_STAGE_RETRY = 16'h0020;
+  localparam logic [15:0] REG_SKID_RETRY  = 16'h0020;
   localparam logic [15:0] REG_FREE        = 16'h0030;
-  localparam logic [15:0] REG_STAGE_MAX   = 16'h0034;
+  localparam logic [15:0] REG_SKID_MAX    = 16'h0034;
+  localparam logic [15:0] REG_OUT_CAP     = 16'h0100;
   localparam logic [15:0] PORT_LINK       = 16'h0400;
   localparam logic [15:0] PORT_RX_PKTS    = 16'h0410;
   localparam logic [15:0] PORT_RX_CRC_ERR = 16'h0414;
@@ -457,6 +458,8 @@ module swc_tb;
   string   test_name;
   realtime watchdog_ns = 20000.0;
 
+  localparam int ORDER_PAUSE_ROUNDS = 6;
+
   initial begin
     wait (board != null);
     while ($realtime < watchdog_ns)
@@ -606,32 +609,66 @@ module swc_tb;
   // Runs
   // ==========================================================================
 
-  // R1, R8, R18: line rate with 72 and 144-byte packets at the stated round trip
-  task automatic run_workload();
+  // R1, R8, R18, R21: line rate with 72 and 144-byte packets at the
+  // partner delay for which the buffer budget holds, then at 120 ns
+  function automatic real window_rate();
     longint offered;
     longint delivered;
-    logic [31:0] data;
-    set_permutation(3, 9, 18);
-    counter_ports = '{0};
-    bring_up();
-    start_sweep(0, 0, 23);
-    start_traffic(8'hFF);
-    wait_ns(600.0);
-    for (int n = 0; n < 8; n++)
-      ctl[n].measuring = 1;
-    wait_ns(2500.0);
-    for (int n = 0; n < 8; n++)
-      ctl[n].measuring = 0;
     offered   = 0;
     delivered = 0;
     for (int n = 0; n < 8; n++) begin
       offered   += ctl[n].offered_words_window;
       delivered += ctl[n].delivered_words_window;
+      ctl[n].offered_words_window   = 0;
+      ctl[n].delivered_words_window = 0;
     end
-    reg_read(REG_STAGE_MAX, data);
-    $display("FIGURE line_rate_pct %0.1f", offered == 0 ? 0.0 : 100.0 * real'(delivered) / real'(offered));
-    $display("FIGURE stage_max %0d", data);
     $display("window: offered %0d words, delivered %0d words", offered, delivered);
+    return offered == 0 ? 0.0 : 100.0 * real'(delivered) / real'(offered);
+  endfunction
+
+  task automatic measure_window(real settle_ns, real length_ns);
+    wait_ns(settle_ns);
+    for (int n = 0; n < 8; n++)
+      ctl[n].measuring = 1;
+    wait_ns(length_ns);
+    for (int n = 0; n < 8; n++)
+      ctl[n].measuring = 0;
+  endtask
+
+  task automatic run_workload();
+    logic [31:0] data;
+    real         rate;
+    int          nacks;
+    int          idles;
+    set_permutation(3, 9, 18);
+    for (int n = 0; n < 8; n++)
+      ctl[n].ack_delay_ns = 115.0;
+    counter_ports = '{0};
+    bring_up();
+    start_sweep(0, 0, 23);
+    start_traffic(8'hFF);
+    measure_window(600.0, 2500.0);
+    rate = window_rate();
+    reg_read(REG_SKID_MAX, data);
+    $display("FIGURE line_rate_pct %0.1f", rate);
+    $display("FIGURE skid_max %0d", data);
+
+    for (int n = 0; n < 8; n++)
+      ctl[n].ack_delay_ns = 120.0;
+    measure_window(600.0, 2500.0);
+    rate = window_rate();
+    $display("FIGURE line_rate_pct_120ns %0.1f", rate);
+
+    // Slot waits delay a packet and never end it, and at line rate the
+    // start threshold keeps idle blocks out of packets
+    nacks = 0;
+    idles = 0;
+    for (int n = 0; n < 8; n++) begin
+      nacks += ctl[n].seen_nacks;
+      idles += ctl[n].idle_inside;
+    end
+    expect_true(nacks == 0, $sformatf("%0d packet-not-accepted in the workload", nacks));
+    expect_true(idles == 0, $sformatf("%0d idle blocks inside packets in the workload", idles));
     finish_run();
   endtask
 
@@ -746,7 +783,13 @@ module swc_tb;
     expect_true(data == 32'd12, $sformatf("WM1 reads %0d after an APB reset, 12 written", data));
     wait_ns(300.0);
 
-    // Core reset, with accesses during it and right after it
+    // Core reset, with accesses during it and right after it. Every
+    // start-of-packet goes in lane 2 for a while before it, so that each
+    // packet's word 1 misses its slot and the reset meets words waiting in
+    // the skids.
+    for (int n = 0; n < 8; n++)
+      ctl[n].start_lane = 2;
+    wait_ns(300.0);
     for (int n = 0; n < 8; n++) begin
       ctl[n].expect_rx_loss = 1;
       ctl[n].link_disturbed = 1;
@@ -778,8 +821,10 @@ module swc_tb;
     apb_first_cycle(REG_WM1, data, error);
     if (!error)
       expect_true(data == 32'd10, $sformatf("WM1 reads %0d right after a core reset, reset value 10", data));
-    for (int n = 0; n < 8; n++)
+    for (int n = 0; n < 8; n++) begin
       board.route[n] = '{default: 4'd0};
+      ctl[n].start_lane = -1;
+    end
     wait_ns(150.0);
     for (int n = 0; n < 8; n++)
       ctl[n].retrain_request = 1;
@@ -800,7 +845,7 @@ module swc_tb;
     finish_run();
   endtask
 
-  // R2, R6, R20: watermark, staging backlog and output cap retry
+  // R2, R6, R20: watermark, skid backlog and output cap retry
   task automatic run_retry();
     logic [31:0] data;
     int          retries;
@@ -852,8 +897,8 @@ module swc_tb;
     wait_ns(800.0);
     reg_write(REG_WM0, 32'd15);
 
-    // Staging backlog: short packets on every port, low retry threshold
-    reg_write(REG_STAGE_RETRY, 32'd2);
+    // Skid backlog: short packets on every port, low retry threshold
+    reg_write(REG_SKID_RETRY, 32'd2);
     set_permutation(4, 4, 4);
     for (int n = 0; n < 8; n++)
       priorities[n] = '{1};
@@ -864,8 +909,9 @@ module swc_tb;
     for (int n = 0; n < 8; n++)
       retries += ctl[n].seen_retries;
     $display("retries seen by the partners: %0d", retries);
-    reg_read(REG_STAGE_MAX, data);
-    $display("STAGE_MAX %0d", data);
+    reg_read(REG_SKID_MAX, data);
+    $display("SKID_MAX %0d", data);
+    expect_true(retries > 0, $sformatf("no retry with SKID_RETRY at 2 and SKID_MAX at %0d", data));
     finish_run();
   endtask
 
@@ -873,6 +919,7 @@ module swc_tb;
   // control symbol CRC errors
   task automatic run_errors();
     swc_packet packet;
+    int        previous_zero;
     set_permutation(1, 9, 18);
     for (int n = 0; n < 8; n++)
       spacing_ns[n] = 120.0;
@@ -897,6 +944,30 @@ module swc_tb;
     lengths[2] = '{32};
     wait_ns(300.0);
 
+    // Short bad packet to output 0, whole in the egress before it can
+    // start, so it is dropped there. Port 7's later packets to output 0
+    // must still leave.
+    inject_next[7] = 1;
+    lengths[7] = '{4};
+    wait_ns(300.0);
+    previous_zero = ctl[0].delivered_packets;
+
+    // Packet longer than its header's SIZE. Port 5's next packet has SIZE
+    // 9 and runs to 35 words when first sent. It must be cut at word 10
+    // and refused, and arrive whole when sent again.
+    inject_next[5] = 3;
+    lengths[5] = '{9};
+    wait_ns(400.0);
+
+    // CRC error while words wait for their slot. Port 6 puts the
+    // start-of-packet in lane 2, so word 0 is in lane 3 and word 1 comes
+    // after the column gap and misses its slot.
+    ctl[6].start_lane = 2;
+    inject_next[6] = 1;
+    lengths[6] = '{4};
+    wait_ns(400.0);
+    ctl[6].start_lane = -1;
+
     // Lost start-of-packet and a corrupted idle symbol
     ctl[3].corrupt_sop = 1;
     ctl[4].corrupt_nop = 2;
@@ -906,6 +977,12 @@ module swc_tb;
     expect_true(ctl[2].seen_nacks > 0, "over-long packet was not answered packet-not-accepted");
     expect_true(ctl[3].seen_nacks > 0, "packet behind a lost start-of-packet was not answered packet-not-accepted");
     expect_true(ctl[2].seen_stomps > 0, "the egress did not stomp the long bad packet it had started");
+    expect_true(ctl[7].seen_nacks > 0, "short packet with a CRC error to output 0 was not answered packet-not-accepted");
+    expect_true(ctl[5].cut_packets == 1, "packet longer than its header's SIZE was not answered packet-not-accepted");
+    expect_true(ctl[6].seen_nacks > 0, "packet with a CRC error behind a slot wait was not answered packet-not-accepted");
+    expect_true(ctl[0].delivered_packets > previous_zero + 5,
+                $sformatf("output 0 delivered %0d packets after the bad packet it dropped",
+                          ctl[0].delivered_packets - previous_zero));
     finish_run();
   endtask
 
@@ -1051,12 +1128,13 @@ module swc_tb;
     for (int n = 0; n < 8; n++)
       nacks += ctl[n].seen_nacks;
 
-    // A packet caught by a credit stall is answered not-accepted. Allow
-    // that only once the staging backlog has passed its retry threshold,
-    // because the port's credits still in flight can then run out.
-    reg_read(REG_STAGE_MAX, data);
-    $display("STAGE_MAX %0d", data);
-    expect_true(nacks == 0 || data > 32'd8, $sformatf("%0d packet-not-accepted with offset clocks", nacks));
+    // Slot and allocation waits never leave a port without a credit, and
+    // they fill a skid to 11 words at most. A packet-not-accepted is
+    // allowed only once a skid has held more.
+    reg_read(REG_SKID_MAX, data);
+    $display("SKID_MAX %0d", data);
+    expect_true(nacks == 0 || data > 32'd11,
+                $sformatf("%0d packet-not-accepted with offset clocks, SKID_MAX %0d", nacks, data));
     finish_run();
   endtask
 
@@ -1115,21 +1193,20 @@ module swc_tb;
     end
   endtask
 
-  // Staging high-water. Each port sends its own burst to the next output,
-  // sized so that the high-waters differ between ports: one 9-word packet
-  // fills a staging FIFO to 1 here, four of them to 2, and 20 one-word
-  // packets to 3.
-  int stage_counts[8]  = '{1, 4, 1, 4, 1, 20, 1, 4};
-  int stage_lengths[8] = '{9, 9, 9, 9, 9, 1, 9, 9};
+  // Skid high-water. Each port sends its own burst to the next output, of
+  // one or four 9-word packets or 20 one-word packets, so that the
+  // high-waters can differ between ports.
+  int skid_counts[8]  = '{1, 4, 1, 4, 1, 20, 1, 4};
+  int skid_lengths[8] = '{9, 9, 9, 9, 9, 1, 9, 9};
 
-  task automatic stage_burst(int n, output logic [31:0] data);
+  task automatic skid_burst(int n, output logic [31:0] data);
     int output_port;
     int target;
     int tries;
     output_port = (n + 1) % 8;
-    target      = ctl[output_port].delivered_packets + stage_counts[n];
-    for (int k = 0; k < stage_counts[n]; k++)
-      void'(make_packet(n, output_port, k % 4, stage_lengths[n]));
+    target      = ctl[output_port].delivered_packets + skid_counts[n];
+    for (int k = 0; k < skid_counts[n]; k++)
+      void'(make_packet(n, output_port, k % 4, skid_lengths[n]));
     tries = 0;
     while ((ctl[output_port].delivered_packets < target || !ctl[n].quiet) && tries < 100) begin
       wait_ns(5.0);
@@ -1137,14 +1214,14 @@ module swc_tb;
     end
     expect_true(ctl[output_port].delivered_packets == target && ctl[n].quiet,
                 $sformatf("burst of port %0d: output %0d delivered %0d of %0d packets, %0d unacknowledged", n,
-                          output_port, stage_counts[n] - target + ctl[output_port].delivered_packets,
-                          stage_counts[n], ctl[n].outstanding));
-    reg_read(REG_STAGE_MAX, data);
+                          output_port, skid_counts[n] - target + ctl[output_port].delivered_packets,
+                          skid_counts[n], ctl[n].outstanding));
+    reg_read(REG_SKID_MAX, data);
   endtask
 
   // Core reset with every partner quiet, after which port n has its route
   // and link again
-  task automatic stage_reset(int n);
+  task automatic skid_reset(int n);
     logic [31:0] data;
     int          tries;
     for (int k = 0; k < 8; k++)
@@ -1166,8 +1243,8 @@ module swc_tb;
           ctl[k].retrain_request = 1;
       end
     join_none
-    reg_read(REG_STAGE_MAX, data);
-    expect_true(data == 32'd0, $sformatf("STAGE_MAX reads %0d right after a core reset", data));
+    reg_read(REG_SKID_MAX, data);
+    expect_true(data == 32'd0, $sformatf("SKID_MAX reads %0d right after a core reset", data));
     program_route(n, dest_of((n + 1) % 8), {1'b1, 3'((n + 1) % 8)});
     tries = 0;
     do begin
@@ -1194,7 +1271,7 @@ module swc_tb;
     logic [31:0] previous;
     int          misses;
 
-    // Longer than the other runs, by its staging checks
+    // Longer than the other runs, by its skid checks
     watchdog_ns = 24000.0;
     set_permutation(1, 9, 4);
     outputs[0] = '{1, 2};
@@ -1202,15 +1279,22 @@ module swc_tb;
     counter_ports = '{4};
     bring_up();
 
-    // Staging fill, ports in turn
-    reg_read(REG_STAGE_MAX, data);
-    expect_true(data == 32'd0, $sformatf("STAGE_MAX reads %0d before any traffic", data));
+    // Skid threshold register, then skid fill, ports in turn. Single
+    // bursts meet only slot waits, so no fill may pass 11 words.
+    reg_read(REG_SKID_RETRY, data);
+    expect_true(data == 32'd12, $sformatf("SKID_RETRY reads %0d after reset, 12 expected", data));
+    reg_write(REG_SKID_RETRY, 32'd45);
+    reg_read(REG_SKID_RETRY, data);
+    expect_true(data == 32'd45, $sformatf("SKID_RETRY reads %0d, 45 written", data));
+    reg_write(REG_SKID_RETRY, 32'd12);
+    reg_read(REG_SKID_MAX, data);
+    expect_true(data == 32'd0, $sformatf("SKID_MAX reads %0d before any traffic", data));
     previous = 0;
     for (int n = 0; n < 8; n++) begin
-      stage_burst(n, in_turn[n]);
-      $display("STAGE_MAX %0d after ports 0 to %0d in turn", in_turn[n], n);
-      expect_true(in_turn[n] >= previous && in_turn[n] >= 32'd1 && in_turn[n] <= 32'd16,
-                  $sformatf("STAGE_MAX reads %0d after the burst of port %0d, %0d before it", in_turn[n], n, previous));
+      skid_burst(n, in_turn[n]);
+      $display("SKID_MAX %0d after ports 0 to %0d in turn", in_turn[n], n);
+      expect_true(in_turn[n] >= previous && in_turn[n] >= 32'd1 && in_turn[n] <= 32'd11,
+                  $sformatf("SKID_MAX reads %0d after the burst of port %0d, %0d before it", in_turn[n], n, previous));
       previous = in_turn[n];
     end
 
@@ -1239,7 +1323,7 @@ module swc_tb;
     reg_read(port_address(4, PORT_ROUTE_MISS[11:0]), data);
     expect_true(data == misses, $sformatf("ROUTE_MISS of port 4 reads %0d, %0d misses sent", data, misses));
 
-    // Staging fill, two ports at a time from a core reset, the even port
+    // Skid fill, two ports at a time from a core reset, the even port
     // alone and then the odd one. The in-turn reads must follow the
     // highest of these. Counters restart at the reset, so port 4's are
     // checked ahead of it. The odd port's route is written during the even
@@ -1251,26 +1335,26 @@ module swc_tb;
     highest = 0;
     for (int n = 0; n < 8; n++) begin
       if (n % 2 == 0) begin
-        stage_reset(n);
+        skid_reset(n);
         previous = 0;
         fork
           automatic int port = n + 1;
           program_route(port, dest_of((port + 1) % 8), {1'b1, 3'((port + 1) % 8)});
         join_none
       end
-      stage_burst(n, data);
+      skid_burst(n, data);
       if (n % 2 == 0)
-        $display("STAGE_MAX %0d after port %0d alone", data, n);
+        $display("SKID_MAX %0d after port %0d alone", data, n);
       else
-        $display("STAGE_MAX %0d after port %0d behind port %0d", data, n, n - 1);
-      expect_true(data >= 32'd1 && data >= previous && data <= 32'd16,
-                  $sformatf("STAGE_MAX reads %0d after the burst of port %0d from a core reset, %0d before it", data,
+        $display("SKID_MAX %0d after port %0d behind port %0d", data, n, n - 1);
+      expect_true(data >= 32'd1 && data >= previous && data <= 32'd11,
+                  $sformatf("SKID_MAX reads %0d after the burst of port %0d from a core reset, %0d before it", data,
                             n, previous));
       previous = data;
       if (data > highest)
         highest = data;
       expect_true(in_turn[n] == highest,
-                  $sformatf("STAGE_MAX read %0d after ports 0 to %0d in turn, %0d after the same bursts from resets",
+                  $sformatf("SKID_MAX read %0d after ports 0 to %0d in turn, %0d after the same bursts from resets",
                             in_turn[n], n, highest));
     end
     finish_run();
@@ -1450,9 +1534,8 @@ module swc_tb;
                 $sformatf("output 4 delivered %0d of 37 packets", ctl[4].delivered_packets));
 
     // Single flow: one port to one output, nothing else on the switch. The
-    // start threshold of 4 words keeps idle blocks out of a packet's first
-    // cell. At a later cell the reader can wait for the cell link behind
-    // the writer, so those idle blocks are counted but not judged.
+    // reader follows its writer closely and takes each next cell from it,
+    // so no packet may carry an idle block.
     for (int k = 0; k < 24; k++) begin
       void'(make_packet(5, 6, k % 4, k % 2 == 0 ? 18 : 9));
       wait_ns(60.0);
@@ -1464,12 +1547,67 @@ module swc_tb;
     end
     expect_true(ctl[6].delivered_packets == 24,
                 $sformatf("output 6 delivered %0d of 24 packets", ctl[6].delivered_packets));
-    $display("single flow: %0d idle blocks inside packets, %0d inside first cells", ctl[6].idle_inside,
-             ctl[6].idle_inside_first_cell);
-    expect_true(ctl[6].idle_inside_first_cell == 0,
-                $sformatf("a single flow put %0d idle blocks inside the first cell of packets on output 6",
-                          ctl[6].idle_inside_first_cell));
+    $display("single flow: %0d idle blocks inside packets", ctl[6].idle_inside);
+    expect_true(ctl[6].idle_inside == 0,
+                $sformatf("a single flow put %0d idle blocks inside packets on output 6", ctl[6].idle_inside));
+
+    // Late join: port 3's 35-word packet to output 6 is written while the
+    // output still sends port 5's, so its reader joins it after several
+    // of its cells were handed on.
+    program_route(3, dest_of(6), {1'b1, 3'd6});
+    for (int k = 0; k < 8; k++) begin
+      void'(make_packet(5, 6, 2, 35));
+      wait_ns(8.0 + 5.0 * k);
+      void'(make_packet(3, 6, 2, 35));
+      tries = 0;
+      while (ctl[6].delivered_packets < 26 + 2 * k && tries < 100) begin
+        wait_ns(10.0);
+        tries++;
+      end
+    end
+    expect_true(ctl[6].delivered_packets == 40,
+                $sformatf("output 6 delivered %0d of 16 packets that joined late", ctl[6].delivered_packets - 24));
+
+    // Replay pause, as in run test=pause, for a few rounds
+    pause_rounds(ORDER_PAUSE_ROUNDS);
     finish_run();
+  endtask
+
+  // Replay pause while a refused packet still arrives. Port 1 sends output
+  // 0 a short priority-0 packet and then a priority-3 packet whose words
+  // come one per column, and port 2 queues another priority-3 packet behind
+  // them. Output 0 refuses the first while the second still arrives, so the
+  // third must wait until the second has come again. Each round opens three
+  // entries of the outstanding table, so in 32 rounds the spread packet
+  // takes every entry once.
+  task automatic pause_rounds(int rounds);
+    swc_packet refused;
+    swc_packet spread;
+    int        tries;
+    int        first;
+    int        refusals;
+    program_route(1, dest_of(0), {1'b1, 3'd0});
+    program_route(2, dest_of(0), {1'b1, 3'd0});
+    ctl[0].check_replay_order = 1;
+    first    = ctl[0].delivered_packets;
+    refusals = ctl[0].sent_nacks;
+    for (int round = 1; round <= rounds; round++) begin
+      refused = make_packet(1, 0, 0, 2);
+      spread  = make_packet(1, 0, 3, 35);
+      spread.spread = 1;
+      ctl[0].nack_key = refused.key();
+      wait_ns(100.0);
+      void'(make_packet(2, 0, 3, 9));
+      tries = 0;
+      while (ctl[0].delivered_packets < first + 3 * round && tries < 100) begin
+        wait_ns(10.0);
+        tries++;
+      end
+      expect_true(ctl[0].delivered_packets == first + 3 * round,
+                  $sformatf("output 0 delivered %0d of %0d packets", ctl[0].delivered_packets - first, 3 * round));
+    end
+    expect_true(ctl[0].sent_nacks == refusals + rounds,
+                $sformatf("output 0 refused %0d of %0d packets", ctl[0].sent_nacks - refusals, rounds));
   endtask
 
   // Port 0's partner sends link-requests right behind its packets while
@@ -1532,37 +1670,169 @@ module swc_tb;
     finish_run();
   endtask
 
-  // Replay pause while a refused packet still arrives. Port 1 sends output
-  // 0 a short priority-0 packet and then a priority-3 packet whose words
-  // come one per column, and port 2 queues another priority-3 packet behind
-  // them. Output 0 refuses the first while the second still arrives, so the
-  // third must wait until the second has come again. Each round opens three
-  // entries of the outstanding table, so in 32 rounds the spread packet
-  // takes every entry once.
   task automatic run_pause();
-    swc_packet refused;
-    swc_packet spread;
-    int        tries;
     set_permutation(7, 9, 9);
     outputs[2] = '{0};
-    ctl[0].check_replay_order = 1;
     bring_up();
-    for (int round = 1; round <= 32; round++) begin
-      refused = make_packet(1, 0, 0, 2);
-      spread  = make_packet(1, 0, 3, 35);
-      spread.spread = 1;
-      ctl[0].nack_key = refused.key();
-      wait_ns(100.0);
-      void'(make_packet(2, 0, 3, 9));
+    pause_rounds(32);
+    finish_run();
+  endtask
+
+  // R23 under a full buffer. Output 6 withholds its acknowledgments while
+  // ports 0 to 3 fill the buffer with one-cell priority-3 packets, up to
+  // the output's cap, raised to the whole buffer. Admission then retries
+  // them, so few free cells are left, most groups are empty at a cell start,
+  // and every accepted packet counts on its reserved cells. Output 6 then
+  // releases its acknowledgments slowly, while ports 4 and 5 send good
+  // packets to outputs 0 and 1 and port 7 sends packets to output 2 whose
+  // first transmissions run past their SIZE of 9 words.
+  task automatic run_full();
+    logic [31:0] data;
+    int          tries;
+    int          retries;
+    int          lowest;
+    int          liars;
+    set_permutation(1, 9, 9);
+    for (int n = 0; n < 4; n++) begin
+      outputs[n] = '{6};
+      lengths[n] = '{1, 8};
+    end
+    outputs[4] = '{0};
+    outputs[5] = '{1};
+    outputs[7] = '{2};
+    lengths[4] = '{9, 17, 8, 35};
+    lengths[5] = '{16, 3, 24};
+    for (int n = 0; n < 8; n++)
+      priorities[n] = '{3};
+    counter_ports = '{4};
+    bring_up();
+    reg_write(REG_OUT_CAP + 16'd16 * 16'd6 + 16'd12, 32'd256);
+
+    // Fill
+    ctl[6].hold_acks = 1;
+    start_traffic(8'b0000_1111);
+    wait_ns(2000.0);
+    reg_read(REG_FREE, data);
+    retries = 0;
+    for (int n = 0; n < 4; n++)
+      retries += ctl[n].seen_retries;
+    $display("full buffer: FREE %0d, %0d retries", data, retries);
+    expect_true(retries > 0, $sformatf("the buffer never filled: no retry, FREE %0d", data));
+
+    // Slow drain with the other flows and the long packets
+    ctl[6].ack_delay_ns = 1200.0;
+    ctl[6].hold_acks    = 0;
+    start_traffic(8'b1011_0000);
+    lowest = 256;
+    liars  = 0;
+    for (int k = 0; k < 12; k++) begin
+      if (k % 2 == 0) begin
+        inject_next[7] = 3;
+        liars++;
+      end
+      wait_ns(250.0);
+      reg_read(REG_FREE, data);
+      if (data < lowest)
+        lowest = data;
+    end
+    stop_traffic();
+    ctl[6].ack_delay_ns = 120.0;
+    tries = 0;
+    while (ctl[7].cut_packets < liars && tries < 300) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    $display("lowest FREE while draining: %0d; %0d of %0d long packets refused", lowest, ctl[7].cut_packets, liars);
+    expect_true(lowest <= 16, $sformatf("FREE never fell to 16 or below while draining (lowest %0d)", lowest));
+    expect_true(ctl[7].cut_packets == liars,
+                $sformatf("%0d of %0d packets longer than their SIZE were refused", ctl[7].cut_packets, liars));
+    finish_run();
+  endtask
+
+  // Eight ports start a cell in one cycle. Every partner holds its
+  // start-of-packet for the same lane of the same column, so the eight
+  // first words reach the top together. Slot and allocation waits alone
+  // fill no skid beyond 11 words, so nothing is retried or refused.
+  task automatic run_burst();
+    logic [31:0] data;
+    int          lengths_of_round[6] = '{9, 17, 8, 35, 1, 16};
+    int          target;
+    int          tries;
+    int          retries;
+    int          nacks;
+    set_permutation(5, 9, 9);
+    counter_ports = '{5};
+    bring_up();
+    start_sweep(3, 0, 23);
+
+    // Single bursts, the start in each lane in turn
+    for (int round = 0; round < 24; round++) begin
+      wait_quiet();
+      target = board.delivered_packets + 8;
+      for (int n = 0; n < 8; n++)
+        ctl[n].start_lane = round % 4;
+      for (int n = 0; n < 8; n++)
+        void'(make_packet(n, (n + 5) % 8, round % 4, lengths_of_round[round % 6]));
       tries = 0;
-      while (ctl[0].delivered_packets < 3 * round && tries < 100) begin
-        wait_ns(10.0);
+      while (board.delivered_packets < target && tries < 100) begin
+        wait_ns(5.0);
         tries++;
       end
-      expect_true(ctl[0].delivered_packets == 3 * round,
-                  $sformatf("output 0 delivered %0d of %0d packets", ctl[0].delivered_packets, 3 * round));
     end
-    expect_true(ctl[0].sent_nacks == 32, $sformatf("output 0 refused %0d of 32 packets", ctl[0].sent_nacks));
+
+    // Back to back, every start in lane 1
+    for (int n = 0; n < 8; n++)
+      ctl[n].start_lane = 1;
+    start_traffic(8'hFF);
+    wait_ns(1500.0);
+    stop_traffic();
+    wait_quiet();
+    for (int n = 0; n < 8; n++)
+      ctl[n].start_lane = -1;
+
+    reg_read(REG_SKID_MAX, data);
+    retries = 0;
+    nacks   = 0;
+    for (int n = 0; n < 8; n++) begin
+      retries += ctl[n].seen_retries;
+      nacks   += ctl[n].seen_nacks;
+    end
+    $display("eight first words in one cycle: SKID_MAX %0d, %0d retries, %0d packet-not-accepted", data, retries,
+             nacks);
+    expect_true(data >= 32'd1 && data <= 32'd11, $sformatf("SKID_MAX reads %0d after bursts of eight ports", data));
+    expect_true(retries == 0 && nacks == 0,
+                $sformatf("%0d retries and %0d packet-not-accepted when eight first words met", retries, nacks));
+    finish_run();
+  endtask
+
+  // R22: single 12-word packets from port 0 to output 3 with the
+  // start-of-packet in each lane, one at a time. The cycles from the ing_
+  // pins to the egress's input register are measured by the probe in
+  // swc_latency_tb.sv, which wraps this bench.
+  int latency_lane = -1;
+  bit latency_probed;
+  int latency_measured;
+
+  task automatic run_latency();
+    int tries;
+    set_permutation(3, 12, 12);
+    bring_up();
+    for (int k = 0; k < 16; k++) begin
+      latency_lane = k % 4;
+      ctl[0].start_lane = latency_lane;
+      void'(make_packet(0, 3, 1, 12));
+      tries = 0;
+      while (ctl[3].delivered_packets < k + 1 && tries < 100) begin
+        wait_ns(5.0);
+        tries++;
+      end
+      wait_quiet();
+    end
+    latency_lane = -1;
+    ctl[0].start_lane = -1;
+    expect_true(ctl[3].delivered_packets == 16, $sformatf("output 3 delivered %0d of 16 packets", ctl[3].delivered_packets));
+    if (latency_probed)
+      expect_true(latency_measured == 16, $sformatf("the probe measured %0d of 16 first words", latency_measured));
     finish_run();
   endtask
 
@@ -1599,6 +1869,9 @@ module swc_tb;
       "order":      run_order();
       "link":       run_link();
       "pause":      run_pause();
+      "full":       run_full();
+      "burst":      run_burst();
+      "latency":    run_latency();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
