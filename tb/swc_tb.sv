@@ -305,6 +305,7 @@ module swc_tb;
   int     packet_limit[8];
   int     made[8];
   int     inject_next[8];
+  int     long_made[8];
 
   function automatic logic [7:0] dest_of(int output_port);
     if (output_port < 0)
@@ -335,6 +336,8 @@ module swc_tb;
     made[n]++;
     packet.inject  = inject_next[n];
     inject_next[n] = 0;
+    if (packet.inject == 3)
+      long_made[n]++;
     board.register_packet(packet);
     ctl[n].send_queue.push_back(packet);
     return packet;
@@ -978,7 +981,9 @@ module swc_tb;
     expect_true(ctl[3].seen_nacks > 0, "packet behind a lost start-of-packet was not answered packet-not-accepted");
     expect_true(ctl[2].seen_stomps > 0, "the egress did not stomp the long bad packet it had started");
     expect_true(ctl[7].seen_nacks > 0, "short packet with a CRC error to output 0 was not answered packet-not-accepted");
-    expect_true(ctl[5].cut_packets == 1, "packet longer than its header's SIZE was not answered packet-not-accepted");
+    expect_true(long_made[5] == 1 && ctl[5].cut_packets == 1,
+                $sformatf("%0d of %0d packets longer than their SIZE answered packet-not-accepted", ctl[5].cut_packets,
+                          long_made[5]));
     expect_true(ctl[6].seen_nacks > 0, "packet with a CRC error behind a slot wait was not answered packet-not-accepted");
     expect_true(ctl[0].delivered_packets > previous_zero + 5,
                 $sformatf("output 0 delivered %0d packets after the bad packet it dropped",
@@ -1027,13 +1032,15 @@ module swc_tb;
     ctl[5].hold_acks = 0;
     wait_ns(1200.0);
     stop_traffic();
-    wait_ns(600.0);
     for (int n = 0; n < 8; n++) begin
       ctl[n].retry_every = 0;
       ctl[n].nack_every  = 0;
     end
 
-    // Priority case on output 5: port 2 sends priority 0, port 3 one priority 3 later
+    // Priority case on output 5: port 2 sends priority 0, port 3 one priority 3 later.
+    // It starts once every retransmission has gone, so that no priority-3
+    // replay reaches output 5 ahead of port 2's packets.
+    wait_quiet();
     outputs[2]    = '{5};
     priorities[2] = '{0};
     ctl[5].retry_low_until_high = 1;
@@ -1724,12 +1731,9 @@ module swc_tb;
     ctl[6].hold_acks    = 0;
     start_traffic(8'b1011_0000);
     lowest = 256;
-    liars  = 0;
     for (int k = 0; k < 12; k++) begin
-      if (k % 2 == 0) begin
+      if (k % 2 == 0)
         inject_next[7] = 3;
-        liars++;
-      end
       wait_ns(250.0);
       reg_read(REG_FREE, data);
       if (data < lowest)
@@ -1737,6 +1741,7 @@ module swc_tb;
     end
     stop_traffic();
     ctl[6].ack_delay_ns = 120.0;
+    liars = long_made[7];
     tries = 0;
     while (ctl[7].cut_packets < liars && tries < 300) begin
       wait_ns(10.0);
@@ -1744,7 +1749,7 @@ module swc_tb;
     end
     $display("lowest FREE while draining: %0d; %0d of %0d long packets refused", lowest, ctl[7].cut_packets, liars);
     expect_true(lowest <= 16, $sformatf("FREE never fell to 16 or below while draining (lowest %0d)", lowest));
-    expect_true(ctl[7].cut_packets == liars,
+    expect_true(liars > 0 && ctl[7].cut_packets == liars,
                 $sformatf("%0d of %0d packets longer than their SIZE were refused", ctl[7].cut_packets, liars));
     finish_run();
   endtask
