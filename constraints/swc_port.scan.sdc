@@ -60,13 +60,28 @@ set_load 3 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Each clock's mean arrival is measured once, because a measurement after
+# a new port delay retimes the whole design.
+set ::clock_sides [dict create]
+proc clock_side {clock} {
+  if {![dict exists $::clock_sides $clock]} {
+    dict set ::clock_sides $clock [at_mean_arrival $clock]
+  }
+  return [dict get $::clock_sides $clock]
+}
+
+# Every clock is measured here, ahead of the first port delay
+foreach clock [all_clocks] {
+  clock_side [get_property $clock name]
+}
+
 foreach lane {0 1 2 3} {
-  set lane_side [at_mean_arrival rx_clk$lane]
+  set lane_side [clock_side rx_clk$lane]
   set_input_delay {*}$lane_side -max 2900 [get_ports rx_data$lane*]
   set_input_delay {*}$lane_side -min 300  [get_ports rx_data$lane*]
 }
 
-set tx_side [at_mean_arrival tx_clk]
+set tx_side [clock_side tx_clk]
 set_output_delay {*}$tx_side -max 2600 [get_ports tx_data*]
 set_output_delay {*}$tx_side -min -200 [get_ports tx_data*]
 
@@ -74,7 +89,7 @@ set_output_delay {*}$tx_side -min -200 [get_ports tx_data*]
 # Core side (core_clk), 70% of the shift period outside the partition
 # ----------------------------------------------------------------------------
 
-set core_side [at_mean_arrival core_clk]
+set core_side [clock_side core_clk]
 
 set core_inputs [get_ports {
   ing_credit
@@ -99,20 +114,20 @@ set_output_delay {*}$core_side -min 0    $core_outputs
 # ----------------------------------------------------------------------------
 
 set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}[at_mean_arrival core_clk] 2000 $chain_inputs
-set_input_delay {*}[at_mean_arrival rx_clk0] 2000 [get_ports {scan_in[8]}]
-set_input_delay {*}[at_mean_arrival rx_clk1] 2000 [get_ports {scan_in[9]}]
-set_input_delay {*}[at_mean_arrival rx_clk2] 2000 [get_ports {scan_in[10]}]
-set_input_delay {*}[at_mean_arrival rx_clk3] 2000 [get_ports {scan_in[11]}]
-set_input_delay {*}[at_mean_arrival tx_clk] 2000 [get_ports {scan_in[12]}]
+set_input_delay {*}[clock_side core_clk] 2000 $chain_inputs
+set_input_delay {*}[clock_side rx_clk0] 2000 [get_ports {scan_in[8]}]
+set_input_delay {*}[clock_side rx_clk1] 2000 [get_ports {scan_in[9]}]
+set_input_delay {*}[clock_side rx_clk2] 2000 [get_ports {scan_in[10]}]
+set_input_delay {*}[clock_side rx_clk3] 2000 [get_ports {scan_in[11]}]
+set_input_delay {*}[clock_side tx_clk] 2000 [get_ports {scan_in[12]}]
 
 set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}[at_mean_arrival core_clk] 2000 $chain_outputs
-set_output_delay {*}[at_mean_arrival rx_clk0] 2000 [get_ports {scan_out[8]}]
-set_output_delay {*}[at_mean_arrival rx_clk1] 2000 [get_ports {scan_out[9]}]
-set_output_delay {*}[at_mean_arrival rx_clk2] 2000 [get_ports {scan_out[10]}]
-set_output_delay {*}[at_mean_arrival rx_clk3] 2000 [get_ports {scan_out[11]}]
-set_output_delay {*}[at_mean_arrival tx_clk] 2000 [get_ports {scan_out[12]}]
+set_output_delay {*}[clock_side core_clk] 2000 $chain_outputs
+set_output_delay {*}[clock_side rx_clk0] 2000 [get_ports {scan_out[8]}]
+set_output_delay {*}[clock_side rx_clk1] 2000 [get_ports {scan_out[9]}]
+set_output_delay {*}[clock_side rx_clk2] 2000 [get_ports {scan_out[10]}]
+set_output_delay {*}[clock_side rx_clk3] 2000 [get_ports {scan_out[11]}]
+set_output_delay {*}[clock_side tx_clk] 2000 [get_ports {scan_out[12]}]
 
 # ----------------------------------------------------------------------------
 # Resets and crossings

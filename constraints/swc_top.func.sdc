@@ -40,9 +40,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Every clock is measured here, ahead of the first port delay
-foreach clock [all_clocks] {
-  clock_side [get_property $clock name]
+# The clocks of the top's own registers are measured here, ahead of the
+# first port delay. The lane and transmit clocks reach only partition pins
+# at this level, where at_mean_arrival finds no register and gives the
+# clock alone, so they are entered that way without a walk over every
+# register of the top.
+foreach clock {core_clk apb_pclk} {
+  clock_side $clock
+}
+foreach clock [get_clocks {p*_rx_clk* p*_tx_clk}] {
+  set name [get_property $clock name]
+  dict set ::clock_sides $name [list -clock $name]
 }
 
 # ----------------------------------------------------------------------------

@@ -76,9 +76,17 @@ proc clock_side {clock} {
   return [dict get $::clock_sides $clock]
 }
 
-# Every clock is measured here, ahead of the first port delay
-foreach clock [all_clocks] {
-  clock_side [get_property $clock name]
+# The clocks of the top's own registers are measured here, ahead of the
+# first port delay. The lane and transmit clocks reach only partition pins
+# at this level, where at_mean_arrival finds no register and gives the
+# clock alone, so they are entered that way without a walk over every
+# register of the top.
+foreach clock {core_clk apb_pclk} {
+  clock_side $clock
+}
+foreach clock [get_clocks {p*_rx_clk* p*_tx_clk}] {
+  set name [get_property $clock name]
+  dict set ::clock_sides $name [list -clock $name]
 }
 
 foreach port {0 1 2 3 4 5 6 7} {
