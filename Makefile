@@ -136,15 +136,19 @@ PORT_PLACED_CHECK  ?= build/swc_port/3_1_gpl.check
 .PHONY: ci ci-design-port ci-design-top ci-placed ci-equiv ci-early-port ci-early-top ci-floorplan ci-faults
 
 # The targets are independent but for the placed partition, so CI runs them
-# side by side with make -j.
-ci: ci-design-port ci-design-top ci-placed ci-equiv ci-early-port ci-early-top ci-floorplan ci-faults
+# side by side with make -j. The top's design checks are the longest chain,
+# so they come first.
+ci: ci-design-top ci-early-top ci-design-port ci-placed ci-equiv ci-early-port ci-floorplan ci-faults
 	@echo "CI PASS"
 
 # Each project check against its own good and bad cases
 ci-faults: check-faults
 
+# The partition's design checks run at a lower priority, because at full
+# priority their simulator builds and runs took cores from the top's, which
+# decide how long CI takes.
 ci-design-port:
-	signoff run signoff/swc_port.toml --only lock,design,bench,coverage,mutants --out build/ci/port
+	nice -n 10 signoff run signoff/swc_port.toml --only lock,design,bench,coverage,mutants --out build/ci/port
 
 ci-design-top:
 	signoff run signoff/swc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top
