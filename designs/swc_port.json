@@ -89,7 +89,7 @@
       "rtl/common/swc_bank_ram.sv",
       "rtl/common/swc_slot_ram.sv",
       "rtl/top/swc_pipe_reg.sv",
-      "rtl/top/swc_staging_fifo.sv",
+      "rtl/top/swc_skid.sv",
       "rtl/top/swc_bank_sched.sv",
       "rtl/top/swc_write_port.sv",
       "rtl/top/swc_write_xbar.sv",

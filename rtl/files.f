@@ -27,7 +27,7 @@ rtl/port/swc_port.sv
 
 // Top
 rtl/top/swc_pipe_reg.sv
-rtl/top/swc_staging_fifo.sv
+rtl/top/swc_skid.sv
 rtl/top/swc_bank_sched.sv
 rtl/top/swc_write_port.sv
 rtl/top/swc_write_xbar.sv

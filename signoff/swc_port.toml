@@ -96,7 +96,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 [[extra_bench]]
 top       = "swc_tb"
 files     = ["rtl/common/swc_bank_ram.sv", "rtl/common/swc_slot_ram.sv",
-             "rtl/top/swc_pipe_reg.sv", "rtl/top/swc_staging_fifo.sv", "rtl/top/swc_bank_sched.sv",
+             "rtl/top/swc_pipe_reg.sv", "rtl/top/swc_skid.sv", "rtl/top/swc_bank_sched.sv",
              "rtl/top/swc_write_port.sv", "rtl/top/swc_write_xbar.sv", "rtl/top/swc_read_port.sv",
              "rtl/top/swc_read_xbar.sv", "rtl/top/swc_free_map.sv", "rtl/top/swc_admission.sv",
              "rtl/top/swc_queue_mgr.sv", "rtl/top/swc_switch_core.sv", "rtl/top/swc_apb_slave.sv",

@@ -12,11 +12,13 @@ package swc_pkg;
   localparam int CELLS       = 256;
   localparam int CELL_WORDS  = 8;
   localparam int MAX_WORDS   = 35;
+  localparam int MAX_CELLS   = 5;
   localparam int PRIOS       = 4;
   localparam int QUEUES      = PORTS * PRIOS;
 
   // Flow control
-  localparam int ING_CREDITS = 16;
+  localparam int SKID_WORDS  = 16;
+  localparam int ING_CREDITS = SKID_WORDS;
   localparam int EGR_CREDITS = 20;
 
   // Scan
@@ -76,6 +78,16 @@ package swc_pkg;
         crc = crc ^ 16'h1021;
     end
     return crc;
+  endfunction
+
+  // Cells a packet can take, from its first word. Format type 5 gives the
+  // length in words in its size field; any other packet may take five.
+  function automatic logic [2:0] packet_cells(input logic [63:0] word);
+    logic [5:0] size;
+    size = word[22:17];
+    if (word[53:50] == 4'd5 && size != 6'd0 && size <= 6'(MAX_WORDS))
+      return 3'((size + 6'd7) >> 3);
+    return 3'(MAX_CELLS);
   endfunction
 
   // Cyclic Gray pointers: a pointer of depth D counts binary values from

@@ -6,32 +6,34 @@
 module swc_admission
   import swc_pkg::*;
 (
-  input  logic                clk,
-  input  logic                rst,
-  input  logic [7:0]          early_sop,
-  input  logic [7:0][2:0]     early_dest,
-  input  logic [7:0][1:0]     early_prio,
-  input  logic [7:0]          sop,
-  input  logic [7:0][2:0]     dest,
-  input  logic [7:0]          restart,
-  input  logic [7:0][4:0]     fill,
-  input  logic                cfg_enable,
-  input  logic [3:0][8:0]     cfg_watermark,
-  input  logic [5:0]          cfg_stage_retry,
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic [7:0]           early_sop,
+  input  logic [7:0][2:0]      early_dest,
+  input  logic [7:0][1:0]      early_prio,
+  input  logic [7:0][2:0]      early_reserve,
+  input  logic [7:0]           sop,
+  input  logic [7:0][2:0]      dest,
+  input  logic [7:0]           restart,
+  input  logic [7:0][4:0]      fill,
+  input  logic                 cfg_enable,
+  input  logic [3:0][8:0]      cfg_watermark,
+  input  logic [5:0]           cfg_skid_retry,
   input  logic [7:0][3:0][8:0] cfg_out_cap,
-  input  logic                end_valid,
-  input  logic [2:0]          end_dest,
-  input  logic [2:0]          end_cells,
-  input  logic [7:0]          deq_valid,
-  input  logic [7:0][2:0]     deq_cells,
-  input  logic [7:0]          ret_valid,
-  output logic [7:0]          accept,
-  output logic [7:0][1:0]     code,
-  output logic [8:0]          st_free_cells
+  input  logic                 end_valid,
+  input  logic [2:0]           end_dest,
+  input  logic [2:0]           end_unused,
+  input  logic [7:0]           deq_valid,
+  input  logic [7:0][2:0]      deq_cells,
+  input  logic [7:0]           ret_valid,
+  output logic [7:0]           accept,
+  output logic [7:0][1:0]      code,
+  output logic [7:0][2:0]      reserve,
+  output logic [8:0]           st_free_cells
 );
 
   // Cell counts may dip below zero for a cycle, because every first word
-  // takes its five cells at once and refused packets give them back later.
+  // takes its reservation at once and refused packets give it back later.
   logic signed [10:0]      available;
   logic signed [10:0]      out_used [8];
   logic [7:0]              dropping;
@@ -44,6 +46,7 @@ module swc_admission
 
   // Returns one stage behind
   logic [7:0]              refused;
+  logic [7:0][2:0]         refused_cells;
   logic [7:0][2:0]         refused_dest;
   logic [6:0]              available_back;
   logic [7:0][6:0]         out_back;
@@ -51,35 +54,43 @@ module swc_admission
   // ------------------------------------------------------------------------
   // Precompute from the boundary stage
   // ------------------------------------------------------------------------
+  // A first word is tested as if every lower-numbered first word of the
+  // same cycle were accepted, so eight first words are decided together.
   always_ff @(posedge clk) begin
-    logic [2:0] rank;
-    logic [2:0] rank_same;
-    logic [3:0] total;
-    logic [3:0] to_output;
+    logic [5:0] ahead;
+    logic [5:0] ahead_same;
+    logic [5:0] total;
+    logic [5:0] to_output;
     if (rst) begin
       need      <= '0;
       cap_left  <= '0;
       sop_cells <= '0;
       out_add   <= '0;
+      reserve   <= '0;
     end else begin
       total = '0;
       for (int port = 0; port < 8; port++) begin
-        rank      = '0;
-        rank_same = '0;
+        ahead      = '0;
+        ahead_same = '0;
         for (int lower = 0; lower < port; lower++) begin
-          rank      = rank + 3'(early_sop[lower]);
-          rank_same = rank_same + 3'(early_sop[lower] && early_dest[lower] == early_dest[port]);
+          if (early_sop[lower])
+            ahead = ahead + 6'(early_reserve[lower]);
+          if (early_sop[lower] && early_dest[lower] == early_dest[port])
+            ahead_same = ahead_same + 6'(early_reserve[lower]);
         end
-        need[port]     <= 10'(cfg_watermark[early_prio[port]]) + 10'd6 + 10'd5 * 10'(rank);
-        cap_left[port] <= 11'(cfg_out_cap[early_dest[port]][early_prio[port]]) - 11'sd5 * 11'(rank_same);
-        total = total + 4'(early_sop[port]);
+        need[port]     <= 10'(cfg_watermark[early_prio[port]]) + 10'(early_reserve[port]) + 10'd1 + 10'(ahead);
+        cap_left[port] <= 11'(cfg_out_cap[early_dest[port]][early_prio[port]]) - 11'(ahead_same);
+        reserve[port]  <= early_reserve[port];
+        if (early_sop[port])
+          total = total + 6'(early_reserve[port]);
       end
-      sop_cells <= 6'd5 * 6'(total);
+      sop_cells <= total;
       for (int out = 0; out < 8; out++) begin
         to_output = '0;
         for (int port = 0; port < 8; port++)
-          to_output = to_output + 4'(early_sop[port] && early_dest[port] == 3'(out));
-        out_add[out] <= 6'd5 * 6'(to_output);
+          if (early_sop[port] && early_dest[port] == 3'(out))
+            to_output = to_output + 6'(early_reserve[port]);
+        out_add[out] <= to_output;
       end
     end
   end
@@ -90,14 +101,14 @@ module swc_admission
   always_comb begin
     logic room;
     logic below_cap;
-    logic staged_ok;
+    logic skid_ok;
     logic drop;
     for (int port = 0; port < 8; port++) begin
       room         = available >= $signed({1'b0, need[port]});
       below_cap    = out_used[dest[port]] < $signed(cap_left[port]);
-      staged_ok    = {1'b0, fill[port]} < cfg_stage_retry;
+      skid_ok      = {1'b0, fill[port]} < cfg_skid_retry;
       drop         = dropping[port] && !restart[port];
-      accept[port] = sop[port] && cfg_enable && room && below_cap && staged_ok && !drop;
+      accept[port] = sop[port] && cfg_enable && room && below_cap && skid_ok && !drop;
       if (accept[port])
         code[port] = ADM_ACCEPTED;
       else if (drop)
@@ -126,36 +137,39 @@ module swc_admission
   // ------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      refused      <= '0;
-      refused_dest <= '0;
+      refused       <= '0;
+      refused_cells <= '0;
+      refused_dest  <= '0;
     end else begin
-      refused      <= sop & ~accept;
-      refused_dest <= dest;
+      refused       <= sop & ~accept;
+      refused_cells <= reserve;
+      refused_dest  <= dest;
     end
   end
 
   always_ff @(posedge clk) begin
     logic [6:0] sum;
     logic [6:0] per_output;
-    logic [2:0] unused;
     if (rst) begin
       available_back <= '0;
       out_back       <= '0;
     end else begin
-      unused = 3'd5 - end_cells;
-      sum    = '0;
-      for (int port = 0; port < 8; port++)
-        sum = sum + (refused[port] ? 7'd5 : 7'd0) + 7'(ret_valid[port]);
+      sum = '0;
+      for (int port = 0; port < 8; port++) begin
+        if (refused[port])
+          sum = sum + 7'(refused_cells[port]);
+        sum = sum + 7'(ret_valid[port]);
+      end
       if (end_valid)
-        sum = sum + 7'(unused);
+        sum = sum + 7'(end_unused);
       available_back <= sum;
       for (int out = 0; out < 8; out++) begin
         per_output = '0;
         for (int port = 0; port < 8; port++)
           if (refused[port] && refused_dest[port] == 3'(out))
-            per_output = per_output + 7'd5;
+            per_output = per_output + 7'(refused_cells[port]);
         if (end_valid && end_dest == 3'(out))
-          per_output = per_output + 7'(unused);
+          per_output = per_output + 7'(end_unused);
         if (deq_valid[out])
           per_output = per_output + 7'(deq_cells[out]);
         out_back[out] <= per_output;

@@ -1,144 +1,104 @@
 // ============================================================================
 // swc_free_map.sv
-// Free cell map and one spare cell per port
+// Free cell map and allocation in the ports' write slots
 // ============================================================================
 
 module swc_free_map (
   input  logic            clk,
   input  logic            rst,
-  input  logic [7:0][2:0] preferred,
-  input  logic [7:0]      take,
-  input  logic [7:0]      release_spare,
+  input  logic [2:0]      slot,
+  input  logic [7:0]      alloc_req,
+  output logic [7:0]      alloc_grant,
+  output logic [7:0][7:0] alloc_cell,
   input  logic [7:0]      ret_valid,
-  input  logic [7:0][7:0] ret_cell,
-  output logic [7:0]      spare_valid,
-  output logic [7:0][7:0] spare_cell,
-  output logic            map_empty
+  input  logic [7:0][7:0] ret_cell
 );
 
   // Cell c is bit c; group g holds the cells with c mod 8 = g.
   logic [255:0]    free_map;
   logic [7:0]      group_free;
   logic [7:0][4:0] group_first;
-  logic [7:0][4:0] group_last;
-  logic [7:0]      group_locked;
-  logic [2:0]      rotate;
-
-  // Group summaries, one cycle behind the map
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      group_free  <= '0;
-      group_first <= '0;
-      group_last  <= '0;
-    end else begin
-      for (int group = 0; group < 8; group++) begin
-        group_free[group]  <= 1'b0;
-        group_first[group] <= '0;
-        group_last[group]  <= '0;
-        for (int index = 31; index >= 0; index--)
-          if (free_map[index * 8 + group]) begin
-            group_free[group]  <= 1'b1;
-            group_first[group] <= 5'(index);
-          end
-        for (int index = 0; index < 32; index++)
-          if (free_map[index * 8 + group])
-            group_last[group] <= 5'(index);
-      end
-    end
-  end
-
-  assign map_empty = ~|group_free;
+  logic [7:0]      taken;
 
   // ------------------------------------------------------------------------
-  // Two allocations per cycle
+  // Allocation
   // ------------------------------------------------------------------------
-  // A summary is stale for a group taken from in the cycle before, so such a
-  // group is locked for one cycle.
-  logic       grant_first_valid;
-  logic [2:0] grant_first_port;
-  logic       grant_second_valid;
-  logic [2:0] grant_second_port;
-  logic       first_found;
-  logic [2:0] first_group;
-  logic       second_found;
-  logic [2:0] second_group;
-  logic       second_ok;
-  logic [7:0] open_groups;
-
+  // Port p's slot is group slot + p, so every group is offered to one port
+  // per cycle. The first two requests from port slot onwards are served.
   always_comb begin
     logic [2:0] port;
-    logic [2:0] group;
-    grant_first_valid  = 1'b0;
-    grant_first_port   = '0;
-    grant_second_valid = 1'b0;
-    grant_second_port  = '0;
+    logic [1:0] served;
+    alloc_grant = '0;
+    served      = '0;
     for (int step = 0; step < 8; step++) begin
-      port = rotate + 3'(step);
-      if (!spare_valid[port]) begin
-        if (!grant_first_valid) begin
-          grant_first_valid = 1'b1;
-          grant_first_port  = port;
-        end else if (!grant_second_valid) begin
-          grant_second_valid = 1'b1;
-          grant_second_port  = port;
-        end
+      port = slot + 3'(step);
+      if (alloc_req[port] && group_free[slot + port] && served != 2'd2) begin
+        alloc_grant[port] = 1'b1;
+        served            = served + 2'd1;
       end
     end
-
-    open_groups  = group_free & ~group_locked;
-    first_found  = 1'b0;
-    first_group  = '0;
-    second_found = 1'b0;
-    second_group = '0;
-    for (int step = 0; step < 8; step++) begin
-      group = preferred[grant_first_port] + 3'(step);
-      if (!first_found && open_groups[group]) begin
-        first_found = 1'b1;
-        first_group = group;
-      end
-      group = preferred[grant_second_port] + 3'(step);
-      if (!second_found && open_groups[group]) begin
-        second_found = 1'b1;
-        second_group = group;
-      end
-    end
-    second_ok = second_found && !(first_found && grant_first_valid && first_group == second_group
-                                  && group_first[second_group] == group_last[second_group]);
+    for (int group = 0; group < 8; group++)
+      taken[group] = alloc_grant[3'(group) - slot];
+    for (int port_index = 0; port_index < 8; port_index++)
+      alloc_cell[port_index] = {group_first[slot + 3'(port_index)], slot + 3'(port_index)};
   end
 
   // ------------------------------------------------------------------------
-  // Map and spares
+  // Group summaries
+  // ------------------------------------------------------------------------
+  // The summary names a free cell of the group, not always the lowest one,
+  // because cells returned in the last cycle are not yet seen. A group
+  // taken from moves to the lowest free cell other than the one taken, so
+  // the summary is never stale in the cycle after a take.
+  always_ff @(posedge clk) begin
+    logic [31:0] members;
+    logic [31:0] others;
+    logic        now_found;
+    logic [4:0]  now_index;
+    logic        after_found;
+    logic [4:0]  after_index;
+    if (rst) begin
+      group_free  <= '1;
+      group_first <= '0;
+    end else begin
+      for (int group = 0; group < 8; group++) begin
+        for (int index = 0; index < 32; index++) begin
+          members[index] = free_map[index * 8 + group];
+          others[index]  = members[index] && group_first[group] != 5'(index);
+        end
+        now_found   = 1'b0;
+        now_index   = '0;
+        after_found = 1'b0;
+        after_index = '0;
+        for (int index = 31; index >= 0; index--) begin
+          if (members[index]) begin
+            now_found = 1'b1;
+            now_index = 5'(index);
+          end
+          if (others[index]) begin
+            after_found = 1'b1;
+            after_index = 5'(index);
+          end
+        end
+        group_free[group]  <= taken[group] ? after_found : now_found;
+        group_first[group] <= taken[group] ? after_index : now_index;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Map
   // ------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_map     <= '1;
-      spare_valid  <= '0;
-      spare_cell   <= '0;
-      group_locked <= '0;
-      rotate       <= '0;
+      free_map <= '1;
     end else begin
-      rotate       <= rotate + 3'd1;
-      group_locked <= '0;
-      for (int port = 0; port < 8; port++) begin
-        if (take[port] || release_spare[port])
-          spare_valid[port] <= 1'b0;
-        if (release_spare[port])
-          free_map[spare_cell[port]] <= 1'b1;
+      for (int group = 0; group < 8; group++)
+        if (taken[group])
+          free_map[{group_first[group], 3'(group)}] <= 1'b0;
+      for (int port = 0; port < 8; port++)
         if (ret_valid[port])
           free_map[ret_cell[port]] <= 1'b1;
-      end
-      if (grant_first_valid && first_found) begin
-        spare_valid[grant_first_port] <= 1'b1;
-        spare_cell[grant_first_port]  <= {group_first[first_group], first_group};
-        free_map[{group_first[first_group], first_group}] <= 1'b0;
-        group_locked[first_group] <= 1'b1;
-      end
-      if (grant_second_valid && second_ok) begin
-        spare_valid[grant_second_port] <= 1'b1;
-        spare_cell[grant_second_port]  <= {group_last[second_group], second_group};
-        free_map[{group_last[second_group], second_group}] <= 1'b0;
-        group_locked[second_group] <= 1'b1;
-      end
     end
   end
 

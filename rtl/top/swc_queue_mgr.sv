@@ -18,7 +18,7 @@ module swc_queue_mgr (
   input  logic [7:0][4:0]  end_queue,
   input  logic [7:0][5:0]  end_len,
   input  logic [7:0]       end_bad,
-  input  logic [7:0][2:0]  end_cells,
+  input  logic [7:0][2:0]  end_unused,
   output logic [7:0]       end_ack,
   input  logic [7:0]       link_wr_req,
   input  logic [7:0][7:0]  link_wr_prev,
@@ -58,7 +58,7 @@ module swc_queue_mgr (
   // Packet end for the cell counts
   output logic             end_valid,
   output logic [2:0]       end_dest,
-  output logic [2:0]       end_count,
+  output logic [2:0]       end_released,
 
   // RAMs
   output logic             link_wr_en,
@@ -229,7 +229,7 @@ module swc_queue_mgr (
       rotate          <= '0;
       end_valid       <= 1'b0;
       end_dest        <= '0;
-      end_count       <= '0;
+      end_released    <= '0;
     end else begin
       rotate <= rotate + 3'd1;
       for (int queue = 0; queue < 32; queue++)
@@ -272,9 +272,9 @@ module swc_queue_mgr (
         end
 
       // Packet end
-      end_valid <= end_go;
-      end_dest  <= end_queue[end_port][4:2];
-      end_count <= end_cells[end_port];
+      end_valid    <= end_go;
+      end_dest     <= end_queue[end_port][4:2];
+      end_released <= end_unused[end_port];
       if (end_go) begin
         index = end_queue[end_port];
         ended[end_port]       <= 1'b1;

@@ -24,6 +24,9 @@ module swc_read_port (
   input  logic [7:0][5:0] writer_words,
   input  logic [7:0]      writer_ending,
   input  logic [7:0]      writer_bad,
+  input  logic [7:0]      hand_valid,
+  input  logic [7:0][7:0] hand_prev,
+  input  logic [7:0][7:0] hand_next,
 
   // Egress side
   input  logic [3:0]      pause,
@@ -96,6 +99,10 @@ module swc_read_port (
   logic [5:0] replay_words;
 
   logic       follow_live;
+  logic       hand_match;
+  logic [7:0] hand_cell;
+  logic       hand_ahead;
+  logic       hand_here;
   logic [5:0] limit;
   logic [6:0] word_after;
   logic [6:0] cell_end;
@@ -150,7 +157,7 @@ module swc_read_port (
   assign cell_end    = {1'b0, word | 6'd7} + 7'd1;
   assign crossing    = word[2:0] == 3'd7;
   assign ok_stay     = mode == READ && current_valid && {1'b0, word} < {1'b0, limit} && credits != 5'd0;
-  assign ok_advance  = mode == READ && word_after < {1'b0, limit} && (!crossing || next_ok)
+  assign ok_advance  = mode == READ && word_after < {1'b0, limit} && (!crossing || next_ok || hand_ahead)
                        && credits > 5'd1;
   assign is_tail     = queue_tail[prio] == head;
   assign tail_closed = is_tail && !queue_tail_open[prio];
@@ -164,8 +171,19 @@ module swc_read_port (
   assign word_len    = len;
   assign word_bad    = bad;
 
+  // Hand-off from the writer
+  // A reader on a packet still being written takes the next cell from the
+  // writer when the hand-off names its own cell as the one before. A reader
+  // that joined after that hand-off reads the link, which the writer has
+  // written before it hands off again. While a crossing waits, current
+  // still holds the cell before.
+  assign hand_match = mode == READ && hand_valid[source] && hand_prev[source] == current;
+  assign hand_cell  = hand_next[source];
+  assign hand_ahead = hand_match && current_valid && !next_ok;
+  assign hand_here  = hand_match && !current_valid;
+
   // Link and descriptor requests
-  assign link_req  = mode == READ && !link_busy && !next_ok
+  assign link_req  = mode == READ && !link_busy && !next_ok && !hand_ahead && !hand_here
                      && (current_valid ? cell_end < {1'b0, limit} : word < limit);
   assign link_addr = current;
   assign desc_own   = mode != IDLE && !replay && !(succ_ready && len_known) && !desc_busy && !follow_live
@@ -423,11 +441,20 @@ module swc_read_port (
           if (grant && crossing && !word_eop) begin
             cells <= cells + 3'd1;
             if (next_ok) begin
-              current    <= cell_next;
+              current <= cell_next;
               next_ok <= 1'b0;
+            end else if (hand_ahead) begin
+              current <= hand_cell;
             end else begin
               current_valid <= 1'b0;
             end
+          end else if (hand_ahead) begin
+            cell_next <= hand_cell;
+            next_ok   <= 1'b1;
+          end
+          if (hand_here) begin
+            current       <= hand_cell;
+            current_valid <= 1'b1;
           end
           if (link_valid) begin
             link_busy <= 1'b0;
@@ -448,7 +475,7 @@ module swc_read_port (
               req_valid <= 1'b0;
             end else begin
               req_valid <= ok_advance;
-              req_bank  <= crossing ? cell_next[2:0] : req_bank + 3'd1;
+              req_bank  <= !crossing ? req_bank + 3'd1 : next_ok ? cell_next[2:0] : hand_cell[2:0];
             end
           end else begin
             req_valid <= ok_stay;

@@ -43,14 +43,14 @@ module swc_switch_core
 
   input  logic                 cfg_enable,
   input  logic [3:0][8:0]      cfg_watermark,
-  input  logic [5:0]           cfg_stage_retry,
+  input  logic [5:0]           cfg_skid_retry,
   input  logic [7:0][3:0][8:0] cfg_out_cap,
   output logic [8:0]           st_free_cells,
-  output logic [5:0]           st_stage_max
+  output logic [5:0]           st_skid_max
 );
 
   localparam int ING_WIDTH   = 80;
-  localparam int ENTRY_WIDTH = 80;
+  localparam int ENTRY_WIDTH = 74;
   localparam int META_WIDTH  = 20;
   localparam int EGR_WIDTH   = 1 + 64 + META_WIDTH;
   localparam int BACK_WIDTH  = 1 + 4 + 1 + 8 + 6 + 1 + 8;
@@ -62,6 +62,7 @@ module swc_switch_core
   logic [7:0]       bnd_sop;
   logic [7:0][2:0]  bnd_dest;
   logic [7:0][1:0]  bnd_prio;
+  logic [7:0][2:0]  bnd_reserve;
 
   logic [7:0]       trn_valid;
   logic [7:0][63:0] trn_data;
@@ -92,6 +93,8 @@ module swc_switch_core
 
     assign {bnd_valid[port], bnd_data, bnd_sop[port], bnd_eop, bnd_dest[port], bnd_prio[port],
             bnd_restart, bnd_len, bnd_bad} = bnd_word;
+
+    assign bnd_reserve[port] = packet_cells(bnd_data);
 
     swc_pipe_reg #(.WIDTH(ING_WIDTH)) u_trn (
       .clk (core_clk),
@@ -143,10 +146,11 @@ module swc_switch_core
   // ==========================================================================
   logic [7:0]      accept;
   logic [7:0][1:0] code;
+  logic [7:0][2:0] reserve;
   logic [7:0][4:0] fill;
   logic            end_valid;
   logic [2:0]      end_dest;
-  logic [2:0]      end_count;
+  logic [2:0]      end_released;
   logic [7:0]      deq_ack;
   logic [7:0][2:0] deq_cells;
 
@@ -156,27 +160,29 @@ module swc_switch_core
     .early_sop       (bnd_valid & bnd_sop),
     .early_dest      (bnd_dest),
     .early_prio      (bnd_prio),
+    .early_reserve   (bnd_reserve),
     .sop             (trn_valid & trn_sop),
     .dest            (trn_dest),
     .restart         (trn_restart),
     .fill            (fill),
     .cfg_enable      (cfg_enable),
     .cfg_watermark   (cfg_watermark),
-    .cfg_stage_retry (cfg_stage_retry),
+    .cfg_skid_retry  (cfg_skid_retry),
     .cfg_out_cap     (cfg_out_cap),
     .end_valid       (end_valid),
     .end_dest        (end_dest),
-    .end_cells       (end_count),
+    .end_unused      (end_released),
     .deq_valid       (deq_ack),
     .deq_cells       (deq_cells),
     .ret_valid       (back_ret_valid),
     .accept          (accept),
     .code            (code),
+    .reserve         (reserve),
     .st_free_cells   (st_free_cells)
   );
 
-  // Staging FIFOs' credits, returned with the admission result
-  logic [7:0]       fifo_credit;
+  // Skid credits, returned with the admission result
+  logic [7:0]       skid_credit;
 
   // Admission result back to the ports
   for (genvar port = 0; port < 8; port++) begin : g_result
@@ -198,7 +204,7 @@ module swc_switch_core
     swc_pipe_reg #(.WIDTH(4)) u_trn (
       .clk (core_clk),
       .rst (core_rst),
-      .d   ({result_trn, fifo_credit[port]}),
+      .d   ({result_trn, skid_credit[port]}),
       .q   ({result_bnd, credit_trn})
     );
 
@@ -213,24 +219,23 @@ module swc_switch_core
   end
 
   // ==========================================================================
-  // Staging FIFOs and writers
+  // Skids and writers
   // ==========================================================================
-  logic [7:0][4:0]  fifo_max;
+  logic [2:0]       slot;
+  logic [7:0][4:0]  skid_max;
   logic [7:0][63:0] head_data;
-  logic [7:0]       spare_valid;
-  logic [7:0][7:0]  spare_cell;
-  logic             map_empty;
-  logic [7:0]       take;
-  logic [7:0]       release_spare;
-  logic [7:0][2:0]  preferred;
-  logic [7:0]       wr_req;
-  logic [7:0][2:0]  wr_bank;
-  logic [7:0]       wr_grant;
+  logic [7:0]       alloc_req;
+  logic [7:0]       alloc_grant;
+  logic [7:0][7:0]  alloc_cell;
+  logic [7:0]       wr_valid;
   logic [7:0][7:0]  wr_row;
   logic [7:0]       writer_open;
   logic [7:0]       writer_ending;
   logic [7:0][7:0]  writer_head;
   logic [7:0][5:0]  writer_words;
+  logic [7:0]       hand_valid;
+  logic [7:0][7:0]  hand_prev;
+  logic [7:0][7:0]  hand_next;
   logic [7:0]       enq_req;
   logic [7:0][4:0]  writer_queue;
   logic [7:0]       enq_ack;
@@ -239,7 +244,7 @@ module swc_switch_core
   logic [7:0][4:0]  end_queue;
   logic [7:0][5:0]  end_len;
   logic [7:0]       end_bad;
-  logic [7:0][2:0]  end_cells;
+  logic [7:0][2:0]  end_unused;
   logic [7:0]       end_ack;
   logic [7:0]       link_wr_req;
   logic [7:0][7:0]  link_wr_prev;
@@ -249,90 +254,94 @@ module swc_switch_core
   for (genvar port = 0; port < 8; port++) begin : g_writer
     logic [ENTRY_WIDTH-1:0] push_entry;
     logic [ENTRY_WIDTH-1:0] head_entry;
-    logic [ENTRY_WIDTH-1:0] next_entry;
-    logic [63:0]            next_data;
-    logic                   next_sop;
-    logic                   next_eop;
-    logic [4:0]             next_queue;
-    logic [5:0]             next_len;
-    logic                   next_bad;
-    logic [1:0]             next_code;
+    logic                   keep;
+    logic                   refused;
+    logic [5:0]             entered;
+    logic [5:0]             allowed;
     logic                   pop;
-    logic                   head_sop;
     logic                   head_eop;
     logic [4:0]             head_queue;
-    logic [5:0]             head_len;
     logic                   head_bad;
-    logic [1:0]             head_code;
+    logic [2:0]             head_reserve;
 
-    assign push_entry = {trn_data[port], trn_sop[port], trn_eop[port], trn_dest[port], trn_prio[port],
-                         trn_len[port], trn_bad[port], code[port]};
-    assign {head_data[port], head_sop, head_eop, head_queue, head_len, head_bad, head_code} = head_entry;
-    assign {next_data, next_sop, next_eop, next_queue, next_len, next_bad, next_code} = next_entry;
+    // Skid entry
+    // Words of a retried or dropped packet, and words beyond the packet's
+    // reservation, are dropped here and only return their credit.
+    assign keep = trn_sop[port] ? accept[port] : !refused && entered < allowed;
 
-    swc_staging_fifo #(.WIDTH(ENTRY_WIDTH)) u_fifo (
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        refused <= 1'b0;
+        entered <= '0;
+        allowed <= '0;
+      end else if (trn_valid[port]) begin
+        if (trn_sop[port]) begin
+          refused <= !accept[port];
+          entered <= 6'd1;
+          allowed <= {reserve[port], 3'd0};
+        end else if (entered != 6'h3F) begin
+          entered <= entered + 6'd1;
+        end
+      end
+    end
+
+    assign push_entry = {trn_data[port], trn_eop[port], trn_dest[port], trn_prio[port], trn_bad[port],
+                         reserve[port]};
+    assign {head_data[port], head_eop, head_queue, head_bad, head_reserve} = head_entry;
+
+    swc_skid #(.WIDTH(ENTRY_WIDTH), .DEPTH(SKID_WORDS)) u_skid (
       .clk        (core_clk),
       .rst        (core_rst),
-      .push       (trn_valid[port]),
+      .arrive     (trn_valid[port]),
+      .keep       (keep),
       .push_entry (push_entry),
       .pop        (pop),
       .head_entry (head_entry),
-      .next_entry (next_entry),
       .count      (fill[port]),
-      .credit     (fifo_credit[port]),
-      .fill_max   (fifo_max[port])
+      .credit     (skid_credit[port]),
+      .fill_max   (skid_max[port])
     );
 
-    swc_write_port u_writer (
-      .clk           (core_clk),
-      .rst           (core_rst),
-      .count         (fill[port]),
-      .head_sop      (head_sop),
-      .head_eop      (head_eop),
-      .head_queue    (head_queue),
-      .head_bad      (head_bad),
-      .head_code     (head_code),
-      .next_sop      (next_sop),
-      .next_queue    (next_queue),
-      .next_code     (next_code),
-      .push          (trn_valid[port]),
-      .push_sop      (trn_sop[port]),
-      .push_eop      (trn_eop[port]),
-      .push_queue    ({trn_dest[port], trn_prio[port]}),
-      .push_code     (code[port]),
-      .pop           (pop),
-      .spare_valid   (spare_valid[port]),
-      .spare_cell    (spare_cell[port]),
-      .map_empty     (map_empty),
-      .take          (take[port]),
-      .release_spare (release_spare[port]),
-      .preferred     (preferred[port]),
-      .req_valid     (wr_req[port]),
-      .req_bank      (wr_bank[port]),
-      .grant         (wr_grant[port]),
-      .row           (wr_row[port]),
-      .open          (writer_open[port]),
-      .ending        (writer_ending[port]),
-      .head_cell     (writer_head[port]),
-      .words         (writer_words[port]),
-      .enq_req       (enq_req[port]),
-      .queue         (writer_queue[port]),
-      .enq_ack       (enq_ack[port]),
-      .end_req       (end_req[port]),
-      .end_head      (end_head[port]),
-      .end_queue     (end_queue[port]),
-      .end_len       (end_len[port]),
-      .end_bad       (end_bad[port]),
-      .end_cells     (end_cells[port]),
-      .end_ack       (end_ack[port]),
-      .link_req      (link_wr_req[port]),
-      .link_prev     (link_wr_prev[port]),
-      .link_next     (link_wr_next[port]),
-      .link_ack      (link_wr_ack[port])
+    swc_write_port #(.PORT(3'(port))) u_writer (
+      .clk          (core_clk),
+      .rst          (core_rst),
+      .slot         (slot),
+      .count        (fill[port]),
+      .head_eop     (head_eop),
+      .head_queue   (head_queue),
+      .head_bad     (head_bad),
+      .head_reserve (head_reserve),
+      .pop          (pop),
+      .alloc_req    (alloc_req[port]),
+      .alloc_grant  (alloc_grant[port]),
+      .alloc_cell   (alloc_cell[port]),
+      .write        (wr_valid[port]),
+      .row          (wr_row[port]),
+      .open         (writer_open[port]),
+      .ending       (writer_ending[port]),
+      .head_cell    (writer_head[port]),
+      .words        (writer_words[port]),
+      .hand_valid   (hand_valid[port]),
+      .hand_prev    (hand_prev[port]),
+      .hand_next    (hand_next[port]),
+      .enq_req      (enq_req[port]),
+      .queue        (writer_queue[port]),
+      .enq_ack      (enq_ack[port]),
+      .end_req      (end_req[port]),
+      .end_head     (end_head[port]),
+      .end_queue    (end_queue[port]),
+      .end_len      (end_len[port]),
+      .end_bad      (end_bad[port]),
+      .end_unused   (end_unused[port]),
+      .end_ack      (end_ack[port]),
+      .link_req     (link_wr_req[port]),
+      .link_prev    (link_wr_prev[port]),
+      .link_next    (link_wr_next[port]),
+      .link_ack     (link_wr_ack[port])
     );
   end
 
-  // Highest staging fill
+  // Highest skid fill
   // The eight fills are compared as a tree of pairs, because a chain of
   // seven compares was the slowest path of the top at the slow corner.
   logic [3:0][4:0] pair_max;
@@ -341,7 +350,7 @@ module swc_switch_core
 
   always_comb begin
     for (int pair = 0; pair < 4; pair++)
-      pair_max[pair] = (fifo_max[2 * pair + 1] > fifo_max[2 * pair]) ? fifo_max[2 * pair + 1] : fifo_max[2 * pair];
+      pair_max[pair] = (skid_max[2 * pair + 1] > skid_max[2 * pair]) ? skid_max[2 * pair + 1] : skid_max[2 * pair];
     for (int quad = 0; quad < 2; quad++)
       quad_max[quad] = (pair_max[2 * quad + 1] > pair_max[2 * quad]) ? pair_max[2 * quad + 1] : pair_max[2 * quad];
     fill_highest = (quad_max[1] > quad_max[0]) ? quad_max[1] : quad_max[0];
@@ -349,22 +358,20 @@ module swc_switch_core
 
   always_ff @(posedge core_clk) begin
     if (core_rst)
-      st_stage_max <= '0;
+      st_skid_max <= '0;
     else
-      st_stage_max <= {1'b0, fill_highest};
+      st_skid_max <= {1'b0, fill_highest};
   end
 
   swc_free_map u_free_map (
-    .clk           (core_clk),
-    .rst           (core_rst),
-    .preferred     (preferred),
-    .take          (take),
-    .release_spare (release_spare),
-    .ret_valid     (back_ret_valid),
-    .ret_cell      (back_ret_cell),
-    .spare_valid   (spare_valid),
-    .spare_cell    (spare_cell),
-    .map_empty     (map_empty)
+    .clk         (core_clk),
+    .rst         (core_rst),
+    .slot        (slot),
+    .alloc_req   (alloc_req),
+    .alloc_grant (alloc_grant),
+    .alloc_cell  (alloc_cell),
+    .ret_valid   (back_ret_valid),
+    .ret_cell    (back_ret_cell)
   );
 
   // ==========================================================================
@@ -374,8 +381,6 @@ module swc_switch_core
   logic [7:0][2:0]  rd_bank;
   logic [7:0]       rd_grant;
   logic [7:0][7:0]  rd_row;
-  logic [7:0]       sched_wr_valid;
-  logic [7:0][2:0]  sched_wr_port;
   logic [7:0]       sched_rd_valid;
   logic [7:0][2:0]  sched_rd_port;
   logic [7:0]       bank_wr_en;
@@ -390,14 +395,10 @@ module swc_switch_core
   swc_bank_sched u_sched (
     .clk           (core_clk),
     .rst           (core_rst),
-    .wr_req        (wr_req),
-    .wr_bank       (wr_bank),
     .rd_req        (rd_req),
     .rd_bank       (rd_bank),
-    .wr_grant      (wr_grant),
+    .slot          (slot),
     .rd_grant      (rd_grant),
-    .bank_wr_valid (sched_wr_valid),
-    .bank_wr_port  (sched_wr_port),
     .bank_rd_valid (sched_rd_valid),
     .bank_rd_port  (sched_rd_port)
   );
@@ -405,10 +406,10 @@ module swc_switch_core
   swc_write_xbar u_write_xbar (
     .clk          (core_clk),
     .rst          (core_rst),
+    .slot         (slot),
+    .port_valid   (wr_valid),
     .port_data    (head_data),
     .port_row     (wr_row),
-    .bank_valid   (sched_wr_valid),
-    .bank_port    (sched_wr_port),
     .bank_wr_en   (bank_wr_en),
     .bank_wr_row  (bank_wr_row),
     .bank_wr_data (bank_wr_data)
@@ -534,7 +535,7 @@ module swc_switch_core
     .end_queue       (end_queue),
     .end_len         (end_len),
     .end_bad         (end_bad),
-    .end_cells       (end_cells),
+    .end_unused      (end_unused),
     .end_ack         (end_ack),
     .link_wr_req     (link_wr_req),
     .link_wr_prev    (link_wr_prev),
@@ -568,7 +569,7 @@ module swc_switch_core
     .queue_tail_src  (queue_tail_src),
     .end_valid       (end_valid),
     .end_dest        (end_dest),
-    .end_count       (end_count),
+    .end_released    (end_released),
     .link_wr_en      (link_wr_en),
     .link_wr_slot    (link_wr_slot),
     .link_wr_data    (link_wr_data),
@@ -626,6 +627,9 @@ module swc_switch_core
       .writer_words    (writer_words),
       .writer_ending   (writer_ending),
       .writer_bad      (end_bad),
+      .hand_valid      (hand_valid),
+      .hand_prev       (hand_prev),
+      .hand_next       (hand_next),
       .pause           (back_pause[out]),
       .credit          (back_credit[out]),
       .replay_valid    (back_rpl_valid[out]),

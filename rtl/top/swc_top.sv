@@ -233,10 +233,10 @@ module swc_top (
   logic                              core_rst;
   logic                              cfg_enable;
   logic [PRIOS-1:0][8:0]             cfg_watermark;
-  logic [5:0]                        cfg_stage_retry;
+  logic [5:0]                        cfg_skid_retry;
   logic [PORTS-1:0][PRIOS-1:0][8:0]  cfg_out_cap;
   logic [8:0]                        st_free_cells;
-  logic [5:0]                        st_stage_max;
+  logic [5:0]                        st_skid_max;
 
   // APB crossing
   logic        req;
@@ -293,10 +293,10 @@ module swc_top (
     .core_ready      (core_ready),
     .cfg_enable      (cfg_enable),
     .cfg_watermark   (cfg_watermark),
-    .cfg_stage_retry (cfg_stage_retry),
+    .cfg_skid_retry  (cfg_skid_retry),
     .cfg_out_cap     (cfg_out_cap),
     .st_free_cells   (st_free_cells),
-    .st_stage_max    (st_stage_max),
+    .st_skid_max     (st_skid_max),
     .cfg_valid       (cfg_valid),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),
@@ -340,10 +340,10 @@ module swc_top (
     .ret_cell        (ret_cell),
     .cfg_enable      (cfg_enable),
     .cfg_watermark   (cfg_watermark),
-    .cfg_stage_retry (cfg_stage_retry),
+    .cfg_skid_retry  (cfg_skid_retry),
     .cfg_out_cap     (cfg_out_cap),
     .st_free_cells   (st_free_cells),
-    .st_stage_max    (st_stage_max)
+    .st_skid_max     (st_skid_max)
   );
 
   // Port 0

@@ -19,10 +19,10 @@ module swc_top_regs (
   // Switch core settings and status
   output logic                  cfg_enable,
   output logic [3:0][8:0]       cfg_watermark,
-  output logic [5:0]            cfg_stage_retry,
+  output logic [5:0]            cfg_skid_retry,
   output logic [7:0][3:0][8:0]  cfg_out_cap,
   input  logic [8:0]            st_free_cells,
-  input  logic [5:0]            st_stage_max,
+  input  logic [5:0]            st_skid_max,
 
   // Port configuration buses
   output logic [7:0]            cfg_valid,
@@ -55,14 +55,14 @@ module swc_top_regs (
   logic              sel_id;
   logic              sel_control;
   logic [3:0]        sel_watermark;
-  logic              sel_stage_retry;
+  logic              sel_skid_retry;
   logic              sel_free;
-  logic              sel_stage_max;
+  logic              sel_skid_max;
   logic [31:0]       sel_out_cap;
   logic [7:0]        port_start;
 
   logic [8:0]        free_q;
-  logic [5:0]        stage_max_q;
+  logic [5:0]        skid_max_q;
   logic [31:0]       top_rdata;
   logic [7:0]        port_done;
   logic [7:0][31:0]  port_rdata;
@@ -166,18 +166,18 @@ module swc_top_regs (
       sel_id          <= 1'b0;
       sel_control     <= 1'b0;
       sel_watermark   <= '0;
-      sel_stage_retry <= 1'b0;
+      sel_skid_retry  <= 1'b0;
       sel_free        <= 1'b0;
-      sel_stage_max   <= 1'b0;
+      sel_skid_max    <= 1'b0;
       sel_out_cap     <= '0;
       port_start      <= '0;
     end else begin
       sel_id          <= 1'b0;
       sel_control     <= 1'b0;
       sel_watermark   <= '0;
-      sel_stage_retry <= 1'b0;
+      sel_skid_retry  <= 1'b0;
       sel_free        <= 1'b0;
-      sel_stage_max   <= 1'b0;
+      sel_skid_max    <= 1'b0;
       sel_out_cap     <= '0;
       port_start      <= '0;
       if (state == DECODE) begin
@@ -186,9 +186,9 @@ module swc_top_regs (
         if (addr_q[13:4] == '0) begin
           sel_id          <= addr_q[3:0] == 4'd0;
           sel_control     <= addr_q[3:0] == 4'd1;
-          sel_stage_retry <= addr_q[3:0] == 4'd8;
+          sel_skid_retry  <= addr_q[3:0] == 4'd8;
           sel_free        <= addr_q[3:0] == 4'd12;
-          sel_stage_max   <= addr_q[3:0] == 4'd13;
+          sel_skid_max    <= addr_q[3:0] == 4'd13;
           for (int p = 0; p < 4; p++)
             sel_watermark[p] <= addr_q[3:0] == 4'(4 + p);
         end
@@ -203,7 +203,7 @@ module swc_top_regs (
     if (rst) begin
       cfg_enable      <= 1'b1;
       cfg_watermark   <= {9'd0, 9'd5, 9'd10, 9'd15};
-      cfg_stage_retry <= 6'd8;
+      cfg_skid_retry  <= 6'd12;
       for (int o = 0; o < 8; o++)
         for (int p = 0; p < 4; p++)
           cfg_out_cap[o][p] <= 9'(96 + 10 * p);
@@ -213,8 +213,8 @@ module swc_top_regs (
       for (int p = 0; p < 4; p++)
         if (sel_watermark[p])
           cfg_watermark[p] <= wdata_q[8:0];
-      if (sel_stage_retry)
-        cfg_stage_retry <= wdata_q[5:0];
+      if (sel_skid_retry)
+        cfg_skid_retry <= wdata_q[5:0];
       for (int o = 0; o < 8; o++)
         for (int p = 0; p < 4; p++)
           if (sel_out_cap[4 * o + p])
@@ -226,10 +226,10 @@ module swc_top_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       free_q      <= '0;
-      stage_max_q <= '0;
+      skid_max_q  <= '0;
     end else begin
       free_q      <= st_free_cells;
-      stage_max_q <= st_stage_max;
+      skid_max_q  <= st_skid_max;
     end
   end
 
@@ -243,12 +243,12 @@ module swc_top_regs (
     for (int p = 0; p < 4; p++)
       if (sel_watermark[p])
         top_rdata = top_rdata | 32'(cfg_watermark[p]);
-    if (sel_stage_retry)
-      top_rdata = top_rdata | 32'(cfg_stage_retry);
+    if (sel_skid_retry)
+      top_rdata = top_rdata | 32'(cfg_skid_retry);
     if (sel_free)
       top_rdata = top_rdata | 32'(free_q);
-    if (sel_stage_max)
-      top_rdata = top_rdata | 32'(stage_max_q);
+    if (sel_skid_max)
+      top_rdata = top_rdata | 32'(skid_max_q);
     for (int o = 0; o < 8; o++)
       for (int p = 0; p < 4; p++)
         if (sel_out_cap[4 * o + p])

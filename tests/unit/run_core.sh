@@ -4,12 +4,12 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/core}
 seeds=${SEEDS:-"1 2 3"}
-tests=${TESTS:-"random linerate short features"}
+tests=${TESTS:-"random linerate short features bound"}
 mkdir -p "$build"
 sources="$root/rtl/common/swc_pkg.sv $root/rtl/common/swc_bank_ram.sv $root/rtl/common/swc_slot_ram.sv
   $root/rtl/macros/fakeregfile_128x64.sv $root/rtl/macros/fakeregfile_64x64.sv
   $root/rtl/top/swc_pipe_reg.sv $root/rtl/top/swc_bank_sched.sv $root/rtl/top/swc_write_xbar.sv
-  $root/rtl/top/swc_read_xbar.sv $root/rtl/top/swc_staging_fifo.sv $root/rtl/top/swc_admission.sv
+  $root/rtl/top/swc_read_xbar.sv $root/rtl/top/swc_skid.sv $root/rtl/top/swc_admission.sv
   $root/rtl/top/swc_free_map.sv $root/rtl/top/swc_write_port.sv $root/rtl/top/swc_read_port.sv
   $root/rtl/top/swc_queue_mgr.sv $root/rtl/top/swc_switch_core.sv"
 status=0

@@ -34,9 +34,10 @@ module swc_latency_tb;
   logic [7:0]           egr_replay;
   logic [7:0][5:0]      egr_len;
   logic [7:0]           egr_bad;
+  logic [7:0]           egr_credit = '0;
   logic [7:0][3:0][8:0] out_cap;
   logic [8:0]           st_free_cells;
-  logic [5:0]           st_stage_max;
+  logic [5:0]           st_skid_max;
 
   always #0.625 clk = ~clk;
 
@@ -70,7 +71,7 @@ module swc_latency_tb;
     .egr_replay      (egr_replay),
     .egr_len         (egr_len),
     .egr_bad         (egr_bad),
-    .egr_credit      ('0),
+    .egr_credit      (egr_credit),
     .egr_pause       ('0),
     .egr_rpl_valid   ('0),
     .egr_rpl_cell    ('0),
@@ -79,11 +80,15 @@ module swc_latency_tb;
     .ret_cell        ('0),
     .cfg_enable      (1'b1),
     .cfg_watermark   ({9'd0, 9'd5, 9'd10, 9'd15}),
-    .cfg_stage_retry (6'd8),
+    .cfg_skid_retry  (6'd12),
     .cfg_out_cap     (out_cap),
     .st_free_cells   (st_free_cells),
-    .st_stage_max    (st_stage_max)
+    .st_skid_max     (st_skid_max)
   );
+
+  // The egress takes every word at once
+  always @(posedge clk)
+    egr_credit <= egr_valid;
 
   // Edge count; edge k is the k-th rising edge after reset
   int edge_count = 0;
@@ -92,41 +97,97 @@ module swc_latency_tb;
 
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
-    if (sent_edge >= 0 && seen_edge < 0 && egr_valid[3])
+    if (sent_edge >= 0 && seen_edge < 0 && egr_valid[3] && egr_sop[3])
       seen_edge <= edge_count;
   end
 
+  // One word per edge from the ingress output register (cycle 0 is the
+  // edge that loads word 0)
+  task automatic send_word(int dest, int word, int length, bit measured);
+    ing_valid[0] <= 1'b1;
+    ing_data[0]  <= {8'(dest), 48'h0, 8'(word)};
+    ing_sop[0]   <= word == 0;
+    ing_eop[0]   <= word == length - 1;
+    ing_dest[0]  <= 3'(dest);
+    ing_prio[0]  <= 2'd1;
+    ing_len[0]   <= 6'(length);
+    if (measured && word == 0)
+      sent_edge = edge_count;
+    @(posedge clk);
+    ing_valid[0] <= 1'b0;
+    ing_sop[0]   <= 1'b0;
+    ing_eop[0]   <= 1'b0;
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // The lanes deliver a column of four words every 5.2 cycles, and a
+  // packet's delimiter takes one block. A packet whose start is in lane k
+  // follows the tail of an earlier packet to another output in lanes 0 to
+  // k - 2 and its delimiter in lane k - 1 (lane 3 of the column before for
+  // k = 0). Its words then come at the column cadence.
+  task automatic lane_case(int lane, output int latency);
+    int tail;
+    int word;
+    sent_edge = -1;
+    seen_edge = -1;
+    tail = lane == 0 ? 3 : lane - 1;
+    for (int slot = 0; slot < tail; slot++)
+      send_word(5, slot, tail, 0);
+    idle(1);
+    if (lane == 0)
+      idle(1);
+    word = 0;
+    for (int column = 0; word < 12; column++) begin
+      for (int position = (column == 0 ? lane : 0); position < 4 && word < 12; position++) begin
+        send_word(3, word, 12, 1);
+        word++;
+      end
+      if (column % 5 == 4)
+        idle(2);
+      else
+        idle(1);
+    end
+    idle(60);
+    latency = seen_edge < 0 ? -1 : seen_edge - sent_edge;
+  endtask
+
   initial begin
     int latency;
+    int highest;
+    int missing;
     repeat (40) @(posedge clk);
     rst <= 1'b0;
     repeat (20) @(posedge clk);
 
-    // The ingress output register loads word 0 at this edge (cycle 0)
-    for (int word = 0; word < 4; word++) begin
-      ing_valid[0] <= 1'b1;
-      ing_data[0]  <= 64'hA5A5_0000_0000_0000 | 64'(word);
-      ing_sop[0]   <= word == 0;
-      ing_eop[0]   <= word == 3;
-      ing_dest[0]  <= 3'd3;
-      ing_prio[0]  <= 2'd1;
-      ing_len[0]   <= 6'd4;
-      if (word == 0)
-        sent_edge = edge_count;
-      @(posedge clk);
-    end
-    ing_valid[0] <= 1'b0;
-    ing_sop[0]   <= 1'b0;
-    ing_eop[0]   <= 1'b0;
+    // Single packet alone
+    sent_edge = -1;
+    seen_edge = -1;
+    for (int word = 0; word < 4; word++)
+      send_word(3, word, 4, 1);
+    idle(40);
+    highest = seen_edge < 0 ? -1 : seen_edge - sent_edge;
+    missing = seen_edge < 0;
+    $display("alone: %0d cycles", highest);
 
-    repeat (40) @(posedge clk);
+    // Start of packet in each lane
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_case(lane, latency);
+      $display("start in lane %0d: %0d cycles", lane, latency);
+      if (latency < 0)
+        missing = 1;
+      else if (latency > highest)
+        highest = latency;
+    end
+
     // The egress input register captures at the edge that samples egr_valid
-    latency = seen_edge - sent_edge;
-    if (seen_edge < 0) begin
+    if (missing) begin
       $display("BENCH FAIL no word reached the egress");
     end else begin
-      $display("FIGURE first_word_latency_cycles %0d", latency);
-      if (latency > LIMIT)
+      $display("FIGURE first_word_latency_cycles %0d", highest);
+      if (highest > LIMIT)
         $display("BENCH FAIL latency above %0d cycles", LIMIT);
       else
         $display("BENCH PASS");

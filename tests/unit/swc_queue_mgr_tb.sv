@@ -20,7 +20,7 @@ module swc_queue_mgr_tb;
   logic [7:0][4:0]   end_queue;
   logic [7:0][5:0]   end_len;
   logic [7:0]        end_bad;
-  logic [7:0][2:0]   end_cells;
+  logic [7:0][2:0]   end_unused;
   logic [7:0]        end_ack;
   logic [7:0]        link_wr_req;
   logic [7:0][7:0]   link_wr_prev;
@@ -53,7 +53,7 @@ module swc_queue_mgr_tb;
 
   logic              end_valid;
   logic [2:0]        end_dest;
-  logic [2:0]        end_count;
+  logic [2:0]        end_released;
 
   logic              link_wr_en;
   logic [7:0]        link_wr_slot;
@@ -79,7 +79,7 @@ module swc_queue_mgr_tb;
     .end_queue       (end_queue),
     .end_len         (end_len),
     .end_bad         (end_bad),
-    .end_cells       (end_cells),
+    .end_unused      (end_unused),
     .end_ack         (end_ack),
     .link_wr_req     (link_wr_req),
     .link_wr_prev    (link_wr_prev),
@@ -113,7 +113,7 @@ module swc_queue_mgr_tb;
     .queue_tail_src  (queue_tail_src),
     .end_valid       (end_valid),
     .end_dest        (end_dest),
-    .end_count       (end_count),
+    .end_released    (end_released),
     .link_wr_en      (link_wr_en),
     .link_wr_slot    (link_wr_slot),
     .link_wr_data    (link_wr_data),
@@ -198,7 +198,7 @@ module swc_queue_mgr_tb;
     end_queue[port] = 5'(queue);
     end_len[port]   = 6'(length);
     end_bad[port]   = 1'b0;
-    end_cells[port] = 3'((length + 7) / 8);
+    end_unused[port] = 3'(5 - (length + 7) / 8);
     do
       @(posedge clk);
     while (!end_ack[port]);
@@ -274,7 +274,7 @@ module swc_queue_mgr_tb;
     end_queue[0]       = 5'(QUEUE);
     end_len[0]         = 6'd9;
     end_bad[0]         = 1'b0;
-    end_cells[0]       = 3'd2;
+    end_unused[0]      = 3'd3;
     writer_open[1]     = 1'b1;
     writer_head[1]     = 8'd50;
     writer_queue[1]    = 5'(QUEUE);
@@ -369,7 +369,7 @@ module swc_queue_mgr_tb;
     end_queue    = '0;
     end_len      = '0;
     end_bad      = '0;
-    end_cells    = '0;
+    end_unused   = '0;
     link_wr_req  = '0;
     link_wr_prev = '0;
     link_wr_next = '0;

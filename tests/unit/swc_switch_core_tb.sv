@@ -44,7 +44,7 @@ module swc_switch_core_tb;
   logic [3:0][8:0]      watermark;
   logic [7:0][3:0][8:0] out_cap;
   logic [8:0]           st_free_cells;
-  logic [5:0]           st_stage_max;
+  logic [5:0]           st_skid_max;
 
   always #0.625 clk = ~clk;
 
@@ -82,15 +82,35 @@ module swc_switch_core_tb;
     .ret_cell        (ret_cell),
     .cfg_enable      (1'b1),
     .cfg_watermark   (watermark),
-    .cfg_stage_retry (6'd8),
+    .cfg_skid_retry  (6'd12),
     .cfg_out_cap     (out_cap),
     .st_free_cells   (st_free_cells),
-    .st_stage_max    (st_stage_max)
+    .st_skid_max     (st_skid_max)
   );
 
-  // Word contents identify source, packet number and word
+  // Word contents identify source, packet number and word. Word 0 also
+  // carries the format type and size fields that bound a packet.
+  int  head_ftype  [8][MAX_PACKETS];
+  int  head_size   [8][MAX_PACKETS];
+
   function automatic logic [63:0] pattern(int source, int number, int word);
-    return {8'(source), 16'(number), 8'(word), 32'(source * 7919 + number * 104729 + word * 31)};
+    logic [63:0] value;
+    value = {8'(source), 16'(number), 8'(word), 32'(source * 7919 + number * 104729 + word * 31)};
+    if (word == 0) begin
+      value[53:50] = 4'(head_ftype[source][number]);
+      value[22:17] = 6'(head_size[source][number]);
+    end
+    return value;
+  endfunction
+
+  // Words the top keeps of a packet: a packet longer than its header's
+  // bound in cells ends as bad at the end of its last reserved cell
+  function automatic int kept_words(int source, int number, int length);
+    int size;
+    size = head_size[source][number];
+    if (head_ftype[source][number] == 5 && size >= 1 && size <= MAX_WORDS && length > 8 * ((size + 7) / 8))
+      return 8 * ((size + 7) / 8);
+    return length;
   endfunction
 
   // ==========================================================================
@@ -101,6 +121,8 @@ module swc_switch_core_tb;
   // short     eight ports at line rate with 4-word packets, paced by retry
   // features  replays, pauses, bad packets, credit stalls, watermark and
   //           cap retries, one cell group emptied by a blocked output
+  // bound     eight ports at line rate with header bounds, exact, loose
+  //           and overrun, and a buffer kept near full by slow returns
   string test_name;
   int    seed;
   int    return_delay;
@@ -117,6 +139,7 @@ module swc_switch_core_tb;
   int    fixed_dest  [8];
   int    fixed_len   [8];
   bit    bad_every;
+  bit    bounds_on;
 
   // Egress settings
   bit    drain_hold  [8];
@@ -202,6 +225,7 @@ module swc_switch_core_tb;
     dest_shift       = 3;
     fixed_prio       = -1;
     bad_every        = 0;
+    bounds_on        = 0;
     replay_on        = 0;
     errors           = 0;
     ing_valid   = '0;
@@ -274,6 +298,16 @@ module swc_switch_core_tb;
         sent_dest[port][number] = pick_dest(port);
         sent_prio[port][number] = fixed_prio >= 0 ? fixed_prio : $urandom_range(0, 3);
         sent_bad[port][number]  = bad_every && number % 5 == 2;
+        head_ftype[port][number] = 0;
+        head_size[port][number]  = 0;
+        if (bounds_on) begin
+          head_ftype[port][number] = $urandom_range(0, 3) == 0 ? 2 : 5;
+          case ($urandom_range(0, 2))
+            0:       head_size[port][number] = sent_len[port][number];
+            1:       head_size[port][number] = $urandom_range(sent_len[port][number], MAX_WORDS);
+            default: head_size[port][number] = $urandom_range(1, sent_len[port][number]);
+          endcase
+        end
         sent_cut[port][number]  = 0;
         offered_packets++;
         offered_words += sent_len[port][number];
@@ -433,7 +467,7 @@ module swc_switch_core_tb;
     level       = sent_prio[source_port][number];
     if (cur_replay[out]) begin
       if (source_port != replay_source[out] || number != replay_number[out]
-          || words_in[out] != sent_len[source_port][number]) begin
+          || words_in[out] != kept_words(source_port, number, sent_len[source_port][number])) begin
         $display("BENCH FAIL output %0d replay of %0d/%0d", out, source_port, number);
         errors++;
       end
@@ -446,8 +480,11 @@ module swc_switch_core_tb;
       replay_cells[out].delete();
       return;
     end
-    if (sent_dest[source_port][number] != out || words_in[out] != sent_len[source_port][number]
-        || int'(egr_len[out]) != words_in[out] || egr_bad[out] != sent_bad[source_port][number]) begin
+    if (sent_dest[source_port][number] != out
+        || words_in[out] != kept_words(source_port, number, sent_len[source_port][number])
+        || int'(egr_len[out]) != words_in[out]
+        || egr_bad[out] != (sent_bad[source_port][number]
+                            || words_in[out] != sent_len[source_port][number])) begin
       $display("BENCH FAIL output %0d packet %0d/%0d length %0d bad %0d", out, source_port, number,
                words_in[out], egr_bad[out]);
       errors++;
@@ -496,7 +533,7 @@ module swc_switch_core_tb;
       if (egr_sop[out]) begin
         words_in[out]   = 0;
         cur_source[out] = int'(egr_data[out][63:56]);
-        cur_number[out] = int'(egr_data[out][55:40]);
+        cur_number[out] = int'(egr_data[out][49:40]);
         cur_replay[out] = egr_replay[out];
         if (!egr_replay[out]) begin
           int delay;
@@ -564,18 +601,18 @@ module swc_switch_core_tb;
   end
 
   // ==========================================================================
-  // Writer stall profile
+  // Writer wait profile
   // ==========================================================================
   int busy_cycles;
-  int granted_cycles;
-  int conflict_cycles;
-  int idle_request_cycles;
+  int written_cycles;
+  int cell_wait_cycles;
+  int slot_wait_cycles;
 
   initial begin
-    busy_cycles         = 0;
-    granted_cycles      = 0;
-    conflict_cycles     = 0;
-    idle_request_cycles = 0;
+    busy_cycles      = 0;
+    written_cycles   = 0;
+    cell_wait_cycles = 0;
+    slot_wait_cycles = 0;
   end
 
   always @(posedge clk) begin
@@ -583,12 +620,12 @@ module swc_switch_core_tb;
       for (int port = 0; port < 8; port++)
         if (dut.fill[port] != 0) begin
           busy_cycles++;
-          if (dut.wr_grant[port])
-            granted_cycles++;
-          else if (dut.wr_req[port])
-            conflict_cycles++;
+          if (dut.wr_valid[port])
+            written_cycles++;
+          else if (dut.alloc_req[port])
+            cell_wait_cycles++;
           else
-            idle_request_cycles++;
+            slot_wait_cycles++;
         end
   end
 
@@ -596,7 +633,7 @@ module swc_switch_core_tb;
   // Retry causes and cell holding time
   // ==========================================================================
   int retry_room;
-  int retry_stage;
+  int retry_skid;
   int retry_cap;
   int take_cycle [256];
   int hold_count;
@@ -608,7 +645,7 @@ module swc_switch_core_tb;
 
   initial begin
     retry_room  = 0;
-    retry_stage = 0;
+    retry_skid  = 0;
     retry_cap   = 0;
     hold_count  = 0;
     hold_sum    = 0;
@@ -625,14 +662,14 @@ module swc_switch_core_tb;
             && dut.u_admission.code[port] == ADM_RETRIED) begin
           if (dut.u_admission.available < $signed({1'b0, dut.u_admission.need[port]}))
             retry_room++;
-          else if ({1'b0, dut.fill[port]} >= 6'd8)
-            retry_stage++;
+          else if ({1'b0, dut.fill[port]} >= 6'd12)
+            retry_skid++;
           else
             retry_cap++;
         end
       for (int port = 0; port < 8; port++)
-        if (dut.take[port])
-          take_cycle[dut.spare_cell[port]] = cycle;
+        if (dut.alloc_grant[port])
+          take_cycle[dut.alloc_cell[port]] = cycle;
       for (int out = 0; out < 8; out++)
         if (ret_valid[out]) begin
           int held;
@@ -777,6 +814,16 @@ module swc_switch_core_tb;
       "features": begin
         run_features();
       end
+      "bound": begin
+        length_pick  = 0;
+        bounds_on    = 1;
+        packet_limit = 120;
+        return_delay = 400;
+        for (int port = 0; port < 8; port++)
+          port_active[port] = 1;
+        wait_sources();
+        settle();
+      end
       default: begin
         line_slots = 0;
         for (int port = 0; port < 8; port++)
@@ -817,10 +864,10 @@ module swc_switch_core_tb;
           cut_accepted++;
     $display("FIGURE mid_no_credit %0d accepted %0d", mid_no_credit, cut_accepted);
     $display("FIGURE replays %0d of %0d", replays_done, replays_asked);
-    $display("FIGURE stage_max %0d", st_stage_max);
-    $display("FIGURE writer_busy %0d granted %0d conflict %0d no_request %0d", busy_cycles,
-             granted_cycles, conflict_cycles, idle_request_cycles);
-    $display("FIGURE retry_cause room %0d stage %0d cap %0d", retry_room, retry_stage, retry_cap);
+    $display("FIGURE skid_max %0d", st_skid_max);
+    $display("FIGURE writer_busy %0d written %0d cell_wait %0d slot_wait %0d", busy_cycles,
+             written_cycles, cell_wait_cycles, slot_wait_cycles);
+    $display("FIGURE retry_cause room %0d skid %0d cap %0d", retry_room, retry_skid, retry_cap);
     $display("FIGURE cell_hold_cycles mean %0d max %0d", hold_count != 0 ? hold_sum / hold_count : 0, hold_max);
     $display("FIGURE first_word_delay mean %0d max %0d", first_count != 0 ? first_sum / first_count : 0, first_max);
     $display("FIGURE paused_start_latest %0d", pause_late);
