@@ -27,6 +27,9 @@ module swc_rx_link (
 
   import swc_pkg::*;
 
+  // Format type whose SIZE field bounds the packet
+  localparam logic [3:0] FTYPE_BOUNDED = 4'd5;
+
   // --------------------------------------------------------------------------
   // CRC matrices
   // --------------------------------------------------------------------------
@@ -164,6 +167,9 @@ module swc_rx_link (
   logic        end_packet;
   logic        end_bad;
   logic        start_packet;
+  logic [5:0]  word_limit;
+  logic [5:0]  header_limit;
+  logic        header_bounded;
   logic        over_long;
 
   for (genvar b = 0; b < 16; b++) begin : g_crc16_state
@@ -177,7 +183,12 @@ module swc_rx_link (
                                                  | (b_stype1 == STYPE1_EOP)
                                                  | (b_stype1 == STYPE1_STOMP))));
   assign end_bad      = ~b_link_up | (b_stype1 == STYPE1_STOMP) | (crc != 16'h0);
-  assign over_long    = (word_count == 6'(MAX_WORDS));
+
+  // Header bound of word 0: SIZE words for ftype 5 with SIZE 1 to 35
+  assign header_bounded = (b_data[53:50] == FTYPE_BOUNDED) & (b_data[22:17] != 6'd0)
+                        & (b_data[22:17] <= 6'(MAX_WORDS));
+  assign header_limit   = header_bounded ? b_data[22:17] : 6'(MAX_WORDS);
+  assign over_long      = (word_count == word_limit);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -188,6 +199,7 @@ module swc_rx_link (
       hold_valid <= 1'b0;
       hold_sop   <= 1'b0;
       hold_data  <= '0;
+      word_limit <= 6'(MAX_WORDS);
     end else if (end_packet | (start_packet & b_link_up)) begin
       in_packet  <= start_packet & b_link_up;
       discard    <= 1'b0;
@@ -202,10 +214,12 @@ module swc_rx_link (
         hold_valid <= 1'b1;
         hold_sop   <= (word_count == '0);
         hold_data  <= b_data;
-        if (word_count == '0)
-          crc <= CRC16_START ^ b_word_term;
-        else
+        if (word_count == '0) begin
+          word_limit <= header_limit;
+          crc        <= CRC16_START ^ b_word_term;
+        end else begin
           crc <= crc_shifted ^ b_word_term ^ b_ackid_term;
+        end
       end
     end
   end

@@ -159,15 +159,19 @@ module swc_port_rx_tb #(
   // Packet words with the CRC in the last word's low bits
   function automatic void make_packet(input logic [5:0] ackid, input logic [1:0] prio,
                                       input logic [7:0] dest, input int words,
-                                      input int seed, ref logic [63:0] packet [$]);
+                                      input int seed, ref logic [63:0] packet [$],
+                                      input logic [3:0] ftype = 4'd0, input logic [5:0] size = 6'd0);
     logic [15:0] crc;
     logic [63:0] word;
     packet.delete();
     crc = 16'hFFFF;
     for (int w = 0; w < words; w++) begin
       word = {32'(seed * 131 + w * 7919), 32'(seed ^ (w << 20))};
-      if (w == 0)
-        word[63:42] = {ackid, prio, 6'h0, dest};
+      if (w == 0) begin
+        word[63:42] = {ackid, prio, 2'b00, ftype, dest};
+        if (ftype == 4'd5)
+          word[22:17] = size;
+      end
       if (w == words - 1) begin
         crc        = crc16_bits(crc, (w == 0) ? {6'h0, word[57:0]} : word, 63, 16);
         word[15:0] = crc;
@@ -278,6 +282,7 @@ module swc_port_rx_tb #(
     logic [1:0]  prio;
     bit          bad;
     bit          restart;
+    int          length;
   } delivery_t;
 
   delivery_t   expected_deliveries [$];
@@ -330,7 +335,18 @@ module swc_port_rx_tb #(
                    expect_item.bad, expect_item.dest, expect_item.prio, expect_item.restart);
             errors++;
           end
-          if (!expect_item.bad) begin
+          if (expect_item.length >= 0) begin
+            if (current.size() != expect_item.length) begin
+              $error("packet %0d: %0d words sent, expected %0d", delivered, current.size(), expect_item.length);
+              errors++;
+            end else begin
+              foreach (current[w])
+                if (current[w] != expect_item.words[w]) begin
+                  $error("packet %0d word %0d: %h, expected %h", delivered, w, current[w], expect_item.words[w]);
+                  errors++;
+                end
+            end
+          end else if (!expect_item.bad) begin
             if (current.size() != expect_item.words.size()) begin
               $error("packet %0d: %0d words, expected %0d", delivered, current.size(), expect_item.words.size());
               errors++;
@@ -380,8 +396,15 @@ module swc_port_rx_tb #(
     item.prio    = packet[0][57:56];
     item.bad     = bad;
     item.restart = restart_next;
+    item.length  = -1;
     restart_next = 1'b0;
     expected_deliveries.push_back(item);
+  endtask
+
+  // A packet cut at its allowed length arrives bad with exactly those words
+  task automatic expect_cut(input logic [63:0] packet [$], input int allowed);
+    expect_delivery(packet, 1'b1);
+    expected_deliveries[$].length = allowed;
   endtask
 
   task automatic expect_ack(input logic [3:0] stype0, input logic [5:0] id);
@@ -395,6 +418,30 @@ module swc_port_rx_tb #(
     expect_delivery(packet, 1'b0);
     expect_ack(STYPE0_ACCEPTED, next_ackid);
     next_ackid++;
+  endtask
+
+  task automatic bounded_packet(input int words, input logic [3:0] ftype, input logic [5:0] size, input int seed);
+    logic [63:0] packet [$];
+    make_packet(next_ackid, 2'(seed), 8'(seed % 8), words, seed, packet, ftype, size);
+    send_packet(packet, 1'b0, 1'b0);
+    expect_delivery(packet, 1'b0);
+    expect_ack(STYPE0_ACCEPTED, next_ackid);
+    next_ackid++;
+  endtask
+
+  // Longer than its header allows: cut, not-accepted, then link-request
+  task automatic over_bound(input int words, input logic [3:0] ftype, input logic [5:0] size, input int seed,
+                            input int allowed);
+    logic [63:0] packet [$];
+    make_packet(next_ackid, 2'd1, 8'(seed % 8), words, seed, packet, ftype, size);
+    send_packet(packet, 1'b0, 1'b0);
+    expect_cut(packet, allowed);
+    expect_ack(STYPE0_NOT_ACCEPTED, next_ackid);
+    drain($sformatf("%0d words over a bound of %0d", words, allowed));
+    send_symbol(STYPE0_STATUS, 6'd0, STYPE1_LINK_REQUEST);
+    expect_ack(STYPE0_LINK_RESPONSE, next_ackid);
+    restart_next = 1'b1;
+    drain("link request after the cut");
   endtask
 
   task automatic drain(input string name);
@@ -526,16 +573,22 @@ module swc_port_rx_tb #(
     drain("restart from retry");
 
     // Over-long packet: ended at word 36 as bad
-    make_packet(next_ackid, 2'd0, 8'd2, 40, 109, packet);
-    send_packet(packet, 1'b0, 1'b0);
-    packet = packet[0:34];
-    expect_delivery(packet, 1'b1);
-    expect_ack(STYPE0_NOT_ACCEPTED, next_ackid);
-    drain("over-long packet");
-    send_symbol(STYPE0_STATUS, 6'd0, STYPE1_LINK_REQUEST);
-    expect_ack(STYPE0_LINK_RESPONSE, next_ackid);
-    restart_next = 1'b1;
-    drain("link request 2");
+    over_bound(40, 4'd0, 6'd0, 109, 35);
+
+    // Header bounds at, above and without ftype 5 pass whole
+    bounded_packet(9, 4'd5, 6'd9, 120);
+    bounded_packet(9, 4'd5, 6'd12, 121);
+    bounded_packet(1, 4'd5, 6'd1, 122);
+    bounded_packet(35, 4'd5, 6'd35, 123);
+    bounded_packet(20, 4'd5, 6'd0, 124);
+    bounded_packet(10, 4'd6, 6'd3, 125);
+    drain("header bounds");
+
+    // Past the header's SIZE: ftype 5 and SIZE 9 ends at word 10
+    over_bound(12, 4'd5, 6'd9, 126, 9);
+    over_bound(10, 4'd5, 6'd9, 127, 9);
+    over_bound(2, 4'd5, 6'd1, 128, 1);
+    over_bound(36, 4'd5, 6'd40, 129, 35);
 
     // Lane reset in mid-packet: packet ends bad, link returns at ALIGN
     make_packet(next_ackid, 2'd0, 8'd2, 30, 110, packet);

@@ -189,7 +189,14 @@ module swc_port_tb;
         packets[id].words[0][63:58] = '0;
         packets[id].words[0][57:56] = 2'(packets[id].prio);
         packets[id].words[0][49:42] = 8'(id % 16);
-        packets[id].words[0][31:16] = 16'(id);
+        packets[id].words[0][40:25] = 16'(id);
+        // Half the packets carry a header bound of their length or above
+        if (id % 2 == 0) begin
+          packets[id].words[0][53:50] = 4'd5;
+          packets[id].words[0][22:17] = 6'($urandom_range(len, 35));
+        end else if (packets[id].words[0][53:50] == 4'd5) begin
+          packets[id].words[0][22:17] = 6'd0;
+        end
       end
       if (word < len - 1)
         crc = crc16_bits(crc, packets[id].words[word], 64);
@@ -323,9 +330,11 @@ module swc_port_tb;
     cycle++;
     if (traffic_on && ing_valid) begin
       credit_delay.push_back(cycle + 4);
+      // Results follow 1 to 4 cycles after the first word shows here, so
+      // the adm_ pin register takes each within the 6 cycles allowed
       if (ing_sop) begin
-        adm_delay.push_back(cycle + 3);
-        receive_id   = int'(ing_data[31:16]);
+        adm_delay.push_back(cycle + $urandom_range(1, 4));
+        receive_id   = int'(ing_data[40:25]);
         receive_word = 0;
         if (receive_id >= PACKETS || ing_prio != 2'(packets[receive_id].prio) || ing_dest != 3'(receive_id % 8)) begin
           $error("packet tag wrong: id %0d prio %0d dest %0d", receive_id, ing_prio, ing_dest);
