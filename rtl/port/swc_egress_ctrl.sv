@@ -56,10 +56,11 @@ module swc_egress_ctrl (
   localparam int ENTRIES      = 32;
   localparam int CELL_SLOTS   = 5;
 
-  // Start a packet once this many of its words are buffered. While credits
-  // are held back for the table, a packet starts only when it is whole or
-  // fills the buffer, so that it does not wait inside the packet.
-  localparam logic [5:0] START_WORDS = 6'd4;
+  // Start a packet once this many of its words are buffered, enough to
+  // cover a word's slot wait in the top at line rate. While credits are held
+  // back for the table, a packet starts only when it is whole or fills the
+  // buffer, so that it does not wait inside the packet.
+  localparam logic [5:0] START_WORDS = 6'd9;
 
   // The top is assumed to see a pause within this many cycles. Credits are
   // then released beyond the table limit, because only replays and the rest
@@ -779,14 +780,16 @@ module swc_egress_ctrl (
   // Cell returns
   // ==========================================================================
 
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++)
+      return_mask[entry] = entry_state[entry] == ENTRY_RETURN;
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      return_mask            <= '0;
       return_candidate_valid <= 1'b0;
       return_candidate       <= '0;
     end else begin
-      for (int entry = 0; entry < ENTRIES; entry++)
-        return_mask[entry] <= entry_state[entry] == ENTRY_RETURN;
       return_candidate_valid <= return_mask != '0;
       return_candidate       <= first_set(return_mask);
     end
@@ -795,17 +798,17 @@ module swc_egress_ctrl (
   assign claim       = ~return_busy & return_candidate_valid & (entry_state[return_candidate] == ENTRY_RETURN);
   assign return_done = return_busy & (return_left == 3'd1);
 
+  // The partition's pin register takes the return register directly
+  assign ret_valid = return_busy;
+  assign ret_cell  = return_cells[7:0];
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       return_busy  <= 1'b0;
       return_entry <= '0;
       return_cells <= '0;
       return_left  <= '0;
-      ret_valid    <= 1'b0;
-      ret_cell     <= '0;
     end else begin
-      ret_valid <= return_busy;
-      ret_cell  <= return_cells[7:0];
       if (claim) begin
         return_busy  <= 1'b1;
         return_entry <= return_candidate;

@@ -38,6 +38,10 @@ run swc_egress_ctrl_tb "$egress" --seed 5 +latency=600 +retry=5 +nack=3 +ready=1
 run swc_egress_ctrl_tb "$egress" --seed 6 +latency=400 +retry=0 +nack=0 +bad=0 +stall=0 +ready=100
 run swc_egress_ctrl_tb "$egress" --seed 7 +lowretry +retry=2 +nack=2
 
+# Line-rate feed with slot waits: start threshold and no idle inside packets
+run swc_egress_ctrl_tb "$egress" --seed 8 +seed=8 +linerate +retry=0 +nack=0 +bad=0 +stall=0
+run swc_egress_ctrl_tb "$egress" --seed 9 +seed=9 +linerate +retry=0 +nack=0 +bad=0 +stall=0
+
 # Whole partition with its lanes looped back
 run swc_port_tb "rtl/port/*.sv" --seed 1
 run swc_port_tb "rtl/port/*.sv" --seed 2 +txreset

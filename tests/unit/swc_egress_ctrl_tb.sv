@@ -25,6 +25,7 @@ module swc_egress_ctrl_tb;
   int   stall_pct;
   int   ready_pct;
   int   latency;
+  bit   line_rate;
 
   initial begin
     core_clk = 1'b0;
@@ -46,6 +47,8 @@ module swc_egress_ctrl_tb;
       ready_pct = 62;
     if (!$value$plusargs("latency=%d", latency))
       latency = 60;
+    line_rate    = $test$plusargs("linerate");
+    packet_total = line_rate ? 400 : PACKETS;
     void'($urandom(seed));
   end
 
@@ -133,6 +136,7 @@ module swc_egress_ctrl_tb;
   int      free_cells [$];
   int      prio_queue [4][$];
   int      generated;
+  int      packet_total;
   int      errors;
 
   function automatic logic [63:0] word_of(int id, int index);
@@ -169,6 +173,94 @@ module swc_egress_ctrl_tb;
   endtask
 
   // ==========================================================================
+  // Line-rate feed
+  // ==========================================================================
+
+  // Words enter in lane columns of four blocks, one column per lane clock
+  // cycle, behind one delimiter per packet, and a third of the packets
+  // follow a pause of three to six columns. A word that reaches the skid
+  // after its slot waits for its bank's next turn, eight cycles on, and a
+  // cell's first word may wait up to two cycles for its allocation. The
+  // reader follows its writer with a fixed lag.
+  localparam real COLUMN_CYCLES = 6.497 / 1.25;
+  localparam int  READ_LAG      = 7;
+  localparam int  START_WORDS   = 9;
+
+  // Cycle in which the word that completes a packet's start threshold, its
+  // ninth or its last, left the top
+  int  threshold_cycle [PACKETS];
+
+  int  feed_id [$];
+  int  feed_word [$];
+  int  feed_time [$];
+  real input_column;
+  int  input_block;
+
+  function automatic int next_input_block();
+    int slot;
+    slot = int'($floor(input_column)) + input_block;
+    input_block++;
+    if (input_block == 4) begin
+      input_block  = 0;
+      input_column = input_column + COLUMN_CYCLES;
+    end
+    return slot;
+  endfunction
+
+  task automatic schedule_line_rate();
+    int arrival;
+    int skid_out;
+    int allocation_wait;
+    input_column = 20.0 + $urandom_range(0, 99) / 20.0;
+    input_block  = 0;
+    skid_out     = 0;
+    for (int id = 0; id < packet_total; id++) begin
+      packets[id].prio       = $urandom_range(0, 3);
+      packets[id].len        = $urandom_range(0, 1) ? 18 : 9;
+      packets[id].bad        = 1'b0;
+      packets[id].accepted   = 1'b0;
+      packets[id].delivered  = 1'b0;
+      packets[id].cells_back = 0;
+      threshold_cycle[id]    = 1 << 30;
+      // Some packets follow a pause, so the egress starts from empty
+      if ($urandom_range(0, 2) == 0)
+        repeat ($urandom_range(12, 24))
+          void'(next_input_block());
+      void'(next_input_block());
+      for (int word = 0; word < packets[id].len; word++) begin
+        arrival = next_input_block();
+        if (word % 8 == 0) begin
+          allocation_wait = $urandom_range(0, 99);
+          allocation_wait = (allocation_wait < 5) ? 2 : (allocation_wait < 20) ? 1 : 0;
+          skid_out = (arrival + 1 + allocation_wait > skid_out + 1) ? arrival + 1 + allocation_wait : skid_out + 1;
+        end else begin
+          skid_out = skid_out + 1;
+          while (skid_out < arrival + 1)
+            skid_out = skid_out + 8;
+        end
+        feed_id.push_back(id);
+        feed_word.push_back(word);
+        feed_time.push_back(skid_out + READ_LAG);
+      end
+    end
+    generated = packet_total;
+  endtask
+
+  // Cells are taken when the first word leaves the top
+  task automatic take_cells(int id);
+    if (free_cells.size() < cells_for(packets[id].len)) begin
+      $error("no free cells for packet %0d", id);
+      errors++;
+      return;
+    end
+    for (int slot = 0; slot < cells_for(packets[id].len); slot++) begin
+      packets[id].cells[slot] = free_cells.pop_front();
+      cell_owner[packets[id].cells[slot]] = id;
+    end
+    head_owner[packets[id].cells[0]] = id;
+  endtask
+
+  // ==========================================================================
   // Top model
   // ==========================================================================
 
@@ -183,6 +275,8 @@ module swc_egress_ctrl_tb;
   bit                    sending_replay;
   int                    stall;
   int                    replays_sent;
+  int                    feed_cycle;
+  int                    feed_late;
 
   always @(posedge core_clk) begin
     if (core_rst) begin
@@ -212,6 +306,71 @@ module swc_egress_ctrl_tb;
     egr_bad    = 1'b0;
   endtask
 
+  // Line rate: each word at its scheduled cycle, or later without credit
+  task automatic feed_line_rate();
+    int id;
+    int word;
+    if (feed_time.size() == 0 || feed_time[0] > feed_cycle || credits == 0)
+      return;
+    id   = feed_id.pop_front();
+    word = feed_word.pop_front();
+    if (feed_time.pop_front() < feed_cycle)
+      feed_late++;
+    if (word == 0)
+      take_cells(id);
+    if (word + 1 == ((packets[id].len < START_WORDS) ? packets[id].len : START_WORDS))
+      threshold_cycle[id] = feed_cycle;
+    egr_valid = 1'b1;
+    egr_data  = word_of(id, word);
+    egr_sop   = word == 0;
+    egr_eop   = word == packets[id].len - 1;
+    egr_cell  = 8'(packets[id].cells[word / 8]);
+    egr_prio  = 2'(packets[id].prio);
+    egr_len   = 6'(packets[id].len);
+    credits--;
+  endtask
+
+  // Scripted: queued packets and replays, with random stalls
+  task automatic feed_scripted();
+    // Choose the next packet between packets only
+    if (sending < 0) begin
+      if (replay_requests.size() != 0) begin
+        sending        = replay_requests.pop_front();
+        sending_replay = 1'b1;
+        sending_word   = 0;
+        replays_sent++;
+      end else begin
+        for (int prio = 3; prio >= 0; prio--) begin
+          if (sending < 0 && !pause_pipe[PIPE_DELAY-1][prio] && prio_queue[prio].size() != 0) begin
+            sending        = prio_queue[prio].pop_front();
+            sending_replay = 1'b0;
+            sending_word   = 0;
+          end
+        end
+      end
+    end
+
+    if (stall > 0) begin
+      stall--;
+    end else if (sending >= 0 && credits > 0) begin
+      if (sending_word > 0 && $urandom_range(0, 999) < stall_pct * 10)
+        stall = $urandom_range(5, 40);
+      egr_valid  = 1'b1;
+      egr_data   = word_of(sending, sending_word);
+      egr_sop    = sending_word == 0;
+      egr_eop    = sending_word == packets[sending].len - 1;
+      egr_cell   = 8'(packets[sending].cells[sending_word / 8]);
+      egr_prio   = 2'(packets[sending].prio);
+      egr_replay = sending_replay & egr_sop;
+      egr_len    = 6'(packets[sending].len);
+      egr_bad    = packets[sending].bad & ~sending_replay;
+      credits--;
+      sending_word++;
+      if (egr_eop)
+        sending = -1;
+    end
+  endtask
+
   always @(posedge core_clk) begin
     if (!core_rst) begin
       if (credit_pipe[PIPE_DELAY-1])
@@ -228,44 +387,12 @@ module swc_egress_ctrl_tb;
 
       #0.05;
       drive_idle();
+      feed_cycle++;
 
-      // Choose the next packet between packets only
-      if (sending < 0) begin
-        if (replay_requests.size() != 0) begin
-          sending        = replay_requests.pop_front();
-          sending_replay = 1'b1;
-          sending_word   = 0;
-          replays_sent++;
-        end else begin
-          for (int prio = 3; prio >= 0; prio--) begin
-            if (sending < 0 && !pause_pipe[PIPE_DELAY-1][prio] && prio_queue[prio].size() != 0) begin
-              sending        = prio_queue[prio].pop_front();
-              sending_replay = 1'b0;
-              sending_word   = 0;
-            end
-          end
-        end
-      end
-
-      if (stall > 0) begin
-        stall--;
-      end else if (sending >= 0 && credits > 0) begin
-        if (sending_word > 0 && $urandom_range(0, 999) < stall_pct * 10)
-          stall = $urandom_range(5, 40);
-        egr_valid  = 1'b1;
-        egr_data   = word_of(sending, sending_word);
-        egr_sop    = sending_word == 0;
-        egr_eop    = sending_word == packets[sending].len - 1;
-        egr_cell   = 8'(packets[sending].cells[sending_word / 8]);
-        egr_prio   = 2'(packets[sending].prio);
-        egr_replay = sending_replay & egr_sop;
-        egr_len    = 6'(packets[sending].len);
-        egr_bad    = packets[sending].bad & ~sending_replay;
-        credits--;
-        sending_word++;
-        if (egr_eop)
-          sending = -1;
-      end
+      if (line_rate)
+        feed_line_rate();
+      else
+        feed_scripted();
     end
   end
 
@@ -314,6 +441,20 @@ module swc_egress_ctrl_tb;
   bit             higher_since_low;
   bit             low_retry;
   bit             waiting [int];
+  real            output_column;
+  int             idle_in_packet;
+  int             started;
+
+  // At line rate the link takes a column of four blocks per lane clock cycle
+  function automatic bit output_slot();
+    int start;
+    start = int'($floor(output_column));
+    if (cycle < start)
+      return 1'b0;
+    if (cycle >= start + 3)
+      output_column = output_column + COLUMN_CYCLES;
+    return 1'b1;
+  endfunction
 
   task automatic send_symbol(logic [3:0] stype0, int param0);
     if (symbol_time.size() != 0 && symbol_time[$] > cycle + latency / 3)
@@ -400,6 +541,24 @@ module swc_egress_ctrl_tb;
     end else begin
       cycle++;
 
+      // A word left in feed cycle k is in the egress buffer after the next
+      // edge, so the egress can show it in its items from cycle k + 2.
+      if (line_rate && receiving && item_ready && !item_valid)
+        idle_in_packet++;
+      if (line_rate && started < packet_total) begin
+        if (!receiving && !item_valid && threshold_cycle[started] <= cycle - 2) begin
+          $error("packet %0d not started with its threshold buffered", started);
+          errors++;
+        end
+        if (item_valid && item_ready && item_control && item_stype1 == STYPE1_SOP) begin
+          if (threshold_cycle[started] > cycle - 2) begin
+            $error("packet %0d started before its threshold was buffered", started);
+            errors++;
+          end
+          started++;
+        end
+      end
+
       if (item_valid && item_ready) begin
         if (!item_control) begin
           if (receiving) begin
@@ -467,7 +626,10 @@ module swc_egress_ctrl_tb;
       end
 
       #0.05;
-      item_ready = $urandom_range(0, 99) < ready_pct;
+      if (line_rate)
+        item_ready = output_slot();
+      else
+        item_ready = $urandom_range(0, 99) < ready_pct;
       rcs_valid  = 1'b0;
       if (symbol_time.size() != 0 && symbol_time[0] <= cycle) begin
         void'(symbol_time.pop_front());
@@ -514,15 +676,25 @@ module swc_egress_ctrl_tb;
       head_owner[index] = -1;
       free_cells.push_back(index);
     end
+    feed_cycle     = 0;
+    feed_late      = 0;
+    idle_in_packet = 0;
+    started        = 0;
     repeat (8) @(posedge core_clk);
     core_rst = 1'b0;
+    if (line_rate) begin
+      void'($urandom(seed));
+      output_column = 30.0 + $urandom_range(0, 99) / 20.0;
+      schedule_line_rate();
+    end
 
-    while (generated < PACKETS) begin
+    while (generated < packet_total) begin
       @(posedge core_clk);
       if (prio_queue[0].size() + prio_queue[1].size() + prio_queue[2].size() + prio_queue[3].size() < 24)
         generate_packet();
     end
 
+    wait (feed_time.size() == 0);
     wait (free_cells.size() == 256 && sending < 0);
     repeat (200) @(posedge core_clk);
     finish_run();
@@ -531,7 +703,7 @@ module swc_egress_ctrl_tb;
   task automatic finish_run();
     int missing;
     missing = 0;
-    for (int id = 0; id < PACKETS; id++) begin
+    for (int id = 0; id < packet_total; id++) begin
       if (!packets[id].bad && !packets[id].delivered)
         missing++;
       if (packets[id].cells_back != cells_for(packets[id].len)) begin
@@ -546,6 +718,14 @@ module swc_egress_ctrl_tb;
     $display("delivered %0d retries %0d nacks %0d stomps %0d replays %0d cycles %0d",
              delivered, retries, nacks, stomps, replays_sent, cycle);
     $display("FIGURE cycles %0d", cycle);
+    if (line_rate) begin
+      $display("FIGURE idle_in_packet %0d", idle_in_packet);
+      $display("words held back for credits %0d", feed_late);
+      if (idle_in_packet != 0) begin
+        $error("%0d idle blocks inside packets at line rate", idle_in_packet);
+        errors++;
+      end
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else
