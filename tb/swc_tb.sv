@@ -1751,6 +1751,15 @@ module swc_tb;
     expect_true(lowest <= 16, $sformatf("FREE never fell to 16 or below while draining (lowest %0d)", lowest));
     expect_true(liars > 0 && ctl[7].cut_packets == liars,
                 $sformatf("%0d of %0d packets longer than their SIZE were refused", ctl[7].cut_packets, liars));
+
+    // Output 6's backlog of a whole buffer takes microseconds to leave,
+    // longer than the end of a run waits for the free count
+    tries = 0;
+    do begin
+      wait_ns(500.0);
+      reg_read(REG_FREE, data);
+      tries++;
+    end while (data != 32'd256 && tries < 20);
     finish_run();
   endtask
 
