@@ -92,7 +92,8 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # link-response case in the bench and in the accept case here. The run
 # test=link sends link-requests right behind port 0's packets and drops an
 # ALIGN column on one lane, and test=pause refuses a packet while the one
-# behind it still arrives.
+# behind it still arrives. The runs test=full and test=burst of the buffer
+# path revision (review R23 and R28) also stand here.
 [[extra_bench]]
 top       = "swc_tb"
 files     = ["rtl/common/swc_bank_ram.sv", "rtl/common/swc_slot_ram.sv",
@@ -102,7 +103,8 @@ files     = ["rtl/common/swc_bank_ram.sv", "rtl/common/swc_slot_ram.sv",
              "rtl/top/swc_queue_mgr.sv", "rtl/top/swc_switch_core.sv", "rtl/top/swc_apb_slave.sv",
              "rtl/top/swc_cfg_master.sv", "rtl/top/swc_top_regs.sv", "rtl/top/swc_top.sv",
              "tb/swc_scoreboard.sv", "tb/swc_apb_driver.sv", "tb/swc_link_partner.sv", "tb/swc_tb.sv"]
-plusargs  = ["+test=lost +lost_output=0", "+test=group", "+test=recovery", "+test=pause"]
+plusargs  = ["+test=lost +lost_output=0", "+test=group", "+test=recovery", "+test=pause", "+test=full",
+             "+test=burst"]
 timescale = "1ns/1ps"
 
 [[inserted]]
