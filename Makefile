@@ -234,15 +234,15 @@ signoff_of_swc_port = $(PORT_OUT)
 signoff_of_swc_top  = $(TOP_OUT)
 
 # Sign-off's clock gates pass an edge with ENA or SE held at 1. The kit's
-# sequential Liberty says otherwise in a 'when' of the gated clock arc, so
-# the timer would leave every gated register of scan mode untimed; run-time
-# copies drop that line.
+# sequential Liberty puts a 'when' on the gated clock arc, with which the
+# timer would leave every gated register of scan mode untimed, so run-time
+# copies drop it from that arc alone.
 ICG_WHEN := when : "(ENA) + (!ENA \* SE)";
 
 $(HANDOFF_WORK)/libraries/done:
 	mkdir -p $(@D)
 	for file in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_220123.lib; do \
-	  sed '/$(ICG_WHEN)/d' $$file > $(@D)/$$(basename $$file) || exit 1; \
+	  sed '/timing_type : combinational/{n;/$(ICG_WHEN)/d;}' $$file > $(@D)/$$(basename $$file) || exit 1; \
 	done
 	touch $@
 

@@ -40,14 +40,13 @@ foreach inst [$block getInsts] {
     [expr {double([$box getDX]) / $units}] [expr {double([$box getDY]) / $units}]]
 }
 
-if {![llength $rows]} {
-  return
+if {[llength $rows]} {
+  set channel [open $out_dir/$level.placement.txt w]
+  puts $channel "# Hardened blocks and macros of $level, in um"
+  puts $channel [format "# %-26s %-20s %10s %10s  %-4s %10s %10s" instance master x y orient width height]
+  foreach row [lsort $rows] {
+    puts $channel $row
+  }
+  close $channel
 }
-set channel [open $out_dir/$level.placement.txt w]
-puts $channel "# Hardened blocks and macros of $level, in um"
-puts $channel [format "# %-26s %-20s %10s %10s  %-4s %10s %10s" instance master x y orient width height]
-foreach row [lsort $rows] {
-  puts $channel $row
-}
-close $channel
 puts "handoff: [llength $rows] blocks and macros placed in $level"

@@ -5,7 +5,7 @@
 
 source flow/handoff_session.tcl
 
-set constraints $::env(HANDOFF_OUT)
+set constraints $::env(HANDOFF_SDC)
 
 read_routed_layout $::env(HANDOFF_DEF)
 read_corner_libraries

@@ -31,7 +31,9 @@ for name in empty:
     if name not in options.black_box:
         faults.append("cell %s is empty" % name)
 
-lines = ["GDS %s" % options.gds, "", "%-22s %6s  %s" % ("Cell", "Copies", "Content")]
+lines = ["GDS %s" % options.gds, ""]
+if options.black_box or options.block:
+    lines.append("%-22s %6s  %s" % ("Cell", "Copies", "Content"))
 for name in options.black_box:
     cell = layout.cell(name)
     copies = 0 if cell is None or top is None else sum(1 for inst in top.each_inst() if inst.cell.name == name)

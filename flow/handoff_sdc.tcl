@@ -138,14 +138,13 @@ set header "# $banner
 # Written by flow/handoff_sdc.tcl
 #   from     $source
 #   layout   $def
-#   corners  $corners
+#   corner   $corners
 #
 # The committed file takes the register nearest each clock's mean arrival
 # from the sign-off helper (at_mean_arrival), which is not part of the
-# hand-off. The helper's answers on this layout at the corner above stand
-# in the table mean_arrival_pins below. Clocks are
-# propagated. The layout flow's switches ::sdc_flow and ::sdc_no_drivers
-# stay unset for timing.
+# hand-off. The helper's answers on this layout at that corner stand in
+# the table mean_arrival_pins below. Clocks are propagated. The layout
+# flow's switches ::sdc_flow and ::sdc_no_drivers stay unset for timing.
 #
 # Clock arrival at each reference pin at $corners (ps), and the pin:
 [join $arrival_lines \n]
