@@ -7,81 +7,399 @@
 Switch core integration notes
 =============================
 
-1. Deliverables
-===============
+1. Design
+=========
 
-The block is handed over as the views listed below. ``make views`` builds
-every one of them from the repository and the installed tools into
-build/handoff/, one folder a level. None of them is committed.
+The switch core is one hard block, ``swc_top``, of 707.184 x 244.080 um in
+ASAP7. It holds eight copies of the port partition ``swc_port``
+(``u_port0`` to ``u_port7``), hardened once, and 18 register-file macros
+for the packet buffer, links and descriptors. The core clock runs at
+800 MHz. Each port receives four lanes on recovered clocks and transmits
+on its own transmit clock, and the registers are reached over APB3.
 
-========================================  ==================================
-View                                      File in build/handoff/LEVEL/
-========================================  ==================================
-GDS                                       LEVEL.gds (the top holds the
-                                          eight partitions)
-LEF abstract                              LEVEL.lef
-Liberty of the partition, per corner      swc_port.slow.lib, .typical.lib,
-                                          .fast.lib
-Final netlist, without and with supplies  LEVEL.v, LEVEL_pg.v
-Parasitics                                LEVEL.spef (one set of RC rules
-                                          serves every corner)
-Constraints, per mode                     LEVEL.func.sdc, LEVEL.scan.sdc
-Timing reports, per mode and corner       timing/MODE/CORNER/\*.rpt
-Sign-off report                           signoff.json
-========================================  ==================================
+The figures in these notes come from the layouts built at commit cca453f:
+run T18 for the top and run P10 for the partition, whose layout was
+signed off again in run P11 at commit c1346f0 and in the release run at
+commit 0687ca2. The partition's hand-off takes the release run's reports,
+whose timing equals P11's. Each figure names its run. The layouts
+will be built again from the revised RTL, and every figure below must then
+be read again from the new runs. The top is not signed off (section 10).
 
-The timing reports and the sign-off report are copied from the level's
-last sign-off run in build/signoff/LEVEL/, so ``make views`` fails for a
-level that has no such run. The partition's Liberty views are
-written one corner in a session, from constraints without the driving
-cell of the clock ports, with the routed partition's extracted wires.
-Each view session also writes swc_port.CORNER.latency: the mean, least and
-greatest clock latency from ``core_clk`` to the registers behind the
-partition's core-side pins, and their count. Views built before run T13
-carried pin loads alone and put those registers about 40 ps early at the
-slow corner; they should not be used.
+2. Hand-off views
+=================
 
-The top clocks each partition's boundary registers from a tap of its own
-beside the partition's clock pin buffer. The tap's buffer chain is set
-after the trees so that these registers arrive with the partition's pin
-registers at the slow corner.
+2.1 Files
+---------
 
-2. Placement in the chip
-========================
+``make views`` builds every view from the routed layouts and the last
+sign-off run of each level, one folder a level in build/handoff/. It never
+rebuilds a layout, and fails for a level that has no routed layout or no
+sign-off report. The variables ``PORT_BUILD``, ``TOP_BUILD``, ``PORT_OUT``
+and ``TOP_OUT`` point it at other layouts and runs. ``make -j2 views``
+runs two timing sessions at a time. The views are listed below. None of
+them is committed.
 
-The core clock pin ``core_clk`` is on the lower-left corner, where the
-chip PLL sits. Each port's lane pins face its SerDes quad on the long edges
-(ports 0 to 3 along the bottom edge, left to right, and ports 4 to 7 along
-the top edge). Each lane pin lies under its partition pin, and every
-switching SerDes port has its own buffer in a 4.32 um band between the die
-edge and the partition. The APB3 pins are on the left short edge. The die
-is 707.184 x 244.08 um.
+===========================================  ==============================
+View                                         File in build/handoff/LEVEL/
+===========================================  ==============================
+GDS, merged with the standard cells          LEVEL.gds, LEVEL.gds.txt
+LEF abstract                                 LEVEL.lef
+Netlist without and with supply pins         LEVEL.v, LEVEL_pg.v
+Placement of partitions and SRAMs (top)      swc_top.placement.txt
+Parasitics per extraction corner             LEVEL.SS.spef, LEVEL.TT.spef,
+                                             LEVEL.FF.spef
+Constraints per mode, stand-alone            LEVEL.func.sdc, LEVEL.scan.sdc
+Liberty per mode and corner                  LEVEL.MODE.CORNER.lib
+Sign-off timing reports                      timing/MODE/CORNER/\*.rpt
+Sign-off report                              signoff.json
+Worst slacks of both levels                  ../timing_summary.txt
+===========================================  ==============================
 
-3. Timing at the pins
-=====================
+The partition's netlists and views serve all eight copies. Its instance
+names and placements in the top are given in swc_top.placement.txt and in
+section 3.3.
 
-Receive data is timed against its lane clock at the pin with a clock-to-out
-of 0.3 to 2.9 ns. Transmit data is timed against the port's tx clock at the
-pin with 2.6 ns setup and 0.2 ns hold. APB inputs and outputs carry 5.0 ns
-of external delay against ``apb_pclk``. All other clocks are asynchronous to
-one another, and only the Gray pointer and synchronizer paths cross between
-them, bounded to 1.0 ns.
+2.2 Constraints
+---------------
 
-4. Modes
-========
+The committed constraints (``constraints/LEVEL.MODE.sdc``) time each port
+budget from the register whose clock arrival lies nearest the clock's mean
+arrival. They ask the sign-off command's helper for that register, and an
+integrator does not have the helper. ``flow/handoff_sdc.tcl`` therefore
+reads the committed file on the routed layout at SS, keeps each answer of
+the helper, and writes the hand-off SDC with the answers in a table
+(``mean_arrival_pins``) in place of the helper. Its header names the
+generator, the source file, the layout and the clock arrival at each
+reference register. Clocks are propagated. The port delays use
+``-reference_pin``, so the reading tool must support SDC 2.1.
 
-The block has two modes, ``func`` and ``scan``. In ``scan`` both ``scan_en``
-and ``test_mode`` are 1 and every clock runs at 100 MHz from its own pin.
-Each scan chain lies inside one clock domain and one partition. The chain
-numbering is given in the interface specification (section 4). The scan
-flip-flops of ASAP7 have only an inverting output, so every chain
-inverts at each flop, and a pattern arrives at ``scan_out`` inverted
-when the chain holds an odd number of flops.
+``make views`` times the committed SDC and the hand-off SDC at SS in two
+fresh sessions on the same layout and parasitics, and fails unless both
+worst slacks agree. The record of that check on the layouts of T18 and P10
+is ``runs/handoff-sdc.rst``. Sign-off times each corner in a session of
+its own, and at TT and FF the helper can pick another register than at
+SS. There a slack on a port path of ``core_clk`` may differ from the
+sign-off report by the difference of the two registers' arrivals, at most
+2.1 ps on the partition of P10 (release run), with the worst hold slack at
+FF unchanged.
+
+2.3 Timing views
+----------------
+
+Each Liberty view is written by the router's timing model command in a
+session with one corner loaded, because with several corners the fast
+view takes the slow clock-to-output and hides hold misses at the next
+level. Views are written for ``func`` and ``scan``, whose case analysis
+changes the arcs, at SS, TT and FF. They are written from the hand-off SDC
+with ``::sdc_no_drivers`` set, which drops ``set_driving_cell`` from every
+input, because a driving cell on a clock port is counted into every arc.
+The extracted wires come from the sign-off run's SPEF of that corner. The
+top's views take the partition views that the top was signed off with.
+
+ASAP7's clock gate (ICGx) carries a ``when`` condition on its gated clock
+arc that passes no edge when ``ENA`` or ``SE`` is held at 1, which leaves
+every gated register of ``scan`` mode untimed. Sign-off times through the
+gate, and the views are written from run-time copies of the sequential
+libraries without that condition. The timing model leaves out exceptions
+given with ``-through`` or ``-to`` (message LPN-0006), so it can be
+tighter than the block on the paths that such exceptions relax.
+
+2.4 Parasitics
+--------------
+
+The SPEF files are those of the level's sign-off run. ASAP7 has one set of
+RC rules, so the SS, TT and FF files are the same extraction and differ
+only in name. The hierarchy divider is ``/``.
+
+2.5 GDS
+-------
+
+The GDS of each level is the flow's final GDS, merged with the standard
+cells, and the top's holds the partition's merged layout eight times. The
+kit gives the register files (``fakeregfile_128x64``, 16 copies, and
+``fakeregfile_64x64``, 2 copies) as LEF and a typical Liberty only. They
+stand in the top's GDS as empty cells under those names, which the chip's
+GDS must replace with the memories' own layout. ``LEVEL.gds.txt`` lists the
+check that ``make views`` runs on each GDS: one top cell, geometry in every
+cell but the black boxes, and eight copies of ``swc_port`` in the top.
+
+3. Outline and pins
+===================
+
+3.1 Outline
+-----------
+
+The outlines are fixed since the RTL freeze and are listed below. Both
+sides of each are whole sites (0.054 um) and rows (0.270 um).
+
+==========  ======================  =======================================
+Level       Outline                 Basis (plan, section 5.3)
+==========  ======================  =======================================
+swc_top     707.184 x 244.080 um    corridor, four partitions, three
+                                    channels and edge margin across; two
+                                    SerDes bands, two partitions and the
+                                    centre strip up
+swc_port    168.480 x 70.200 um     6,558 um2 of cells at 58% utilization
+==========  ======================  =======================================
+
+3.2 Pin sides and layers
+------------------------
+
+The pins of both levels, as the abstracts of T18 and P10 place them, are
+listed below. Distances run along the edge from the lower or left end, in
+um.
+
+=================================  ===========  =====  ====================
+Pins                               Edge         Layer  Span along the edge
+=================================  ===========  =====  ====================
+swc_top ``core_clk``               bottom       M5     2.0
+swc_top ``p0_*`` to ``p3_*``       bottom       M5     13.9 to 674.9
+swc_top ``p4_*`` to ``p7_*``       top          M5     13.9 to 674.9
+swc_top ``apb_*``                  left         M4     76.1 to 125.1
+swc_top ``core_rst_n``,            right        M4     76.1 to 158.9
+``scan_*``, ``test_mode``
+swc_top ``VDD``, ``VSS``           whole area   M9     straps, section 6
+swc_port lane, tx and their        bottom       M5     9.6 to 140.5
+resets (outer edge)
+swc_port ``core_clk``              top          M5     84.24
+swc_port core side, ``cfg_*``,     top          M5     19.3 to 158.5
+``core_rst_n``, scan (inner edge)
+swc_port ``VDD``, ``VSS``          whole area   M6     straps
+=================================  ===========  =====  ====================
+
+Each SerDes pin of the top lies on the die edge under its partition pin,
+so a quad's pins stay within its partition's 168.48 um. The top's SerDes
+pins are 0.024 x 0.132 um. Every SerDes port has its own buffer in the
+4.32 um band between the die edge and the partition.
+
+3.3 Partition copies
+--------------------
+
+The partition and the SRAMs are placed in the top as listed below (T18,
+from swc_top.placement.txt). The origin is the lower-left corner of the
+placed outline, as in DEF.
+
+==========  =======  ========  ======  ===================================
+Instance    x (um)   y (um)    Orient  Faces
+==========  =======  ========  ======  ===================================
+u_port0     4.320    4.320     R0      bottom edge, first column
+u_port1     181.008  4.320     R0      bottom edge, second column
+u_port2     357.696  4.320     R0      bottom edge, third column
+u_port3     534.384  4.320     R0      bottom edge, fourth column
+u_port4     4.320    169.560   MX      top edge, first column
+u_port5     181.008  169.560   MX      top edge, second column
+u_port6     357.696  169.560   MX      top edge, third column
+u_port7     534.384  169.560   MX      top edge, fourth column
+==========  =======  ========  ======  ===================================
+
+The 16 data macros stand in one row at y = 105.264 um from x = 225.504 to
+481.304 um, each bank's pair mirrored (MY and R0) about its channel. The
+link and descriptor macros stand at y = 108.048 um, x = 487.248 and
+501.648 um, in R0.
+
+4. Clocks
+=========
+
+The clock entries and their insertion delays are listed below. The core
+clock's figures run from the corner pin to every flip-flop and SRAM clock
+pin of both levels, and the lane figures from each partition's lane or
+transmit clock pin to its flops. The limits are those of the
+specification.
+
+===========  ====================  =========  ======================  ============  ========================
+Clock        Entry                 Frequency  Insertion SS / TT / FF  Skew at SS    Run
+===========  ====================  =========  ======================  ============  ========================
+core_clk     top, lower-left       800 MHz    542.2 / 436.8 /         58.0 ps       check_clock_tree on T18
+             corner (x = 2.0)                 381.0 ps (600 limit)    (100 limit)
+rx_clk<l>,   each partition's      153.9 MHz  157.5 / 120.1 /         14.0 ps       check_clock_tree on T18
+tx_clk       outer edge                       99.6 ps (350 limit)     (80 limit)
+apb_pclk     top, left edge        100 MHz    not measured            not measured
+===========  ====================  =========  ======================  ============  ========================
+
+Inside the partition, the core clock reaches the registers behind the
+core-side pins 165.7 ps after the partition's clock pin at SS, 126.4 ps at
+TT and 105.0 ps at FF, the mean over 247 registers (views of the P10
+layout). The top clocks the boundary registers facing each partition from
+a tap beside the partition's clock pin buffer, set so that both sides of
+each pin arrive together. The worst of 2,184 pin pairs is 19.1 ps apart at
+SS, 13.6 ps at TT and 11.1 ps at FF (check_clock_tree on T18). The trunk
+from the corner pin runs on M6 and M7, 0.16 um wide at twice the usual
+spacing.
+
+The chip must drive ``core_clk`` at the corner pin. The lane and transmit
+clocks are asynchronous to the core and to each other, and only Gray
+pointers and synchronizers cross between them. Receive data is timed
+against its lane clock at the pin with a clock-to-out of 0.3 to 2.9 ns.
+Transmit data is timed against the port's tx clock at the pin with 2.6 ns
+setup and 0.2 ns hold. APB inputs and outputs carry 5.0 ns of external
+delay against ``apb_pclk``.
 
 5. Resets
 =========
 
-Each clock domain has its own active-low reset pin, which the block
-synchronizes. Resets may be asserted asynchronously, and the clock of the
-domain must run while its reset is asserted for the minimum width given in
-the interface specification (section 2).
+Every clock domain has its own active-low reset pin, synchronized inside
+the block by two stages in its own domain. The resets are listed below,
+with the minimum widths of the interface specification (section 2).
+
+================  ===============  ===========================  =============================
+Reset             Domain           Pin                          Minimum asserted width
+================  ===============  ===========================  =============================
+core_rst_n        core_clk         top, right edge, M4          32 core_clk cycles
+                                                                (4 apb_pclk cycles)
+p<n>_rx_rst_n<l>  p<n>_rx_clk<l>   top or bottom edge, M5,      4 rx_clk cycles
+                                   beside its lane
+p<n>_tx_rst_n     p<n>_tx_clk      top or bottom edge, M5,      4 tx_clk cycles
+                                   beside the tx clock
+apb_presetn       apb_pclk         top, left edge, M4           4 apb_pclk cycles
+================  ===============  ===========================  =============================
+
+The resets may be asserted and released in any order, and each may be
+asserted alone while the others run, with the effects given in the
+interface specification (section 9). The clock of a domain must run while
+its reset is asserted. Assertion may be asynchronous. Release is
+synchronized, so the block needs no timed relation between a reset and its
+clock at the pin. The bench asserts each reset alone in mid-traffic (run
+``test=resets``).
+
+6. Power
+========
+
+The block has one supply, ``VDD`` and ``VSS``, always on. The partitions
+carry M1 rails and M5 and M6 straps, with their supply pins on M6. The top
+adds M7 straps over all, M8 and M9 straps of 1.6 um with one of each rail
+every 12.5 um over the whole die, and macro grids over the SRAMs. The chip
+feeds the block through supply bumps on M9, listed below as sign-off fed
+them (``signoff/swc_top.toml``, from ``scripts/power_sources.py``). Each
+16 um pad covers two M9 straps of its rail.
+
+======  ======================  ====================  ========
+Rail    Pad centres x (um)      Pad centres y (um)    Pads
+======  ======================  ====================  ========
+VDD     13.85 + 50 i, i = 0-13  25, 75, 125, 175,     70
+                                225
+VSS     36.25 + 50 i, i = 0-13  50, 100, 150, 200     56
+======  ======================  ====================  ========
+
+The static IR drop is shared out between the levels, since their drops
+add. The shares and the measured drops are listed below.
+
+=======================  ======  ===========================  ===================
+Level                    Share   Measured (VDD / VSS)         Run
+=======================  ======  ===========================  ===================
+swc_top                  2.0%    1.72% / 1.81%                T18
+swc_port                 1.0%    0.20% / 0.19%                P10, P11
+sum                      3%      2.02%                        check_ir_sum on T18
+                                                              and P10
+=======================  ======  ===========================  ===================
+
+The drops were computed with the block fed at these points alone. Sign-off put the
+top's power at 230.17 mW (run T18) and the partition's at 10.68 mW (run
+P11), from the bench's workload.
+
+7. Keep-outs and halos
+======================
+
+The block uses every routing layer up to M9 over its whole outline, and
+its abstract blocks every layer it occupies. Chip-level wires must
+therefore go around it. The keep-outs inside the block are listed below.
+
+===============================  ==============  ===========================
+Item                             Size            Use
+===============================  ==============  ===========================
+SerDes band, each long edge      4.32 um         SerDes port buffers
+clock corridor, left edge        4.32 um         core clock trunk
+channel between partitions       8.208 um        top wiring and buffers
+partition core margin            1.080 um        partition edge to its rows
+macro halo                       2.0 um          around every SRAM
+partition routing                M2 to M6        the top crosses a partition
+                                                 on M7 only
+===============================  ==============  ===========================
+
+8. Test
+=======
+
+8.1 Modes
+---------
+
+The block has two modes. In ``func`` both ``scan_en`` and ``test_mode``
+are held at 0. In ``scan`` both are 1, every clock runs at 100 MHz from its
+own pin, and every clock gate is held open. No capture mode is
+constrained, and no test controller is inside the block. The tester drives
+``scan_en``, ``test_mode``, every clock and every chain from the pins.
+
+8.2 Scan chains
+---------------
+
+Each chain lies inside one clock domain and one partition, and every chain
+has its own input and output pins on the top's right edge. The chains are
+listed below. Port n's chain k is top chain 9 + 13 n + k.
+
+==================  ================  =======================  ============
+Top chains          Clock             Level                    Per level
+==================  ================  =======================  ============
+0 to 7              core_clk          swc_top                  8
+8                   apb_pclk          swc_top                  1
+9 + 13 n + 0 to 7   core_clk          swc_port, port n         8
+9 + 13 n + 8 to 11  p<n>_rx_clk0..3   swc_port, port n         4
+9 + 13 n + 12       p<n>_tx_clk       swc_port, port n         1
+==================  ================  =======================  ============
+
+The top has 113 chains and 112,472 flip-flops, and each partition 13
+chains and 11,456 flip-flops. A shift through every chain passed
+(check_scan_shift on T18 and P10). ASAP7's scan flip-flops have an
+inverting output only, so each chain inverts at every flop, and a pattern
+arrives at ``scan_out`` inverted when the chain holds an odd number of
+flops. No chain ends on the first stage of a synchronizer.
+
+9. Estimates
+============
+
+The register files have a typical Liberty only, which every corner uses
+with 10% of derate on its delays. The figures that rest on it are listed
+below, and are estimates.
+
+===================================  ==================  ==========================
+Figure                               Value               Run
+===================================  ==================  ==========================
+top setup slack, func, SS            +55.8 ps            T18
+top hold slack, func, FF             +11.2 ps            T18
+core insertion to SRAM clock pins    within 542.2 ps     check_clock_tree on T18
+                                     at SS
+top Liberty views                    every corner        built by ``make views``
+top power                            230.17 mW           T18
+top IR drop                          1.72% / 1.81%       T18, with 1.2 mW per
+                                                         128x64 macro and 0.8 mW
+                                                         per 64x64
+===================================  ==================  ==========================
+
+10. Open items
+==============
+
+The items still open at hand-off are listed below.
+
+====  ==========================================================================
+Item  State
+====  ==========================================================================
+1     The top is not signed off. Run T18 gives SIGNOFF OPEN with 27 checks
+      passing. Its own cell count is 88,875 against 48,000, and the workload's
+      line rate is 88.2% against 99% (``signoff/pending``).
+2     Both layouts will be built again from the revised RTL of the buffer
+      path. Every figure in these notes is from T18, P10 and P11 until then,
+      and the plan's size table after the revision is still pending.
+3     The partition passed the release bars at commit 0687ca2, but at a
+      second draw of mutants (seed 2) its own bench alone catches 83.3%,
+      below the 85% that a release applies (README).
+4     The weaknesses that the README lists stay unanswered: route table
+      aliases, unknown bits on transmit lanes read as 0 by the bench, the
+      ppm run's retries, the egress response timer, the failing runs of the
+      switch core's unit bench and the earlier layouts' egress.
+5     The hand-off GDS has had no DRC or LVS of its own. Sign-off checked the
+      flow's GDS of each level (sampled DRC windows and LVS), and the GDS is
+      copied from it unchanged.
+6     The Liberty views have not been compared with flat timing across both
+      levels. The router's timer, which writes them, reads the partition's
+      func worst setup slack at SS as +157.4 ps, against +160.3 ps in
+      sign-off (P10 layout).
+7     The hand-off SDC has been read only by the open timer. A reader
+      without SDC 2.1 ``-reference_pin`` cannot use it as written.
+====  ==========================================================================
