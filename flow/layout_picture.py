@@ -123,7 +123,7 @@ for x1, y1, x2, y2 in wires:
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-font", "1")
+view.set_config("text-font", "0")
 view.set_config("default-text-size", "12")
 index = view.create_layout(False)
 view.cellview(index).layout().assign(layout)
