@@ -11,9 +11,11 @@ Design review record
 ===========
 
 The plan was reviewed before design work, and a second set of cases was
-raised later against the same plan. Each row below gives the failing case,
-its severity, the fix taken into the specification and the test or run that
-covers it. A row stays open until that test or run exists and passes.
+raised later against the same plan. The revision of the buffer path (rows
+R21 to R30) was reviewed in the same way before its RTL. Each row below
+gives the failing case, its severity, the fix taken into the specification
+and the test or run that covers it. A row stays open until that test or
+run exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +36,7 @@ covers it. A row stays open until that test or run exists and passes.
        two allocations and eight returns per cycle; one link write per
        non-first cell, one descriptor write per packet.
      - bench ``test=workload``
-     - open: 88.2% of line rate
+     - open: 91.3% of line rate on the revised RTL (88.2% before)
    * - R2
      - 4-word packets on all ports bring 1.54 first words per cycle against
        one admission, nothing is retried and staging FIFOs overflow.
@@ -88,7 +90,7 @@ covers it. A row stays open until that test or run exists and passes.
      - Round trip derived at the worst fill (section 3.4 of the
        specification), about 150 ns.
      - bench ``test=workload`` at that round trip
-     - open: line rate not reached at 150 ns
+     - open: superseded by R21, 90.0% at 150 ns on the revised RTL
    * - R9
      - A 56 um center strip cannot carry the crossbar wiring.
      - serious
@@ -175,6 +177,99 @@ covers it. A row stays open until that test or run exists and passes.
      - Programmable cap of queued cells per output.
      - bench ``test=retry``
      - closed
+   * - R21
+     - At the workload's 120 ns partner delay a cell is held 238 ns, so
+       234.5 cells are held at line rate against the 235 that priority-0
+       admission leaves, and packets whose headers give no size leave
+       about 22 cells reserved beyond their needs.
+     - serious
+     - Buffer budget written as an equation, two return-path stages
+       removed, header sizes reserved exactly; line rate holds up to a
+       partner delay of 117.6 ns.
+     - bench ``test=workload`` at 115 ns (``line_rate_pct``) and 120 ns
+       (``line_rate_pct_120ns``), packets carrying their size
+     - open: 91.3% at 115 ns and 90.0% at 120 ns on the revised RTL
+       (commit 6e7419a), against 99%
+   * - R22
+     - A first word held in the ingress until word 7 left the partition
+       5 to 10 cycles late, so it took 17 to 22 cycles while the budget
+       read 11.
+     - serious
+     - Words wait for their slot in a skid in the top, the first word is
+       written in the first slot it can take, and the budget counts every
+       skid cycle.
+     - bench ``test=latency`` under the probe ``swc_latency_tb``, with
+       the start-of-packet in each lane
+     - closed: 13 cycles in every lane on the revised RTL (12 on the
+       RTL of the first pass)
+   * - R23
+     - A packet whose header bounds it to one cell but which runs to 35
+       words takes cells that other accepted packets count on.
+     - serious
+     - The ingress ends a packet as bad once it passes its header's size,
+       and the top never allocates beyond a packet's reservation.
+     - bench ``test=full`` (long packets under a full buffer) and
+       ``test=errors``
+     - closed: the long packets are refused and every other packet
+       arrives whole; the RTL of the first pass delivered them whole
+   * - R24
+     - A hold buffer of 11 to 16 words per partition takes the partition
+       from 58% to about 62% utilization in its frozen outline.
+     - serious
+     - The hold is the top's skid, and the partition's outline stays.
+     - utilization check of the partition
+     - open: not yet run on the revision
+   * - R25
+     - The top's sign-off takes 6 hours 12 minutes and the layouts about
+       an hour before it, so ``make signoff`` does not fit the 6.5 hours
+       of a session.
+     - serious
+     - The partition's sign-off runs while the top is laid out, and the
+       cause of the 5-hour timing audit is narrowed in the constraints.
+     - timed ``make signoff`` from a clean checkout
+     - open: not yet run
+   * - R26
+     - The egress start threshold was 4 words in the specification and 8
+       in the plan.
+     - minor
+     - One figure, 9 words, sized against the slot wait.
+     - bench ``test=order`` (no idle block in a single flow) and
+       ``test=workload`` (none at line rate)
+     - closed: no idle block in either run; 17 in the single flow on
+       the RTL of the first pass
+   * - R27
+     - A credit stall caused by a slot wait ended a packet as bad.
+     - minor
+     - 16 credits cover the longest slot and allocation wait, and the
+       packet waits.
+     - no packet-not-accepted in bench ``test=workload``, ``test=skew``,
+       ``test=burst`` and ``test=ppm``
+     - closed: none in any of them; 3 in the workload on the RTL of
+       the first pass
+   * - R28
+     - The admission result's bound of 8 cycles failed with three or
+       more first words in one cycle.
+     - minor
+     - All first words of a cycle are decided together, within 6 cycles.
+     - bench ``test=burst`` (eight first words in one cycle) under the
+       probe ``swc_latency_tb``, which times each result at the pins
+     - closed: 6 cycles, no retry and ``SKID_MAX`` 7; 3 retries on the
+       RTL of the first pass
+   * - R29
+     - A reader that joins a packet late misses the writer's hand-offs.
+     - minor
+     - It reads the link RAM, which the writer completes before its next
+       hand-off.
+     - bench ``test=order``, late join case
+     - closed
+   * - R30
+     - The staging registers described the removed FIFO.
+     - minor
+     - ``SKID_RETRY`` and ``SKID_MAX`` defined for the skid.
+     - bench ``test=route``, ``test=retry``, ``test=ppm`` and
+       ``test=workload`` (``skid_max``)
+     - closed: ``SKID_RETRY`` 12 at reset, ``SKID_MAX`` 9 in the
+       workload and 7 at most in ``test=route``
    * - S1
      - The partner retries a priority-0 packet until it receives a
        priority-3 response that waits behind the replay, and both links
