@@ -1,0 +1,215 @@
+.. ==========================================================================
+.. mutant-survivors.rst
+.. Mutants that the bench left alive, and their answers
+.. ==========================================================================
+
+==========================================
+Bench: answers to the surviving mutants
+==========================================
+
+1. Draws
+========
+
+The mutant check of the sign-off draws 30 mutants over all modules and 20
+in control logic. Three draws left survivors for the bench to answer, all
+on the RTL of the first full pass (last RTL change fbd62f2):
+
+=========  ======  ==================================  ==================
+Level      Seed    Run                                 Own bench caught
+=========  ======  ==================================  ==================
+partition  2       mutants alone at 158a2ff            25 of 30, 18 of 20
+partition  1       release run at 0687ca2              26 of 30, 20 of 20
+top        1       mutants with the bench of 76e162c   27 of 30, 14 of 20
+=========  ======  ==================================  ==================
+
+At the partition's second draw mutant 18 was caught only by run
+test=pause, which stands in the extra bench, so the own bench alone
+reached 83.3%. The top's mutant 27 was answered earlier by the skid fill
+checks of run test=route (commit e6c5e5e).
+
+Each survivor was read against the interface specification. A mutant that
+changes what a port shows, where the specification states the outcome, a
+latency, a rate or an order, gets a test. One that changes nothing at any
+port is argued equivalent below. Each new test was checked by applying
+its mutant by hand to a scratch copy of the RTL at commit 3276556,
+outside ``rtl/``, and running the bench on it in the simulator.
+
+2. Survivors
+============
+
+The survivors and their answers are listed below. "P" marks the
+partition's draws, whose mutants sit in ``dut.u_port0``, and "T" the
+top's draw.
+
+=====  =====================================================  ==============
+No.    Mutant                                                 Answer
+=====  =====================================================  ==============
+P92    egress: the transmit state after a dropped bad         test
+       packet is TX_DISCARD instead of TX_IDLE                ``errors``
+P18    egress: bit 1 of an entry state read as 0 where        test
+       waiting entries set the pending priorities             ``order``
+P6     pin register: ``ret_cell`` resets to 2                 equivalent
+P16    egress: the table tail resets to 8                     equivalent
+P20    egress: ``arrival_drop`` stuck at 0                    equivalent
+P27    egress: claimed entries take state code 7 for 6        equivalent
+P99    egress: the replay request hold resets to 2            equivalent
+P1     pin register: ``ing_restart`` not reset                equivalent
+T0     egress of port 3: entry 0's complete and bad flags     equivalent
+       not reset
+P21    egress: bad waiting entries counted as replay          timing left
+       candidates for one cycle                               free
+P30    egress: ``egr_pause`` bit 2 never set by a pending     timing left
+       replay                                                 free
+T95    egress of port 0: credits always flow while the        timing left
+       outstanding table is full                              free
+T96    output reader: a picked packet never withdrawn on      timing left
+       a pause                                                free
+T90    queue manager: one rank of link write requests         order left
+       ignored                                                free
+T104   queue manager: end requests served last-first          order left
+                                                              free
+T5     free map: a group taken from reads empty in the        replaced by
+       next cycle                                             the revision
+P9     transmit link: the packet-accepted age stops at 45,    not caught
+       so 47 is never reached
+T94    elastic buffer of port 0, lane 3: write pointer code   not caught
+       advances while no block is written
+T7     output reader: a packet picked in the dequeue cycle    not caught,
+       only while a descriptor read is busy                   rate goal
+T101   output reader: the read-ahead descriptor never used    not caught,
+       at a packet start                                      rate goal
+=====  =====================================================  ==============
+
+3. Tests
+========
+
+3.1 Bad packet dropped at output 0 (P92)
+----------------------------------------
+
+The egress ends a packet that the top marked bad with stomp if it has
+started, and otherwise drops it (interface specification, section 5.4,
+transmit side, rule 5). Run test=errors sent its bad packets to outputs 1
+to 3 only, so the drop path of port 0's egress, the partition under test,
+was never taken. Port 7 now sends a 4-word packet with a CRC error to
+output 0. It is whole in the egress before it can start, so it is dropped
+there, and port 7's later packets to output 0 must still be delivered.
+With the mutant the egress stays in its drop state and output 0 sends
+nothing more.
+
+3.2 Replay pause in the own bench (P18)
+---------------------------------------
+
+The replay pause case of run test=pause (a refused packet while a spread
+packet of higher priority still arrives, and a third packet that must
+wait for both) now also runs for six rounds at the end of run test=order,
+which is in the partition's own list. The mutant lets the third packet
+pass the packet that waits for retransmission in the first round.
+
+3.3 Hand checks
+---------------
+
+The runs with each mutant applied by hand are listed below. On the RTL of
+commit 3276556 the P18 case ran as run test=pause cut to the same six
+rounds, because run test=order now also requires a single flow without
+idle blocks, which that RTL does not meet. On the revised RTL (commit
+6e7419a) the lines of both mutants are unchanged, and the runs are
+those of the bench as committed.
+
+=====  ================  ===========  ================  =====================
+No.    Run               RTL          Without mutant    With mutant
+=====  ================  ===========  ================  =====================
+P92    test=errors       3276556      pass              fails: output 0
+                                                        delivered 0 packets
+                                                        after the bad packet
+P92    test=errors       6e7419a      pass              fails, as above
+P18    test=pause,       3276556      pass              fails in round 1:
+       6 rounds                                         packet 2/0 passes
+                                                        packet 1/1
+P18    test=order        6e7419a      pass              fails: packet 2/5
+                                                        passes packet 1/36
+=====  ================  ===========  ================  =====================
+
+4. Equivalent mutants
+=====================
+
+P6 and P1 change only a pin register's value during or right after a
+core reset. The top reads ``ret_cell`` only with ``ret_valid`` and
+``ing_restart`` only with ``ing_valid`` and ``ing_sop``, and both valid
+flags are reset.
+
+P16 starts the outstanding table at entry 8. The head walks through free
+entries to the tail within eight cycles of the reset, long before a link
+can carry a packet, and the table then works as before with every entry
+renamed by eight places. The oldest waiting entry is chosen from the head
+onwards, so the renaming keeps every choice but one: when two entries
+wait to return their cells in the same cycle, the lower index goes
+first. The free map is a bitmap, so both cells are free a few cycles
+later whatever their order, and no port shows which went first.
+
+P20 leaves later words of a dropped packet unmarked. In the egress's idle
+state every word that is not a first word is popped whether marked or
+not, and the transmitter leaves its body state in the cycle of every
+flush, so no unmarked word of a dropped packet is ever sent.
+
+P27 codes the claimed state as 7. No comparison reads the claimed code,
+and state 7 takes the same moves as state 6.
+
+P99 holds replay requests for two cycles after a core reset. No entry can
+wait for a replay before a packet has arrived, which takes far longer.
+
+T0 leaves entry 0's flags at their values from before a core reset. An
+entry's flags are written at every first arrival, in the cycle in which
+the entry leaves the free state, and read only while it is not free.
+
+5. Order and timing that the specification leaves free
+======================================================
+
+P21, P30, T95 and T96 change only when a replay is requested or when the
+top is paused, by a few cycles, and only while a retransmission is
+pending or an output's outstanding table is full. The partition drops
+every new packet at or below a pending replay's priority on arrival and
+replays it later, so the order that the interface specification states
+(section 5.4, transmit side, rule 3, and section 7.4) holds with each of
+them. No latency or rate is stated for replays or for an output whose
+partner withholds its answers.
+
+T90 and T104 change the order in which the queue manager serves link and
+end requests that meet in one cycle. The interface specification
+(section 7.1) leaves the order of link and descriptor RAM writes free,
+and no port sees it.
+
+T5 marks a free-map group empty for the cycle after every allocation from
+it. The revision replaces the free map, and its specification makes a
+group whose only free cell was just taken count as empty for that cycle.
+Runs test=burst and test=full exercise the revised allocation with every
+group served in one cycle and with groups run empty.
+
+6. Mutants not caught
+=====================
+
+P9 stops the age of a waiting packet-accepted at 45 cycles, so it never
+goes alone after 47 and waits for the next delimiter instead. The next
+delimiter comes within 35 packet words, 36 blocks or about 47 cycles at
+the lane rate, so the 47-cycle rule acts only when the transmitter's
+column cadence stretches that by a cycle, and the answer then leaves at
+most a cycle later. No port resolves that against the 6.5 ns column, and
+no test from the ports catches it.
+
+T94 lets lane 3's write pointer code run one entry ahead while no block
+is written, which happens only while the lane refills after its reset.
+The reader then takes one stale block in place of the first block after
+the refill. The link is down then, and the stale block matters only if
+it is an ALIGN block and the other lanes present ALIGN within the hold
+window of about four columns after lane 3 becomes ready. The
+specification does not bound when a lane becomes ready after its reset,
+so no test from the ports can place an ALIGN column in that window. A
+stated bound on the refill time would let run test=link place one there.
+
+T7 and T101 slow the output reader's start of the next packet, which
+costs link slots at changes of queue and so lowers the line rate. The
+specification derives that line rate holds at the workload's partner
+delay of 115 ns, and the sign-off judges the workload's
+``line_rate_pct`` as a goal of 99%, not as a bench failure, so the
+mutant check does not see the loss. On the RTL of the first full pass the
+workload stays below line rate without any mutant, so a failing rate
+check could not have told these mutants apart before the revision.
