@@ -85,9 +85,17 @@ package swc_pkg;
   function automatic logic [2:0] packet_cells(input logic [63:0] word);
     logic [5:0] size;
     size = word[22:17];
-    if (word[53:50] == 4'd5 && size != 6'd0 && size <= 6'(MAX_WORDS))
-      return 3'((size + 6'd7) >> 3);
-    return 3'(MAX_CELLS);
+    if (word[53:50] != 4'd5 || size == 6'd0 || size > 6'(MAX_WORDS))
+      return 3'(MAX_CELLS);
+    if (size > 6'd32)
+      return 3'd5;
+    if (size > 6'd24)
+      return 3'd4;
+    if (size > 6'd16)
+      return 3'd3;
+    if (size > 6'd8)
+      return 3'd2;
+    return 3'd1;
   endfunction
 
   // Cyclic Gray pointers: a pointer of depth D counts binary values from

@@ -51,16 +51,27 @@ module swc_admission
   logic [6:0]              available_back;
   logic [7:0][6:0]         out_back;
 
+  // Sum of the bounds of the ports in a set, as three counts of ones
+  // weighted 1, 2 and 4, which keeps the adders shallow
+  function automatic logic [5:0] bound_sum(input logic [7:0][2:0] bound, input logic [7:0] members);
+    logic [2:0][3:0] ones;
+    for (int weight = 0; weight < 3; weight++) begin
+      ones[weight] = '0;
+      for (int port = 0; port < 8; port++)
+        ones[weight] = ones[weight] + 4'(members[port] && bound[port][weight]);
+    end
+    return 6'(ones[0]) + {1'b0, ones[1], 1'b0} + {ones[2], 2'b0};
+  endfunction
+
   // ------------------------------------------------------------------------
   // Precompute from the boundary stage
   // ------------------------------------------------------------------------
   // A first word is tested as if every lower-numbered first word of the
   // same cycle were accepted, so eight first words are decided together.
   always_ff @(posedge clk) begin
-    logic [5:0] ahead;
-    logic [5:0] ahead_same;
-    logic [5:0] total;
-    logic [5:0] to_output;
+    logic [7:0] lower;
+    logic [7:0] same;
+    logic [7:0] to_output;
     if (rst) begin
       need      <= '0;
       cap_left  <= '0;
@@ -68,29 +79,21 @@ module swc_admission
       out_add   <= '0;
       reserve   <= '0;
     end else begin
-      total = '0;
       for (int port = 0; port < 8; port++) begin
-        ahead      = '0;
-        ahead_same = '0;
-        for (int lower = 0; lower < port; lower++) begin
-          if (early_sop[lower])
-            ahead = ahead + 6'(early_reserve[lower]);
-          if (early_sop[lower] && early_dest[lower] == early_dest[port])
-            ahead_same = ahead_same + 6'(early_reserve[lower]);
+        for (int other = 0; other < 8; other++) begin
+          lower[other] = other < port && early_sop[other];
+          same[other]  = lower[other] && early_dest[other] == early_dest[port];
         end
-        need[port]     <= 10'(cfg_watermark[early_prio[port]]) + 10'(early_reserve[port]) + 10'd1 + 10'(ahead);
-        cap_left[port] <= 11'(cfg_out_cap[early_dest[port]][early_prio[port]]) - 11'(ahead_same);
+        need[port]     <= 10'(cfg_watermark[early_prio[port]]) + 10'(early_reserve[port]) + 10'd1
+                          + 10'(bound_sum(early_reserve, lower));
+        cap_left[port] <= 11'(cfg_out_cap[early_dest[port]][early_prio[port]]) - 11'(bound_sum(early_reserve, same));
         reserve[port]  <= early_reserve[port];
-        if (early_sop[port])
-          total = total + 6'(early_reserve[port]);
       end
-      sop_cells <= total;
+      sop_cells <= bound_sum(early_reserve, early_sop);
       for (int out = 0; out < 8; out++) begin
-        to_output = '0;
         for (int port = 0; port < 8; port++)
-          if (early_sop[port] && early_dest[port] == 3'(out))
-            to_output = to_output + 6'(early_reserve[port]);
-        out_add[out] <= to_output;
+          to_output[port] = early_sop[port] && early_dest[port] == 3'(out);
+        out_add[out] <= bound_sum(early_reserve, to_output);
       end
     end
   end
@@ -148,31 +151,23 @@ module swc_admission
   end
 
   always_ff @(posedge clk) begin
-    logic [6:0] sum;
-    logic [6:0] per_output;
+    logic [3:0] returned;
+    logic [7:0] to_output;
     if (rst) begin
       available_back <= '0;
       out_back       <= '0;
     end else begin
-      sum = '0;
-      for (int port = 0; port < 8; port++) begin
-        if (refused[port])
-          sum = sum + 7'(refused_cells[port]);
-        sum = sum + 7'(ret_valid[port]);
-      end
-      if (end_valid)
-        sum = sum + 7'(end_unused);
-      available_back <= sum;
+      returned = '0;
+      for (int port = 0; port < 8; port++)
+        returned = returned + 4'(ret_valid[port]);
+      available_back <= 7'(bound_sum(refused_cells, refused)) + 7'(returned)
+                        + (end_valid ? 7'(end_unused) : 7'd0);
       for (int out = 0; out < 8; out++) begin
-        per_output = '0;
         for (int port = 0; port < 8; port++)
-          if (refused[port] && refused_dest[port] == 3'(out))
-            per_output = per_output + 7'(refused_cells[port]);
-        if (end_valid && end_dest == 3'(out))
-          per_output = per_output + 7'(end_unused);
-        if (deq_valid[out])
-          per_output = per_output + 7'(deq_cells[out]);
-        out_back[out] <= per_output;
+          to_output[port] = refused[port] && refused_dest[port] == 3'(out);
+        out_back[out] <= 7'(bound_sum(refused_cells, to_output))
+                         + (end_valid && end_dest == 3'(out) ? 7'(end_unused) : 7'd0)
+                         + (deq_valid[out] ? 7'(deq_cells[out]) : 7'd0);
       end
     end
   end

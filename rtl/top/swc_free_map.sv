@@ -6,7 +6,6 @@
 module swc_free_map (
   input  logic            clk,
   input  logic            rst,
-  input  logic [2:0]      slot,
   input  logic [7:0]      alloc_req,
   output logic [7:0]      alloc_grant,
   output logic [7:0][7:0] alloc_cell,
@@ -19,6 +18,17 @@ module swc_free_map (
   logic [7:0]      group_free;
   logic [7:0][4:0] group_first;
   logic [7:0]      taken;
+  logic [2:0]      slot;
+
+  // Slot count
+  // A copy of the scheduler's count, equal to it from reset on, so that the
+  // allocation's selects do not load the count of the read arbitration.
+  always_ff @(posedge clk) begin
+    if (rst)
+      slot <= '0;
+    else
+      slot <= slot + 3'd1;
+  end
 
   // ------------------------------------------------------------------------
   // Allocation

@@ -339,7 +339,12 @@ module swc_read_port (
       replay_head    <= '0;
       replay_words   <= '0;
     end else begin
-      credits <= credits - 5'(grant) + 5'(credit);
+      // The grant comes late in the cycle, so it only selects between
+      // counts formed from the register.
+      if (grant && !credit)
+        credits <= credits - 5'd1;
+      else if (credit && !grant)
+        credits <= credits + 5'd1;
       if (replay_valid) begin
         replay_pending <= 1'b1;
         replay_head    <= replay_cell;

@@ -9,6 +9,7 @@ module swc_skid #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_mode,
   input  logic             arrive,
   input  logic             keep,
   input  logic [WIDTH-1:0] push_entry,
@@ -21,24 +22,44 @@ module swc_skid #(
 
   localparam int PTR_WIDTH = $clog2(DEPTH);
 
-  logic [DEPTH-1:0][WIDTH-1:0] store;
+  logic [WIDTH-1:0]            store [DEPTH];
   logic [PTR_WIDTH-1:0]        write_ptr;
   logic [PTR_WIDTH-1:0]        read_ptr;
   logic [4:0]                  owed;
-  logic [4:0]                  due;
+  logic                        push;
+  logic                        drop;
 
-  // Storage
+  // Storage rows
   // Every arriving word is stored, and only a kept one moves the pointer.
   // The entry at the write pointer is free whenever a word arrives, since
   // the partition holds no more credits than the skid has entries.
-  always_ff @(posedge clk) begin
-    if (arrive)
-      store[write_ptr] <= push_entry;
+  for (genvar row = 0; row < DEPTH; row++) begin : g_row
+    logic             row_clk;
+    logic [WIDTH-1:0] row_data;
+
+    swc_clock_gate u_row_gate (
+      .clk       (clk),
+      .enable    (arrive && write_ptr == PTR_WIDTH'(row)),
+      .test_mode (test_mode),
+      .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_data <= push_entry;
+    end
+
+    assign store[row] = row_data;
   end
 
   assign head_entry = store[read_ptr];
 
   // Pointers and fill
+  // Keep and pop come late in the cycle, from admission and from the
+  // allocation, so they only select between values formed from the
+  // registers.
+  assign push = arrive && keep;
+  assign drop = arrive && !keep;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= '0;
@@ -46,11 +67,14 @@ module swc_skid #(
       count     <= '0;
       fill_max  <= '0;
     end else begin
-      if (arrive && keep)
+      if (push)
         write_ptr <= write_ptr + 1'b1;
       if (pop)
         read_ptr <= read_ptr + 1'b1;
-      count <= count + 5'(arrive && keep) - 5'(pop);
+      if (push && !pop)
+        count <= count + 5'd1;
+      else if (pop && !push)
+        count <= count - 5'd1;
       if (count > fill_max)
         fill_max <= count;
     end
@@ -59,15 +83,16 @@ module swc_skid #(
   // Credits
   // A word written to a bank and a word dropped at the entry can fall in
   // one cycle, so credits beyond one per cycle wait in a count.
-  assign due = owed + 5'(pop) + 5'(arrive && !keep);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       owed   <= '0;
       credit <= 1'b0;
     end else begin
-      credit <= due != 5'd0;
-      owed   <= due - 5'(due != 5'd0);
+      credit <= owed != 5'd0 || pop || drop;
+      if (pop && drop)
+        owed <= owed + 5'd1;
+      else if (!pop && !drop && owed != 5'd0)
+        owed <= owed - 5'd1;
     end
   end
 

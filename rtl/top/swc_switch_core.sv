@@ -292,6 +292,7 @@ module swc_switch_core
     swc_skid #(.WIDTH(ENTRY_WIDTH), .DEPTH(SKID_WORDS)) u_skid (
       .clk        (core_clk),
       .rst        (core_rst),
+      .test_mode  (test_mode),
       .arrive     (trn_valid[port]),
       .keep       (keep),
       .push_entry (push_entry),
@@ -366,7 +367,6 @@ module swc_switch_core
   swc_free_map u_free_map (
     .clk         (core_clk),
     .rst         (core_rst),
-    .slot        (slot),
     .alloc_req   (alloc_req),
     .alloc_grant (alloc_grant),
     .alloc_cell  (alloc_cell),
@@ -406,7 +406,6 @@ module swc_switch_core
   swc_write_xbar u_write_xbar (
     .clk          (core_clk),
     .rst          (core_rst),
-    .slot         (slot),
     .port_valid   (wr_valid),
     .port_data    (head_data),
     .port_row     (wr_row),

@@ -67,6 +67,7 @@ module swc_write_port
   logic [2:0] want_bank;
   logic       bad;
   logic       enq_waiting;
+  logic       ending_first;
 
   logic       present;
   logic [2:0] own_slot;
@@ -85,8 +86,9 @@ module swc_write_port
 
   // A packet's first word may take any slot, because its cell comes from
   // the group of that slot. Later words of a cell wait for their bank. The
-  // next packet may start in the cycle that the last one is handed over.
-  assign start    = (mode == IDLE || mode == FINISH && hand_over) && present;
+  // next packet may start in the cycle that the last one is handed over,
+  // once the last one's enqueue is made.
+  assign start    = (mode == IDLE || finish) && present && !enq_waiting;
   assign cell_due = mode == WRITE && written[2:0] == 3'd0;
 
   // The last word of the last reserved cell always ends its packet: as bad
@@ -103,18 +105,17 @@ module swc_write_port
   assign pop       = write;
   assign closing   = mode == WRITE && write && (head_eop || last_room);
 
-  // A finished packet is handed to the end registers once its enqueue and
-  // its last link are done and the previous end has been taken, which keeps
-  // the queue manager's order of enqueue and end for this port.
-  assign hand_over = !ending && !enq_waiting && !link_req;
+  // A finished packet is handed to the end registers once its last link is
+  // done and the previous end has been taken. The queue manager still sees
+  // this port's enqueues and ends in packet order: an end waits in the
+  // registers while its own packet's enqueue is outstanding, and a later
+  // packet's enqueue waits for the end before it.
+  assign hand_over = !ending && !link_req;
   assign end_now   = hand_over && !(write && cell_due);
+  assign finish    = mode == FINISH && hand_over;
 
-  // A held end also goes in the cycle of its enqueue, so that the next
-  // packet's enqueue is not held back a cycle behind it.
-  assign finish    = mode == FINISH && !ending && !link_req && (!enq_waiting || enq_ack);
-
-  assign enq_req   = enq_waiting && !ending;
-  assign end_req   = ending;
+  assign enq_req   = enq_waiting && (!ending || ending_first);
+  assign end_req   = ending && !ending_first;
   assign words     = ending ? end_len : written;
   assign hand_prev = link_prev;
   assign hand_next = link_next;
@@ -124,18 +125,24 @@ module swc_write_port
   // ------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      enq_waiting <= 1'b0;
-      ending      <= 1'b0;
-      end_head    <= '0;
-      end_queue   <= '0;
-      end_len     <= '0;
-      end_bad     <= 1'b0;
-      end_unused  <= '0;
+      enq_waiting  <= 1'b0;
+      ending       <= 1'b0;
+      ending_first <= 1'b0;
+      end_head     <= '0;
+      end_queue    <= '0;
+      end_len      <= '0;
+      end_bad      <= 1'b0;
+      end_unused   <= '0;
     end else begin
       if (start && write)
         enq_waiting <= 1'b1;
       else if (enq_ack)
         enq_waiting <= 1'b0;
+
+      if (closing && end_now || finish)
+        ending_first <= enq_waiting && !enq_ack;
+      else if (enq_ack)
+        ending_first <= 1'b0;
 
       if (closing && end_now) begin
         ending     <= 1'b1;

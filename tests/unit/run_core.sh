@@ -7,6 +7,7 @@ seeds=${SEEDS:-"1 2 3"}
 tests=${TESTS:-"random linerate short features bound"}
 mkdir -p "$build"
 sources="$root/rtl/common/swc_pkg.sv $root/rtl/common/swc_bank_ram.sv $root/rtl/common/swc_slot_ram.sv
+  $root/rtl/common/swc_clock_gate.sv $root/tests/unit/icg_model.sv
   $root/rtl/macros/fakeregfile_128x64.sv $root/rtl/macros/fakeregfile_64x64.sv
   $root/rtl/top/swc_pipe_reg.sv $root/rtl/top/swc_bank_sched.sv $root/rtl/top/swc_write_xbar.sv
   $root/rtl/top/swc_read_xbar.sv $root/rtl/top/swc_skid.sv $root/rtl/top/swc_admission.sv

@@ -90,20 +90,27 @@ module swc_latency_tb;
   always @(posedge clk)
     egr_credit <= egr_valid;
 
-  // Edge count; edge k is the k-th rising edge after reset
-  int edge_count = 0;
-  int sent_edge  = -1;
-  int seen_edge  = -1;
+  // Edge count. Both ends are sampled in this block, so that they are
+  // counted alike whatever order the simulator runs the processes of one
+  // edge in. The ingress register loaded word 0 one edge before this block
+  // sees it, and the egress input register takes it at the edge where this
+  // block first sees it.
+  int  edge_count = 0;
+  int  sent_edge  = -1;
+  int  seen_edge  = -1;
+  bit  measuring  = 0;
 
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
+    if (measuring && sent_edge < 0 && ing_valid[0] && ing_sop[0] && ing_dest[0] == 3'd3)
+      sent_edge <= edge_count - 1;
     if (sent_edge >= 0 && seen_edge < 0 && egr_valid[3] && egr_sop[3])
       seen_edge <= edge_count;
   end
 
   // One word per edge from the ingress output register (cycle 0 is the
   // edge that loads word 0)
-  task automatic send_word(int dest, int word, int length, bit measured);
+  task automatic send_word(int dest, int word, int length);
     ing_valid[0] <= 1'b1;
     ing_data[0]  <= {8'(dest), 48'h0, 8'(word)};
     ing_sop[0]   <= word == 0;
@@ -111,8 +118,6 @@ module swc_latency_tb;
     ing_dest[0]  <= 3'(dest);
     ing_prio[0]  <= 2'd1;
     ing_len[0]   <= 6'(length);
-    if (measured && word == 0)
-      sent_edge = edge_count;
     @(posedge clk);
     ing_valid[0] <= 1'b0;
     ing_sop[0]   <= 1'b0;
@@ -133,16 +138,17 @@ module swc_latency_tb;
     int word;
     sent_edge = -1;
     seen_edge = -1;
+    measuring = 1;
     tail = lane == 0 ? 3 : lane - 1;
     for (int slot = 0; slot < tail; slot++)
-      send_word(5, slot, tail, 0);
+      send_word(5, slot, tail);
     idle(1);
     if (lane == 0)
       idle(1);
     word = 0;
     for (int column = 0; word < 12; column++) begin
       for (int position = (column == 0 ? lane : 0); position < 4 && word < 12; position++) begin
-        send_word(3, word, 12, 1);
+        send_word(3, word, 12);
         word++;
       end
       if (column % 5 == 4)
@@ -165,8 +171,9 @@ module swc_latency_tb;
     // Single packet alone
     sent_edge = -1;
     seen_edge = -1;
+    measuring = 1;
     for (int word = 0; word < 4; word++)
-      send_word(3, word, 4, 1);
+      send_word(3, word, 4);
     idle(40);
     highest = seen_edge < 0 ? -1 : seen_edge - sent_edge;
     missing = seen_edge < 0;
