@@ -531,7 +531,9 @@ Writes never meet on a bank. Reads meet on a bank when two outputs want
 it in one cycle: the output whose slot it is, output (b - t) mod 8 for
 bank b, wins, and otherwise the order from that output upward decides.
 Link RAM and descriptor RAM writes that meet in one cycle are served in
-an order that the design is free to choose; no port sees it.
+an order that the design is free to choose, and no port sees it, because a
+reader never reads a link or a descriptor whose write is still waiting. It
+takes the writer's hand-off or waits for the write.
 
 7.2 Admission
 -------------
@@ -552,8 +554,9 @@ that cycle, so the order between them is by port number as above. The
 top reserves B cells at acceptance, never allocates a cell beyond them,
 and releases the unused ones at the packet's end. A word that would need
 a cell beyond the reservation is discarded (its credit returned) and the
-packet ends as bad: it is marked bad in its descriptor, and its egress
-drops it or ends it with stomp.
+packet ends as bad after the words before it: it is marked bad in its
+descriptor, whose length counts the words written, and its egress drops it
+or ends it with stomp.
 
 7.3 Drop after retry
 --------------------

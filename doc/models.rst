@@ -144,8 +144,8 @@ nothing reserved.
 
 The model passes only with the rules below. Each has a switch in the model
 that removes it and gives the counterexample of section 4 named after it.
-HANDOFF_HELD is not yet in the specification, which drops the hand-off at
-the packet's end.
+HANDOFF_HELD was added to the specification (section 3.5) after this model
+found case Q7. Before, the hand-off was dropped at the packet's end.
 
 ====================  ====================================================
 Switch                Rule

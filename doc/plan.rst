@@ -219,12 +219,17 @@ eight cycles, which leaves the lag unchanged.
 A reader that follows a packet still being written takes each next
 cell's index from the writer. When writer p allocates the next cell of its
 packet, it presents a hand-off: the previous cell, the next cell and a
-valid flag, held until its next hand-off or the packet's end. A reader
-that reads cell c of writer p's packet and needs the next cell takes it
-from the hand-off when the flag is set and the previous cell is c.
-Otherwise it has joined the packet after that hand-off, and it reads the
-link RAM at c, where the link is already written, because the writer
-makes its next hand-off only after that link write is done.
+valid flag, held until its next hand-off. A hand-off still stands after
+its packet has ended, until its link write is in the link RAM, because
+link writes wait in a queue and a reader that reaches the cell boundary
+late would otherwise read a link not yet written. Each queue entry
+carries the packet's source port, so the reader knows which writer's
+hand-off to watch. A reader that reads cell c of writer p's packet and
+needs the next cell takes it from the hand-off when the flag is set and
+the previous cell is c. Otherwise it has joined the packet after that
+hand-off, and it reads the link RAM at c, where the link is already
+written, because the writer makes its next hand-off only after that link
+write is done.
 
 The hand-off is presented in the cycle in which the cell's first word is
 written, because the allocation was decided a cycle before, and the
@@ -266,8 +271,10 @@ only if all three tests pass:
 
 The packet's bound is reserved at acceptance. The top never allocates a
 cell beyond it: a word that would open cell B + 1 is discarded at the
-skid's entry, its credit is returned, and the packet ends as bad. At the
-packet's end the cells it did not use are released. The ingress also ends
+skid's entry, its credit is returned, and the packet ends as bad after
+the words before it are written. Its descriptor then records the words
+written, never the length that the ingress reported. At the packet's end
+the cells it did not use are released. The ingress also ends
 a packet as bad as soon as it passes the size its header allowed
 (interface section 5.3), so a faulty partner or a bit error in the type
 or size field cannot take cells that another accepted packet counts on.
