@@ -101,8 +101,9 @@ arc that passes no edge when ``ENA`` or ``SE`` is held at 1, which leaves
 every gated register of ``scan`` mode untimed. Sign-off times through the
 gate, and the views are written from run-time copies of the sequential
 libraries without that condition. The timing model leaves out exceptions
-given with ``-through`` or ``-to`` (message LPN-0006), so it can be
-tighter than the block on the paths that such exceptions relax.
+given with ``-through`` or ``-to``, as the router warns when it writes
+one, so it can be tighter than the block on the paths that such
+exceptions relax.
 
 2.4 Parasitics
 --------------
@@ -292,9 +293,9 @@ sum                      3%      2.02%                        check_ir_sum on T1
                                                               and P10
 =======================  ======  ===========================  ===================
 
-The drops were computed with the block fed at these points alone. Sign-off put the
-top's power at 230.17 mW (run T18) and the partition's at 10.68 mW (run
-P11), from the bench's workload.
+The drops were computed with the block fed at these points alone.
+Sign-off put the top's power at 230.17 mW (run T18) and the partition's at
+10.68 mW (run P11), from the bench's workload.
 
 7. Keep-outs and halos
 ======================
@@ -381,8 +382,9 @@ The items still open at hand-off are listed below.
 Item  State
 ====  ==========================================================================
 1     The top is not signed off. Run T18 gives SIGNOFF OPEN with 27 checks
-      passing. Its own cell count is 88,875 against 48,000, and the workload's
-      line rate is 88.2% against 99% (``signoff/pending``).
+      passing. Its own cell count is 88,875 against the 48,000 of its limits
+      then (150,000 since the revision), and the workload's line rate is
+      88.2% against 99% (``signoff/pending``).
 2     Both layouts will be built again from the revised RTL of the buffer
       path. Every figure in these notes is from T18, P10 and P11 until then,
       and the plan's size table after the revision is still pending.
@@ -391,8 +393,8 @@ Item  State
       below the 85% that a release applies (README).
 4     The weaknesses that the README lists stay unanswered: route table
       aliases, unknown bits on transmit lanes read as 0 by the bench, the
-      ppm run's retries, the egress response timer, the failing runs of the
-      switch core's unit bench and the earlier layouts' egress.
+      ppm run's retries, the egress response timer and the failing runs of
+      the switch core's unit bench.
 5     The hand-off GDS has had no DRC or LVS of its own. Sign-off checked the
       flow's GDS of each level (sampled DRC windows and LVS), and the GDS is
       copied from it unchanged.
