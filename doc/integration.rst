@@ -399,9 +399,10 @@ Item  State
       flow's GDS of each level (sampled DRC windows and LVS), and the GDS is
       copied from it unchanged.
 6     The Liberty views have not been compared with flat timing across both
-      levels. The router's timer, which writes them, reads the partition's
-      func worst setup slack at SS as +157.4 ps, against +160.3 ps in
-      sign-off (P10 layout).
+      levels. In the sessions that write them, without driving cells, the
+      router's timer reads the func worst setup slack at SS as +158.3 ps on
+      the partition and +51.9 ps on the top, against +160.3 ps (release
+      run) and +55.8 ps (T18) in sign-off.
 7     The hand-off SDC has been read only by the open timer. A reader
       without SDC 2.1 ``-reference_pin`` cannot use it as written.
 ====  ==========================================================================
