@@ -285,6 +285,8 @@ $(HANDOFF_WORK)/$(1).spef.done: $(HANDOFF_WORK)/$(1).inputs
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(signoff_of_$(1))/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1).$$$$corner.spef || exit 1; \
 	done
+	echo "ASAP7 has one set of RC rules, so the $(HANDOFF_CORNERS) files of $(1) are one extraction under three names." \
+	  > $(HANDOFF)/$(1)/$(1).spef.txt
 	touch $$@
 
 $(HANDOFF)/$(1)/timing: $(HANDOFF_WORK)/$(1).inputs

@@ -47,7 +47,7 @@ LEF abstract                                 LEVEL.lef
 Netlist without and with supply pins         LEVEL.v, LEVEL_pg.v
 Placement of partitions and SRAMs (top)      swc_top.placement.txt
 Parasitics per extraction corner             LEVEL.SS.spef, LEVEL.TT.spef,
-                                             LEVEL.FF.spef
+                                             LEVEL.FF.spef, LEVEL.spef.txt
 Constraints per mode, stand-alone            LEVEL.func.sdc, LEVEL.scan.sdc
 Liberty per mode and corner                  LEVEL.MODE.CORNER.lib
 Sign-off timing reports                      timing/MODE/CORNER/\*.rpt

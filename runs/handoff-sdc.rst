@@ -88,7 +88,9 @@ committed SDC.
 
 Sign-off picks the reference register again at TT and FF, and the hand-off
 SDC keeps the SS pick. The partition's hand-off SDC was timed at TT and FF
-in one-corner sessions against sign-off's figures, as listed below.
+in one-corner sessions against sign-off's figures, as listed below. It was
+the SDC made from the constraints before ed22817, with the same reference
+registers as the later one.
 
 ==========  =====  ======  =============  =============  ==============
 Mode        Check  Corner  Sign-off (ps)  Hand-off SDC   Difference
