@@ -52,7 +52,9 @@ proc at_mean_arrival {clock} {
   return [dict get $::answers $name]
 }
 
-# The scan constraints source the helper again, half way down
+# The committed file sources the helper itself, which would put back the
+# helper's own at_mean_arrival in place of the one above, so that source
+# is skipped.
 set helper_source $::env(SIGNOFF_HELPER)
 rename source tcl_source
 proc source {args} {
