@@ -35,6 +35,15 @@ d32dd88  a replay is chosen among waiting    Partition sign-off, bench
          too, and requested once whole
 fbd62f2  highest staging fill compared as    Top sign-off, timing: the
          a tree of pairs                     slowest path at SS (run T17)
+7439ec0  buffer path revision in the top:    Top sign-off, goals: line rate
+         write slots, skids, allocation in   88.2% against 99% (run T18), and
+         the slot's group, reader hand-off,  the review of the buffer path
+         header-bound reservations, skid     revision (plan, section 13)
+         registers
+b666835  skid rows behind clock gates,       Synthesis of 7439ec0: skids of
+         rotation-step write crossbar,       3,000 cells each, and new paths
+         late selects between precomputed    from admission and the read
+         counts, shallower admission sums    grants up to 204 ps short
 =======  ==================================  ===================================
 
 1. Slot RAM write mask
@@ -148,4 +157,94 @@ written as small modules of eight 5-bit fills and compared by a SAT proof
 in the synthesis front end, run once outside the repository: no input
 gives a different highest fill. The same proof fails on a tree whose last
 compare keeps the lower value. The register's reset is unchanged.
+
+6. Buffer path revision
+=======================
+
+Run T18 reached 88.2% of line rate against 99%, and the top synthesized
+to 88,875 cells of its own. The plan's section 13 and the review of the
+buffer path (findings R21 to R25 and the minor findings) revised the
+write side of the buffer. The top's part of that revision landed in
+7439ec0 and was tuned for timing and size in b666835.
+
+Port p now writes bank (t + p) mod 8 in cycle t, so the bank scheduler
+arbitrates reads alone and the write crossbar is a fixed rotation, built
+as three steps of 1, 2 and 4 places. The staging FIFO gave way to a skid
+of 16 words with one read port, whose rows sit behind clock gates. Words
+of a retried or dropped packet, and words beyond a packet's reservation,
+are dropped at the skid's entry and return only their credit. A cell is
+allocated in the cycle its first word is written, from the group of the
+port's slot, two per cycle, ranked from port t mod 8. The free map keeps
+for each group a free cell other than the one it has just given. A
+writer hands each later cell to the readers as the cell before, the cell
+allocated and a valid flag, and allocates again only once that cell's
+link is written, so a reader that missed the hand-off finds the link in
+the RAM. Admission reserves the header's bound (format type 5 and its
+size field) or 5 cells, and the writer ends a packet as bad at the last
+word of its last reserved cell. SKID_RETRY (reset 12) and SKID_MAX take
+the places of the staging registers.
+
+Synthesis of 7439ec0 showed skids of about 3,000 cells each, because
+every stored bit carried a hold multiplexer, and new paths from
+admission into the skid counts and from the read grants into the readers'
+credits. The second commit gated the skid rows, gave the write crossbar
+and the free map their own slot counts, let late grants and keeps select
+between counts formed from the registers, and summed the admission bounds
+as weighted counts of ones.
+
+The figures before and after are listed below. Synthesis figures are the
+estimate before layout, from the project's script on the T18 RTL
+(b75d082) and on b666835.
+
+====================================  ==================  ==================
+Figure                                Before              After
+====================================  ==================  ==================
+unit bench linerate, seeds 1 to 3     1,595, 1,581 and    1,600 of 1,600 at
+(packets accepted of 1,600)           1,586; 5 to 19      every seed, no
+                                      retried             retry
+unit bench runs, 3 seeds each         12 runs, 3 fail     15 runs pass, with
+                                      (linerate)          the new run bound
+first-word latency, unit bench        12 (printed 11)     13, start in each
+                                                          lane
+first-word latency, bench             not measured        13 in each lane
+test=latency
+idle blocks inside packets,           17 in 24 packets    0
+test=order
+workload line rate at 115 ns          not run             88.7%
+workload line rate at 120 ns          88.2% (run T18)     89.7%
+SKID_MAX in the workload              no such register    9
+top cells, flat synthesis             89,027              71,570
+top registers                         20,824              20,915
+worst slack estimate, ps              -332                -206
+total negative slack estimate, ps     -426,828            -163,988
+equivalence of the synthesized top    proved              proved
+====================================  ==================  ==================
+
+The unit latency bench counted its two ends in different processes, and
+the simulator resumed the sending process after the edge's updates, which
+hid one cycle. Both ends are now sampled in one process, and the figure
+matches the bench's probe. The read path has a cycle that the plan's
+latency table leaves out, the macro's own read edge between the read
+address and the bank read register, so the pre-revision figure was 12
+and the revised one is 13, the limit, where the plan counts 11 and 12.
+
+The latest paths of the synthesized top are still the queue manager's
+enqueue and end arbitration into the queue state, as in T18. The worst
+of the revised units are the skid counts behind admission (-133 ps in
+another synthesis of the same RTL) and the admission's cap limits from
+the boundary stage (-85 ps). Two syntheses of the same RTL differed by
+about 70 ps in the worst slack and by a factor of three in the total.
+
+All 18 runs of the bench and its extra runs (make sim's list with
+test=full, test=burst and test=latency) pass on b666835. The workload
+stays short of the goal: all 80 of its retries at 115 ns were for buffer
+room, a cell was held 229 cycles on average against the 187 of the
+plan's budget (95.1 of its own and 92 of partner delay), and 47 of them
+passed between a cell's allocation and its first read, behind the
+output's backlog. The readers lost 12% of their busy cycles to read bank
+conflicts and 14% to the egress credits. The sign-off's RTL comparison,
+which left five compare points of the admission's returned-cell sum on
+random cycles in T18, runs on the final netlist and was not run; the
+equivalence checker of ``make equiv`` proves the synthesized top of both
+commits, as it proved the T18 RTL.
 
