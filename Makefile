@@ -144,11 +144,8 @@ ci: ci-design-top ci-early-top ci-design-port ci-placed ci-equiv ci-early-port c
 # Each project check against its own good and bad cases
 ci-faults: check-faults
 
-# The partition's design checks run at a lower priority, because at full
-# priority their simulator builds and runs took cores from the top's, which
-# decide how long CI takes.
 ci-design-port:
-	nice -n 10 signoff run signoff/swc_port.toml --only lock,design,bench,coverage,mutants --out build/ci/port
+	signoff run signoff/swc_port.toml --only lock,design,bench,coverage,mutants --out build/ci/port
 
 ci-design-top:
 	signoff run signoff/swc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top
