@@ -123,7 +123,7 @@ if {$step eq "global"} {
   # The enable of every scan flop gets its buffer tree here
   set_max_fanout $max_fanout [current_design]
   estimate_parasitics -placement
-  repair_design -max_utilization [expr {$max_util_place * 100}]
+  repair_design -max_utilization [expr {$max_util_place * 100}] -slew_margin $slew_margin
 
   # Gates for continuous integration
   check_setup -verbose > $build_dir/3_1_gpl.setup.rpt
@@ -168,7 +168,7 @@ read_constraints
 set_max_fanout $max_fanout [current_design]
 
 estimate_parasitics -placement
-repair_design -max_utilization [expr {$max_util_place * 100}]
+repair_design -max_utilization [expr {$max_util_place * 100}] -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {$max_util_place * 100}]
 restore_port_buffers
 

@@ -144,6 +144,11 @@ set min_clock_layer  M4
 set layer_adjustment {M2 0.50 M3 0.35 M4 0.25 M5 0.15 M6 0.15}
 set antenna_margin   10
 
+# Routed wires load the scan enable and test mode trees more than the
+# placement estimate does: the rx buffers' clock gate enables read 341 ps
+# at SS against the 320 ps limit with no margin. Repair to 20% below it.
+set slew_margin      20
+
 # --------------------------------------------------------------------------
 # Finish
 # --------------------------------------------------------------------------

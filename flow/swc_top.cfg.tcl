@@ -334,6 +334,7 @@ set max_layer        M7
 set min_clock_layer  M4
 set layer_adjustment {M2 0.50 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set antenna_margin   10
+set slew_margin      0
 
 # Vias stay inside standard cell pins only. A via inside a register file
 # pin on M4 reached the supply rail behind it, so those pins are left
