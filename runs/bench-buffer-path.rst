@@ -68,6 +68,8 @@ are unchanged.
 
 Every run was built in Verilator as the sign-off builds the bench and run
 with ``+verilator+seed+1``. The outcome on each RTL is listed below. The
+same 21 runs give the same outcomes and figures at commit b666835, which
+puts the skid rows behind clock gates. The
 runs not listed (test=skew, test=retry, test=downstream, test=short,
 test=group, test=recovery, test=ppm, test=answers, test=link, test=pause
 and test=lost at outputs 5, 0 and 7) pass on both.
@@ -96,7 +98,7 @@ Figure                                 3276556      6e7419a      Bound
 ``line_rate_pct_120ns``                90.2         90.0
 ``skid_max`` after the 115 ns window   11           9            11
 first word, cycles, each lane          12           13           13
-admission result, cycles               (not run)    6            6
+admission result, cycles, any run      (not run)    6            6
 ``SKID_MAX`` in test=burst             (failed)     7            11
 lowest ``FREE`` in test=full           (failed)     0
 =====================================  ===========  ===========  ========
@@ -128,8 +130,8 @@ partner to be quiet (commit bbc82b4).
 3. Not run
 ==========
 
-The four-state simulator ran run test=burst, which passed with the same
-cycle count. The other runs, gate-level simulation and coverage were not
+The four-state simulator ran runs test=burst and test=full, which
+passed. The other runs, gate-level simulation and coverage were not
 run with the new lists. The utilization check (R24) and a timed
 ``make signoff`` (R25) are run by others. The line rate stays below the
 goal of 99%.

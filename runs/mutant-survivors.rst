@@ -24,15 +24,16 @@ top        1       mutants with the bench of 76e162c   27 of 30, 14 of 20
 
 At the partition's second draw mutant 18 was caught only by run
 test=pause, which stands in the extra bench, so the own bench alone
-reached 83.3%. The top's mutant 27 was answered earlier by the skid fill
-checks of run test=route (commit e6c5e5e).
+reached 83.3%. The top's mutant 27 was answered earlier by the staging
+fill checks of run test=route (commit e6c5e5e), now its skid fill checks.
 
 Each survivor was read against the interface specification. A mutant that
 changes what a port shows, where the specification states the outcome, a
 latency, a rate or an order, gets a test. One that changes nothing at any
 port is argued equivalent below. Each new test was checked by applying
-its mutant by hand to a scratch copy of the RTL at commit 3276556,
-outside ``rtl/``, and running the bench on it in the simulator.
+its mutant by hand to scratch copies of the RTL at commits 3276556 and
+6e7419a, outside ``rtl/``, and running the bench on them in the
+simulator.
 
 2. Survivors
 ============
@@ -44,8 +45,8 @@ top's draw.
 =====  =====================================================  ==============
 No.    Mutant                                                 Answer
 =====  =====================================================  ==============
-P92    egress: the transmit state after a dropped bad         test
-       packet is TX_DISCARD instead of TX_IDLE                ``errors``
+P92    egress: in the drop state, a word that is not the      timing left
+       packet's last sends the transmitter back to idle       free
 P18    egress: bit 1 of an entry state read as 0 where        test
        waiting entries set the pending priorities             ``order``
 P6     pin register: ``ret_cell`` resets to 2                 equivalent
@@ -93,8 +94,12 @@ to 3 only, so the drop path of port 0's egress, the partition under test,
 was never taken. Port 7 now sends a 4-word packet with a CRC error to
 output 0. It is whole in the egress before it can start, so it is dropped
 there, and port 7's later packets to output 0 must still be delivered.
-With the mutant the egress stays in its drop state and output 0 sends
-nothing more.
+
+This case was written for P92 as first read, a transmitter that stays in
+its drop state after the packet, which it catches. The drawn mutant
+inverts bit 2 of the state that the drop state holds while the packet's
+last word has not come, so it returns to idle at the first such word
+instead. It is answered in section 5.
 
 3.2 Replay pause in the own bench (P18)
 ---------------------------------------
@@ -118,10 +123,13 @@ those of the bench as committed.
 =====  ================  ===========  ================  =====================
 No.    Run               RTL          Without mutant    With mutant
 =====  ================  ===========  ================  =====================
-P92    test=errors       3276556      pass              fails: output 0
-                                                        delivered 0 packets
-                                                        after the bad packet
-P92    test=errors       6e7419a      pass              fails, as above
+P92,   test=errors       3276556      pass              fails: output 0
+first                                                   delivered 0 packets
+read                                                    after the bad packet
+P92,   test=errors       6e7419a      pass              fails, as above
+first
+read
+P92    test=errors       6e7419a      pass              passes
 P18    test=pause,       3276556      pass              fails in round 1:
        6 rounds                                         packet 2/0 passes
                                                         packet 1/1
@@ -163,6 +171,13 @@ the entry leaves the free state, and read only while it is not free.
 
 5. Order and timing that the specification leaves free
 ======================================================
+
+P92 sends the transmitter back to idle while a dropped packet's words
+remain. Idle pops every word that is not a first word, so the rest of
+the packet is still dropped and nothing of it is sent. Only a pending
+link-request or restart-from-retry then leaves ahead of the dropped
+words, a few cycles earlier, and the interface specification states no
+latency for either.
 
 P21, P30, T95 and T96 change only when a replay is requested or when the
 top is paused, by a few cycles, and only while a retransmission is
