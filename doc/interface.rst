@@ -100,7 +100,8 @@ ing_dest            out  3      output port (valid with sop)
 ing_prio            out  2      priority, 3 highest (valid with sop)
 ing_restart         out  1      first packet after a link recovery (sop)
 ing_len             out  6      packet length in words (valid with eop)
-ing_bad             out  1      CRC error, stomp or abort (valid with eop)
+ing_bad             out  1      CRC error, stomp, abort or a length past
+                                   the header's bound (valid with eop)
 ing_credit          in   1      one skid word freed in the top
 ==================  ===  =====  ==========================================
 
@@ -110,12 +111,15 @@ raises ``ing_credit`` for one cycle for each word of the port that leaves
 its skid into a bank, and for each word that it discards at the skid's
 entry (every word of a packet whose admission result is "retried" or
 "dropped", and any word beyond the packet's reservation, section 7.2).
-The skid holds 16 words, so it never overflows. A credit returns to the
-partition at most 20 cycles after the partition spent it when the
-buffer's waits are those of section 7.1, and the lanes deliver at most
-16 words in 20 cycles, so those waits never leave the partition without
-a credit: a word that waits for its bank slot or its cell delays the
-packet and never ends it.
+``ing_credit`` carries at most one credit per cycle. A word that leaves
+the skid and a word discarded at its entry can fall in the same cycle,
+and the second credit is then raised in a later cycle. The skid holds 16
+words, so it never overflows. Counted in order, the partition regains its
+n-th spent credit at most 20 cycles after spending it when the buffer's
+waits are those of section 7.1, including a credit held back behind
+another. The lanes deliver at most 16 words in 20 cycles, so those waits
+never leave the partition without a credit: a word that waits for its
+bank slot or its cell delays the packet and never ends it.
 
 If the partition finds no credit anyway, it cannot stall its lanes. A
 packet that finds no credit mid-packet is ended at once with ``ing_eop``
@@ -517,7 +521,11 @@ than the cycle after the word before it in its cell misses its slot and
 is written eight cycles after the slot it missed, and the words behind it
 follow it back to back. A cell's first word may be written in any slot:
 its cell is taken from the free cells c with c mod 8 equal to the bank of
-that slot.
+that slot. Which of those cells is taken is the design's choice (it takes
+the lowest one it sees, other than a cell it gave in the cycle before).
+The choice changes no admission result and no timing at any port. It is
+seen only in the cell numbers on ``egr_cell``, ``egr_rpl_cell`` and
+``ret_cell``.
 
 Up to two cells are allocated per cycle. When more than two ports want a
 cell for cycle t, or the free cells of a port's slot bank run out, the

@@ -150,7 +150,17 @@ returns its credit through the credit register, the credit's transport
 and boundary registers and the partition's pin register to the
 partition's credit count, which the partition can spend from cycle
 S + 9 + d + 1. A credit is therefore away 9 + d cycles, 10 for a word on
-time and 20 at the longest delay. In 20 cycles (25 ns, less than four
+time and 20 at the longest delay.
+
+The credit register carries one credit per cycle. A word that leaves the
+skid and a word dropped at the skid's entry (d = 0) can fall in the same
+cycle, and the second credit then waits in a small count of credits owed,
+which the register drains in cycles without a credit of their own.
+Credits are alike, so the bound holds for them counted in order: words
+reach the skid's entry at most one per cycle, so the n-th credit leaves
+the credit register no later than 11 cycles after the n-th word stood at
+the skid's entry, whatever the count holds, and the partition regains its
+n-th spent credit within 20 cycles. In 20 cycles (25 ns, less than four
 lane cycles of 6.497 ns) the lanes deliver at most four columns, 16
 words. With 16 credits, slot waits and allocation waits alone never leave
 the partition without a credit: a slot wait delays a packet's words in
@@ -175,12 +185,12 @@ skid since the core reset.
 The free map holds 256 bits in eight groups by c mod 8, and takes back up
 to eight returned cells per cycle. A cell is allocated from the group
 whose first bank is the port's slot in the cycle in which the cell's first
-word is written: group (t + p) mod 8 for port p in cycle t. The slot of
-every port in the next cycle is known, so the allocation for cycle t is
-decided in cycle t - 1 and the cell index is registered with it. Up to two
-cells are allocated per cycle. The eight ports' slots lie in eight
-different groups, so two allocations of one cycle never take from one
-group.
+word is written: group (t + p) mod 8 for port p in cycle t. The
+allocation is decided in cycle t itself, from group summaries registered
+in the cycle before, and the cell index goes straight into the row field
+of the crossbar register with the word. Up to two cells are allocated
+per cycle. The eight ports' slots lie in eight different groups, so two
+allocations of one cycle never take from one group.
 
 When more than two first words want a cell for the same cycle t, or a
 port's group is empty, the ports are ranked from port (t mod 8) upward,
@@ -192,18 +202,24 @@ cycles when their groups hold free cells, and the last waits three
 cycles. A port's rank falls by one each cycle, so a first word waits at
 most seven cycles for its rank while its groups hold cells.
 
-The free map keeps each group's lowest and highest free cell, one cycle
-behind the map. A group serves its lowest free cell, and in the cycle
-after it served, its highest free cell when that is not the cell just
-taken. A group whose only free cell was just taken counts as empty for
-that cycle.
+The free map keeps one free cell of each group as its summary, found
+from the map one cycle behind it, so a cell returned in the last cycle is
+not yet seen. The summary is the group's lowest free cell, and after the
+group gives a cell it becomes the lowest free cell other than the one just
+given. A group counts as empty only when it has no other free cell. Which
+free cell of a group is given changes no grant, wait or admission, so no
+port sees the choice except as the cell numbers on ``egr_cell`` and
+``ret_cell``.
 
 The link RAM takes one write per cell after a packet's first, at most one
-write per cycle. A non-first cell's link is written after its allocation.
-Each port allocates at most one non-first cell in eight cycles, so the
-eight ports' link writes, served in the order of their allocation, are
-all done within eight cycles of it, before the same port's next hand-off
-(section 3.5). The descriptor RAM holds one write per packet, as before.
+write per cycle. A writer requests a non-first cell's link write in the
+cycle after its allocation, and the queue manager accepts one request per
+cycle, taking the ports in an order that rotates every cycle, so a request
+is accepted within eight cycles. The writer allocates its next cell only
+after that acceptance. The next cell's first word comes eight cycles after
+the previous cell's first word at the earliest, so it waits one cycle at
+most for the link. The descriptor RAM holds one write per packet, as
+before.
 
 3.5 Reads and the reader hand-off
 ---------------------------------
@@ -220,25 +236,33 @@ A reader that follows a packet still being written takes each next
 cell's index from the writer. When writer p allocates the next cell of its
 packet, it presents a hand-off: the previous cell, the next cell and a
 valid flag, held until its next hand-off. A hand-off still stands after
-its packet has ended, until its link write is in the link RAM, because
-link writes wait in a queue and a reader that reaches the cell boundary
+its packet's last word is written, until the writer hands the packet's
+end to the queue manager. The writer does that only in a cycle after the
+queue manager accepted its last link write, and the link RAM takes an
+accepted write at the edge that ends the cycle after the acceptance,
+which is the earliest edge at which the hand-off can be withdrawn. Link
+writes wait for acceptance, so a reader that reaches the cell boundary
 late would otherwise read a link not yet written. Each queue entry
 carries the packet's source port, so the reader knows which writer's
 hand-off to watch. A reader that reads cell c of writer p's packet and
 needs the next cell takes it from the hand-off when the flag is set and
 the previous cell is c. Otherwise it has joined the packet after that
 hand-off, and it reads the link RAM at c, where the link is already
-written, because the writer makes its next hand-off only after that link
-write is done.
+written. The writer allocates its next cell, and so replaces the
+hand-off, only after the link write for c was accepted (section 3.4), so
+the write reaches the RAM no later than the edge that presents the new
+hand-off. The reader's own read of the macro comes at least one cycle
+after it decides to read.
 
-The hand-off is presented in the cycle in which the cell's first word is
-written, because the allocation was decided a cycle before, and the
-writer's count of written words, which bounds what a reader may read,
-includes that word no earlier. A reader at its writer's heels therefore
-sees the next cell's index as soon as it sees the cell's first word,
-requests that word in its next slot like any other word of the packet,
-and no cell boundary costs it a cycle. At line rate a packet then carries
-no idle block inside it that the buffer causes (section 3.7).
+The hand-off register is loaded at the end of the cycle in which the
+cell's first word is written, because the allocation is decided in that
+cycle. The writer's count of written words, which bounds what a reader
+may read, takes in that word at the same edge. A reader at its writer's
+heels therefore sees the next cell's index as soon as it sees the cell's
+first word, requests that word in its next slot like any other word of
+the packet, and no cell boundary costs it a cycle. At line rate a packet
+then carries no idle block inside it that the buffer causes (section
+3.7).
 
 Each output link is as fast as each input link, so an output loaded at
 its full rate has no spare slot in which to catch up. Every link slot that
@@ -352,8 +376,8 @@ Row  Stage                                                        Before  After
 ===  ===========================================================  ======  ======
 1    admission (cycle 3) to the crossbar register, one skid    1       1
      cycle
-2    crossbar register to the egress partition's input register   7       7
-     (cycles 5 to 11 of section 4)
+2    crossbar register to the egress partition's input register   8       9
+     (cycles 5 to 13 of section 4, 5 to 12 before)
 3    egress buffer write                                          1       1
 4    start threshold: 8 more words at 0.77 words per cycle        3.9     10.4
      (3 more before, at 4 words)
@@ -371,8 +395,8 @@ Row  Stage                                                        Before  After
      register, pin register
 10   top boundary, transport, free map and return sum,            4       4
      admission count
-     **own time, core cycles**                                    90.6    95.1
-     **own time, ns**                                             113.3   118.9
+     **own time, core cycles**                                    91.6    97.1
+     **own time, ns**                                             114.5   121.4
 ===  ===========================================================  ======  ======
 
 Two register stages are removed, both in the egress's return path of the
@@ -390,10 +414,11 @@ synchronizers, the partner and the receive side's CRC stages, which
 timing needs. The receive link's symbol register also stays: the symbol
 decode feeds the egress's flush and start logic, which reaches the
 transmit FIFO's write in the same cycle. The start threshold of row 4
-rises from 4 to 9 words (section 3.7), so the own time rises from 90.6 to
-95.1 cycles (118.9 ns) after the two removals, about the 94 cycles
-(118 ns) the bench measured in the first full pass. The bench measures it
-again after the revision.
+rises from 4 to 9 words (section 3.7), and row 2 takes one cycle more for
+the enqueue after the allocation (section 4), so the own time rises from
+91.6 to 97.1 cycles (121.4 ns) after the two removals. The bench measured
+about 94 cycles (118 ns) in the first full pass. Row 2 counts the macro's
+own read edge in both columns.
 
 3.9 Buffer budget and round trip
 --------------------------------
@@ -425,10 +450,10 @@ margin M for the steps of eight ports' counts       5           3 sigma
 unused reservations R_u, exact bounds               0           section 3.6
 fill rate f, 72-byte packets on eight ports         0.985 / ns  2 cells per
                                                                 10 blocks
-own time T_own                                      118.9 ns    section 3.8
+own time T_own                                      121.4 ns    section 3.8
 held cells f x (T_own + d)                          233         remainder
 holding time T_own + d                              236.5 ns    233 / 0.985
-partner delay d for line rate                       117.6 ns
+partner delay d for line rate                       115.1 ns
 ==================================================  ==========  ==========
 
 The workload's packets are 72 and 144 bytes (9 and 18 words) from every
@@ -442,26 +467,54 @@ admission and return, so it lies within one cell of its mean with a
 standard deviation of 0.58 cells, 1.63 cells for eight independent ports,
 and M is three of those, 5 cells.
 
-Line rate therefore holds up to a partner delay of 117.6 ns, about 148 ns
-of round trip at the pins. The workload runs with a partner delay of
-115 ns (``ack_delay_ns``), which leaves 2.6 cells of the budget, keeps
+By this budget line rate holds up to a partner delay of 115.1 ns, about
+145 ns of round trip at the pins. The workload runs with a partner delay
+of 115 ns (``ack_delay_ns``), which leaves 0.1 cells of the budget, keeps
 its packets and prints ``FIGURE line_rate_pct``. It also runs once with a
 partner delay of 120 ns (about 150 ns at the pins), the delay of the
 first full pass, and prints ``FIGURE line_rate_pct_120ns``. After the
 115 ns run it prints ``FIGURE skid_max``, the value of ``SKID_MAX``, in
 place of the staging FIFO's ``stage_max``. At 120 ns the
-held cells are 235.3, 2.3 above the budget, so a small shortfall is
+held cells are 237.8, 4.8 above the budget, so a small shortfall is
 expected there. Packets whose headers give no bound reserve 3 cells more
 than a 72-byte packet uses until their end, about 22 cells for eight
-ports, which would lower the partner delay for line rate to about 95 ns.
+ports, which would lower the partner delay for line rate to about 93 ns.
+
+The design as built does not reach this budget. The workload on the
+revised RTL (top b666835, partition 6e7419a) gives the figures listed
+below, against the goal of 99% of line rate. The measured figures are
+from bench seed 1 at 115 ns.
+
+=========================================  ===============  ==============
+Figure                                     Budget           Measured
+=========================================  ===============  ==============
+line rate, 115 ns (``line_rate_pct``)      99%              88.7%
+line rate, 120 ns                          99%              89.7%
+retries for buffer room                    none             80 of 80
+holding time of a cell, cycles             189 (97.1 own,   229
+                                           92 partner)
+allocation to first read, cycles           uncontended      47
+                                           (section 4)
+reader busy cycles lost to bank conflicts                   12%
+reader busy cycles lost to egress credits                   14%
+=========================================  ===============  ==============
+
+The equation has no term for the wait of a cell behind its output's
+backlog: it takes every first read on the uncontended path of section 4.
+A cell is held 40 cycles longer than the equation gives, and 47 cycles
+pass between its allocation and its first read, so the holding time
+exceeds the equation's by that backlog wait. The round trip derived above
+(a partner delay of 115.1 ns) is therefore not reached by the design as
+built. This stands as an open item of the buffer path, and the
+architecture is unchanged.
 
 4. First-word latency
 =====================
 
 The first word of a packet must reach the egress partition within 13 core
 cycles of leaving the ingress partition, without contention. The budget is
-listed below, with every cycle of the skid. Cycle n ends with the clock
-edge that captures the step.
+listed below, with every cycle of the skid and of the bank read. Cycle n
+ends with the clock edge that captures the step.
 
 =====  ===================================================================
 Cycle  Step
@@ -469,31 +522,32 @@ Cycle  Step
 0      ingress partition output register (``ing_`` pin register)
 1      top boundary register beside the partition
 2      transport register at the bank cluster
-3      admission decision; skid write; allocation for the port's slot of
-       cycle 4; tag to the queue manager
-4      crossbar register in the port's slot, row of the allocated cell;
-       hand-off of the cell; queue linked, output scheduler sees the
-       packet
-5      macro write, read request and grant for word 0
-6      read address presented to the macro
-7      bank read register
-8      read crossbar register
-9      transport register toward the egress partition
-10     top boundary register beside the partition
-11     egress partition input register
+3      admission decision; skid write
+4      allocation from the group of the port's slot; crossbar register,
+       row of the allocated cell; writer's word count and hand-off
+5      macro write; packet enqueued, queue state updated
+6      output scheduler picks the packet, read request registered
+7      read grant, read address register
+8      read address presented to the macro, macro read edge
+9      bank read register
+10     read crossbar register
+11     transport register toward the egress partition
+12     top boundary register beside the partition
+13     egress partition input register
 =====  ===================================================================
 
 The first word spends one cycle in the skid (cycle 3 to cycle 4), which
 takes the place of the staging FIFO's cycle, and is written in the first
-slot it can take. This leaves two cycles of margin. The admission decision
-and the allocation share cycle 3; if timing needs a register between
-them, the allocation moves to its own cycle and the first word arrives in
-cycle 12, within the 13. A first word that
-waits for its allocation, when more than two first words want a cell for
-one cycle, arrives one cycle later per cycle of wait, three at most when
-eight meet. The output schedulers are in the top, so a new packet never
-waits for a round trip to the egress partition. Only replays are
-requested by the egress.
+slot it can take. The allocation has its own cycle after the admission
+decision. The first word therefore arrives in cycle 13, the limit, and
+leaves no margin. The latency unit testbench and the top-level
+testbench's latency run both measure 13 cycles with the start of the
+packet in each of the four lanes (12 before the buffer path revision). A
+first word that waits for its allocation, when more than two first words
+want a cell for one cycle, arrives one cycle later per cycle of wait,
+three at most when eight meet. The output schedulers are in the top, so
+a new packet never waits for a round trip to the egress partition. Only
+replays are requested by the egress.
 
 The budget is the same whichever lane the start of the packet arrives in,
 because the ingress holds no word for a later word. The receive link
@@ -555,7 +609,9 @@ The partition's planned size is 34,000 cells, with a ceiling of 50,000,
 after its first synthesis at ``EB_DEPTH`` 6 (33,802 cells in the run the
 limits record). The revision adds no storage to the partition: the words
 that wait for a slot wait in the top's skids, so the partition's outline
-stays as frozen.
+stays as frozen. Synthesis of the revised partition (commit 6e7419a)
+gives 34,316 cells and 11,421 registers. The egress grew by 515 cells
+around the start threshold's compare, with no storage added.
 
 5.2 Top
 -------
@@ -574,23 +630,38 @@ top's 17,491 inverters stand at flip-flop outputs (``runs/T18-top-size.rst``).
 The egress also keeps 32 outstanding packets with their cell lists. No
 logic is added or removed to meet a size.
 
-The counts by unit after the revision are listed below. They are filled
-in from the first synthesis after the revision; "pending" marks each
-figure still to come.
+The counts by unit after the revision are listed below. They are the
+synthesis figures of commit b666835 (estimates before layout, with every
+module kept), and the layout's own counts follow later. The skids' read
+multiplexers were moved into the write crossbar's module by synthesis, so
+they are counted there.
 
-==================================  =======  =========
-Unit                                Cells    Registers
-==================================  =======  =========
-skids (8)                           pending  pending
-write slots and crossbar            pending  pending
-read crossbar and bank scheduler    pending  pending
-free map and allocation             pending  pending
-admission                           pending  pending
-queue manager and readers           pending  pending
-boundary and transport registers    pending  pending
-APB registers                       pending  pending
-whole top                           pending  pending
-==================================  =======  =========
+===================================================  =======  =========
+Unit                                                 Cells    Registers
+===================================================  =======  =========
+skids (8)                                            11,099   9,664
+write crossbar                                       6,452    587
+write ports (8)                                      2,670    672
+read crossbar and bank scheduler                     3,252    691
+free map                                             3,662    307
+admission                                            5,001    472
+queue manager                                        9,292    2,014
+readers (8)                                          6,071    896
+boundary and transport registers                     6,169    3,090
+switch core's own logic                              10,155   750
+RAM wrappers                                         2,662    557
+APB registers, slave and bus masters                 3,313    1,199
+top's own logic and synchronizers                    1,560
+whole top                                            71,570   20,915
+===================================================  =======  =========
+
+The rows add to 71,358 cells, because the report by module counts each
+of the small repeated modules once, and the whole top counts every
+instance, the skid rows' 128 clock gates among them. The first pass gave
+89,027 cells and 20,824 registers under the same script, so the revision
+saves 17,457 cells at about the same number of registers. Flip-flops and
+the inverters at their outputs make up the largest part of the top,
+because ASAP7's flip-flops have only an inverted output.
 
 5.3 Outline
 -----------

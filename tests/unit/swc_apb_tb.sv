@@ -42,10 +42,10 @@ module swc_apb_tb;
   logic                  core_rst;
   logic                  cfg_enable;
   logic [3:0][8:0]       cfg_watermark;
-  logic [5:0]            cfg_stage_retry;
+  logic [5:0]            cfg_skid_retry;
   logic [7:0][3:0][8:0]  cfg_out_cap;
   logic [8:0]            st_free_cells;
-  logic [5:0]            st_stage_max;
+  logic [5:0]            st_skid_max;
   logic [7:0]            cfg_valid;
   logic [7:0]            cfg_write;
   logic [7:0][9:0]       cfg_addr;
@@ -91,10 +91,10 @@ module swc_apb_tb;
     .core_ready      (core_ready),
     .cfg_enable      (cfg_enable),
     .cfg_watermark   (cfg_watermark),
-    .cfg_stage_retry (cfg_stage_retry),
+    .cfg_skid_retry  (cfg_skid_retry),
     .cfg_out_cap     (cfg_out_cap),
     .st_free_cells   (st_free_cells),
-    .st_stage_max    (st_stage_max),
+    .st_skid_max     (st_skid_max),
     .cfg_valid       (cfg_valid),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),
@@ -262,7 +262,7 @@ module swc_apb_tb;
     apb_paddr   = '0;
     apb_pwdata  = '0;
     st_free_cells = 9'd203;
-    st_stage_max  = 6'd17;
+    st_skid_max   = 6'd17;
     cfg_rdata   = '0;
     for (int n = 0; n < 8; n++) begin
       port_busy[n] = 0;
@@ -323,7 +323,7 @@ module swc_apb_tb;
       for (int p = 0; p < 4; p++)
         expect_read(16'(16'h0100 + 16 * o + 4 * p), 32'(o * 40 + p * 7 + 1));
     if (cfg_enable !== 1'b0 || cfg_watermark[0] !== 9'd40 || cfg_watermark[3] !== 9'd263 ||
-        cfg_stage_retry !== 6'd33 || cfg_out_cap[5][2] !== 9'(5 * 40 + 14 + 1)) begin
+        cfg_skid_retry !== 6'd33 || cfg_out_cap[5][2] !== 9'(5 * 40 + 14 + 1)) begin
       $display("TB ERROR register outputs do not follow the writes");
       errors++;
     end
