@@ -323,19 +323,19 @@ budget equation of the specification,
 exact header bounds, WM0 is 15, B + 1 is 3, M is 5 cells (three standard
 deviations of eight ports' counts, each uniform over one packet's 2
 cells), R_u is 0 and f is 0.985 cells per ns. The own time is the sum of
-the stages of the specification, 95.1 cycles. ``--figures`` prints the
+the stages of the specification, 97.1 cycles. ``--figures`` prints the
 results listed below.
 
 ============  ============  ==========  ========  ============  ===========
 Packet        Interval      Fill        Own time  Held at       Delay for
 (bytes)       (ns)          (cells/ns)  (ns)      120 ns        line rate
 ============  ============  ==========  ========  ============  ===========
-72            16.24         0.985       118.9     235.3         117.7 ns
-144           30.86         0.778       133.5     197.1         161.0 ns
+72            16.24         0.985       121.4     237.8         115.2 ns
+144           30.86         0.778       136.0     199.1         158.5 ns
 ============  ============  ==========  ========  ============  ===========
 
-Line rate therefore holds up to a partner delay of 117.7 ns, set by the
-72-byte case. The specification states 117.6 ns, from its rounded
-holding time (236.5 ns); the self-test accepts either. With 22 cells of
-unused reservations, as packets without a header bound leave, the delay
-falls to 95.3 ns.
+Line rate therefore holds up to a partner delay of 115.2 ns, set by the
+72-byte case. The specification states 115.1 ns, from its rounded
+holding time; the self-test accepts either. With 22 cells of unused
+reservations, as packets without a header bound leave, the delay falls
+to 92.8 ns.

@@ -430,7 +430,7 @@ def block_cycles():
 # at line rate with no partner delay. The two partner rows were measured.
 OWN_TIME_STAGES = [
     ("admission to crossbar register, one skid cycle", 1),
-    ("crossbar register to egress input register", 7),
+    ("crossbar register to egress input register", 9),
     ("egress buffer write", 1),
     ("start threshold, words after the first", None),
     ("transmission, start to end symbol", None),
@@ -660,15 +660,15 @@ def self_test(wrong=False):
 
     # the buffer budget
     check(f"own time {own_time_cycles():.1f} cycles",
-          abs(own_time_cycles() - 95.1) < 0.05)
+          abs(own_time_cycles() - 97.1) < 0.05)
     check(f"held cells at 120 ns {held_cells(120.0):.1f}",
-          abs(held_cells(120.0) - 235.3) < 0.05)
+          abs(held_cells(120.0) - 237.8) < 0.05)
     delay = partner_delay_for_line_rate(72)
-    expected = 100.0 if wrong else 117.6
+    expected = 100.0 if wrong else 115.1
     check(f"partner delay for line rate {delay:.2f} ns",
           abs(delay - expected) < 0.1)
-    check("unbounded headers lower it to about 95 ns",
-          abs(partner_delay_for_line_rate(72, unused=22) - 95) < 1.0)
+    check("unbounded headers lower it to about 93 ns",
+          abs(partner_delay_for_line_rate(72, unused=22) - 93) < 1.0)
 
     for name in failures:
         print(f"FAIL {name}")

@@ -228,7 +228,7 @@ module swc_apb_tb;
     expect_read(16'h0014, 32'd10);
     expect_read(16'h0018, 32'd5);
     expect_read(16'h001C, 32'd0);
-    expect_read(16'h0020, 32'd8);
+    expect_read(16'h0020, 32'd12);
     for (int o = 0; o < 8; o++)
       for (int p = 0; p < 4; p++)
         expect_read(16'(16'h0100 + 16 * o + 4 * p), 32'(96 + 10 * p));
