@@ -52,6 +52,11 @@ estimate_parasitics -placement
 # --------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $setup_margin
+
+# Setup repair can leave a weak driver on a long net (an INVx1 on 13 clock
+# gate enables of the partition's lane buffers read 332 ps at SS against
+# 320 ps), so slew and capacitance are repaired again before hold.
+repair_design -max_utilization [expr {$max_util_place * 100}] -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 restore_port_buffers
 detailed_placement
