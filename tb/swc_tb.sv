@@ -955,11 +955,16 @@ module swc_tb;
     wait_ns(300.0);
     previous_zero = ctl[0].delivered_packets;
 
-    // Packet longer than its header's SIZE. Port 5's next packet has SIZE
-    // 9 and runs to 35 words when first sent. It must be cut at word 10
-    // and refused, and arrive whole when sent again.
-    inject_next[5] = 3;
-    lengths[5] = '{9};
+    // Packets longer than their header's SIZE, one from every port. Each
+    // has SIZE 9 and runs to 35 words until refused. It must be cut at
+    // word 10 and refused, and arrive whole when sent again.
+    for (int n = 0; n < 8; n++) begin
+      inject_next[n] = 3;
+      lengths[n] = '{9};
+    end
+    for (int n = 0; n < 8; n++)
+      while (long_made[n] == 0)
+        wait_ns(10.0);
     wait_ns(400.0);
 
     // CRC error while words wait for their slot. Port 6 puts the
@@ -981,9 +986,10 @@ module swc_tb;
     expect_true(ctl[3].seen_nacks > 0, "packet behind a lost start-of-packet was not answered packet-not-accepted");
     expect_true(ctl[2].seen_stomps > 0, "the egress did not stomp the long bad packet it had started");
     expect_true(ctl[7].seen_nacks > 0, "short packet with a CRC error to output 0 was not answered packet-not-accepted");
-    expect_true(long_made[5] == 1 && ctl[5].cut_packets == 1,
-                $sformatf("%0d of %0d packets longer than their SIZE answered packet-not-accepted", ctl[5].cut_packets,
-                          long_made[5]));
+    for (int n = 0; n < 8; n++)
+      expect_true(long_made[n] == 1 && ctl[n].cut_packets == 1,
+                  $sformatf("port %0d: %0d of %0d packets longer than their SIZE answered packet-not-accepted", n,
+                            ctl[n].cut_packets, long_made[n]));
     expect_true(ctl[6].seen_nacks > 0, "packet with a CRC error behind a slot wait was not answered packet-not-accepted");
     expect_true(ctl[0].delivered_packets > previous_zero + 5,
                 $sformatf("output 0 delivered %0d packets after the bad packet it dropped",
