@@ -42,7 +42,8 @@ test=burst      eight partners start a packet in the same lane of the same
 test=latency    single packets from port 0 to output 3, the start in each
                 lane in turn (R22)
 test=errors     a bad packet dropped whole at output 0, a packet longer
-                than its SIZE, a CRC error behind a slot wait
+                than its SIZE from every port, a CRC error behind a slot
+                wait
 test=resets     the core reset while every packet's word 1 waits for its
                 slot
 test=order      a single flow without any idle block inside a packet, a

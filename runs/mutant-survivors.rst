@@ -75,6 +75,8 @@ P9     transmit link: the packet-accepted age stops at 45,    not caught
        so 47 is never reached
 T94    elastic buffer of port 0, lane 3: write pointer code   not caught
        advances while no block is written
+T100   receive link of port 4: the over-long flag stuck at    test
+       0 (first draw on the revised RTL, section 7)           ``errors``
 T7     output reader: a packet picked in the dequeue cycle    not caught,
        only while a descriptor read is busy                   rate goal
 T101   output reader: the read-ahead descriptor never used    not caught,
@@ -228,3 +230,34 @@ delay of 115 ns, and the sign-off judges the workload's
 mutant check does not see the loss. On the RTL of the first full pass the
 workload stays below line rate without any mutant, so a failing rate
 check could not have told these mutants apart before the revision.
+
+7. Draws on the revised RTL
+===========================
+
+The mutant check then ran alone on the revised RTL with the bench as
+committed, at the partition's second draw (commit ab262a6, whose RTL is
+that of 6e7419a) and at the top's first draw (commit c98f86d, RTL of
+b666835). The results are listed below.
+
+=========  ====  ================  =================  ======================
+Level      Seed  Own bench, all    Own bench,         Survivors
+                                   control
+=========  ====  ================  =================  ======================
+partition  2     26 of 30 (86.7%)  18 of 20 (90.0%)   6, 16, 20; 92, 99
+top        1     29 of 30 (96.7%)  14 of 20 (70.0%)   0; 94, 95, 96, 100,
+                                                      101, 104
+=========  ====  ================  =================  ======================
+
+At the partition's draw mutant 18 is now caught by the own bench (run
+test=order), and the sign-off proved mutant 27 equivalent, as section 4
+argues. At the top's draw mutants 5 and 7 no longer survive. The other
+survivors are those answered in sections 4 to 6.
+
+Mutant 100 of the top is new. It holds port 4's over-long flag in the
+receive link at 0, so port 4 would pass on packets longer than their
+SIZE, and packets beyond 35 words, without ending them. Run test=errors
+sent such packets from port 5 alone. It now sends one from every port and
+requires each to be refused (commit feb4967). Applied by hand on
+the RTL of b666835, the mutant fails the run ("port 4: 0 of 1 packets
+longer than their SIZE answered packet-not-accepted"), which passes
+without it. The top's own bench then catches 15 of 20 control mutants.
