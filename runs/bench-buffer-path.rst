@@ -11,7 +11,7 @@ Bench: runs of the buffer path revision
 =========
 
 The bench follows the revised specification (plan section 3, interface
-sections 3.2, 5.3, 6.1 and 7) in commits 80aba6c to d59cf00. The RTL is
+sections 3.2, 5.3, 6.1 and 7) in commits 80aba6c to feb4967. The RTL is
 that of commit 6e7419a, the first with the whole revision, against that of
 commit 3276556 from the first full pass.
 
@@ -70,7 +70,8 @@ are unchanged.
 Every run was built in Verilator as the sign-off builds the bench and run
 with ``+verilator+seed+1``. The outcome on each RTL is listed below. The
 same 21 runs give the same outcomes and figures at commit b666835, which
-puts the skid rows behind clock gates. The
+puts the skid rows behind clock gates, and with the bench of commit
+feb4967 on that RTL. The
 runs not listed (test=skew, test=retry, test=downstream, test=short,
 test=group, test=recovery, test=ppm, test=answers, test=link, test=pause
 and test=lost at outputs 5, 0 and 7) pass on both.
