@@ -44,6 +44,14 @@ b666835  skid rows behind clock gates,       Synthesis of 7439ec0: skids of
          rotation-step write crossbar,       3,000 cells each, and new paths
          late selects between precomputed    from admission and the read
          counts, shallower admission sums    grants up to 204 ps short
+a29f16f  receive link ends a packet as bad   Review of the buffer path, R23:
+         at the word after its header        a reservation taken from the
+         bound (format type 5, SIZE 1 to     header could be overrun
+         35), 35 words otherwise
+6e7419a  egress start threshold of 9         Top sign-off, goals: line rate
+         words; return pick taken from the   88.2% (run T18); review of the
+         entry states and the egress's own   buffer path, R21 and its minor
+         ret_ register removed               finding on the start threshold
 =======  ==================================  ===================================
 
 1. Slot RAM write mask
@@ -247,4 +255,46 @@ which left five compare points of the admission's returned-cell sum on
 random cycles in T18, runs on the final netlist and was not run; the
 equivalence checker of ``make equiv`` proves the synthesized top of both
 commits, as it proved the T18 RTL.
+
+7. Partition's share of the buffer path revision
+================================================
+
+The partition takes three changes from the same revision. The receive
+link now ends a packet as bad at the word after the length that its
+header allows: SIZE words (word 0, bits [22:17]) for format type 5 with
+SIZE 1 to 35, and 35 words for any other packet. The allowed words go to
+the top, the last with ``ing_eop`` and ``ing_bad``, and the packet is
+answered with packet-not-accepted. The top can therefore reserve that
+bound, and a faulty header cannot take cells that another packet counts
+on (R23).
+
+The egress starts a packet once 9 of its words, or all of it, are
+buffered. A word that misses its bank slot in the top's skid arrives 7
+cycles late, and 4 words did not cover that. In the egress unit bench's
+new line-rate runs, with slot and allocation waits, a threshold of 4
+left 268 to 370 idle blocks inside packets, thresholds of 8 and 10
+failed the start check, and 9 left none.
+
+Two register stages of the cell return are removed. The return pick is
+taken straight from the entry states, and the partition's ``ret_`` pin
+register takes the return register, so each cell returns two cycles
+sooner. No synchronizer, Gray pointer or pin register changed, and the
+ports are as before.
+
+The figures before and after are listed below (synthesis estimate before
+layout, the project's script).
+
+=====================================  =================  ==================
+Figure                                 Before             After
+=====================================  =================  ==================
+egress start threshold                 4 words            9 words
+cell return stages, entry state to     6                  4
+pin register
+partition cells / registers            33,802 / 11,456    34,316 / 11,421
+=====================================  =================  ==================
+
+The partition's unit benches (receive, transmit and egress, elastic
+buffer) and its twelve bench runs pass on the revised RTL. The egress
+grows by 515 cells around the threshold's compare with no storage added.
+A registered form of the compare gave 34,312 cells and was not kept.
 
