@@ -1,10 +1,11 @@
 #!/bin/sh
-# Switch core unit bench and first-word latency
+# Switch core unit benches, first-word latency and queue model cases
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/core}
 seeds=${SEEDS:-"1 2 3"}
 tests=${TESTS:-"random linerate short features bound"}
+cases=${CASES:-"q3 q4 q5 q6 q7 q8 q9 q10"}
 mkdir -p "$build"
 sources="$root/rtl/common/swc_pkg.sv $root/rtl/common/swc_bank_ram.sv $root/rtl/common/swc_slot_ram.sv
   $root/rtl/common/swc_clock_gate.sv $root/tests/unit/icg_model.sv
@@ -24,7 +25,7 @@ check() {
   fi
 }
 
-for bench in swc_latency_tb swc_switch_core_tb; do
+for bench in swc_latency_tb swc_switch_core_tb swc_queue_cases_tb; do
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
     --top-module $bench --Mdir "$build/obj_$bench" -o sim \
     $sources "$root/tests/unit/$bench.sv" > "$build/build_$bench.log" 2>&1
@@ -43,5 +44,13 @@ for test in $tests; do
     echo
     check "$log" "swc_switch_core_tb $test seed $seed"
   done
+done
+
+for case in $cases; do
+  log="$build/run_case_$case.log"
+  "$build/obj_swc_queue_cases_tb/sim" +test=$case > "$log" 2>&1 || true
+  grep '^FIGURE' "$log" | tr '\n' ';' || true
+  echo
+  check "$log" "swc_queue_cases_tb $case"
 done
 exit $status
