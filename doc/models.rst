@@ -314,6 +314,73 @@ Q10   LENGTH_WRITTEN         The same packet with the end length taken
                              the packet from its one cell.
 ====  =====================  ==============================================
 
+4.1 Tests of the cases
+----------------------
+
+Cases Q3 to Q10 are directed tests of the switch core unit testbench
+``swc_queue_cases_tb``. It drives the switch core's ``ing_``, ``adm_``,
+``egr_`` and ``ret_`` ports as the partitions would, and also sends what
+no partition sends, such as a word past the header's size. Each test is
+run as ``+test=`` with the case name in lower case, and ``make unit`` runs
+all of them. Every test checks each delivered word against the word sent
+and the cell it came from, the length and bad flag at each packet's end,
+every admission code, every ingress credit back and FREE at 256 once all
+cells are returned. A cell that two packets hold at once is an error.
+
+The test that covers each case is listed below, with what it sets up and
+what it checks beyond the common checks.
+
+====  ==========  ==========================================================
+Case  Covered by  Set-up and checks
+====  ==========  ==========================================================
+Q3    q3          Packets of 1, 5 and 9 words from port 1 to output 4 at
+                  priority 2, each followed 0 to 31 cycles later by a
+                  3-word packet of port 6 to the same queue, so that the
+                  dequeue of the only ended packet meets the enqueue. Both
+                  packets are delivered, in the order of their enqueues.
+Q4    q4          Group 3 is emptied by 32 one-word packets whose cells
+                  the egress keeps. Ports 2 and 5 send a first word for the
+                  slot in which their bank is 3, while the next port
+                  writes word 3 of a cell in bank 4. The first cell is in
+                  group 4 and the first word reaches the egress one cycle
+                  later than an uncontended one.
+Q5    q5          One free cell in group 6, then two. Ports 4 and 3, then
+                  ports 1 and 0, send first words for cycles t and t + 1,
+                  both in group 6. With one free cell the second port's
+                  cell is in group 7, with two free cells both cells are in
+                  group 6 and differ.
+Q6    q6          Two or three first words of bound B in one cycle, with
+                  WM<p> set to FREE less n B for n first words. The lower
+                  ports are accepted and the highest is retried. With
+                  WM<p> one lower all are accepted. Bounds 1, 2, 3 and 5,
+                  all four priorities, with no cells in use and with 16.
+Q7    q7          All eight ports send packets of 9, 17 or 25 words whose
+                  first words reach the top in one cycle, in each of the 8
+                  slot phases, so their last cells open within a few
+                  cycles and their link writes queue. Each output's reader
+                  is held by ``egr_pause`` for 0 to 24 cycles, from the
+                  writer's heels to a cell behind it.
+Q8    q8          Packets of 16, 24 and 35 words read after their end: by
+                  a reader paused until then, by a reader stalled in the
+                  first cell by its egress credits, and by a reader busy
+                  with another port's 35-word packets.
+Q9    q9          Type 5 packets that run past SIZE, read at the writer's
+                  heels: SIZE 8 to 9 and to 12 words, SIZE 3 to 9, SIZE 16
+                  to 17, and SIZE 8 to 9 from every port at once. Each ends
+                  bad with 8 words (16 for SIZE 16) in its reserved cells,
+                  every discarded word returns its credit and FREE returns
+                  to 256.
+Q10   q10         The same packet with the reader paused until its end, so
+                  that the length comes from the queue's tail state, and
+                  with packets queued behind it, so that it comes from the
+                  descriptor. ``egr_len`` is 8 (16 for SIZE 16 at 20
+                  words) with ``egr_bad`` set.
+====  ==========  ==========================================================
+
+The results, and the rules that each test was shown to catch on a copy of
+the RTL with that rule removed, are in the run record of the queue model
+cases.
+
 5. Reference model figures
 ==========================
 
