@@ -110,6 +110,10 @@ module swc_link_partner
   logic [66:0]  lane_queue[4][$];
   int           accepted_count;
   realtime      stopped_since;
+  realtime      last_word_time;
+  bit           gap_after_word;
+  bit           start_linked;
+  realtime      start_previous_end;
 
   // Retransmission order, by packet key in order of first sight
   int           first_index[int];
@@ -623,6 +627,11 @@ module swc_link_partner
     ctl.delivered_packets++;
     if (ctl.measuring)
       ctl.delivered_words_window += packet_words.size();
+    if (ctl.chain_watch) begin
+      ctl.chain_keys.push_back(key);
+      ctl.chain_linked.push_back(start_linked);
+      ctl.chain_previous_end.push_back(start_previous_end);
+    end
     ctl.scoreboard.deliver(int'(port_index), packet_words);
   endfunction
 
@@ -630,6 +639,7 @@ module swc_link_partner
     int stype0;
     int param;
     int stype1;
+    bit in_packet_before;
     if (payload[23:0] != symbol_crc(payload[63:24])) begin
       if (!ctl.expect_rx_loss)
         fail($sformatf("control symbol %h with a bad CRC", payload));
@@ -638,6 +648,7 @@ module swc_link_partner
     stype0 = int'(payload[55:52]);
     param  = int'(payload[51:46]);
     stype1 = int'(payload[39:36]);
+    in_packet_before = in_packet;
     if (stype0 != ACK_STATUS && ctl.answer_column < 0)
       ctl.answer_column = aligned_columns;
     handle_ack(stype0, param);
@@ -645,12 +656,16 @@ module swc_link_partner
       DELIM_SOP: begin
         if (in_packet)
           end_packet();
+        start_linked       = in_packet_before && !gap_after_word;
+        start_previous_end = last_word_time;
+        gap_after_word     = 0;
         in_packet = 1;
         packet_words.delete();
       end
       DELIM_EOP: begin
         if (in_packet)
           end_packet();
+        gap_after_word = 1;
       end
       DELIM_STOMP: begin
         if (in_packet && packet_words.size() > 0 && (retry_stopped || error_stopped))
@@ -686,6 +701,8 @@ module swc_link_partner
     if (block[66:65] == HEADER_DATA) begin
       if (in_packet) begin
         packet_words.push_back(block[63:0]);
+        last_word_time = $realtime;
+        gap_after_word = 0;
         if (packet_words.size() > 40) begin
           fail("packet from the switch runs past 40 words");
           in_packet = 0;
@@ -696,6 +713,8 @@ module swc_link_partner
     end else if (block[63:56] == TYPE_CSYM) begin
       handle_symbol(block[63:0]);
     end else if (block[63:56] == TYPE_IDLE || block[63:56] == TYPE_ALIGN) begin
+      if (block[63:56] == TYPE_IDLE)
+        gap_after_word = 1;
       if (block[63:56] == TYPE_IDLE && in_packet && !retry_stopped && !error_stopped) begin
         ctl.idle_inside++;
         if (packet_words.size() < 8)

@@ -112,6 +112,7 @@ package swc_tb_pkg;
     bit          spread;
     int          sends;
     bit          bounded;
+    realtime     accepted_time;
 
     // Word 0 carries the source and serial so a delivery names its packet.
     // A bounded packet has ftype 5 and its length as SIZE, so admission
@@ -226,7 +227,8 @@ package swc_tb_pkg;
     function void accepted(swc_packet packet);
       if (packet.accepted)
         fail($sformatf("port %0d packet %0d acknowledged twice by the switch", packet.source, packet.serial));
-      packet.accepted = 1;
+      packet.accepted      = 1;
+      packet.accepted_time = $realtime;
     endfunction
 
     // Order is kept per ingress port, priority and output
@@ -372,6 +374,14 @@ package swc_tb_pkg;
     // Idle blocks seen inside packets from the switch
     int            idle_inside;
     int            idle_inside_first_cell;
+
+    // Starts of packets delivered while chain_watch is set: the packet,
+    // whether its start-of-packet ended the packet before it with no idle
+    // block after that packet's last word, and the time of that word
+    bit            chain_watch;
+    int            chain_keys[$];
+    bit            chain_linked[$];
+    realtime       chain_previous_end[$];
 
     // Counters
     int            delivered_packets;

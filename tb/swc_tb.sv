@@ -462,6 +462,7 @@ module swc_tb;
   realtime watchdog_ns = 20000.0;
 
   localparam int ORDER_PAUSE_ROUNDS = 6;
+  localparam int CHAIN_PACKETS      = 10;
 
   initial begin
     wait (board != null);
@@ -1833,6 +1834,84 @@ module swc_tb;
   bit latency_probed;
   int latency_measured;
 
+  // Back-to-back packets at one output. Two ports send to each output at
+  // line rate, so its queues hold closed packets behind the one it sends,
+  // and one of the two mixes priorities so that the reader also changes
+  // queue. A packet whose source saw it accepted 20 ns before the last word
+  // of the packet ahead of it reached the output was whole in the buffer by
+  // then, so its start-of-packet must end that packet with no idle block
+  // between them.
+  task automatic chain_phase(int first_source, int first_output);
+    int phase_outputs[2];
+    int tries;
+    int checked;
+    int unlinked;
+    int previous_count[2];
+    swc_packet packet;
+    phase_outputs = '{first_output, first_output + 1};
+    foreach (phase_outputs[i]) begin
+      ctl[phase_outputs[i]].chain_watch = 1;
+      previous_count[i] = ctl[phase_outputs[i]].delivered_packets;
+    end
+    for (int k = 0; k < CHAIN_PACKETS; k++)
+      for (int i = 0; i < 2; i++) begin
+        void'(make_packet(first_source + 2 * i, phase_outputs[i], 1, k % 3 == 0 ? 35 : 20 + k % 8));
+        void'(make_packet(first_source + 2 * i + 1, phase_outputs[i], k % 3, k % 2 == 0 ? 27 : 17));
+      end
+    tries = 0;
+    while (!(ctl[phase_outputs[0]].delivered_packets == previous_count[0] + 2 * CHAIN_PACKETS
+             && ctl[phase_outputs[1]].delivered_packets == previous_count[1] + 2 * CHAIN_PACKETS) && tries < 600) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    foreach (phase_outputs[i]) begin
+      swc_port_control watch;
+      watch = ctl[phase_outputs[i]];
+      watch.chain_watch = 0;
+      expect_true(watch.delivered_packets == previous_count[i] + 2 * CHAIN_PACKETS,
+                  $sformatf("output %0d delivered %0d of %0d packets", phase_outputs[i],
+                            watch.delivered_packets - previous_count[i], 2 * CHAIN_PACKETS));
+      checked  = 0;
+      unlinked = 0;
+      for (int j = 1; j < watch.chain_keys.size(); j++) begin
+        packet = board.packets[watch.chain_keys[j]];
+        if (packet.accepted && packet.accepted_time < watch.chain_previous_end[j] - 20.0) begin
+          checked++;
+          if (!watch.chain_linked[j]) begin
+            unlinked++;
+            if (unlinked <= 3)
+              $display("output %0d: port %0d packet %0d, accepted at %0t, started after an idle block or end-of-packet",
+                       phase_outputs[i], packet.source, packet.serial, packet.accepted_time);
+          end
+        end
+      end
+      $display("output %0d: %0d starts with the packet already queued, %0d of them not back to back",
+               phase_outputs[i], checked, unlinked);
+      expect_true(checked >= CHAIN_PACKETS,
+                  $sformatf("output %0d had only %0d packets queued behind another", phase_outputs[i], checked));
+      expect_true(unlinked == 0,
+                  $sformatf("output %0d left an idle block or end-of-packet before %0d packets that were already queued",
+                            phase_outputs[i], unlinked));
+      watch.chain_keys.delete();
+      watch.chain_linked.delete();
+      watch.chain_previous_end.delete();
+    end
+    wait_quiet();
+  endtask
+
+  task automatic run_chain();
+    for (int n = 0; n < 8; n++) begin
+      outputs[n] = n < 4 ? '{4 + n / 2, 6 + n / 2} : '{n / 2 - 2, n / 2};
+      ctl[n].ack_delay_ns = 0.0;
+    end
+    bring_up();
+    chain_phase(0, 4);
+    chain_phase(4, 0);
+    chain_phase(0, 6);
+    chain_phase(4, 2);
+    finish_run();
+  endtask
+
   task automatic run_latency();
     int tries;
     set_permutation(3, 12, 12);
@@ -1892,6 +1971,7 @@ module swc_tb;
       "full":       run_full();
       "burst":      run_burst();
       "latency":    run_latency();
+      "chain":      run_chain();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
