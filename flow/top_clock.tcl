@@ -362,6 +362,19 @@ proc build_clock_trees {} {
     lappend leaves [[lindex $tap 0] getName]
   }
   lappend leaves [[[[ord::get_db_block] findBTerm apb_pclk] getNet] getName]
+
+  # A net behind a clock gate gets a tree only if it is listed. Unlisted,
+  # each skid row's gate drove its 74 registers alone, at 434 ps of slew
+  # at SS against 320 ps.
+  set gated 0
+  foreach inst [instances_matching ICG* {.}] {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend leaves [$net getName]
+      incr gated
+    }
+  }
+  puts "clock trees: $gated nets behind clock gates"
   clock_tree_synthesis -clk_nets $leaves -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -max_skew $cts_max_skew
 }
