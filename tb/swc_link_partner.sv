@@ -112,6 +112,7 @@ module swc_link_partner
   realtime      stopped_since;
   realtime      last_word_time;
   bit           gap_after_word;
+  bit           alone_after_word;
   bit           start_linked;
   realtime      start_previous_end;
 
@@ -649,6 +650,7 @@ module swc_link_partner
     param  = int'(payload[51:46]);
     stype1 = int'(payload[39:36]);
     in_packet_before = in_packet;
+    alone_after_word = stype1 == DELIM_NOP && stype0 == ACK_ACCEPTED && in_packet && !gap_after_word;
     if (stype0 != ACK_STATUS && ctl.answer_column < 0)
       ctl.answer_column = aligned_columns;
     handle_ack(stype0, param);
@@ -701,8 +703,11 @@ module swc_link_partner
     if (block[66:65] == HEADER_DATA) begin
       if (in_packet) begin
         packet_words.push_back(block[63:0]);
-        last_word_time = $realtime;
-        gap_after_word = 0;
+        if (alone_after_word)
+          ctl.accepts_alone_inside++;
+        alone_after_word = 0;
+        last_word_time   = $realtime;
+        gap_after_word   = 0;
         if (packet_words.size() > 40) begin
           fail("packet from the switch runs past 40 words");
           in_packet = 0;
@@ -713,8 +718,10 @@ module swc_link_partner
     end else if (block[63:56] == TYPE_CSYM) begin
       handle_symbol(block[63:0]);
     end else if (block[63:56] == TYPE_IDLE || block[63:56] == TYPE_ALIGN) begin
-      if (block[63:56] == TYPE_IDLE)
-        gap_after_word = 1;
+      if (block[63:56] == TYPE_IDLE) begin
+        gap_after_word   = 1;
+        alone_after_word = 0;
+      end
       if (block[63:56] == TYPE_IDLE && in_packet && !retry_stopped && !error_stopped) begin
         ctl.idle_inside++;
         if (packet_words.size() < 8)

@@ -375,6 +375,10 @@ package swc_tb_pkg;
     int            idle_inside;
     int            idle_inside_first_cell;
 
+    // Packet-accepted symbols sent alone (stype1 nop) between two words of
+    // one packet from the switch
+    int            accepts_alone_inside;
+
     // Starts of packets delivered while chain_watch is set: the packet,
     // whether its start-of-packet ended the packet before it with no idle
     // block after that packet's last word, and the time of that word

@@ -1912,6 +1912,39 @@ module swc_tb;
     finish_run();
   endtask
 
+  // A packet-accepted goes alone once it has waited 47 cycles. Output 0
+  // sends port 1's 35-word packets back to back, so its next delimiter is
+  // 36 blocks, 46.8 cycles, away at most, except in the packet that carries
+  // the ALIGN column, whose 40 blocks take 52 cycles. Port 0 sends a
+  // one-word packet every 119 ns, so each answer waits alone and its start
+  // steps about 3 ns through output 0's packets. Over 64 ALIGN periods some
+  // answer falls in the first 5 cycles of an ALIGN packet, and it must then
+  // leave alone between two of that packet's words.
+  task automatic run_acks();
+    int previous;
+    outputs[0]    = '{2};
+    lengths[0]    = '{1};
+    priorities[0] = '{0};
+    spacing_ns[0] = 119.0;
+    outputs[1]    = '{0};
+    lengths[1]    = '{35};
+    priorities[1] = '{0};
+    spacing_ns[1] = 0.0;
+    packet_limit[0] = 1000000;
+    packet_limit[1] = 1000000;
+    watchdog_ns = 140000.0;
+    bring_up();
+    previous = ctl[0].accepts_alone_inside;
+    start_traffic(8'h03);
+    wait_ns(64.0 * 256.0 * ctl[0].tx_period);
+    stop_traffic();
+    $display("output 0: %0d packets, %0d idle blocks inside them, %0d packet-accepted alone inside a packet",
+             ctl[0].delivered_packets, ctl[0].idle_inside, ctl[0].accepts_alone_inside - previous);
+    expect_true(ctl[0].accepts_alone_inside > previous,
+                "no packet-accepted left alone inside output 0's packets after 47 cycles");
+    finish_run();
+  endtask
+
   task automatic run_latency();
     int tries;
     set_permutation(3, 12, 12);
@@ -1972,6 +2005,7 @@ module swc_tb;
       "burst":      run_burst();
       "latency":    run_latency();
       "chain":      run_chain();
+      "acks":       run_acks();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
