@@ -104,7 +104,7 @@ files     = ["rtl/common/swc_bank_ram.sv", "rtl/common/swc_slot_ram.sv",
              "rtl/top/swc_cfg_master.sv", "rtl/top/swc_top_regs.sv", "rtl/top/swc_top.sv",
              "tb/swc_scoreboard.sv", "tb/swc_apb_driver.sv", "tb/swc_link_partner.sv", "tb/swc_tb.sv"]
 plusargs  = ["+test=lost +lost_output=0", "+test=group", "+test=recovery", "+test=pause", "+test=full",
-             "+test=burst"]
+             "+test=burst", "+test=acks"]
 timescale = "1ns/1ps"
 
 [[inserted]]
