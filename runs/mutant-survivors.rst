@@ -71,16 +71,17 @@ T104   queue manager: end requests served last-first          order left
                                                               free
 T5     free map: a group taken from reads empty in the        replaced by
        next cycle                                             the revision
-P9     transmit link: the packet-accepted age stops at 45,    not caught
-       so 47 is never reached
-T94    elastic buffer of port 0, lane 3: write pointer code   not caught
-       advances while no block is written
+P9     transmit link: the packet-accepted age stops at 45,    test
+       so 47 is never reached                                 ``acks``
+T94    elastic buffer of port 0, lane 3: write pointer code   equivalent
+       advances while no block is written                     within the
+                                                              lane limits
 T100   receive link of port 4: the over-long flag stuck at    test
        0 (first draw on the revised RTL, section 7)           ``errors``
-T7     output reader: a packet picked in the dequeue cycle    not caught,
-       only while a descriptor read is busy                   rate goal
-T101   output reader: the read-ahead descriptor never used    not caught,
-       at a packet start                                      rate goal
+T7     output reader: a packet picked in the dequeue cycle    not caught
+       only while a descriptor read is busy                   (section 8)
+T101   output reader: the read-ahead descriptor never used    not caught
+       at a packet start                                      (section 8)
 =====  =====================================================  ==============
 
 3. Tests
@@ -261,3 +262,175 @@ requires each to be refused (commit feb4967). Applied by hand on
 the RTL of b666835, the mutant fails the run ("port 4: 0 of 1 packets
 longer than their SIZE answered packet-not-accepted"), which passes
 without it. The top's own bench then catches 15 of 20 control mutants.
+
+8. Second answers on the revised RTL
+===================================
+
+The survivors of the top's first draw on the revised RTL (mutants 0, 94,
+95, 96, 101 and 104) and the first-pass survivors P9, T7, T94 and T101
+were read again against the specification. Where a mutant changes a stated
+latency, rate or order it needs a test, and otherwise an argument for
+every input that the specification allows.
+
+8.1 Results
+-----------
+
+The answers are listed below. Every hand check applied the mutant to a
+scratch copy of the RTL of commit b666835 in ``build/tb-mut2``, with the
+bench of commit 08890f5.
+
+======  ===========================  ================  ==================
+No.     Answer                       Without mutant    With mutant
+======  ===========================  ================  ==================
+P9      run test=acks                pass, 5 answers   fails, 0 answers
+                                     alone inside a    alone inside a
+                                     packet            packet
+101     run test=chain, not caught   fails             fails, more starts
+                                                       late at output 4
+T7      run test=chain, not caught   fails             fails, same
+                                                       streams
+0       equivalent (8.3)             (not run)
+94      equivalent within the lane   (not run)
+        limits (8.4)
+95      timing left free (8.5)       (not run)
+96      timing left free (8.5)       (not run)
+104     order left free (8.5)        (not run)
+======  ===========================  ================  ==================
+
+Every other run of both levels' lists passes on the bench of 08890f5 with
+the figures of section 7 unchanged. The sign-off's mutant check was not
+run again.
+
+8.2 Tests
+---------
+
+P9 stops the age of a waiting packet-accepted at 45, so the answer never
+goes alone after 47 cycles and waits for the next delimiter. Back-to-back
+35-word packets take 36 blocks from one delimiter to the next, 46.8
+cycles, so the rule never acts in them. The packet that carries the
+transmitter's ALIGN column takes 40 blocks, 52 cycles, and an answer that
+becomes ready in its first 5 cycles must go alone, as a packet-accepted
+with stype1 nop between two of its words. Run test=acks sends port 1's
+35-word packets to output 0 back to back and a one-word packet from port
+0 every 119 ns, so a single answer is waiting at a time and its start
+moves about 3 ns through output 0's packets each time. After 64 ALIGN
+periods (106 us) at least one answer must have gone alone inside a
+packet. The run stands in the partition's extra bench, whose mutants sit
+in port 0.
+
+Run test=chain checks the rule of plan section 3.5 at the link. Two ports
+send to each output at line rate, so the output's queues hold closed
+packets, and one of the two mixes priorities so that the reader also
+changes queue. A packet that its source saw accepted 20 ns before the
+last word of the packet ahead of it reached the output was whole in the
+buffer by then, and its start-of-packet must end that packet with no idle
+block or end-of-packet between them. The committed RTL fails it at every
+output, as listed below, so the run is kept out of the bench lists until
+the design meets it, and it cannot answer mutant 101 or T7.
+
+======  ========================  ===========================  ============
+Output  Starts already queued     Not back to back, b666835    With 101
+======  ========================  ===========================  ============
+0       17                        6                            5
+1       17                        6                            7
+2       16                        8                            6
+3       18                        7                            7
+4       17                        7                            11
+5       16                        6                            6
+6       16                        6                            3
+7       17                        4                            3
+======  ========================  ===========================  ============
+
+In the failing starts the output sends end-of-packet and the next
+start-of-packet one column later (6.5 ns), twice two columns. Mutant 101
+makes reader 4 wait for its descriptor at every start of a packet that is
+neither open nor its queue's tail, which raises output 4 from 7 to 11.
+Mutant T7 leaves every output's stream unchanged, because the cycle it
+adds when the reader changes queue is lost among the design's own gaps.
+The shortfall matches the workload's ``line_rate_pct`` of 91.3 against
+the goal of 99 (review R21).
+
+8.3 Mutant 0
+------------
+
+Mutant 0 starts the reset loop of port 3's egress at entry 1 for the
+complete flags, so entry 0's complete flag keeps its value across a core
+reset, while its bad flag is reset. Every read of a complete flag falls
+in one of two cases:
+
+* it is ANDed with the same entry's bad flag (the start, drop and return
+  decisions and the waiting masks). The bad flag is 0 after the reset and
+  is written only together with the complete flag, at the entry's first
+  word and at its last, so the product is 0 until the first write and the
+  same as without the mutant afterwards;
+* it is read for the replay candidate, which must be in the waiting
+  state. An entry leaves the free state only at the first word of a new
+  packet, which writes its complete flag in the same edge.
+
+No port can therefore see the stale flag.
+
+8.4 Mutant 94 (T94)
+-------------------
+
+Mutant 94 loads lane 3's write pointer code of port 0 with the next count
+in every write cycle, so in a cycle without a write the code runs one
+entry ahead of the rows written. The lane writes a block in every cycle
+except while it is not ready after a reset and while its buffer is full.
+
+After a reset the code announces row 0 while ``wr_ready`` is still low.
+The first block is written into row 0 at the edge that ends the first
+cycle with ``wr_ready`` high, 6.497 ns after it rose. The reader sees
+``wr_ready`` through two core stages and then counts four cycles before
+it is ready, which takes at least 6.25 ns, and the aligner samples a head
+only at the next core edge, at least 7.5 ns after ``wr_ready`` rose. Row 0
+holds the new block by then.
+
+A full buffer arises only while the link is up and another lane has no
+block, because in the hunt every lane that does not hold ALIGN is popped
+every two cycles and a lane holding ALIGN gives up after 20 cycles, four
+blocks, short of the six entries. With the link up the aligner takes a
+column every four cycles at most, so the reader reaches the announced row
+after six columns, 30 ns after its first pop. The writer sees that pop
+through two lane stages and writes the row at the following edge, within
+19.5 ns. The reader therefore never reads the row before it is written,
+including the block marked by the overflow, and the link goes down as
+without the mutant.
+
+The argument holds for lane clocks within their +/-100 ppm and for skew
+that the buffer depth absorbs (plan section 5.1). A lane that stalls in
+the hunt beyond these limits is outside what the specification allows.
+
+8.5 Timing and order left free
+------------------------------
+
+Mutant 95 (T95) lets the egress start a packet with 9 words buffered
+while its outstanding table is tight, that is while entries in use and
+credits held by the top reach 32, instead of after the pause has settled.
+The start threshold of plan section 3.7 is still met, the order of
+packets is unchanged, and a packet started early can carry idle blocks
+inside it only while the table is tight, which interface section 5.3
+allows. No latency or rate is stated for an output whose partner
+withholds its answers. Note that plan section 3.7 calls the 9-word rule
+the only start threshold, while the committed RTL also waits on a tight
+table.
+
+Mutant 96 (T96) lets reader 0 send a packet that it picked before its
+priority was paused. The egress drops every new packet at or below a
+pending replay's priority on arrival and replays it after the older ones,
+so the order at the link that interface sections 3.2 and 7.4 state is
+kept. A pause for a tight table is kept by the credits, since each first
+word spends a credit that the table already counts. Only the time at
+which the packet leaves changes, and no latency is stated for it.
+
+Mutant 104 (T104) serves the last of the end requests that meet in one
+cycle in place of the first. Interface section 7.1 leaves that order
+free. The rotation still puts every port last once in eight cycles, so
+every end request is served within eight cycles as before. The effects
+are a cycle's shift in when a reader learns a packet's length and when
+unused reserved cells are released, and neither time is stated.
+
+8.6 Not caught
+--------------
+
+Mutant 101 and the first-pass mutants T7 and T101 stay not caught, since
+run test=chain, the run written for them, fails on the committed RTL.
