@@ -218,7 +218,8 @@ run exists and passes.
      - serious
      - The hold is the top's skid, and the partition's outline stays.
      - utilization check of the partition
-     - open: not yet run on the revision
+     - closed: 61.0% after global placement of the revised partition,
+       floorplan check passes (8e7e2d3, layout of run P13)
    * - R25
      - The top's sign-off takes 6 hours 12 minutes and the layouts about
        an hour before it, so ``make signoff`` does not fit the 6.5 hours
@@ -227,7 +228,9 @@ run exists and passes.
      - The partition's sign-off runs while the top is laid out, and the
        cause of the 5-hour timing audit is narrowed in the constraints.
      - timed ``make signoff`` from a clean checkout
-     - open: not yet run
+     - open: not yet run. The constraints' share of the audit was cut
+       (``runs/signoff-audit-time.rst``), but about 94% of it is the
+       sign-off command's own census, so the estimate stays near 6.5 hours
    * - R26
      - The egress start threshold was 4 words in the specification and 8
        in the plan.
