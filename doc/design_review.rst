@@ -185,11 +185,13 @@ run exists and passes.
      - serious
      - Buffer budget written as an equation, two return-path stages
        removed, header sizes reserved exactly; line rate holds up to a
-       partner delay of 117.6 ns.
+       partner delay of 115.1 ns.
      - bench ``test=workload`` at 115 ns (``line_rate_pct``) and 120 ns
        (``line_rate_pct_120ns``), packets carrying their size
      - open: 91.3% at 115 ns and 90.0% at 120 ns on the revised RTL
-       (commit 6e7419a), against 99%
+       (run P13 at 8e7e2d3), against 99%. Run ``test=chain`` fails: 4
+       to 8 of about 17 packets a output that were queued in time still
+       leave after an end-of-packet and a column's gap
    * - R22
      - A first word held in the ingress until word 7 left the partition
        5 to 10 cycles late, so it took 17 to 22 cycles while the budget
