@@ -190,7 +190,7 @@ run exists and passes.
        (``line_rate_pct_120ns``), packets carrying their size
      - open: 91.3% at 115 ns and 90.0% at 120 ns on the revised RTL
        (run P13 at 8e7e2d3), against 99%. Run ``test=chain`` fails: 4
-       to 8 of about 17 packets a output that were queued in time still
+       to 8 of about 17 packets an output that were queued in time still
        leave after an end-of-packet and a column's gap
    * - R22
      - A first word held in the ingress until word 7 left the partition
