@@ -1,7 +1,8 @@
 name,figure,value
-swc_port,bench_cycles,6069
-swc_port,bench_line_rate_pct,88.2
-swc_port,bench_stage_max,12
+swc_port,bench_cycles,8589
+swc_port,bench_line_rate_pct,91.3
+swc_port,bench_line_rate_pct_120ns,90
+swc_port,bench_skid_max,9
 swc_port,cell_area_um2,7241.77
 swc_port,core_area_um2,11316.4
 swc_port,die_area_um2,11827.3
@@ -10,7 +11,7 @@ swc_port,exceptions,16
 swc_port,hold_slack_ns,0.004575
 swc_port,max_delays_ns,1
 swc_port,period_ns,1.25
-swc_port,power_mw,10.6819
+swc_port,power_mw,10.9844
 swc_port,setup_slack_ns,0.160325
 swc_port,synth_cells,33802
 swc_port,timed_endpoints,47278
