@@ -308,3 +308,43 @@ plan is kept beside this table.
      - 1,096
      - 0
      - 17,839.5 (sign-off)
+   * - P12
+     - swc_port
+     - buffer path revision of the partition (a29f16f, 6e7419a): header bound, start threshold of 9 words, two return stages removed; run at 6e7419a
+     - partial sign-off
+     - +149.0
+     - 0
+     - +2.4
+     - 0 after routing
+     - 0
+     - not read
+   * - P13
+     - swc_port
+     - slew and capacitance repaired again after the tree stage's setup repair (8e7e2d3), placement slew margin of 20% (5ba95f7); run at 8e7e2d3
+     - sign-off
+     - +122.6 (sign-off +154.4)
+     - 0
+     - +3.9 (sign-off +3.6 at FF)
+     - 0 after routing
+     - 0
+     - 7,245.4 (sign-off)
+   * - T19
+     - swc_top
+     - buffer path revision of the top (7439ec0, b666835) on P13's partition; run at 8e7e2d3
+     - partial sign-off
+     - +16.2
+     - 0
+     - +12.1
+     - 351
+     - 0 router markers
+     - not read
+   * - T20
+     - swc_top
+     - every net behind a clock gate gets a tree (4171414); run at 4171414
+     - partial sign-off
+     - +43.4 (sign-off +80.1)
+     - 0
+     - +12.0 (sign-off +7.6 at FF)
+     - 4,741, 888 gcell edges short of tracks
+     - 0 router markers
+     - not read

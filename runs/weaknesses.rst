@@ -66,9 +66,18 @@ Latency probe       Run test=latency reads partition pins inside the
                     design, so it stands outside the sign-off's bench
                     lists and is run by hand and by ``make sim``.
 Mutants             The survivors of each draw and their answers are in
-                    ``runs/mutant-survivors.rst``. Survivors P9, T94, T7
-                    and T101 of the first-pass draws have neither a test
-                    nor an argument of equivalence there yet.
+                    ``runs/mutant-survivors.rst``. Survivors 101 (T101)
+                    and T7 of the top are not caught. Their test, run
+                    test=chain, fails on the committed RTL (below), so it
+                    stands outside the bench lists.
+Packet chaining     Run test=chain fails on the committed RTL. A packet
+                    that its source saw accepted 20 ns before the last
+                    word of the packet ahead of it reached the output
+                    should follow that packet with no idle block
+                    (specification, section 3.5). In 4 to 8 of about 17
+                    such starts an output, it follows an end-of-packet
+                    and a column's gap instead. This is a likely part of
+                    the line-rate shortfall.
 ==================  ======================================================
 
 3. Flow and run time
