@@ -88,7 +88,16 @@ line rate, workload       88.2%                 91.3% (115 ns),
 
 The partition's own bench alone catches 86.7% of all mutants and 100% of
 the control mutants at the first draw. Its survivors are 1, 9, 21 and 30,
-answered in ``runs/mutant-survivors.rst``. The RTL comparison leaves 1,045
+answered in ``runs/mutant-survivors.rst``.
+
+The whole run P14 at 882460c, on the same layout with the record renewed
+and the bench lists that add runs full, burst and acks, gives SIGNOFF
+PASS with 28 checks, the goal on the die area included. Its mutant check
+catches 27 of 30 and 20 of 20 (run test=acks now catches survivor 9), 26
+of 30 by the design's own bench alone. The excerpt stands in
+``runs/swc_port.signoff.txt``.
+
+The RTL comparison of P13 leaves 1,045
 of 34,673 compare points on random cycles, all in the egress, as before the
 revision.
 

@@ -328,6 +328,16 @@ plan is kept beside this table.
      - 0 after routing
      - 0
      - 7,245.4 (sign-off)
+   * - P14
+     - swc_port
+     - record renewed with --record (882460c); bench lists with runs full, burst and acks; layout as P13; run at 882460c
+     - sign-off
+     - +122.6 (sign-off +154.4)
+     - 0
+     - +3.9 (sign-off +3.6 at FF)
+     - 0 after routing
+     - 0
+     - 7,245.4 (sign-off)
    * - T19
      - swc_top
      - buffer path revision of the top (7439ec0, b666835) on P13's partition; run at 8e7e2d3
