@@ -181,3 +181,39 @@ balanced without them:
 The global route of T20 also ended with more overflow than T19's (4,741
 tracks on 4,474 gcell edges, 888 of them short of tracks, against 351),
 though detailed routing left no marker and the routing check passed.
+
+7. Gated trees built first (T21)
+================================
+
+Built in one pass with the taps' trees, the trees behind the gates were
+not counted when the taps' trees were balanced. Commit 92073f8 builds
+the 128 gated trees first (about 100 ps each, three levels) and the
+taps' trees after them, which the tree builder balances against the time
+behind the design's own gates. A partial sign-off of T21 (timing and
+electrical) and the clock tree check give:
+
+======================  =====================  =====================
+Figure                  T20                    T21
+======================  =====================  =====================
+setup, func SS          +80.1 ps               +112.3 ps
+setup, scan SS          +449.0 ps              +396.7 ps
+hold, FF                +7.6 ps                +3.3 ps
+slew, capacitance       pass                   pass (13 of 13)
+core insertion, SS      744.8 ps               619.3 ps (limit 600)
+core skew, SS           270.7 ps               147.7 ps (limit 100)
+boundary pairs, SS      16.3 ps                15.1 ps (limit 20)
+lane clocks, SS         176.4 / 12.7 ps        176.4 / 12.7 ps
+======================  =====================  =====================
+
+The core clock still misses its insertion and skew targets, so the check
+stands in ``signoff/pending``. The gated registers remain the latest. The
+likely cause, not yet confirmed from the tree's reports, is that the gates
+hang on the taps' leaf nets like registers, so their trees come on top of
+a full leaf level. Hanging the gates higher in the taps' trees, or
+cloning them so that each drives few enough registers to need no tree of
+its own, are the next steps. T21's IR drop, DRC, LVS, bench and the
+sign-off's clock audit were not run; T20's IR drop was 1.82%. The flat
+timing check on T20 was started and stopped unfinished at the end of the
+session. The SLVT share (12.4% of the top's cells) and the scan shift
+(113 chains of the top, 13 of the partition) were checked on T20's
+netlists, whose cells and chains T21 shares but for the clock tree.

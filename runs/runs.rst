@@ -358,3 +358,13 @@ plan is kept beside this table.
      - 4,741, 888 gcell edges short of tracks
      - 0 router markers
      - not read
+   * - T21
+     - swc_top
+     - trees behind the clock gates built before the taps' trees (92073f8); run at 92073f8
+     - partial sign-off
+     - +64.9 (sign-off +112.3)
+     - 0
+     - +12.0 (sign-off +3.3 at FF)
+     - 4,502, 888 gcell edges short of tracks
+     - 0 router markers
+     - not read
