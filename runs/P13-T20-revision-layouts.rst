@@ -213,7 +213,8 @@ a full leaf level. Hanging the gates higher in the taps' trees, or
 cloning them so that each drives few enough registers to need no tree of
 its own, are the next steps. T21's IR drop, DRC, LVS, bench and the
 sign-off's clock audit were not run; T20's IR drop was 1.82%. The flat
-timing check on T20 was started and stopped unfinished at the end of the
-session. The SLVT share (12.4% of the top's cells) and the scan shift
+timing check on T21 with P14's partition finished for func at SS (setup
++112.3 ps, hold +18.4 ps) and was stopped by its time-out before func at
+FF and scan. The SLVT share (12.4% of the top's cells) and the scan shift
 (113 chains of the top, 13 of the partition) were checked on T20's
 netlists, whose cells and chains T21 shares but for the clock tree.

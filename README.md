@@ -54,7 +54,7 @@ figures that involve the SRAMs are estimates.
 | Core insertion, corner pin to every flop and SRAM, and skew | <= 600 ps, <= 100 ps | 619.3 ps and 147.7 ps at SS (744.8 and 270.7 ps in T20) | 92073f8, check_clock_tree on T21 | missed |
 | rx and tx insertion and skew | <= 350 ps, <= 80 ps | 176.4 ps, 12.7 ps at SS | 92073f8, check_clock_tree on T21 | closed |
 | Partition port and top boundary registers | <= 20 ps apart | 15.1 ps at SS over 2,184 pairs | 92073f8, check_clock_tree on T21 | closed |
-| Flat timing across both levels | >= 0 | not run on the revised layouts (started on T20, stopped unfinished) | | open |
+| Flat timing across both levels | >= 0 | func SS: setup +112.3 ps, hold +18.4 ps; func FF and scan not yet run (stopped at a time-out) | 92073f8, check_flat_timing on T21 and P14 | open |
 | SLVT share | <= 35% | 1.8% partition, 12.4% top | 8e7e2d3 and 4171414, check_slvt on P13 and T20 | closed |
 | Scan shift through every chain | every chain | 13 chains of the partition, 113 of the top | 4171414, check_scan_shift on T20 | closed |
 | No unknown control output after reset | none | none over 400 cycles | 8e7e2d3, check_x_reset | closed |
