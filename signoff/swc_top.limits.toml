@@ -62,8 +62,8 @@ against = "pin"
 [[timing.port]]
 name = ["apb_*"]
 modes = ["func"]
-input_ns = [5.0, 5.0]
-output_ns = [5.0, 5.0]
+input_ns = [0.0, 5.0]          # 5.0 ns budget; an input may change at the clock edge, so hold is checked from 0
+output_ns = [0.0, 5.0]         # 5.0 ns budget; the receiving register's hold is taken as 0
 
 # Scan shift mode
 
