@@ -113,21 +113,35 @@ set_output_delay {*}$core_side -min 0    $core_outputs
 # Scan ports (chains 0 to 7 core_clk, 8 to 11 rx_clk0 to rx_clk3, 12 tx_clk)
 # ----------------------------------------------------------------------------
 
+# A chain's ports take 20% of its clock, and hold is checked from 0,
+# as at the top's scan pins.
 set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}[clock_side core_clk] 2000 $chain_inputs
-set_input_delay {*}[clock_side rx_clk0] 2000 [get_ports {scan_in[8]}]
-set_input_delay {*}[clock_side rx_clk1] 2000 [get_ports {scan_in[9]}]
-set_input_delay {*}[clock_side rx_clk2] 2000 [get_ports {scan_in[10]}]
-set_input_delay {*}[clock_side rx_clk3] 2000 [get_ports {scan_in[11]}]
-set_input_delay {*}[clock_side tx_clk] 2000 [get_ports {scan_in[12]}]
+set_input_delay {*}[clock_side core_clk] -max 2000 $chain_inputs
+set_input_delay {*}[clock_side core_clk] -min 0 $chain_inputs
+set_input_delay {*}[clock_side rx_clk0] -max 2000 [get_ports {scan_in[8]}]
+set_input_delay {*}[clock_side rx_clk0] -min 0 [get_ports {scan_in[8]}]
+set_input_delay {*}[clock_side rx_clk1] -max 2000 [get_ports {scan_in[9]}]
+set_input_delay {*}[clock_side rx_clk1] -min 0 [get_ports {scan_in[9]}]
+set_input_delay {*}[clock_side rx_clk2] -max 2000 [get_ports {scan_in[10]}]
+set_input_delay {*}[clock_side rx_clk2] -min 0 [get_ports {scan_in[10]}]
+set_input_delay {*}[clock_side rx_clk3] -max 2000 [get_ports {scan_in[11]}]
+set_input_delay {*}[clock_side rx_clk3] -min 0 [get_ports {scan_in[11]}]
+set_input_delay {*}[clock_side tx_clk] -max 2000 [get_ports {scan_in[12]}]
+set_input_delay {*}[clock_side tx_clk] -min 0 [get_ports {scan_in[12]}]
 
 set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}[clock_side core_clk] 2000 $chain_outputs
-set_output_delay {*}[clock_side rx_clk0] 2000 [get_ports {scan_out[8]}]
-set_output_delay {*}[clock_side rx_clk1] 2000 [get_ports {scan_out[9]}]
-set_output_delay {*}[clock_side rx_clk2] 2000 [get_ports {scan_out[10]}]
-set_output_delay {*}[clock_side rx_clk3] 2000 [get_ports {scan_out[11]}]
-set_output_delay {*}[clock_side tx_clk] 2000 [get_ports {scan_out[12]}]
+set_output_delay {*}[clock_side core_clk] -max 2000 $chain_outputs
+set_output_delay {*}[clock_side core_clk] -min 0 $chain_outputs
+set_output_delay {*}[clock_side rx_clk0] -max 2000 [get_ports {scan_out[8]}]
+set_output_delay {*}[clock_side rx_clk0] -min 0 [get_ports {scan_out[8]}]
+set_output_delay {*}[clock_side rx_clk1] -max 2000 [get_ports {scan_out[9]}]
+set_output_delay {*}[clock_side rx_clk1] -min 0 [get_ports {scan_out[9]}]
+set_output_delay {*}[clock_side rx_clk2] -max 2000 [get_ports {scan_out[10]}]
+set_output_delay {*}[clock_side rx_clk2] -min 0 [get_ports {scan_out[10]}]
+set_output_delay {*}[clock_side rx_clk3] -max 2000 [get_ports {scan_out[11]}]
+set_output_delay {*}[clock_side rx_clk3] -min 0 [get_ports {scan_out[11]}]
+set_output_delay {*}[clock_side tx_clk] -max 2000 [get_ports {scan_out[12]}]
+set_output_delay {*}[clock_side tx_clk] -min 0 [get_ports {scan_out[12]}]
 
 # ----------------------------------------------------------------------------
 # Resets and crossings

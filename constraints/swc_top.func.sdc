@@ -116,10 +116,13 @@ set apb_side [clock_side apb_pclk]
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
+# The 5.0 ns budget is the maximum. A master on apb_pclk can change its
+# outputs at the edge, and the receiving register's hold is taken as 0, so
+# hold is checked from 0 both ways.
 set_input_delay  {*}$apb_side -max 5000 $apb_inputs
-set_input_delay  {*}$apb_side -min 5000 $apb_inputs
+set_input_delay  {*}$apb_side -min 0    $apb_inputs
 set_output_delay {*}$apb_side -max 5000 $apb_outputs
-set_output_delay {*}$apb_side -min 5000 $apb_outputs
+set_output_delay {*}$apb_side -min 0    $apb_outputs
 
 # ----------------------------------------------------------------------------
 # Scan ports
@@ -138,11 +141,15 @@ proc chain_clock {chain} {
   return p${port}_tx_clk
 }
 
+# A chain's ports take 20% of its clock. A tester may change scan_in at
+# the edge and take scan_out right after it, so hold is checked from 0.
 for {set chain 0} {$chain < 113} {incr chain} {
   set clock  [chain_clock $chain]
   set period [get_property [get_clocks $clock] period]
-  set_input_delay  {*}[clock_side $clock] [expr {0.2 * $period}] [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}[clock_side $clock] [expr {0.2 * $period}] [get_ports "scan_out\[$chain\]"]
+  set_input_delay  {*}[clock_side $clock] -max [expr {0.2 * $period}] [get_ports "scan_in\[$chain\]"]
+  set_input_delay  {*}[clock_side $clock] -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}[clock_side $clock] -max [expr {0.2 * $period}] [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}[clock_side $clock] -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # ----------------------------------------------------------------------------

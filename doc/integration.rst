@@ -232,8 +232,11 @@ clocks are asynchronous to the core and to each other, and only Gray
 pointers and synchronizers cross between them. Receive data is timed
 against its lane clock at the pin with a clock-to-out of 0.3 to 2.9 ns.
 Transmit data is timed against the port's tx clock at the pin with 2.6 ns
-setup and 0.2 ns hold. APB inputs and outputs carry 5.0 ns of external
-delay against ``apb_pclk``.
+setup and 0.2 ns hold. APB inputs and outputs are timed against
+``apb_pclk`` with an external delay of at most 5.0 ns and at least 0, so a
+master may change its outputs at the clock edge and the receiving register's
+hold is taken as 0. A scan chain's ports are timed against the chain's clock
+with at most 20% of its period and at least 0.
 
 5. Resets
 =========

@@ -18,7 +18,8 @@ sdc  = ["constraints/swc_port.scan.sdc"]
 
 # Port budgets that the partition sets itself. The lanes keep the
 # specification's budgets in shift mode, the core side leaves 30% of the
-# period inside the partition, and a chain's ports take 20% of its clock.
+# period inside the partition, and a chain's ports take up to 20% of its clock, with
+# hold checked from 0.
 
 [[timing.port]]
 name     = ["*rx_data*"]
@@ -37,8 +38,8 @@ output_pct = [0, 70]
 
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
-input_pct  = [20, 20]
-output_pct = [20, 20]
+input_pct  = [0, 20]
+output_pct = [0, 20]
 
 [[timing.port]]
 name    = ["*"]
