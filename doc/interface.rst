@@ -116,10 +116,11 @@ the skid and a word discarded at its entry can fall in the same cycle,
 and the second credit is then raised in a later cycle. The skid holds 16
 words, so it never overflows. Counted in order, the partition regains its
 n-th spent credit at most 20 cycles after spending it when the buffer's
-waits are those of section 7.1, including a credit held back behind
-another. The lanes deliver at most 16 words in 20 cycles, so those waits
-never leave the partition without a credit: a word that waits for its
-bank slot or its cell delays the packet and never ends it.
+waits are those of section 7.1 and the free-map groups of the ports'
+slots hold free cells, including a credit held back behind another. The
+lanes deliver at most 16 words in 20 cycles, so those waits never leave
+the partition without a credit. An empty group can delay a first word
+further, and a packet that then finds no credit is ended as below.
 
 If the partition finds no credit anyway, it cannot stall its lanes. A
 packet that finds no credit mid-packet is ended at once with ``ing_eop``
@@ -272,9 +273,10 @@ ALIGN       8'h78     lane alignment marker, on all four lanes of a column
 CSYM        8'hB4     control symbol
 ==========  ========  =====================================================
 
-The transmitter sends an ALIGN column first after its reset and then every
-256th column. The receiver is aligned when all four lanes present ALIGN in
-one column. ALIGN on some but not all lanes of a column, an invalid sync
+After a transmit or core reset is released, the transmitter sends at most
+4 columns of reset values (sync header 00) and at most 5 IDLE columns,
+then an ALIGN column, and then every 256th column. The receiver is
+aligned when all four lanes present ALIGN in one column. ALIGN on some but not all lanes of a column, an invalid sync
 header, or a lane that is not ready takes the link down; it comes up again
 at the next ALIGN column. ALIGN and IDLE blocks carry no stream content,
 and their bits [55:0] are 0.
@@ -297,7 +299,7 @@ Bits        Field
 The CRC-24 polynomial is x^24+x^22+x^20+x^19+x^18+x^16+x^14+x^13+x^11+
 x^10+x^8+x^7+x^6+x^3+x+1 (24'h5D6DCB), initial value all ones, bits taken
 from 63 down to 24, no final inversion. A symbol whose CRC fails is
-discarded and counted as a link error (section 7.2).
+discarded.
 
 Every symbol carries one stype0 and one stype1 field, so an acknowledgment
 rides on a packet delimiter. A symbol with stype1 = nop may appear inside
@@ -377,13 +379,18 @@ Receive side (ingress):
    mid-packet (section 3.2): packet-not-accepted(ackID); the
    receiver enters input-error-stopped and discards every packet until it
    receives link-request, which it answers with link-response(expected
-   ackID).
+   ackID). The packet-not-accepted carries the refused packet's own ackID.
 4. The first packet forwarded after leaving either stopped state carries
    ``ing_restart``, and so does the first packet after a core reset. Link
    up alone sets no mark. A link-request is answered in every state, and
    leaves either stopped state.
 5. A packet with an invalid route entry is discarded, answered with
    packet-accepted and counted.
+
+A packet that meets several rules gets one answer, in this order: an
+unexpected ackID gets packet-not-accepted, then admission "retried" or no
+credit at the first word gets packet-retry (also with a CRC error), then
+any other error of rule 3 gets packet-not-accepted.
 
 Acknowledgments of the receive side ride on the next delimiter that the
 transmit side sends. A packet-accepted is sent alone in the next free
@@ -405,12 +412,17 @@ Transmit side (egress):
    packet from k, highest priority first and in their first order within a
    priority, with ackIDs assigned again from k (section 7.4).
 4. On packet-not-accepted(k): send link-request, wait for link-response(j)
-   and retransmit from j.
+   and retransmit from j in the order of rule 3.
 5. A packet marked bad by the top (``egr_bad``) is ended with stomp if it
    has started, is never retransmitted, and its cells are returned.
 6. When no answer arrives within the link timeout of 4,095 core cycles
    for an outstanding packet or a link-request, link-request is sent
-   (again).
+   (again). For packets, the timeout counts from the later of the oldest
+   outstanding packet's transmission and the last packet-accepted that
+   retired a packet.
+7. A packet in transmission when packet-retry, packet-not-accepted or the
+   timeout arrives is ended with stomp before restart-from-retry or
+   link-request is sent.
 
 6. Registers
 ============
@@ -428,7 +440,8 @@ The top's registers are listed below.
 Address    Name         Acc.  Function
 =========  ===========  ====  ============================================
 16'h0000   ID           RO    32'h5357_4301
-16'h0004   CONTROL      RW    bit 0 enable forwarding (reset 1)
+16'h0004   CONTROL      RW    bit 0 enable forwarding (reset 1); at 0
+                              every packet is retried
 16'h0010   WM0          RW    watermark of priority 0, cells (reset 15)
 16'h0014   WM1          RW    priority 1 (reset 10)
 16'h0018   WM2          RW    priority 2 (reset 5)
@@ -441,6 +454,8 @@ Address    Name         Acc.  Function
 16'h0100+  OUT_CAP      RW    cap of output o at priority p, at
                               16'h0100 + 16 o + 4 p (reset 96 + 10 p)
 =========  ===========  ====  ============================================
+
+WM<p> and OUT_CAP keep bits [8:0], in cells.
 
 Every word of an accepted packet is written into its port's skid and held
 there for one cycle at least, so SKID_MAX reads 1 or more once any packet
@@ -464,12 +479,14 @@ Offset     Name          Acc.  Function
 12'h414    RX_CRC_ERR    RO    packets answered not-accepted
 12'h418    RX_RETRY      RO    packets answered packet-retry
 12'h41C    ROUTE_MISS    RO    packets discarded for an invalid route
-12'h420    TX_PKTS       RO    packets acknowledged by the partner
+12'h420    TX_PKTS       RO    packets retired by the partner's answers
+                               (packet-accepted, packet-retry(k) or
+                               link-response)
 12'h424    TX_RETRY      RO    packet-retry received
 12'h428    TX_NACK       RO    packet-not-accepted received
 =========  ============  ====  ===========================================
 
-Route entries reset to invalid. A route write and a lookup of the same
+Route entries reset to 0 (invalid). A route write and a lookup of the same
 entry in one cycle give the lookup the old entry. An offset that is not
 listed reads 0, and writes to it or to a read-only register are ignored.
 
@@ -489,6 +506,9 @@ Case                                                Outcome
 ``core_rst_n`` released at or before the setup      normal completion
 phase (an access in the first cycle after a core
 reset)
+``core_rst_n`` asserted from the setup phase for    ``PSLVERR``, or normal
+fewer than 16 ``apb_pclk`` cycles                   completion after the
+                                                    reset
 core reset begins after the access was passed to    ``PSLVERR``, or normal
 the core                                            completion if the
                                                     answer arrived first
@@ -496,13 +516,14 @@ the core                                            completion if the
 
 While the core is held in reset, an access ends with ``PSLVERR`` after 16
 wait states. An access whose setup phase falls in the first cycle after
-``apb_presetn`` rises has 19 wait states, because the slave first leaves its
-own reset and refills its synchronizers.
+``apb_presetn`` rises completes with 4 to 7 wait states, as a normal
+access does with 5 or 6.
 
 An access that completes without ``PSLVERR`` always returns its own answer,
 never one left from before a core reset. A request that was pending when
 the core reset began is never carried out after the reset. While
-``apb_presetn`` is asserted the slave does not answer.
+``apb_presetn`` is asserted the slave does not answer, and a write cut by
+``apb_presetn`` may or may not take place.
 
 7. Forwarding
 =============
@@ -557,6 +578,9 @@ tests pass:
    less the bounds of the first words of ports below n to output o in
    the same cycle.
 
+Output o holds the cells of packets admitted to it and not yet taken from
+its queue by its reader.
+
 First words that reach the top in the same cycle are decided together in
 that cycle, so the order between them is by port number as above. The
 top reserves B cells at acceptance, never allocates a cell beyond them,
@@ -565,6 +589,11 @@ a cell beyond the reservation is discarded (its credit returned) and the
 packet ends as bad after the words before it: it is marked bad in its
 descriptor, whose length counts the words written, and its egress drops it
 or ends it with stomp.
+
+When an output's partner stops answering, its queue reaches OUT_CAP and
+every packet to it is retried. A source resends a retried packet before
+those behind it (section 5.4), so every source with a packet for that
+output stalls on all outputs at that priority and below.
 
 7.3 Drop after retry
 --------------------
@@ -579,6 +608,11 @@ which is admitted normally.
 While the egress holds packets to retransmit it sets ``egr_pause`` for
 every priority at or below the highest priority among them, so queued
 packets of higher priority can still leave.
+
+7.5 Output order
+----------------
+
+Each output sends its highest-priority queued packet first.
 
 8. Crossings
 ============
@@ -605,7 +639,11 @@ core_rst_n                all core state clears, every cell is free, all
                           emptied, the slot count t restarts, links come up
                           again after the FIFOs refill; APB accesses to
                           core registers end with PSLVERR meanwhile
-                          (see below for the transmit lanes)
+                          (see below for the transmit lanes); ackIDs
+                          restart at 0 in both directions, so the link
+                          partner must restart its own ackIDs at 0 before
+                          it sends again (a partner that keeps its ackIDs
+                          through a core reset is not supported)
 apb_presetn               APB slave returns to idle; the core is untouched
 ========================  ===============================================
 
@@ -614,5 +652,7 @@ No port accepts a transfer while the logic behind it is in reset.
 A core reset also empties each transmit FIFO as one unit. From 35 ns after
 ``core_rst_n`` falls until the next ALIGN column, the transmit lanes carry
 no data block and no control symbol, so nothing written before the reset
-is sent after it. The 35 ns cover the reset synchronizer of the transmit
+is sent after it. While the reset lasts they carry all-zero blocks (sync
+header 00), which take the partner's link down, and after it IDLE columns
+until the first ALIGN column (section 5.2). The 35 ns cover the reset synchronizer of the transmit
 side and the columns already in the lane pipeline.

@@ -260,9 +260,9 @@ cycle. The writer's count of written words, which bounds what a reader
 may read, takes in that word at the same edge. A reader at its writer's
 heels therefore sees the next cell's index as soon as it sees the cell's
 first word, requests that word in its next slot like any other word of
-the packet, and no cell boundary costs it a cycle. At line rate a packet
-then carries no idle block inside it that the buffer causes (section
-3.7).
+the packet, and no cell boundary costs it a cycle. With one flow at line
+rate a packet then carries no idle block inside it that the buffer causes
+(section 3.7).
 
 Each output link is as fast as each input link, so an output loaded at
 its full rate has no spare slot in which to catch up. Every link slot that
@@ -346,7 +346,10 @@ of a packet cross at least two column boundaries, each with at least one
 cycle without a word, so they span 10 cycles at least and 10.4 on average.
 A threshold of 9 words thus keeps every idle block out of a packet at
 line rate, with one cycle to spare, which also covers a first word that
-waits 2 cycles.
+waits 2 cycles. A cell's first word that waits longer, when more than
+six first words meet or a group is empty, can put 1 or 2 idle blocks
+into a packet; with a flow on every port this happens in about 1 of
+3,000 packets.
 
 The egress buffer and the top's credits for each output are 20 words. The
 credit loop, from a read grant through seven register stages to the egress
