@@ -115,6 +115,7 @@ module swc_link_partner
   bit           alone_after_word;
   bit           start_linked;
   realtime      start_previous_end;
+  realtime      next_stray_time;
 
   // Retransmission order, by packet key in order of first sight
   int           first_index[int];
@@ -233,9 +234,12 @@ module swc_link_partner
     if ($realtime - last_progress > ctl.link_timeout_ns && outstanding.size() > 0 && !waiting_response) begin
       need_link_request = 1;
       last_progress     = $realtime;
+      ctl.timeout_requests++;
     end
-    if (waiting_response && $realtime - wait_since > ctl.link_timeout_ns)
+    if (waiting_response && $realtime - wait_since > ctl.link_timeout_ns && !need_link_request) begin
       need_link_request = 1;
+      ctl.timeout_requests++;
+    end
 
     if (sending) begin
       if (abort_send) begin
@@ -617,7 +621,9 @@ module swc_link_partner
     end
 
     // A lost accept reaches the switch with a bad CRC
-    if (ctl.lose_accept_at == ctl.delivered_packets + 1) begin
+    if (ctl.silent) begin
+      ctl.silent_ack_id = ack_id;
+    end else if (ctl.lose_accept_at == ctl.delivered_packets + 1) begin
       queue_ack(ACK_ACCEPTED, ack_id, ctl.ack_delay_ns, 1);
       if (ctl.retry_after_lost)
         ctl.retry_next = 1;
@@ -626,6 +632,7 @@ module swc_link_partner
     end
     rx_expected = (rx_expected + 1) % 64;
     ctl.delivered_packets++;
+    ctl.last_delivery_time = $realtime;
     if (ctl.measuring)
       ctl.delivered_words_window += packet_words.size();
     if (ctl.chain_watch) begin
@@ -689,9 +696,11 @@ module swc_link_partner
         retry_stopped = 0;
         error_stopped = 0;
         ctl.link_request_times.push_back($realtime);
-        queue_ack(ACK_LINK_RESPONSE, rx_expected, ctl.response_delay_ns, ctl.lose_responses > 0);
-        if (ctl.lose_responses > 0)
-          ctl.lose_responses--;
+        if (!ctl.silent) begin
+          queue_ack(ACK_LINK_RESPONSE, rx_expected, ctl.response_delay_ns, ctl.lose_responses > 0);
+          if (ctl.lose_responses > 0)
+            ctl.lose_responses--;
+        end
       end
       DELIM_NOP: ;
       default:
@@ -862,6 +871,14 @@ module swc_link_partner
     if (ctl.stray_accepts > 0) begin
       ctl.stray_accepts--;
       ack_queue.push_back('{$realtime, ACK_ACCEPTED, (rx_expected + 40) % 64, 1'b1, 1'b0});
+    end
+
+    // Stray packet-accepted at a fixed interval, 40 ackIDs past the packet
+    // held without an answer
+    if (ctl.stray_interval_ns > 0.0 && $realtime >= next_stray_time) begin
+      ack_queue.push_back('{$realtime, ACK_ACCEPTED, (ctl.silent_ack_id + 40) % 64, 1'b1, 1'b0});
+      ctl.stray_sent++;
+      next_stray_time = $realtime + ctl.stray_interval_ns;
     end
 
     // Repeat a stop answer that the switch seems to have missed

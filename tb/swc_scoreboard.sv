@@ -339,6 +339,14 @@ package swc_tb_pkg;
     int            corrupt_nop;
     int            stray_accepts;
 
+    // Packets taken without an answer and link-requests ignored; the
+    // ackID of the last packet taken so, and stray packet-accepted symbols
+    // for 40 ackIDs past it at a fixed interval
+    bit            silent;
+    int            silent_ack_id;
+    real           stray_interval_ns;
+    int            stray_sent;
+
     // Answers sent with a bad CRC: the accept of the n-th packet delivered,
     // optionally followed by a retry, and the next link-responses
     int            lose_accept_at;
@@ -406,6 +414,8 @@ package swc_tb_pkg;
     int            seen_restarts;
     int            cut_packets;
     int            link_downs;
+    int            timeout_requests;
+    realtime       last_delivery_time;
     int            errors;
     bit            rx_aligned;
     bit            high_seen;

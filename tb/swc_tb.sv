@@ -1968,6 +1968,109 @@ module swc_tb;
     finish_run();
   endtask
 
+  // Transmit reset of port n while its partner sends it packets. The
+  // partner queues them 50 ns into a 600 ns reset, all to one idle output,
+  // and sends nothing else. Once the transmit side is back every packet
+  // must be answered, packet-accepted or packet-retry, before the partner's
+  // own link timeout, and the next packet must be accepted, which shows
+  // that the expected ackID kept in step.
+  task automatic txreset_case(int n, int output_port, int count);
+    int tries;
+    int retired;
+    int nacks;
+    int retries;
+    int requests;
+    int delivered;
+    int lost;
+    retired   = ctl[n].retired_packets;
+    nacks     = ctl[n].seen_nacks;
+    retries   = ctl[n].seen_retries;
+    requests  = ctl[n].timeout_requests;
+    delivered = ctl[output_port].delivered_packets;
+    program_route(n, dest_of(output_port), {1'b1, 3'(output_port)});
+    ctl[n].expect_rx_loss = 1;
+    ctl[n].link_disturbed = 1;
+
+    @(negedge tx_clk[n]);
+    tx_rst_n[n] = 1'b0;
+    wait_ns(50.0);
+    for (int k = 0; k < count; k++)
+      void'(make_packet(n, output_port, k % 4, 6 + (7 * k + n) % 15));
+    wait_ns(550.0);
+    @(negedge tx_clk[n]);
+    tx_rst_n[n] = 1'b1;
+
+    // Answers after the release, well inside the partner's 3 us timeout
+    wait_ns(1500.0);
+    lost = ctl[n].outstanding + ctl[n].send_queue.size();
+    $display("port %0d: %0d packets in a transmit reset, %0d accepted and %0d packet-retry after the release, %0d unanswered",
+             n, count, ctl[n].retired_packets - retired, ctl[n].seen_retries - retries, lost);
+    expect_true(lost == 0 && ctl[n].retired_packets - retired == count,
+                $sformatf("port %0d: %0d of %0d packets sent during a transmit reset unanswered 1.5 us after the release",
+                          n, count - (ctl[n].retired_packets - retired), count));
+    expect_true(ctl[n].seen_nacks == nacks && ctl[n].timeout_requests == requests,
+                $sformatf("port %0d: %0d packet-not-accepted and %0d link timeouts after a transmit reset", n,
+                          ctl[n].seen_nacks - nacks, ctl[n].timeout_requests - requests));
+    ctl[n].expect_rx_loss = 0;
+
+    // Next packet
+    void'(make_packet(n, output_port, 0, 9));
+    tries = 0;
+    while ((!ctl[n].quiet || ctl[output_port].delivered_packets < delivered + count + 1) && tries < 800) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    expect_true(ctl[n].seen_nacks == nacks,
+                $sformatf("port %0d: first packet after a transmit reset answered packet-not-accepted", n));
+    expect_true(ctl[output_port].delivered_packets == delivered + count + 1,
+                $sformatf("output %0d delivered %0d of %0d packets from port %0d", output_port,
+                          ctl[output_port].delivered_packets - delivered, count + 1, n));
+    wait_quiet();
+  endtask
+
+  task automatic run_txreset();
+    int cases[5][3] = '{'{1, 5, 12}, '{4, 2, 3}, '{6, 0, 9}, '{3, 7, 10}, '{0, 4, 6}};
+    int nacks;
+    int requests;
+    int previous;
+    watchdog_ns = 60000.0;
+    set_permutation(3, 9, 18);
+    bring_up();
+    foreach (cases[i])
+      txreset_case(cases[i][0], cases[i][1], cases[i][2]);
+
+    // Full traffic, port 2's transmit side reset for 600 ns. Its own output
+    // loses the words in flight, so the partner judges nothing on it until
+    // the link has recovered.
+    start_traffic(8'hFF);
+    wait_ns(800.0);
+    nacks    = ctl[2].seen_nacks;
+    requests = ctl[2].timeout_requests;
+    ctl[2].expect_rx_loss = 1;
+    ctl[2].link_disturbed = 1;
+    board.lose_window = 1;
+    @(negedge tx_clk[2]);
+    tx_rst_n[2] = 1'b0;
+    wait_ns(600.0);
+    @(negedge tx_clk[2]);
+    tx_rst_n[2] = 1'b1;
+    previous = ctl[(2 + 3) % 8].delivered_packets;
+    wait_ns(2500.0);
+    stop_traffic();
+    $display("port 2, transmit reset in full traffic: %0d packet-not-accepted, %0d link timeouts after it",
+             ctl[2].seen_nacks - nacks, ctl[2].timeout_requests - requests);
+    expect_true(ctl[2].seen_nacks == nacks && ctl[2].timeout_requests == requests,
+                $sformatf("port 2: %0d packet-not-accepted and %0d link timeouts after a transmit reset in full traffic",
+                          ctl[2].seen_nacks - nacks, ctl[2].timeout_requests - requests));
+    expect_true(ctl[(2 + 3) % 8].delivered_packets > previous + 20,
+                $sformatf("output 5 got %0d packets from port 2 in 2.5 us after its transmit reset",
+                          ctl[(2 + 3) % 8].delivered_packets - previous));
+    wait_quiet();
+    ctl[2].expect_rx_loss = 0;
+    board.lose_window = 0;
+    finish_run();
+  endtask
+
   // ==========================================================================
   // Test selection
   // ==========================================================================
@@ -2006,6 +2109,7 @@ module swc_tb;
       "latency":    run_latency();
       "chain":      run_chain();
       "acks":       run_acks();
+      "txreset":    run_txreset();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
