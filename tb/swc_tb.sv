@@ -2071,6 +2071,84 @@ module swc_tb;
     finish_run();
   endtask
 
+  // Output o's partner takes one packet and never answers it, and ignores
+  // link-requests. The egress must send link-request one link timeout
+  // after the packet, first with the partner quiet and then while the
+  // partner sends a packet-accepted for an ackID 40 past it every 1,500
+  // core cycles, which is never outstanding and so retires nothing.
+  localparam int STRAY_OUTPUT = 3;
+
+  task automatic stray_case(bit strays, output real interval_cycles);
+    int              requests;
+    int              delivered;
+    int              tries;
+    realtime         delivery_time;
+    swc_port_control watch;
+    watch     = ctl[STRAY_OUTPUT];
+    requests  = watch.link_request_times.size();
+    delivered = watch.delivered_packets;
+    watch.silent = 1;
+    void'(make_packet(0, STRAY_OUTPUT, 1, 9));
+    tries = 0;
+    while (watch.delivered_packets == delivered && tries < 2000) begin
+      wait_ns(1.0);
+      tries++;
+    end
+    expect_true(watch.delivered_packets == delivered + 1, $sformatf("output %0d never delivered the packet", STRAY_OUTPUT));
+    delivery_time = watch.last_delivery_time;
+    if (strays)
+      watch.stray_interval_ns = 1500.0 * period_ns;
+
+    // Four link timeouts at most
+    tries = 0;
+    while (watch.link_request_times.size() == requests && tries < 2048) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    watch.stray_interval_ns = 0.0;
+    interval_cycles = -1.0;
+    if (watch.link_request_times.size() > requests)
+      interval_cycles = (watch.link_request_times[requests] - delivery_time) / period_ns;
+    if (interval_cycles < 0.0)
+      $display("output %0d, %s: no link-request in %0.0f cycles after the unanswered packet, %0d stray packet-accepted sent",
+               STRAY_OUTPUT, strays ? "stray packet-accepted" : "partner quiet", ($realtime - delivery_time) / period_ns,
+               watch.stray_sent);
+    else
+      $display("output %0d, %s: link-request %0.0f cycles after the unanswered packet, %0d stray packet-accepted sent",
+               STRAY_OUTPUT, strays ? "stray packet-accepted" : "partner quiet", interval_cycles, watch.stray_sent);
+
+    // Recovery at the next link-request, which is answered
+    watch.silent = 0;
+    requests = watch.link_request_times.size();
+    tries = 0;
+    while (watch.link_request_times.size() == requests && tries < 1200) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    wait_ns(500.0);
+    wait_quiet();
+  endtask
+
+  task automatic run_stray();
+    real interval_cycles;
+    watchdog_ns = 50000.0;
+    set_permutation(3, 9, 9);
+    bring_up();
+    // The egress times a packet from its entry, up to a 9-word packet's
+    // span and the start threshold before its last word reaches the
+    // partner, so the lower bound is taken 64 cycles short of the timeout.
+    for (int k = 0; k < 2; k++) begin
+      stray_case(k == 1, interval_cycles);
+      expect_true(interval_cycles >= 4031.0 && interval_cycles <= 4400.0,
+                  interval_cycles < 0.0
+                  ? $sformatf("output %0d, %s: no link-request for an unanswered packet in four link timeouts",
+                              STRAY_OUTPUT, k == 1 ? "stray packet-accepted" : "partner quiet")
+                  : $sformatf("output %0d, %s: link-request %0.0f cycles after an unanswered packet, 4,031 to 4,400 expected",
+                              STRAY_OUTPUT, k == 1 ? "stray packet-accepted" : "partner quiet", interval_cycles));
+    end
+    finish_run();
+  endtask
+
   // ==========================================================================
   // Test selection
   // ==========================================================================
@@ -2110,6 +2188,7 @@ module swc_tb;
       "chain":      run_chain();
       "acks":       run_acks();
       "txreset":    run_txreset();
+      "stray":      run_stray();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
