@@ -1899,7 +1899,122 @@ module swc_tb;
     wait_quiet();
   endtask
 
+  // Starts seen at output o since its chain watch was set: those whose
+  // packet was accepted at its source 20 ns before the last word of the
+  // packet ahead reached the output, and how many of them followed an idle
+  // block or end-of-packet. The watch is then cleared.
+  task automatic chain_count(int o, string label, output int checked, output int unlinked);
+    swc_port_control watch;
+    swc_packet       packet;
+    watch    = ctl[o];
+    checked  = 0;
+    unlinked = 0;
+    watch.chain_watch = 0;
+    for (int j = 1; j < watch.chain_keys.size(); j++) begin
+      packet = board.packets[watch.chain_keys[j]];
+      if (packet.accepted && packet.accepted_time < watch.chain_previous_end[j] - 20.0) begin
+        checked++;
+        if (!watch.chain_linked[j]) begin
+          unlinked++;
+          if (unlinked <= 3)
+            $display("output %0d, %s: port %0d packet %0d, accepted at %0t, started after an idle block or end-of-packet",
+                     o, label, packet.source, packet.serial, packet.accepted_time);
+        end
+      end
+    end
+    watch.chain_keys.delete();
+    watch.chain_linked.delete();
+    watch.chain_previous_end.delete();
+  endtask
+
+  // A 35-word packet A from port a, then 5 to 25 ns later a 1- to 12-word
+  // packet B from port b, both to output o. When B was accepted 20 ns
+  // before A's last word left, B's start-of-packet must end A.
+  task automatic chain_pairs();
+    int        pair_sources[4][2] = '{'{0, 1}, '{2, 3}, '{4, 5}, '{6, 7}};
+    int        pair_outputs[4]    = '{4, 5, 0, 1};
+    int        o;
+    int        target;
+    int        tries;
+    int        checked;
+    int        unlinked;
+    int        total_checked;
+    int        total_unlinked;
+    total_checked  = 0;
+    total_unlinked = 0;
+    for (int i = 0; i < 24; i++) begin
+      wait_quiet();
+      o      = pair_outputs[i % 4];
+      target = ctl[o].delivered_packets + 2;
+      ctl[o].chain_watch = 1;
+      void'(make_packet(pair_sources[i % 4][0], o, 1, 35));
+      wait_ns(5.0 + 20.0 * real'(i) / 23.0);
+      void'(make_packet(pair_sources[i % 4][1], o, 1, 1 + i % 12));
+      tries = 0;
+      while (ctl[o].delivered_packets < target && tries < 100) begin
+        wait_ns(5.0);
+        tries++;
+      end
+      expect_true(ctl[o].delivered_packets == target,
+                  $sformatf("output %0d delivered %0d of 2 packets in pair %0d", o, ctl[o].delivered_packets + 2 - target, i));
+      chain_count(o, "pair", checked, unlinked);
+      total_checked  += checked;
+      total_unlinked += unlinked;
+    end
+    $display("pairs: %0d of 24 with B accepted 20 ns before A's end, %0d of them not back to back", total_checked,
+             total_unlinked);
+    expect_true(total_checked >= 12, $sformatf("only %0d of 24 pairs had B accepted in time", total_checked));
+    expect_true(total_unlinked == 0,
+                $sformatf("%0d of %0d pairs ended A with end-of-packet or an idle block although B was queued",
+                          total_unlinked, total_checked));
+  endtask
+
+  // One flow alone at full rate, port 5 to output 2 with prompt answers.
+  // Each packet is queued behind the one being sent, so none may end with
+  // end-of-packet, and the output keeps pace with its input, so the source
+  // is never retried. The flow is long enough for a backlog of one lost
+  // block per packet end to reach OUT_CAP.
+  localparam int FLOW_PACKETS = 2000;
+
+  task automatic chain_single_flow();
+    int tries;
+    int target;
+    int retries;
+    int checked;
+    int unlinked;
+    stop_traffic();
+    outputs[5]      = '{2};
+    lengths[5]      = '{9, 18};
+    priorities[5]   = '{1};
+    spacing_ns[5]   = 0.0;
+    packet_limit[5] = made[5] + FLOW_PACKETS;
+    retries = ctl[5].seen_retries;
+    target  = ctl[2].delivered_packets + FLOW_PACKETS;
+    wait_quiet();
+    ctl[2].chain_watch = 1;
+    start_traffic(8'b0010_0000);
+    tries = 0;
+    while (ctl[2].delivered_packets < target && tries < 8000) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    stop_traffic();
+    chain_count(2, "single flow", checked, unlinked);
+    $display("single flow: %0d packets, %0d starts with the packet already queued, %0d of them after end-of-packet or an idle block, %0d retries",
+             ctl[2].delivered_packets + FLOW_PACKETS - target, checked, unlinked, ctl[5].seen_retries - retries);
+    expect_true(ctl[2].delivered_packets == target,
+                $sformatf("output 2 delivered %0d of %0d packets of the single flow", ctl[2].delivered_packets + FLOW_PACKETS - target,
+                          FLOW_PACKETS));
+    expect_true(checked >= FLOW_PACKETS / 2, $sformatf("single flow: only %0d packets queued behind another", checked));
+    expect_true(unlinked == 0,
+                $sformatf("single flow: %0d of %0d queued packets followed an end-of-packet or idle block", unlinked, checked));
+    expect_true(ctl[5].seen_retries == retries,
+                $sformatf("single flow: the source was retried %0d times", ctl[5].seen_retries - retries));
+    wait_quiet();
+  endtask
+
   task automatic run_chain();
+    watchdog_ns = 100000.0;
     for (int n = 0; n < 8; n++) begin
       outputs[n] = n < 4 ? '{4 + n / 2, 6 + n / 2} : '{n / 2 - 2, n / 2};
       ctl[n].ack_delay_ns = 0.0;
@@ -1909,6 +2024,8 @@ module swc_tb;
     chain_phase(4, 0);
     chain_phase(0, 6);
     chain_phase(4, 2);
+    chain_pairs();
+    chain_single_flow();
     finish_run();
   endtask
 
