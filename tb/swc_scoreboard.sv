@@ -339,9 +339,9 @@ package swc_tb_pkg;
     int            corrupt_nop;
     int            stray_accepts;
 
-    // Packets taken without an answer and link-requests ignored; the
-    // ackID of the last packet taken so, and stray packet-accepted symbols
-    // for 40 ackIDs past it at a fixed interval
+    // Packets taken without an answer, with link-requests ignored. Stray
+    // packet-accepted symbols name the ackID 40 past the last such packet
+    // and are sent at a fixed interval.
     bit            silent;
     int            silent_ack_id;
     real           stray_interval_ns;
