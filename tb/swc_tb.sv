@@ -1899,7 +1899,122 @@ module swc_tb;
     wait_quiet();
   endtask
 
+  // Starts seen at output o since its chain watch was set: those whose
+  // packet was accepted at its source 20 ns before the last word of the
+  // packet ahead reached the output, and how many of them followed an idle
+  // block or end-of-packet. The watch is then cleared.
+  task automatic chain_count(int o, string label, output int checked, output int unlinked);
+    swc_port_control watch;
+    swc_packet       packet;
+    watch    = ctl[o];
+    checked  = 0;
+    unlinked = 0;
+    watch.chain_watch = 0;
+    for (int j = 1; j < watch.chain_keys.size(); j++) begin
+      packet = board.packets[watch.chain_keys[j]];
+      if (packet.accepted && packet.accepted_time < watch.chain_previous_end[j] - 20.0) begin
+        checked++;
+        if (!watch.chain_linked[j]) begin
+          unlinked++;
+          if (unlinked <= 3)
+            $display("output %0d, %s: port %0d packet %0d, accepted at %0t, started after an idle block or end-of-packet",
+                     o, label, packet.source, packet.serial, packet.accepted_time);
+        end
+      end
+    end
+    watch.chain_keys.delete();
+    watch.chain_linked.delete();
+    watch.chain_previous_end.delete();
+  endtask
+
+  // A 35-word packet A from port a, then 5 to 25 ns later a 1- to 12-word
+  // packet B from port b, both to output o. When B was accepted 20 ns
+  // before A's last word left, B's start-of-packet must end A.
+  task automatic chain_pairs();
+    int        pair_sources[4][2] = '{'{0, 1}, '{2, 3}, '{4, 5}, '{6, 7}};
+    int        pair_outputs[4]    = '{4, 5, 0, 1};
+    int        o;
+    int        target;
+    int        tries;
+    int        checked;
+    int        unlinked;
+    int        total_checked;
+    int        total_unlinked;
+    total_checked  = 0;
+    total_unlinked = 0;
+    for (int i = 0; i < 24; i++) begin
+      wait_quiet();
+      o      = pair_outputs[i % 4];
+      target = ctl[o].delivered_packets + 2;
+      ctl[o].chain_watch = 1;
+      void'(make_packet(pair_sources[i % 4][0], o, 1, 35));
+      wait_ns(5.0 + 20.0 * real'(i) / 23.0);
+      void'(make_packet(pair_sources[i % 4][1], o, 1, 1 + i % 12));
+      tries = 0;
+      while (ctl[o].delivered_packets < target && tries < 100) begin
+        wait_ns(5.0);
+        tries++;
+      end
+      expect_true(ctl[o].delivered_packets == target,
+                  $sformatf("output %0d delivered %0d of 2 packets in pair %0d", o, ctl[o].delivered_packets + 2 - target, i));
+      chain_count(o, "pair", checked, unlinked);
+      total_checked  += checked;
+      total_unlinked += unlinked;
+    end
+    $display("pairs: %0d of 24 with B accepted 20 ns before A's end, %0d of them not back to back", total_checked,
+             total_unlinked);
+    expect_true(total_checked >= 12, $sformatf("only %0d of 24 pairs had B accepted in time", total_checked));
+    expect_true(total_unlinked == 0,
+                $sformatf("%0d of %0d pairs ended A with end-of-packet or an idle block although B was queued",
+                          total_unlinked, total_checked));
+  endtask
+
+  // One flow alone at full rate, port 5 to output 2 with prompt answers.
+  // Each packet is queued behind the one being sent, so none may end with
+  // end-of-packet, and the output keeps pace with its input, so the source
+  // is never retried. The flow is long enough for a backlog of one lost
+  // block per packet end to reach OUT_CAP.
+  localparam int FLOW_PACKETS = 2000;
+
+  task automatic chain_single_flow();
+    int tries;
+    int target;
+    int retries;
+    int checked;
+    int unlinked;
+    stop_traffic();
+    outputs[5]      = '{2};
+    lengths[5]      = '{9, 18};
+    priorities[5]   = '{1};
+    spacing_ns[5]   = 0.0;
+    packet_limit[5] = made[5] + FLOW_PACKETS;
+    retries = ctl[5].seen_retries;
+    target  = ctl[2].delivered_packets + FLOW_PACKETS;
+    wait_quiet();
+    ctl[2].chain_watch = 1;
+    start_traffic(8'b0010_0000);
+    tries = 0;
+    while (ctl[2].delivered_packets < target && tries < 8000) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    stop_traffic();
+    chain_count(2, "single flow", checked, unlinked);
+    $display("single flow: %0d packets, %0d starts with the packet already queued, %0d of them after end-of-packet or an idle block, %0d retries",
+             ctl[2].delivered_packets + FLOW_PACKETS - target, checked, unlinked, ctl[5].seen_retries - retries);
+    expect_true(ctl[2].delivered_packets == target,
+                $sformatf("output 2 delivered %0d of %0d packets of the single flow", ctl[2].delivered_packets + FLOW_PACKETS - target,
+                          FLOW_PACKETS));
+    expect_true(checked >= FLOW_PACKETS / 2, $sformatf("single flow: only %0d packets queued behind another", checked));
+    expect_true(unlinked == 0,
+                $sformatf("single flow: %0d of %0d queued packets followed an end-of-packet or idle block", unlinked, checked));
+    expect_true(ctl[5].seen_retries == retries,
+                $sformatf("single flow: the source was retried %0d times", ctl[5].seen_retries - retries));
+    wait_quiet();
+  endtask
+
   task automatic run_chain();
+    watchdog_ns = 100000.0;
     for (int n = 0; n < 8; n++) begin
       outputs[n] = n < 4 ? '{4 + n / 2, 6 + n / 2} : '{n / 2 - 2, n / 2};
       ctl[n].ack_delay_ns = 0.0;
@@ -1909,6 +2024,8 @@ module swc_tb;
     chain_phase(4, 0);
     chain_phase(0, 6);
     chain_phase(4, 2);
+    chain_pairs();
+    chain_single_flow();
     finish_run();
   endtask
 
@@ -1968,6 +2085,187 @@ module swc_tb;
     finish_run();
   endtask
 
+  // Transmit reset of port n while its partner sends it packets. The
+  // partner queues them 50 ns into a 600 ns reset, all to one idle output,
+  // and sends nothing else. Once the transmit side is back every packet
+  // must be answered, packet-accepted or packet-retry, before the partner's
+  // own link timeout, and the next packet must be accepted, which shows
+  // that the expected ackID kept in step.
+  task automatic txreset_case(int n, int output_port, int count);
+    int tries;
+    int retired;
+    int nacks;
+    int retries;
+    int requests;
+    int delivered;
+    int lost;
+    retired   = ctl[n].retired_packets;
+    nacks     = ctl[n].seen_nacks;
+    retries   = ctl[n].seen_retries;
+    requests  = ctl[n].timeout_requests;
+    delivered = ctl[output_port].delivered_packets;
+    program_route(n, dest_of(output_port), {1'b1, 3'(output_port)});
+    ctl[n].expect_rx_loss = 1;
+    ctl[n].link_disturbed = 1;
+
+    @(negedge tx_clk[n]);
+    tx_rst_n[n] = 1'b0;
+    wait_ns(50.0);
+    for (int k = 0; k < count; k++)
+      void'(make_packet(n, output_port, k % 4, 6 + (7 * k + n) % 15));
+    wait_ns(550.0);
+    @(negedge tx_clk[n]);
+    tx_rst_n[n] = 1'b1;
+
+    // Answers after the release, well inside the partner's 3 us timeout
+    wait_ns(1500.0);
+    lost = ctl[n].outstanding + ctl[n].send_queue.size();
+    $display("port %0d: %0d packets in a transmit reset, %0d accepted and %0d packet-retry after the release, %0d unanswered",
+             n, count, ctl[n].retired_packets - retired, ctl[n].seen_retries - retries, lost);
+    expect_true(lost == 0 && ctl[n].retired_packets - retired == count,
+                $sformatf("port %0d: %0d of %0d packets sent during a transmit reset unanswered 1.5 us after the release",
+                          n, count - (ctl[n].retired_packets - retired), count));
+    expect_true(ctl[n].seen_nacks == nacks && ctl[n].timeout_requests == requests,
+                $sformatf("port %0d: %0d packet-not-accepted and %0d link timeouts after a transmit reset", n,
+                          ctl[n].seen_nacks - nacks, ctl[n].timeout_requests - requests));
+    ctl[n].expect_rx_loss = 0;
+
+    // Next packet
+    void'(make_packet(n, output_port, 0, 9));
+    tries = 0;
+    while ((!ctl[n].quiet || ctl[output_port].delivered_packets < delivered + count + 1) && tries < 800) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    expect_true(ctl[n].seen_nacks == nacks,
+                $sformatf("port %0d: first packet after a transmit reset answered packet-not-accepted", n));
+    expect_true(ctl[output_port].delivered_packets == delivered + count + 1,
+                $sformatf("output %0d delivered %0d of %0d packets from port %0d", output_port,
+                          ctl[output_port].delivered_packets - delivered, count + 1, n));
+    wait_quiet();
+  endtask
+
+  task automatic run_txreset();
+    int cases[5][3] = '{'{1, 5, 12}, '{4, 2, 3}, '{6, 0, 9}, '{3, 7, 10}, '{0, 4, 6}};
+    int nacks;
+    int requests;
+    int previous;
+    watchdog_ns = 60000.0;
+    set_permutation(3, 9, 18);
+    bring_up();
+    foreach (cases[i])
+      txreset_case(cases[i][0], cases[i][1], cases[i][2]);
+
+    // Full traffic, port 2's transmit side reset for 600 ns. Its own output
+    // loses the words in flight, so the partner judges nothing on it until
+    // the link has recovered.
+    start_traffic(8'hFF);
+    wait_ns(800.0);
+    nacks    = ctl[2].seen_nacks;
+    requests = ctl[2].timeout_requests;
+    ctl[2].expect_rx_loss = 1;
+    ctl[2].link_disturbed = 1;
+    board.lose_window = 1;
+    @(negedge tx_clk[2]);
+    tx_rst_n[2] = 1'b0;
+    wait_ns(600.0);
+    @(negedge tx_clk[2]);
+    tx_rst_n[2] = 1'b1;
+    previous = ctl[(2 + 3) % 8].delivered_packets;
+    wait_ns(2500.0);
+    stop_traffic();
+    $display("port 2, transmit reset in full traffic: %0d packet-not-accepted, %0d link timeouts after it",
+             ctl[2].seen_nacks - nacks, ctl[2].timeout_requests - requests);
+    expect_true(ctl[2].seen_nacks == nacks && ctl[2].timeout_requests == requests,
+                $sformatf("port 2: %0d packet-not-accepted and %0d link timeouts after a transmit reset in full traffic",
+                          ctl[2].seen_nacks - nacks, ctl[2].timeout_requests - requests));
+    expect_true(ctl[(2 + 3) % 8].delivered_packets > previous + 20,
+                $sformatf("output 5 got %0d packets from port 2 in 2.5 us after its transmit reset",
+                          ctl[(2 + 3) % 8].delivered_packets - previous));
+    wait_quiet();
+    ctl[2].expect_rx_loss = 0;
+    board.lose_window = 0;
+    finish_run();
+  endtask
+
+  // Output o's partner takes one packet and never answers it, and ignores
+  // link-requests. The egress must send link-request one link timeout
+  // after the packet, first with the partner quiet and then while the
+  // partner sends a packet-accepted for an ackID 40 past it every 1,500
+  // core cycles, which is never outstanding and so retires nothing.
+  localparam int STRAY_OUTPUT = 3;
+
+  task automatic stray_case(bit strays, output real interval_cycles);
+    int              requests;
+    int              delivered;
+    int              tries;
+    realtime         delivery_time;
+    swc_port_control watch;
+    watch     = ctl[STRAY_OUTPUT];
+    requests  = watch.link_request_times.size();
+    delivered = watch.delivered_packets;
+    watch.silent = 1;
+    void'(make_packet(0, STRAY_OUTPUT, 1, 9));
+    tries = 0;
+    while (watch.delivered_packets == delivered && tries < 2000) begin
+      wait_ns(1.0);
+      tries++;
+    end
+    expect_true(watch.delivered_packets == delivered + 1, $sformatf("output %0d never delivered the packet", STRAY_OUTPUT));
+    delivery_time = watch.last_delivery_time;
+    if (strays)
+      watch.stray_interval_ns = 1500.0 * period_ns;
+
+    // Four link timeouts at most
+    tries = 0;
+    while (watch.link_request_times.size() == requests && tries < 2048) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    watch.stray_interval_ns = 0.0;
+    interval_cycles = -1.0;
+    if (watch.link_request_times.size() > requests)
+      interval_cycles = (watch.link_request_times[requests] - delivery_time) / period_ns;
+    if (interval_cycles < 0.0)
+      $display("output %0d, %s: no link-request in %0.0f cycles after the unanswered packet, %0d stray packet-accepted sent",
+               STRAY_OUTPUT, strays ? "stray packet-accepted" : "partner quiet", ($realtime - delivery_time) / period_ns,
+               watch.stray_sent);
+    else
+      $display("output %0d, %s: link-request %0.0f cycles after the unanswered packet, %0d stray packet-accepted sent",
+               STRAY_OUTPUT, strays ? "stray packet-accepted" : "partner quiet", interval_cycles, watch.stray_sent);
+
+    // Recovery at the next link-request, which is answered
+    watch.silent = 0;
+    requests = watch.link_request_times.size();
+    tries = 0;
+    while (watch.link_request_times.size() == requests && tries < 1200) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    wait_ns(500.0);
+    wait_quiet();
+  endtask
+
+  task automatic run_stray();
+    real interval_cycles;
+    watchdog_ns = 50000.0;
+    set_permutation(3, 9, 9);
+    bring_up();
+    // The egress times a packet from its entry, up to a 9-word packet's
+    // span and the start threshold before its last word reaches the
+    // partner, so the lower bound is taken 64 cycles short of the timeout.
+    for (int k = 0; k < 2; k++) begin
+      stray_case(k == 1, interval_cycles);
+      expect_true(interval_cycles >= 4031.0 && interval_cycles <= 4400.0,
+                  interval_cycles < 0.0
+                  ? $sformatf("output %0d, %s: no link-request for an unanswered packet in four link timeouts",
+                              STRAY_OUTPUT, k == 1 ? "stray packet-accepted" : "partner quiet")
+                  : $sformatf("output %0d, %s: link-request %0.0f cycles after an unanswered packet, 4,031 to 4,400 expected",
+                              STRAY_OUTPUT, k == 1 ? "stray packet-accepted" : "partner quiet", interval_cycles));
+    end
+    finish_run();
+  endtask
+
   // ==========================================================================
   // Test selection
   // ==========================================================================
@@ -2006,6 +2304,8 @@ module swc_tb;
       "latency":    run_latency();
       "chain":      run_chain();
       "acks":       run_acks();
+      "txreset":    run_txreset();
+      "stray":      run_stray();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
