@@ -35,10 +35,6 @@ First-word latency  13 cycles in every lane against the limit of 13, and
                     so neither has margin. The plan's latency table now
                     counts the macro's own read edge, which it left out
                     before.
-Egress              Any packet-accepted restarts the egress response
-                    timer, also one for an ackID that is not outstanding,
-                    so a partner that sends stray accepts can postpone the
-                    link timeout.
 SRAM timing         The register-file macros have typical-only Liberty, so
                     every figure that involves them is an estimate.
 ==================  ======================================================

@@ -94,7 +94,9 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # test=link sends link-requests right behind port 0's packets and drops an
 # ALIGN column on one lane, and test=pause refuses a packet while the one
 # behind it still arrives. The runs test=full and test=burst of the buffer
-# path revision (review R23 and R28) also stand here.
+# path revision (review R23 and R28) also stand here, and test=stray sends
+# packet-accepted symbols for ackIDs that are not outstanding while a
+# packet waits for its answer.
 [[extra_bench]]
 top       = "swc_tb"
 files     = ["rtl/common/swc_bank_ram.sv", "rtl/common/swc_slot_ram.sv",
@@ -105,7 +107,7 @@ files     = ["rtl/common/swc_bank_ram.sv", "rtl/common/swc_slot_ram.sv",
              "rtl/top/swc_cfg_master.sv", "rtl/top/swc_top_regs.sv", "rtl/top/swc_top.sv",
              "tb/swc_scoreboard.sv", "tb/swc_apb_driver.sv", "tb/swc_link_partner.sv", "tb/swc_tb.sv"]
 plusargs  = ["+test=lost +lost_output=0", "+test=group", "+test=recovery", "+test=pause", "+test=full",
-             "+test=burst", "+test=acks"]
+             "+test=burst", "+test=acks", "+test=stray"]
 timescale = "1ns/1ps"
 
 [[inserted]]

@@ -553,8 +553,9 @@ module swc_egress_ctrl (
       case (link_state)
         LINK_NORMAL: begin
           // A lost acknowledgment is recovered by link-request once the
-          // oldest packet has waited too long.
-          if (symbol_accepted || unacked == 6'd0)
+          // oldest packet has waited too long. Only a packet-accepted that
+          // retires a packet restarts the wait.
+          if ((symbol_accepted && symbol_sent_window) || unacked == 6'd0)
             response_timer <= '0;
           else
             response_timer <= response_timer + 12'd1;
