@@ -189,4 +189,24 @@ module swc_admission
 
   assign st_free_cells = available < 0 ? 9'd0 : available[8:0];
 
+  // ------------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------------
+
+  // A check starts once the reset has been held for eight cycles: from a
+  // random power-up state the counts hold arbitrary values until then. The
+  // flag loads nothing but the check.
+  bit [7:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[6:0], rst};
+    if (&reset_history) reset_seen <= 1'b1;
+  end
+
+  for (genvar out = 0; out < 8; out++) begin : check_output
+    out_used_positive : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+      out_used[out] >= 0);
+  end
+
 endmodule
