@@ -369,9 +369,10 @@ Receive side (ingress):
 
 1. A packet with the expected ackID, good CRC and admission "accepted" is
    answered with packet-accepted(ackID), and the expected ackID advances.
-2. Admission "retried", or no credit at the first word: packet-retry(ackID);
-   the receiver enters input-retry-stopped and discards every packet until
-   it receives restart-from-retry.
+2. Admission "retried", no credit at the first word, or no free answer
+   record but the last (below): packet-retry(ackID); the receiver enters
+   input-retry-stopped and discards every packet until it receives
+   restart-from-retry.
 3. A CRC error, an unexpected ackID, a packet longer than its header
    allowed (section 5.3), a packet ended by stomp, or no credit
    mid-packet (section 3.2): packet-not-accepted(ackID); the
@@ -390,6 +391,15 @@ transmit side sends. A packet-accepted is sent alone in the next free
 block once it has waited 47 core cycles, or at once when another answer
 waits behind it or no packet word is ready. Every other answer is sent at
 once.
+
+The receive side holds one answer for the transmit side and eight records
+of packets not yet answered. The last record is kept for a packet-retry.
+While the transmit side holds answers back (its FIFO full or in reset), the
+first eight packets from an idle receiver are answered by rules 1 to 5, the
+ninth by packet-retry, and the packets after it are discarded under that
+retry's stop. Every packet received in the normal state is answered,
+unless the packet-retry or packet-not-accepted of an earlier packet covers
+it.
 
 Transmit side (egress):
 
@@ -599,7 +609,11 @@ rx_rst_n<l>               lane l's elastic buffer is emptied as one unit
                           the link of that port goes down and a packet in
                           progress is ended as bad
 tx_rst_n                  the transmit FIFO of the port is emptied as one
-                          unit; the core side holds until it is ready
+                          unit; the core side holds until it is ready.
+                          The receive side goes on receiving packets.
+                          Their answers wait and are sent after the
+                          reset ends, the ninth as packet-retry
+                          (section 5.4)
 core_rst_n                all core state clears, every cell is free, all
                           FIFOs toward the core and the skids are
                           emptied, the slot count t restarts, links come up

@@ -323,7 +323,13 @@ Cycle  Step of the admission result
 The partition's ingress keeps eight records of packets awaiting their
 answer and eight admission results. A packet takes at least two blocks
 (one word and a delimiter), so at most three packets of a port start
-within the 6 cycles of its result, well inside the eight records.
+within the 6 cycles of its result, well inside the eight records while
+answers leave at once. The transmit side holds answers back for as long
+as its FIFO is full or in reset. The last free record is therefore kept
+for a packet-retry. Its stop discards later packets until
+restart-from-retry, which takes effect only once the records are empty,
+so the records never overflow and every packet is answered (interface
+specification, section 5.4).
 
 3.7 Egress start threshold
 --------------------------

@@ -113,7 +113,8 @@ module swc_ingress_ctrl (
   // --------------------------------------------------------------------------
 
   logic         credit_ok;
-  logic         records_full;
+  logic [3:0]   records_used;
+  logic         records_last;
   logic         send;
   logic         send_sop;
   logic         send_eop;
@@ -132,8 +133,12 @@ module swc_ingress_ctrl (
   logic         close_done;
   packet_mode_t packet_mode_next;
 
+  // Keep the last free record for a packet-retry. Its stop holds later
+  // first words out until the records drain, so no packet goes unanswered
+  // while the transmit side holds the answers back.
   assign credit_ok    = (credits != '0);
-  assign records_full = (record_tail[3] != record_head[3]) & (record_tail[2:0] == record_head[2:0]);
+  assign records_used = record_tail - record_head;
+  assign records_last = (records_used == 4'(RECORDS - 1));
 
   always_comb begin
     send             = 1'b0;
@@ -156,13 +161,13 @@ module swc_ingress_ctrl (
 
     if (in_valid & in_sop) begin
       packet_mode_next = in_eop ? PACKET_IDLE : PACKET_DISCARD;
-      if ((input_state != INPUT_NORMAL) | records_full | close_pending) begin
+      if (input_state != INPUT_NORMAL) begin
         push = 1'b0;
       end else if (in_data[63:58] != expected) begin
         push        = 1'b1;
         push_kind   = KIND_NACK;
         front_error = 1'b1;
-      end else if (!credit_ok) begin
+      end else if (!credit_ok | records_last) begin
         push        = 1'b1;
         push_kind   = KIND_RETRY;
         front_retry = 1'b1;

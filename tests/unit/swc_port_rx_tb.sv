@@ -648,6 +648,31 @@ module swc_port_rx_tb #(
     good_packet(7, 350);
     drain("link up without mark");
 
+    // Answers held back: the last free record answers packet-retry
+    @(negedge core_clk);
+    ack_ready = 1'b0;
+    for (int n = 0; n < 12; n++) begin
+      make_packet(next_ackid + 6'(n), 2'(n), 8'd3, 6 + n, 500 + n, packet);
+      send_packet(packet, 1'b0, 1'b0);
+      if (n < 8) begin
+        expect_delivery(packet, 1'b0);
+        expect_ack(STYPE0_ACCEPTED, next_ackid + 6'(n));
+      end else if (n == 8) begin
+        expect_ack(STYPE0_RETRY, next_ackid + 6'(n));
+      end
+    end
+    wait (stream.size() == 0);
+    repeat (400) @(posedge core_clk);
+    @(negedge core_clk);
+    ack_ready = 1'b1;
+    drain("answers held back");
+    next_ackid += 6'd8;
+    send_symbol(STYPE0_STATUS, 6'd0, STYPE1_RESTART);
+    restart_next = 1'b1;
+    for (int n = 8; n < 12; n++)
+      good_packet(6 + n, 500 + n);
+    drain("restart after held answers");
+
     // Core reset in mid-packet, a route write in its first cycle after
     make_packet(next_ackid, 2'd0, 8'd4, 30, 304, packet);
     send_packet(packet, 1'b0, 1'b0);
