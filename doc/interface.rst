@@ -389,9 +389,9 @@ Receive side (ingress):
    packet-accepted and counted.
 
 A packet that meets several rules gets one answer, in this order: an
-unexpected ackID gets packet-not-accepted, then admission "retried" or no
-credit at the first word gets packet-retry (also with a CRC error), then
-any other error of rule 3 gets packet-not-accepted.
+unexpected ackID gets packet-not-accepted, then the cases of rule 2 get
+packet-retry (also with a CRC error), then any other error of rule 3 gets
+packet-not-accepted.
 
 Acknowledgments of the receive side ride on the next delimiter that the
 transmit side sends. A packet-accepted is sent alone in the next free

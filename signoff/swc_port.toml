@@ -96,7 +96,9 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # behind it still arrives. The runs test=full and test=burst of the buffer
 # path revision (review R23 and R28) also stand here, and test=stray sends
 # packet-accepted symbols for ackIDs that are not outstanding while a
-# packet waits for its answer.
+# packet waits for its answer. Run test=txreset holds a port's transmit side
+# in reset while its partner sends 3 to 12 packets, and once in full
+# traffic.
 [[extra_bench]]
 top       = "swc_tb"
 files     = ["rtl/common/swc_bank_ram.sv", "rtl/common/swc_slot_ram.sv",
@@ -107,7 +109,7 @@ files     = ["rtl/common/swc_bank_ram.sv", "rtl/common/swc_slot_ram.sv",
              "rtl/top/swc_cfg_master.sv", "rtl/top/swc_top_regs.sv", "rtl/top/swc_top.sv",
              "tb/swc_scoreboard.sv", "tb/swc_apb_driver.sv", "tb/swc_link_partner.sv", "tb/swc_tb.sv"]
 plusargs  = ["+test=lost +lost_output=0", "+test=group", "+test=recovery", "+test=pause", "+test=full",
-             "+test=burst", "+test=acks", "+test=stray"]
+             "+test=burst", "+test=acks", "+test=stray", "+test=txreset"]
 timescale = "1ns/1ps"
 
 [[inserted]]
