@@ -358,11 +358,18 @@ into a packet; with a flow on every port this happens in about 1 of
 3,000 packets.
 
 The egress buffer and the top's credits for each output are 20 words. The
-credit loop, from a read grant through seven register stages to the egress
-buffer and back as a credit, takes about 12 cycles and holds about 9.2
-words at line rate (12 x 0.77). With 9 words buffered at the start, 11
+credit loop takes 12 cycles: 8 from a read grant to the egress buffer and
+4 from the word's departure to the next grant, through the partition's pin
+register and the top's boundary and transport registers. It holds about
+9.2 words at line rate (12 x 0.77). With 9 words buffered at the start, 11
 credits remain for the loop, so the reader keeps line rate while the
-first words are sent. The limit is the outstanding table of 32 entries.
+first words are sent, and the next packet gathers its 9 words while the
+one ahead of it is sent. This holds only while the egress drains at the
+link's rate. The transmit link therefore counts a column in its FIFO
+level from the cycle after the column's last block, because a link that
+overfills its FIFO by a column stalls and then drains the egress at one
+word per cycle, 12 words in one loop time. The limit is the outstanding
+table of 32 entries.
 Credits count against it as possible new packets, and more than 20
 credits (24 were tried) already paused the top at a 150 ns round trip and
 lowered the line rate.

@@ -834,7 +834,12 @@ module swc_egress_ctrl (
   // size. Once that limit is reached all priorities pause until the sum has
   // fallen by a margin, which keeps the pause from flickering.
   assign table_demand = 7'(table_used) + 7'(credits_out);
-  assign credit       = (credits_owed != 5'd0) & ((table_demand < 7'(ENTRIES)) | (tight_count == PAUSE_SETTLE));
+  assign credit       = ((credits_owed != 5'd0) | pop) & ((table_demand < 7'(ENTRIES)) | (tight_count == PAUSE_SETTLE));
+
+  // A word's credit leaves in the cycle of its pop, and the partition's pin
+  // register takes it directly. Each cycle more in the loop takes a word
+  // from the next packet's start threshold.
+  assign egr_credit   = credit;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -842,11 +847,9 @@ module swc_egress_ctrl (
       credits_owed <= '0;
       table_tight  <= 1'b0;
       tight_count  <= '0;
-      egr_credit   <= 1'b0;
     end else begin
       credits_out  <= credits_out - 5'(egr_valid) + 5'(credit);
       credits_owed <= credits_owed + 5'(pop) - 5'(credit);
-      egr_credit   <= credit;
       if (table_demand >= 7'(ENTRIES))
         table_tight <= 1'b1;
       else if (table_demand <= 7'(ENTRIES - 6))

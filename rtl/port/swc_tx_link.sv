@@ -61,13 +61,19 @@ module swc_tx_link (
   logic [3:0] stype1;
   logic [27:0] symbol_head;
   logic       next_in_packet;
+  logic       column_done;
 
   // ==========================================================================
   // Slot choice
   // ==========================================================================
 
+  // The FIFO level counts a column from the second cycle after its last
+  // block, so the column just written is added here. Without it the link
+  // takes a column too many and then stalls for a lane cycle, and the
+  // egress drains in runs of one word per cycle that its credits cannot
+  // refill.
   assign align_now  = column_count == 8'd0;
-  assign want_write = (fifo_wr_lane != 2'd0) | (fifo_level < FILL_MARK);
+  assign want_write = (fifo_wr_lane != 2'd0) | (fifo_level + 5'(column_done) < FILL_MARK);
   assign fifo_wr_valid = fifo_ready & fifo_wr_ready & want_write;
 
   assign ack_alone = ~item_valid | item_control | ack_more | (ack_age == ACK_WAIT)
@@ -126,6 +132,13 @@ module swc_tx_link (
   // ==========================================================================
   // Stream state
   // ==========================================================================
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      column_done <= 1'b0;
+    else
+      column_done <= fifo_wr_valid & (fifo_wr_lane == 2'd3);
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst || !ack_valid || send_ack)
