@@ -33,19 +33,35 @@ module swc_skid #(
   // Every arriving word is stored, and only a kept one moves the pointer.
   // The entry at the write pointer is free whenever a word arrives, since
   // the partition holds no more credits than the skid has entries.
+  // Each row has one clock gate per slice of about 19 registers, which a
+  // gate drives without a tree of its own, so the gated registers need no
+  // earlier clock than the rest.
+  localparam int SLICES      = 4;
+  localparam int SLICE_WIDTH = (WIDTH + SLICES - 1) / SLICES;
+
   for (genvar row = 0; row < DEPTH; row++) begin : g_row
-    logic             row_clk;
     logic [WIDTH-1:0] row_data;
+    logic             row_enable;
 
-    swc_clock_gate u_row_gate (
-      .clk       (clk),
-      .enable    (arrive && write_ptr == PTR_WIDTH'(row)),
-      .test_mode (test_mode),
-      .gated_clk (row_clk)
-    );
+    assign row_enable = arrive && write_ptr == PTR_WIDTH'(row);
 
-    always_ff @(posedge row_clk) begin
-      row_data <= push_entry;
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      localparam int LOW  = slice * SLICE_WIDTH;
+      localparam int HIGH = (LOW + SLICE_WIDTH < WIDTH ? LOW + SLICE_WIDTH : WIDTH) - 1;
+
+      logic slice_clk;
+
+      (* keep *)
+      swc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (row_enable),
+        .test_mode (test_mode),
+        .gated_clk (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        row_data[HIGH:LOW] <= push_entry[HIGH:LOW];
+      end
     end
 
     assign store[row] = row_data;
