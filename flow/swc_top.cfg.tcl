@@ -281,6 +281,10 @@ set cts_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer  BUFx12_ASAP7_75t_SL
 set cts_clock_layer  M5
 set cts_max_skew     25
+
+# Clock gates with this many registers or fewer drive them without a tree
+set gate_direct_fanout 24
+set gate_direct_cell   ICGx3_ASAP7_75t_SL
 set hold_margin      6
 set setup_margin     0
 
@@ -293,16 +297,16 @@ set route_hold_margin 12
 # pin's buffer sits just beyond the boundary register band, and the tap of
 # the top's own registers in that half column trunk_tap_depth from the
 # edge. Each tap has delay buffers of about 17 ps, listed by port. With
-# three, two at taps 5 and 6 that also drive the register file clock pins,
-# the deepest leaves came 612 ps after the corner pin at SS and 113 ps
-# after the boundary registers (run T13), against 600 and 100, so each tap
-# has two fewer.
+# the skid gates driving their registers directly, the leaves of taps 1
+# and 2 came about 520 ps after the corner pin at SS in the routed
+# layout and those of tap 6 about 465, against 460 to 480 for the rest,
+# so taps 1 and 2 have none and tap 6 one.
 set trunk_buffer_cell BUFx16f_ASAP7_75t_SL
 set trunk_step        120.0
 set trunk_corner_y    1.0
 set trunk_pin_offset  6.0
 set trunk_tap_depth   16.0
-set tap_delay_buffers {1 1 1 1 1 0 0 1}
+set tap_delay_buffers {1 0 0 1 1 0 1 1}
 
 # The boundary registers opposite each partition hang on a tap of their
 # own beside the partition's pin buffer, with a chain of buffers of the

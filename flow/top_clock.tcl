@@ -356,6 +356,7 @@ proc route_core_trunk {} {
 # APB clock gets an ordinary tree.
 proc build_clock_trees {} {
   global trunk_taps boundary_taps cts_buffers cts_root_buffer cts_max_skew
+  global gate_direct_fanout gate_direct_cell
   build_core_trunk
   set leaves {}
   foreach tap [concat $trunk_taps $boundary_taps] {
@@ -363,19 +364,28 @@ proc build_clock_trees {} {
   }
   lappend leaves [[[[ord::get_db_block] findBTerm apb_pclk] getNet] getName]
 
-  # A net behind a clock gate gets a tree only if it is listed. Unlisted,
-  # each skid row's gate drove its 74 registers alone, at 434 ps of slew
-  # at SS against 320 ps. Built in the same pass as the taps' trees, the
-  # gated trees came 270 ps late, so they are built first, and the taps'
-  # trees are then balanced against the time behind the gates.
+  # A net behind a clock gate gets a tree only if it is listed. Each skid
+  # row had one gate for its 74 registers, which needed a tree of its own
+  # and came 100 to 150 ps late even when built first (runs T20 and T21).
+  # The rows now have a gate per slice of about 19 registers. A gate that
+  # drives so few gets a strong cell and no tree, so the taps' trees give
+  # it only its own delay as a head start. Larger gated nets get trees,
+  # built before the taps' trees.
   set gated {}
+  set direct 0
   foreach inst [instances_matching ICG* {.}] {
     set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL"} {
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] - 1 <= $gate_direct_fanout} {
+      $inst swapMaster [[ord::get_db] findMaster $gate_direct_cell]
+      incr direct
+    } else {
       lappend gated [$net getName]
     }
   }
-  puts "clock trees: [llength $gated] nets behind clock gates"
+  puts "clock trees: $direct clock gates drive their registers directly, [llength $gated] nets behind clock gates get trees"
   if {[llength $gated]} {
     clock_tree_synthesis -clk_nets $gated -buf_list $cts_buffers -root_buf $cts_root_buffer \
       -max_skew $cts_max_skew
