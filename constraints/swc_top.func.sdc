@@ -65,6 +65,13 @@ if {[info exists ::sdc_flow] && $::sdc_flow} {
   # pins are held by case analysis in every sign-off mode, so the flow
   # leaves their paths into the lane and APB domains untimed.
   set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks {*rx_clk* *tx_clk* apb_pclk}]
+  # Sign-off times scan_en only in shift mode, at the shift period of
+  # 10 ns (eight core periods), and holds it at 0 in functional mode. At
+  # the core period its wire to the partitions missed by 158 ps in the
+  # flow and held back the setup repair of every other path, so the flow
+  # gives it eight core cycles and keeps hold at the launch edge.
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
 } else {
   # Functional mode holds scan shift off and lets every clock gate follow its enable
   set_case_analysis 0 [get_ports scan_en]

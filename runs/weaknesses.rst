@@ -96,11 +96,4 @@ CI time             CI took 49 minutes 33 seconds at its last run against
                     the 20 minutes it aims at. It needs about 295 minutes
                     of processor time, 19.7 minutes of all 15 cores even
                     when packed perfectly (``runs/ci-time.rst``).
-Flow constraints    The flow's constraints leave ``scan_en`` free so that
-                    shift paths get hold repair. Its path from the top's
-                    port to the partitions' ``scan_en`` pins is then timed
-                    at the core period, which sign-off never does. In the
-                    first build of the revised top it missed by 110 ps in
-                    the flow's view and held back the setup repair of the
-                    other paths. Later builds met it.
 ==================  ======================================================
