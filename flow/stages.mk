@@ -40,7 +40,9 @@ PORT_PLACED_LOGS := $(FLOW_BUILD)/swc_port/logs
 define flow_level
 
 $(1)_DIR := $(FLOW_BUILD)/$(1)
-$(1)_CFG := flow/$(1).cfg.tcl $(FLOW_COMMON) $(if $(filter swc_top,$(1)),$(wildcard flow/top_*.tcl))
+# Every stage reads the constraints again, so each depends on them
+$(1)_CFG := flow/$(1).cfg.tcl $(FLOW_COMMON) $(if $(filter swc_top,$(1)),$(wildcard flow/top_*.tcl)) \
+            $(SDC_$(1)) $(SDC_DEPS_$(1))
 $(1)_LOG := $(FLOW_BUILD)/$(1)/logs
 $(1)_RUN  = mkdir -p $$($(1)_LOG) && DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) SDC_FILE=$$(SDC_$(1))
 
