@@ -2024,6 +2024,17 @@ module swc_tb;
     chain_phase(0, 6);
     chain_phase(4, 2);
     chain_pairs();
+    finish_run();
+  endtask
+
+  // One flow at full rate, port 5 to output 2, in a run of its own
+  task automatic run_flow();
+    watchdog_ns = 100000.0;
+    for (int n = 0; n < 8; n++) begin
+      outputs[n] = n < 4 ? '{4 + n / 2, 6 + n / 2} : '{n / 2 - 2, n / 2};
+      ctl[n].ack_delay_ns = 0.0;
+    end
+    bring_up();
     chain_single_flow();
     finish_run();
   endtask
@@ -2302,6 +2313,7 @@ module swc_tb;
       "burst":      run_burst();
       "latency":    run_latency();
       "chain":      run_chain();
+      "flow":       run_flow();
       "acks":       run_acks();
       "txreset":    run_txreset();
       "stray":      run_stray();
