@@ -216,10 +216,11 @@ write per cycle. A writer requests a non-first cell's link write in the
 cycle after its allocation, and the queue manager accepts one request per
 cycle, taking the ports in an order that rotates every cycle, so a request
 is accepted within eight cycles. The writer allocates its next cell only
-after that acceptance. The next cell's first word comes eight cycles after
-the previous cell's first word at the earliest, so it waits one cycle at
-most for the link. The descriptor RAM holds one write per packet, as
-before.
+after that acceptance, but starts its next packet without waiting for the
+previous packet's last link write. The next cell's first word comes eight
+cycles after the previous cell's first word at the earliest, so it waits
+one cycle at most for the link. The descriptor RAM holds one write per
+packet, as before.
 
 3.5 Reads and the reader hand-off
 ---------------------------------
@@ -236,23 +237,23 @@ A reader that follows a packet still being written takes each next
 cell's index from the writer. When writer p allocates the next cell of its
 packet, it presents a hand-off: the previous cell, the next cell and a
 valid flag, held until its next hand-off. A hand-off still stands after
-its packet's last word is written, until the writer hands the packet's
-end to the queue manager. The writer does that only in a cycle after the
-queue manager accepted its last link write, and the link RAM takes an
-accepted write at the edge that ends the cycle after the acceptance,
-which is the earliest edge at which the hand-off can be withdrawn. Link
-writes wait for acceptance, so a reader that reaches the cell boundary
-late would otherwise read a link not yet written. Each queue entry
-carries the packet's source port, so the reader knows which writer's
-hand-off to watch. A reader that reads cell c of writer p's packet and
-needs the next cell takes it from the hand-off when the flag is set and
-the previous cell is c. Otherwise it has joined the packet after that
-hand-off, and it reads the link RAM at c, where the link is already
-written. The writer allocates its next cell, and so replaces the
-hand-off, only after the link write for c was accepted (section 3.4), so
-the write reaches the RAM no later than the edge that presents the new
-hand-off. The reader's own read of the macro comes at least one cycle
-after it decides to read.
+its packet's last word is written, until its link write is in the RAM.
+The link RAM takes an accepted write at the edge that ends the cycle after
+the acceptance, which is the earliest edge at which the hand-off can be
+withdrawn. The writer's next packet can start meanwhile, but the queue
+manager and the readers see the packet's end, and count its last word,
+only in a cycle after that acceptance. Link writes wait for acceptance,
+so a reader that reaches the cell boundary late would otherwise read a
+link not yet written. Each queue entry carries the packet's source port,
+so the reader knows which writer's hand-off to watch. A reader that reads
+cell c of writer p's packet and needs the next cell takes it from the
+hand-off when the flag is set and the previous cell is c. Otherwise it
+has joined the packet after that hand-off, and it reads the link RAM at
+c, where the link is already written. The writer allocates its next
+cell, and so replaces the hand-off, only after the link write for c was
+accepted (section 3.4), so the write reaches the RAM no later than the
+edge that presents the new hand-off. The reader's own read of the macro
+comes at least one cycle after it decides to read.
 
 The hand-off register is loaded at the end of the cycle in which the
 cell's first word is written, because the allocation is decided in that

@@ -13,6 +13,7 @@ module swc_queue_mgr (
   input  logic [7:0][7:0]  writer_head,
   input  logic [7:0]       writer_open,
   output logic [7:0]       enq_ack,
+  input  logic [7:0]       end_held,
   input  logic [7:0]       end_req,
   input  logic [7:0][7:0]  end_head,
   input  logic [7:0][4:0]  end_queue,
@@ -246,7 +247,7 @@ module swc_queue_mgr (
             holder = '0;
             for (int port = 0; port < 8; port++)
               if (writer_open[port] && writer_head[port] == packet
-                  || end_req[port] && !(end_go && end_port == 3'(port)) && end_head[port] == packet) begin
+                  || end_held[port] && !(end_go && end_port == 3'(port)) && end_head[port] == packet) begin
                 found  = 1'b1;
                 holder = 3'(port);
               end

@@ -239,6 +239,7 @@ module swc_switch_core
   logic [7:0]       enq_req;
   logic [7:0][4:0]  writer_queue;
   logic [7:0]       enq_ack;
+  logic [7:0]       end_held;
   logic [7:0]       end_req;
   logic [7:0][7:0]  end_head;
   logic [7:0][4:0]  end_queue;
@@ -320,6 +321,7 @@ module swc_switch_core
       .row          (wr_row[port]),
       .open         (writer_open[port]),
       .ending       (writer_ending[port]),
+      .end_held     (end_held[port]),
       .head_cell    (writer_head[port]),
       .words        (writer_words[port]),
       .hand_valid   (hand_valid[port]),
@@ -529,6 +531,7 @@ module swc_switch_core
     .writer_head     (writer_head),
     .writer_open     (writer_open),
     .enq_ack         (enq_ack),
+    .end_held        (end_held),
     .end_req         (end_req),
     .end_head        (end_head),
     .end_queue       (end_queue),

@@ -30,6 +30,7 @@ module swc_write_port
   // Progress seen by the readers and the queue manager
   output logic       open,
   output logic       ending,
+  output logic       end_held,
   output logic [7:0] head_cell,
   output logic [5:0] words,
   output logic       hand_valid,
@@ -68,6 +69,8 @@ module swc_write_port
   logic       bad;
   logic       enq_waiting;
   logic       ending_first;
+  logic       hand_spent;
+  logic       end_link;
 
   logic       present;
   logic [2:0] own_slot;
@@ -77,7 +80,8 @@ module swc_write_port
   logic       last_room;
   logic       closing;
   logic       hand_over;
-  logic       end_now;
+  logic       end_load;
+  logic       last_link;
   logic       finish;
 
   assign present  = count != 5'd0;
@@ -105,18 +109,26 @@ module swc_write_port
   assign pop       = write;
   assign closing   = mode == WRITE && write && (head_eop || last_room);
 
-  // A finished packet is handed to the end registers once its last link is
-  // done and the previous end has been taken. The queue manager still sees
-  // this port's enqueues and ends in packet order: an end waits in the
-  // registers while its own packet's enqueue is outstanding, and a later
-  // packet's enqueue waits for the end before it.
-  assign hand_over = !ending && !link_req;
-  assign end_now   = hand_over && !(write && cell_due);
+  // A finished packet is handed to the end registers once the previous end
+  // has been taken, even while its last link write waits, so the next packet
+  // never waits for the link RAM. The queue manager still sees this port's
+  // enqueues and ends in packet order: an end waits in the registers while
+  // its own packet's enqueue is outstanding, and a later packet's enqueue
+  // waits for the end before it.
+  assign hand_over = !end_held;
   assign finish    = mode == FINISH && hand_over;
+  assign end_load  = closing && hand_over || finish;
+  assign last_link = cell_due || link_req;
 
-  assign enq_req   = enq_waiting && (!ending || ending_first);
-  assign end_req   = ending && !ending_first;
-  assign words     = ending ? end_len : written;
+  // An end whose last link write is still outstanding is held back from
+  // the queue manager and the readers, and the count leaves its last word
+  // out until then. A reader that starts a closed packet no longer knows
+  // its writer and reads the link RAM, and an egress that finished the
+  // packet earlier would often end it before the successor is enqueued.
+  assign enq_req   = enq_waiting && (!end_held || ending_first);
+  assign end_req   = end_held && !ending_first && !end_link;
+  assign ending    = end_held && !end_link;
+  assign words     = end_held ? end_len : written;
   assign hand_prev = link_prev;
   assign hand_next = link_next;
 
@@ -126,8 +138,9 @@ module swc_write_port
   always_ff @(posedge clk) begin
     if (rst) begin
       enq_waiting  <= 1'b0;
-      ending       <= 1'b0;
+      end_held     <= 1'b0;
       ending_first <= 1'b0;
+      end_link     <= 1'b0;
       end_head     <= '0;
       end_queue    <= '0;
       end_len      <= '0;
@@ -139,27 +152,26 @@ module swc_write_port
       else if (enq_ack)
         enq_waiting <= 1'b0;
 
-      if (closing && end_now || finish)
+      if (end_load)
         ending_first <= enq_waiting && !enq_ack;
       else if (enq_ack)
         ending_first <= 1'b0;
 
-      if (closing && end_now) begin
-        ending     <= 1'b1;
+      if (end_load) begin
+        end_held   <= 1'b1;
+        end_link   <= last_link;
         end_head   <= head_cell;
         end_queue  <= queue;
-        end_len    <= written + 6'd1;
-        end_bad    <= !head_eop || head_bad;
-        end_unused <= reserve - cells;
-      end else if (finish) begin
-        ending     <= 1'b1;
-        end_head   <= head_cell;
-        end_queue  <= queue;
-        end_len    <= written + 6'd1;
-        end_bad    <= bad;
-        end_unused <= reserve - cells;
-      end else if (end_ack) begin
-        ending <= 1'b0;
+        end_len    <= last_link ? written : written + 6'd1;
+        end_bad    <= finish ? bad : !head_eop || head_bad;
+        end_unused <= reserve - cells - 3'(cell_due);
+      end else begin
+        if (end_ack)
+          end_held <= 1'b0;
+        if (end_link && !link_req) begin
+          end_link <= 1'b0;
+          end_len  <= end_len + 6'd1;
+        end
       end
     end
   end
@@ -168,24 +180,32 @@ module swc_write_port
   // Link and hand-off of each later cell
   // ------------------------------------------------------------------------
   // The hand-off names the cell before and the cell allocated, and stays
-  // until the next one or the packet's end.
+  // until the next one or the packet's end. Past the end it stays until the
+  // link reaches the RAM, at the edge that ends the first cycle without
+  // link_req, so a reader that has not crossed yet still finds it.
   always_ff @(posedge clk) begin
     if (rst) begin
       link_req   <= 1'b0;
       link_prev  <= '0;
       link_next  <= '0;
       hand_valid <= 1'b0;
+      hand_spent <= 1'b0;
     end else begin
       if (write && cell_due) begin
         link_req   <= 1'b1;
         link_prev  <= this_cell;
         link_next  <= alloc_cell;
         hand_valid <= 1'b1;
+        hand_spent <= closing;
       end else begin
         if (link_ack)
           link_req <= 1'b0;
-        if (start || closing && end_now || finish)
+        if (start || closing)
+          hand_spent <= 1'b1;
+        if ((start || closing || hand_spent) && !link_req) begin
           hand_valid <= 1'b0;
+          hand_spent <= 1'b0;
+        end
       end
     end
   end
@@ -193,8 +213,8 @@ module swc_write_port
   // ------------------------------------------------------------------------
   // Packet state
   // ------------------------------------------------------------------------
-  // A last word is not counted in written until its end is handed over, so
-  // no reader takes it before it is marked as the last.
+  // A last word is not counted until the readers see its end, so no reader
+  // takes it before it is marked as the last.
   always_ff @(posedge clk) begin
     if (rst) begin
       mode      <= IDLE;
@@ -219,7 +239,7 @@ module swc_write_port
           end
           if (closing) begin
             bad <= !head_eop || head_bad;
-            if (end_now) begin
+            if (hand_over) begin
               mode <= IDLE;
               open <= 1'b0;
             end else begin

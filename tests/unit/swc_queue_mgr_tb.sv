@@ -74,6 +74,7 @@ module swc_queue_mgr_tb;
     .writer_head     (writer_head),
     .writer_open     (writer_open),
     .enq_ack         (enq_ack),
+    .end_held        (end_req),
     .end_req         (end_req),
     .end_head        (end_head),
     .end_queue       (end_queue),
