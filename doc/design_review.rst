@@ -36,7 +36,8 @@ run exists and passes.
        two allocations and eight returns per cycle; one link write per
        non-first cell, one descriptor write per packet.
      - bench ``test=workload``
-     - open: 91.3% of line rate on the revised RTL (88.2% before)
+     - open: at least 95.3% of line rate over simulator seeds 1 to 5
+       (88.2% before the buffer path revision)
    * - R2
      - 4-word packets on all ports bring 1.54 first words per cycle against
        one admission, nothing is retried and staging FIFOs overflow.
@@ -188,10 +189,10 @@ run exists and passes.
        partner delay of 115.1 ns.
      - bench ``test=workload`` at 115 ns (``line_rate_pct``) and 120 ns
        (``line_rate_pct_120ns``), packets carrying their size
-     - open: 91.3% at 115 ns and 90.0% at 120 ns on the revised RTL
-       (run P13 at 8e7e2d3), against 99%. Run ``test=chain`` fails: 4
-       to 8 of about 17 packets an output that were queued in time still
-       leave after an end-of-packet and a column's gap
+     - open: at least 95.3% at 115 ns and 89.2% at 120 ns over
+       simulator seeds 1 to 5, against 99%. Run ``test=chain`` passes;
+       run ``test=flow`` (one flow at full rate) ends 1 of about 1,011
+       queued packets with end-of-packet
    * - R22
      - A first word held in the ingress until word 7 left the partition
        5 to 10 cycles late, so it took 17 to 22 cycles while the budget

@@ -497,16 +497,18 @@ expected there. Packets whose headers give no bound reserve 3 cells more
 than a 72-byte packet uses until their end, about 22 cells for eight
 ports, which would lower the partner delay for line rate to about 93 ns.
 
-The design as built does not reach this budget. The workload on the
-revised RTL (top b666835, partition 6e7419a) gives the figures listed
-below, against the goal of 99% of line rate. The measured figures are
-from bench seed 1 at 115 ns.
+The design as built does not reach this budget. Over simulator seeds 1
+to 5 the workload gives 95.3% to 96.7% of line rate at 115 ns and 89.2%
+to 94.9% at 120 ns, so the design meets at least 95.3% and 89.2% against
+the goal of 99%. The other figures listed below were measured at seed 1
+at 115 ns on the revised RTL before the egress credit loop and the
+writer's end hand-off were mended (top b666835, partition 6e7419a).
 
 =========================================  ===============  ==============
 Figure                                     Budget           Measured
 =========================================  ===============  ==============
-line rate, 115 ns (``line_rate_pct``)      99%              88.7%
-line rate, 120 ns                          99%              89.7%
+line rate, 115 ns (``line_rate_pct``)      99%              95.3%
+line rate, 120 ns                          99%              89.2%
 retries for buffer room                    none             80 of 80
 holding time of a cell, cycles             189 (97.1 own,   229
                                            92 partner)

@@ -19,17 +19,21 @@ The weaknesses of the design are listed below.
 ==================  ======================================================
 Area                Weakness
 ==================  ======================================================
-Line rate           The workload reaches 88.7% of line rate at the derived
-                    partner delay of 115 ns against the goal of 99% (91.3%
-                    in another build of the bench, 89.7% and 90.0% at
-                    120 ns). All its retries are for buffer room. A cell is
-                    held 229 cycles on average against the 189 of the
-                    buffer budget, and 47 of them pass between its
-                    allocation and its first read, behind its output's
-                    backlog, which the budget has no term for. Readers
-                    lose 12% of their busy cycles to read bank conflicts
-                    and 14% to egress credits (``runs/rtl-changes.rst``,
-                    section 6; the plan, section 3.9).
+Line rate           The workload reaches at least 95.3% of line rate at
+                    the derived partner delay of 115 ns against the goal
+                    of 99% (95.3% to 96.7% over simulator seeds 1 to 5),
+                    and at least 89.2% at 120 ns (89.2% to 94.9%). Its
+                    retries are for buffer room. A writer that no longer
+                    waits for its last link write runs its skid empty
+                    more often, so more words miss their slot, and the
+                    120 ns figure fell by up to 6 points with that mend
+                    (the plan, section 3.9).
+Skid waits          The queue manager takes one enqueue and one end per
+                    cycle, so with short packets on every port a word
+                    waits up to 25 cycles in its skid (33 in run
+                    test=full), beyond the 11 of the credit budget.
+                    Admission retries packets as a skid fills, so no
+                    credit ran out in the bench.
 First-word latency  13 cycles in every lane against the limit of 13, and
                     the admission result 6 cycles against its bound of 6,
                     so neither has margin. The plan's latency table now
@@ -62,18 +66,14 @@ Latency probe       Run test=latency reads partition pins inside the
                     design, so it stands outside the sign-off's bench
                     lists and is run by hand and by ``make sim``.
 Mutants             The survivors of each draw and their answers are in
-                    ``runs/mutant-survivors.rst``. Survivors 101 (T101)
-                    and T7 of the top are not caught. Their test, run
-                    test=chain, fails on the committed RTL (below), so it
-                    stands outside the bench lists.
-Packet chaining     Run test=chain fails on the committed RTL. A packet
-                    that its source saw accepted 20 ns before the last
-                    word of the packet ahead of it reached the output
-                    should follow that packet with no idle block
-                    (specification, section 3.5). In 4 to 8 of about 17
-                    such starts an output, it follows an end-of-packet
-                    and a column's gap instead. This is a likely part of
-                    the line-rate shortfall.
+                    ``runs/mutant-survivors.rst``.
+Packet chaining     Run test=flow, one flow of 9- and 18-word packets at
+                    full rate, ends 1 of about 1,011 queued packets with
+                    end-of-packet at simulator seeds 1, 2 and 3. Its next
+                    packet had 8 of its 9 start words in the egress
+                    buffer: one word had missed its bank slot (7 cycles)
+                    and the packet's end waited 3 cycles for its link
+                    write. The run stands outside the bench lists.
 ==================  ======================================================
 
 3. Flow and run time

@@ -98,7 +98,8 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # packet-accepted symbols for ackIDs that are not outstanding while a
 # packet waits for its answer. Run test=txreset holds a port's transmit side
 # in reset while its partner sends 3 to 12 packets, and once in full
-# traffic.
+# traffic, and test=chain checks that a queued packet follows the one
+# ahead of it with no end-of-packet between them.
 [[extra_bench]]
 top       = "swc_tb"
 files     = ["rtl/common/swc_bank_ram.sv", "rtl/common/swc_slot_ram.sv",
@@ -109,7 +110,8 @@ files     = ["rtl/common/swc_bank_ram.sv", "rtl/common/swc_slot_ram.sv",
              "rtl/top/swc_cfg_master.sv", "rtl/top/swc_top_regs.sv", "rtl/top/swc_top.sv",
              "tb/swc_scoreboard.sv", "tb/swc_apb_driver.sv", "tb/swc_link_partner.sv", "tb/swc_tb.sv"]
 plusargs  = ["+test=lost +lost_output=0", "+test=group", "+test=recovery", "+test=pause", "+test=full",
-             "+test=burst", "+test=acks", "+test=stray", "+test=txreset"]
+             "+test=burst", "+test=acks", "+test=stray", "+test=txreset",
+             "+test=chain"]
 timescale = "1ns/1ps"
 
 [[inserted]]
