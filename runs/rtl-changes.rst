@@ -52,6 +52,24 @@ a29f16f  receive link ends a packet as bad   Review of the buffer path, R23:
          words; return pick taken from the   88.2% (run T18); review of the
          entry states and the egress's own   buffer path, R21 and its minor
          ret_ register removed               finding on the start threshold
+eea202f  only a packet-accepted that         Run test=stray: no link-request
+         retires a packet restarts the       while stray packet-accepted
+         link timeout                        symbols arrive (section 8)
+06b2535  output count check restored         Gate-level starts had fired it
+         behind the eight-cycle reset        before reset; it had been removed
+         guard                               (cbee722)
+67cf834  ingress keeps its last answer       Run test=txreset: packets lost
+         record for a packet-retry           without an answer during a
+                                             transmit reset (section 8)
+b296054  egress credit loop of 12 cycles,    Run test=chain: queued packets
+         transmit link paced by the column   left after an end-of-packet
+         just written                        (section 8)
+60f04eb  skid rows gated in four slices      Project clock tree check: the
+                                             row trees came 100 to 150 ps
+                                             late (runs T20, T21)
+22fc1b6  writer starts its next packet       Run test=ppm: a good packet ran
+         while the last link write waits     out of credit and was answered
+                                             packet-not-accepted (section 8)
 =======  ==================================  ===================================
 
 1. Slot RAM write mask
@@ -297,4 +315,60 @@ The partition's unit benches (receive, transmit and egress, elastic
 buffer) and its twelve bench runs pass on the revised RTL. The egress
 grows by 515 cells around the threshold's compare with no storage added.
 A registered form of the compare gave 34,312 cells and was not kept.
+
+8. Repairs of answers, link timeout, chaining and credits
+=========================================================
+
+A first word that found the ingress's eight answer records full was
+discarded without an answer, and neither the input state nor the expected
+ackID changed. The records fill whenever answers cannot leave, as during a
+transmit reset. The ingress now answers packet-retry to a first word that
+finds seven records in use, and that answer takes the last record. Its
+stop keeps later packets out until restart-from-retry, which acts only
+once the records are empty. Run test=txreset holds a port's transmit side
+in reset for 600 ns while its partner sends 3 to 12 packets.
+
+Every packet-accepted restarted the egress's response timer, also one for
+an ackID that was not outstanding. Only one that retires a packet does so
+now. Run test=stray sends such symbols every 1,500 cycles while a packet
+waits for its answer.
+
+The output ended a packet with end-of-packet while its successor was
+queued, because the successor had 5 to 8 of its words in the egress
+buffer at the delimiter slot. The credit loop took 14 to 15 cycles
+against the plan's 12 (a register stage for owed credits, a second
+``egr_credit`` register, and a reader that asked again only with two
+credits), and the transmit link drained the buffer in bursts, since its
+FIFO level counted a finished column two cycles late. Both are mended.
+
+A good packet of port 7 in run test=ppm ran out of credit mid-packet and
+was answered packet-not-accepted. Its writer had waited 5 cycles in its
+finish state for the packet's last link write before it took the next
+packet's first word, which then stayed 13 cycles in the skid against the
+budget's 11. The writer now takes the next packet at once and holds only
+the end's hand-off to the queue manager and the readers until the link is
+written.
+
+The figures before and after are listed below (bench seed 1, simulator
+seed 1 unless stated).
+
+=========================================  =================  ==================
+Figure                                     Before             After
+=========================================  =================  ==================
+test=txreset, packets unanswered           3 of 12, 1 of 10   0
+test=stray, link-request after the packet  none in 16,384     4,096 cycles
+test=chain, pairs ending with end-of-      6 of 24            0 of 24
+packet
+one flow (test=flow), queued packets       758 of 1,990       1 of 1,011
+after end-of-packet
+one flow, retries of the source            13                 0
+test=ppm, packet-not-accepted              1                  0 (seeds 1 to 3)
+line rate at 115 ns, simulator seeds 1     88.7% (seed 1)     95.3% to 96.7%
+to 5
+line rate at 120 ns, simulator seeds 1     89.7% (seed 1)     89.2% to 94.9%
+to 5
+=========================================  =================  ==================
+
+Every bench run that ``make sim`` lists, ``make unit`` and ``make lint`` pass on the
+mended RTL. Run test=flow fails as listed in ``runs/weaknesses.rst``.
 
