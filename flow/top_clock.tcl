@@ -521,7 +521,8 @@ proc balance_boundary_taps {} {
 # Whole buffers leave each tap's mean up to half a buffer off. The first
 # two buffers of each chain then take, one after the other, the size among
 # the tap cell's family that brings the mean nearest the partition's.
-# Detailed placement later makes room for a wider one.
+# Each is left movable, so that detailed placement makes room for a wider
+# one beside the fixed trunk buffers.
 proc trim_boundary_taps {} {
   global boundary_taps boundary_tap_sizes
   set db [ord::get_db]
@@ -541,6 +542,7 @@ proc trim_boundary_taps {} {
         }
       }
       $inst swapMaster [$db findMaster $best]
+      $inst setPlacementStatus PLACED
       $inst setDoNotTouch 1
       lappend sizes $best
     }
