@@ -131,7 +131,10 @@ set cts_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer  BUFx12_ASAP7_75t_SL
 set cts_clock_layer  M5
 set cts_max_skew     30
-set hold_margin      6
+# The scan inputs are timed for hold from 0. With a margin of 6 ps,
+# sign-off found one scan_in path 0.9 ps short at FF (run P15), so the
+# repair after the tree keeps 10 ps in hand.
+set hold_margin      10
 set setup_margin     0
 
 # --------------------------------------------------------------------------
