@@ -12,6 +12,32 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # --------------------------------------------------------------------------
+# Repair at global route
+# --------------------------------------------------------------------------
+
+# Setup is repaired on global route wires, and the touched nets are routed
+# again before the detailed route.
+proc repair_global_route {} {
+  global setup_margin route_hold_margin max_util_place build_dir
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {$max_util_place * 100}]
+
+  # Hold on the routed wires' estimate: the register-file data pins and
+  # the reader's word pipeline missed by up to 25 ps here after a tree
+  # that met hold on placement wires
+  repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin \
+    -max_utilization [expr {$max_util_place * 100}]
+  restore_port_buffers
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  write_stage 5_1_grt
+}
+
+# --------------------------------------------------------------------------
 # Global route
 # --------------------------------------------------------------------------
 
@@ -30,9 +56,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-if {$::design eq "swc_top"} {
-  repair_global_route
-}
+repair_global_route
 
 # --------------------------------------------------------------------------
 # Antennas and detailed route

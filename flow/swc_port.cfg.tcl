@@ -137,6 +137,11 @@ set cts_max_skew     30
 set hold_margin      10
 set setup_margin     0
 
+# Hold is repaired again on the global route's wires. Repaired only after
+# the tree, with the scan inputs timed from 0, a scan_in path came 1.8 ps
+# short at FF after routing (runs P15 and P16).
+set route_hold_margin 10
+
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
