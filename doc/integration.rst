@@ -210,11 +210,12 @@ specification.
 ===========  ====================  =========  ======================  ============  ========================
 Clock        Entry                 Frequency  Insertion SS / TT / FF  Skew at SS    Run
 ===========  ====================  =========  ======================  ============  ========================
-core_clk     top, lower-left       800 MHz    542.2 / 436.8 /         58.0 ps       check_clock_tree on T18
-             corner (x = 2.0)                 381.0 ps (600 limit)    (100 limit)
-rx_clk<l>,   each partition's      153.9 MHz  157.5 / 120.1 /         14.0 ps       check_clock_tree on T18
-tx_clk       outer edge                       99.6 ps (350 limit)     (80 limit)
-apb_pclk     top, left edge        100 MHz    not measured            not measured
+core_clk     top, lower-left       800 MHz    599.9 ps at SS, TT and  134.4 ps      check_clock_tree on T23
+             corner (x = 2.0)                 FF not run (600 limit)  (100 limit)
+rx_clk<l>,   each partition's      153.9 MHz  155.2 ps at SS, TT and  9.9 ps        check_clock_tree on T23
+tx_clk       outer edge                       FF not run (350 limit)  (80 limit)
+apb_pclk     top, left edge        100 MHz    144.0 ps at SS, TT and  6.2 ps        T23, the flow's
+                                              FF not run                            extraction of the top
 ===========  ====================  =========  ======================  ============  ========================
 
 Inside the partition, the core clock reaches the registers behind the
@@ -236,7 +237,9 @@ setup and 0.2 ns hold. APB inputs and outputs are timed against
 ``apb_pclk`` with an external delay of at most 5.0 ns and at least 0, so a
 master may change its outputs at the clock edge and the receiving register's
 hold is taken as 0. A scan chain's ports are timed against the chain's clock
-with at most 20% of its period and at least 0.
+with at most 20% of its period and at least 0. The APB clock reaches its 96
+registers 138 to 144 ps after the ``apb_pclk`` pin at SS (run T23, the
+layout flow's extraction of the top).
 
 5. Resets
 =========

@@ -432,5 +432,35 @@ unused reserved cells are released, and neither time is stated.
 8.6 Not caught
 --------------
 
-Mutant 101 and the first-pass mutants T7 and T101 stay not caught, since
-run test=chain, the run written for them, fails on the committed RTL.
+Mutant 101 and the first-pass mutants T7 and T101 were not caught while
+run test=chain, the run written for them, failed on the RTL. The run
+passes since the egress credit loop was mended (b296054) and stands in
+the extra benches, but the top's mutants have not been drawn again since,
+so whether it catches them is not yet known.
+
+9. Draw of run P17
+==================
+
+The whole sign-off run P17 of the partition (08f8c99, seed 1) caught 26
+of 30 mutants over all modules and 20 of 20 in control logic, 83.3% of
+the 30 by the own bench alone. The four survivors are listed below. None
+has been answered by a test yet.
+
+======  ==============================================================
+Mutant  Change
+======  ==============================================================
+1       rtl/port/swc_port.sv:382, lane 0's ``core_rst`` stuck at 0 as the
+        condition of its reset branch, in the logic of ``ing_restart``
+17      rtl/port/swc_tx_fifo.sv:59, bit 1 of the fill difference stuck
+        at 1, in the logic of ``u_tx_fifo.core_fill``
+21      rtl/port/swc_egress_ctrl.sv:687, the bad-entry term of the wait
+        mask stuck at 1, in the logic of ``u_egress.wait_mask``
+29      rtl/port/swc_egress_ctrl.sv:777, bit 2 of ``order_mask`` stuck at
+        0, in the logic of ``u_egress.egr_pause``
+======  ==============================================================
+
+Run test=route no longer compares the skid fills read after core resets
+with those read with the ports in turn (25723f7). The top's mutant 27 was
+answered by those fill checks, and the run has not been checked against
+it since.
+
