@@ -368,3 +368,73 @@ plan is kept beside this table.
      - 4,502, 888 gcell edges short of tracks
      - 0 router markers
      - not read
+   * - T22a
+     - swc_top
+     - skid rows gated in four slices, each gate drives its registers without a tree (60f04eb, d8bbcd5); run at d8bbcd5
+     - route
+     - -81.7
+     - not read
+     - +7.7
+     - not read
+     - not read
+     - not read
+   * - T22b
+     - swc_top
+     - scan_en timed at the 10 ns shift period in the flow's constraints (bf202bb); run at a4dde7f
+     - route
+     - +53.6
+     - 0
+     - +12.0
+     - not read
+     - not read
+     - not read
+   * - P15
+     - swc_port
+     - RTL repairs of answers, link timeout and chaining; scan pins timed for hold from 0; run at 1139c53
+     - whole sign-off, stopped
+     - +138.2
+     - 0
+     - +0.2 (sign-off -0.9 at FF)
+     - not read
+     - 0
+     - not read
+   * - T22
+     - swc_top
+     - top on P15's partition, taps rebalanced; run at 1139c53
+     - partial sign-off, stopped
+     - +72.7
+     - 0
+     - +12.0
+     - 765, 0 edges short
+     - 0 router markers
+     - not read
+   * - P16
+     - swc_port
+     - hold margin after the tree 10 ps (f07a5d6)
+     - sign-off slack alone
+     - +137.8 (sign-off +161.3)
+     - 0
+     - +1.1 (sign-off -1.8 at FF)
+     - not read
+     - 0
+     - not read
+   * - P17
+     - swc_port
+     - hold repaired again on global route wires (08f8c99); run at 08f8c99
+     - whole sign-off
+     - +137.8 (sign-off +138.4)
+     - 0
+     - +10.0 (sign-off +4.4 at FF)
+     - 9, 0 edges short
+     - 0
+     - 7,333.1 (sign-off)
+   * - T23
+     - swc_top
+     - top on P17's partition; run at 08f8c99
+     - partial sign-off
+     - +51.9 (sign-off +74.1)
+     - 0
+     - +12.0 (sign-off +2.0 at FF)
+     - 1,933, 1,006 gcell edges short of tracks
+     - 0 router markers
+     - not read

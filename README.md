@@ -10,19 +10,21 @@ core clock in per-lane elastic buffers, wait in a per-port skid for their
 fixed bank slot, are stored as 64-byte cells striped over eight banks and
 leave on eight transmit clocks.
 
-**The design is not signed off.** The buffer path was revised after the
-first full pass (write slots, skids, reader hand-off, header-bound
-reservations; `runs/rtl-changes.rst`, sections 6 and 7). The revised
-partition gives SIGNOFF PASS in a whole run (P14). The revised top has
-not had a whole sign-off run yet. Its partial runs T19 to T21 are listed
-below, and its core clock misses the insertion and skew targets since the
-skid rows' clock gates got trees of their own. The line-rate goal is
-missed (91.3% against 99%).
+**The design is not signed off.** Three faults were mended in the RTL
+(packets lost unanswered while a transmit side is in reset, a link timeout
+that stray packet-accepted symbols postponed, queued packets that left
+after an end-of-packet), with a fourth found on the way (a good packet
+ended for want of credit while its writer waited for a link write), and
+the APB and scan pins are now timed for hold from 0
+(`runs/rtl-changes.rst`, section 8). Both levels were laid out again
+(P17, T23; `runs/P15-T23-repairs.rst`). The partition's whole sign-off
+and the top's partial runs are listed below. The top has had no whole
+run on this RTL, its core clock misses the skew target, and the
+line-rate goal is missed.
 
 ![Top floorplan: partitions, SRAM macros and the core clock trunk](doc/layout.png)
 
-The picture shows the top of run T19 (707.184 x 244.08 um), whose
-floorplan and trunk T20 and T21 share: the eight
+The picture shows the top of run T23 (707.184 x 244.08 um): the eight
 partitions in blue (ports 0 to 3 at the bottom), the 16 data and 2 link
 and descriptor SRAM macros in orange in the centre strip, and the core
 clock trunk in red from the lower-left corner to each partition's inner
@@ -37,51 +39,53 @@ figures that involve the SRAMs are estimates.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF PASS, 28 checks (P13 before it failed only its record, which the revision moved) | 882460c, P14 whole run | closed |
-| Sign-off, top, func and scan | SIGNOFF PASS | no whole run on the revised RTL; partial runs T19 (bench 56 of 56, coverage, gatesim, RTL comparison, LVS), T20 and T21 (timing, electrical, IR) | 8e7e2d3, 4171414 and 92073f8 | open |
-| Partition setup at SS, func | >= 0 at 1.25 ns | +154.4 ps (scan +293.1 ps) | 882460c, P14 (layout of P13) | closed |
-| Partition hold at FF | >= 0 | +3.6 ps | 882460c, P14 | closed |
-| Top setup at SS and hold at FF | >= 0 | +112.3 ps func, +396.7 ps scan; hold +3.3 ps at FF; slack check 36 of 36 | 92073f8, T21 partial | closed for T21, no whole run |
-| Top slew, capacitance and fanout | within limits | electrical check 13 of 13 (477 clock pins over in T19, before the gated trees) | 92073f8, T21 partial | closed for T21, no whole run |
-| Partition cells | <= 1.5 x 34,000 planned (ceiling 50,000) | 34,316 | 8e7e2d3, P13 | closed |
-| Top cells of its own | <= 150,000 | 71,544 | b666835, size check alone; 8e7e2d3, T19 | closed |
-| Die area, partition and top | <= 11,828 and 172,610 um2 | 11,827 and 172,609 um2 (frozen outlines) | 8e7e2d3, P13 and T19 | closed |
-| Static IR drop, partition | <= 1.0% | 0.27% | 8e7e2d3, P13 | closed |
-| Static IR drop, top and sum | <= 2.0%, <= 3% | 1.82% top; 2.09% with the partition's 0.27% | 4171414, T20 partial; 8e7e2d3, P13 | closed for T20, not run on T21 |
-| Line rate, workload at the derived 115 ns partner delay | >= 99% | 91.3% (90.0% at 120 ns) | 8e7e2d3, P13 bench | missed |
-| First-word latency | <= 13 cycles | 13 in every lane (project check and bench run test=latency) | 8e7e2d3, check_latency | closed, no margin |
-| Gray pointer bit to first synchronizer, spread | <= 1.0 ns, <= 250 ps | 166.7 ps, 30.3 ps (10 buses) | 8e7e2d3, check_gray on P13 | closed |
-| Core insertion, corner pin to every flop and SRAM, and skew | <= 600 ps, <= 100 ps | 619.3 ps and 147.7 ps at SS (744.8 and 270.7 ps in T20) | 92073f8, check_clock_tree on T21 | missed |
-| rx and tx insertion and skew | <= 350 ps, <= 80 ps | 176.4 ps, 12.7 ps at SS | 92073f8, check_clock_tree on T21 | closed |
-| Partition port and top boundary registers | <= 20 ps apart | 15.1 ps at SS over 2,184 pairs | 92073f8, check_clock_tree on T21 | closed |
-| Flat timing across both levels | >= 0 | func SS: setup +112.3 ps, hold +18.4 ps; func FF and scan not yet run (stopped at a time-out) | 92073f8, check_flat_timing on T21 and P14 | open |
-| SLVT share | <= 35% | 1.8% partition, 12.4% top | 8e7e2d3 and 4171414, check_slvt on P13 and T20 | closed |
-| Scan shift through every chain | every chain | 13 chains of the partition, 113 of the top | 4171414, check_scan_shift on T20 | closed |
-| No unknown control output after reset | none | none over 400 cycles | 8e7e2d3, check_x_reset | closed |
-| Mutants, partition | 85% and 70% | 27 of 30, 20 of 20 (own bench alone 26 of 30); second draw 26 of 30, 18 of 20 by the own bench | 882460c, P14; mutants alone at seed 2 | closed |
-| Mutants, top | 85% and 70% | 29 of 30, 14 of 20 at the first draw (survivor 100 since caught by test=errors) | b666835, mutants alone | closed |
-| Coverage, partition and top | 90% lines and branches | 96.35% / 94.58%; top 97.0% / 95.7% | 8e7e2d3, P13; b666835, design and coverage alone | closed |
-| DRC and LVS | no judged marker | partition PASS; top LVS PASS on T19, top DRC not yet run to its end on the revised layout | 882460c, P14; 8e7e2d3, T19 | open for the top |
+| Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF FAIL on its record alone: 27 checks pass, and the record fails on the bench figures that the repairs moved (line rate 91.3 to 96.8%, 90.0 to 94.2% at 120 ns, SKID_MAX 9 to 8), since renewed with `--record` | 08f8c99, P17 whole run | open: a whole run to repeat |
+| Sign-off, top, func and scan | SIGNOFF PASS | no whole run on this RTL; partial runs of timing, function and layout checks: every check passed but goals, which holds the open line-rate goal (below) and had no die area to read without the placement check, and DRC, which did not run to its end | 08f8c99, T23 partial | open |
+| Partition setup at SS, func | >= 0 at 1.25 ns | +138.4 ps (scan +283.0 ps) | 08f8c99, P17 | closed |
+| Partition hold at FF | >= 0 | +4.4 ps | 08f8c99, P17 | closed |
+| Top setup at SS and hold at FF | >= 0 | +74.1 ps func, +443.1 ps scan; hold +2.0 ps at FF (scan_in[112] into port 7); slack check 36 of 36 | 08f8c99, T23 partial | closed for T23, no whole run |
+| Top slew, capacitance and fanout | within limits | electrical check 13 of 13 | 08f8c99, T23 partial | closed for T23, no whole run |
+| Partition cells | <= 1.5 x 34,000 planned (ceiling 50,000) | 33,994 | 08f8c99, P17 | closed |
+| Top cells of its own | <= 150,000 | 72,445 | 08f8c99, T23 size check | closed |
+| Die area, partition and top | <= 11,828 and 172,610 um2 | 11,827 and 172,609 um2 (frozen outlines) | 8e7e2d3, P13 and T19; outlines unchanged since | closed |
+| Static IR drop, partition | <= 1.0% | 0.25% | 08f8c99, P17 | closed |
+| Static IR drop, top and sum | <= 2.0%, <= 3% | 1.82% top (VSS); 2.07% with the partition's 0.25% | 08f8c99, T23 partial and P17 | closed |
+| Line rate, workload at the derived 115 ns partner delay | >= 99% | 96.8% in the sign-off bench (94.2% at 120 ns); at least 95.3% over simulator seeds 1 to 5 (95.3% to 96.7%; 89.2% to 94.9% at 120 ns) | 08f8c99, T23 function; d19015c, bench by hand | missed |
+| First-word latency | <= 13 cycles | 13 (project check) | 08f8c99, check_latency | closed, no margin |
+| Gray pointer bit to first synchronizer, spread | <= 1.0 ns, <= 250 ps | 166.7 ps, 30.3 ps (10 buses) | 8e7e2d3, check_gray on P13; not run on P17 | closed for P13 |
+| Core insertion, corner pin to every flop and SRAM, and skew | <= 600 ps, <= 100 ps | 599.9 ps and 134.4 ps at SS (619.3 and 147.7 ps in T21), from the boundary registers facing port 0 to the register files' read clock pins | 08f8c99, check_clock_tree on T23 | missed (skew) |
+| rx and tx insertion and skew | <= 350 ps, <= 80 ps | 155.2 ps, 9.9 ps at SS | 08f8c99, check_clock_tree on T23 | closed |
+| Partition port and top boundary registers | <= 20 ps apart | 21.1 ps at SS over 2,184 pairs (15.1 ps in T21) | 08f8c99, check_clock_tree on T23 | missed |
+| APB clock insertion | reported | 138 to 144 ps to its 96 registers at SS (the flow's extraction, top alone) | 08f8c99, T23 | reported |
+| Flat timing across both levels | >= 0 | func SS: setup +74.1 ps, hold +23.2 ps; func FF: hold +1.6 ps; scan SS: setup +313.2 ps, hold +23.2 ps; scan FF: hold +1.6 ps | 08f8c99, check_flat_timing on T23 and P17 | closed |
+| SLVT share | <= 35% | 1.8% partition, 12.4% top | 8e7e2d3 and 4171414, check_slvt on P13 and T20; not run on P17 and T23 | closed for P13 and T20 |
+| Scan shift through every chain | every chain | 13 chains of the partition, 113 of the top | 4171414, check_scan_shift on T20; not run on T23 | closed for T20 |
+| No unknown control output after reset | none | none over 400 cycles | 08f8c99, check_x_reset | closed |
+| Mutants, partition | 85% and 70% | 26 of 30, 20 of 20 (own bench alone 25 of 30, 83.3%) | 08f8c99, P17 | closed by the check; 4 survivors not yet answered |
+| Mutants, top | 85% and 70% | 29 of 30, 14 of 20 at the first draw on the revised RTL; not run on this RTL | b666835, mutants alone | open for this RTL |
+| Coverage, partition and top | 90% lines and branches | 96.4% / 94.8%; top 97.1% / 95.9% | 08f8c99, P17 and T23 function | closed |
+| DRC and LVS | no judged marker | partition DRC and LVS pass; top LVS 7 of 7 and routing 5 of 5 pass, top DRC not run to its end (stopped at a time limit) | 08f8c99, P17 and T23 layout | open for the top's DRC |
 | Partition utilization at start | 58% | 61.0% after global placement | 8e7e2d3, floorplan check | closed |
 
 ## Closed and open
 
-- Closed: the revision's specification, model, RTL and bench; the
-  partition's sign-off (P14); the top's cell count (71,544 against
-  150,000); R22 to R24 and R26 to R30 of the design review.
-- Open: the top's core clock insertion (619.3 ps) and skew (147.7 ps) at
-  SS since the gated trees, in `signoff/pending`.
-- Open: a whole sign-off of the top on the revised RTL, and then of both
-  levels on one commit.
-- Open: line rate 91.3% against 99%. The bench run test=chain fails: a
-  packet queued in time behind another for the same output still leaves
-  after an end-of-packet and a column's gap in 4 to 8 of about 17 cases
-  an output, against section 3.5 of the specification.
-- Open: `make signoff` from a clean checkout is not yet timed; about 94%
-  of the top's 5-hour timing audit is the sign-off command's own census
-  (`runs/signoff-audit-time.rst`).
-- Open: CI takes 49 minutes against its 20-minute aim
-  (`runs/ci-time.rst`).
+- Closed: the three faults and the credit stall, each with a bench run
+  that failed before the mend and passes after it (test=txreset,
+  test=stray, test=chain, test=ppm); hold from 0 at the APB and scan
+  pins; the admission's output count check, restored behind its reset
+  guard; the specification's corrections.
+- Open: a whole sign-off of the top on this RTL (about 6 hours, most of
+  it the sign-off command's own audit, `runs/signoff-audit-time.rst`),
+  and then both levels on one commit.
+- Open: the core clock's skew (134.4 ps) and the boundary registers'
+  skew (21.1 ps) at SS, in `signoff/pending`.
+- Open: line rate at least 95.3% against 99%. Run test=flow, one flow at
+  full rate, ends 1 of about 1,011 queued packets with end-of-packet; it
+  stands outside the bench lists (`runs/weaknesses.rst`).
+- Open: the top's mutants, and the gray, SLVT and scan shift checks, have
+  not been run on this RTL and layout.
+- Open: `make signoff` from a clean checkout is not yet timed, and CI
+  takes 49 minutes against its 20-minute aim (`runs/ci-time.rst`).
 - Further weaknesses of design, bench and flow: `runs/weaknesses.rst`.
 
 ## Building
