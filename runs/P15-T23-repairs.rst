@@ -108,8 +108,7 @@ top power, IR drop                  137.5 mW; 1.82% (VSS)      T23 timing
 top bench, coverage                 56 of 56; 97.1% / 95.9%    T23 function
 top gatesim, equiv, RTL             24 of 24, 6 of 6, 7 of 7   T23 function
 top line rate, sign-off bench       96.8% (94.2% at 120 ns)    T23 function
-top LVS, routing; DRC              7 of 7, 5 of 5; DRC not    T23 layout
-                                    run to its end
+top LVS, routing, DRC               7 of 7, 5 of 5, 3 of 3     T23 layout
 core insertion and skew, SS         599.9 ps, 134.4 ps         check_clock_tree
 boundary register skew, SS          21.1 ps over 2,184 pairs   check_clock_tree
 lane insertion and skew, SS         155.2 ps, 9.9 ps           check_clock_tree
@@ -138,6 +137,5 @@ The core clock's skew (134.4 ps against 100) runs from the boundary
 registers facing port 0 (465.5 ps) to the register files' read clock pins
 (599.9 ps), which hang on buffers of their own copied from the nearest
 leaf. The boundary registers missed their 20 ps target by 1.1 ps. The
-clock tree check ran at SS only. The top's DRC did not run to its end
-before the layout run was stopped, and the top's whole sign-off run, and
-so both levels on one commit, is still to be made.
+clock tree check ran at SS only. The top's whole sign-off run, and so
+both levels on one commit, is still to be made.

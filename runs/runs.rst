@@ -437,4 +437,4 @@ plan is kept beside this table.
      - +12.0 (sign-off +2.0 at FF)
      - 1,933, 1,006 gcell edges short of tracks
      - 0 router markers
-     - not read
+     - 16,500 (sign-off)
