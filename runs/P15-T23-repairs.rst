@@ -41,6 +41,12 @@ P17    08f8c99   hold repaired again on global route  whole sign-off, below
                  wires (10 ps)
 T23    08f8c99   top on P17's partition               partial sign-off,
                                                       below
+P18    9a2f87b   P17's layout, record renewed         whole sign-off
+                                                      stopped at 22 checks,
+                                                      all passed (mutants,
+                                                      gatesim, power, IR,
+                                                      audit, record not
+                                                      reached)
 =====  ========  ===================================  =====================
 
 Runs T22a and T22b are builds of the flow, judged on the flow's reports and

@@ -438,3 +438,13 @@ plan is kept beside this table.
      - 1,933, 1,006 gcell edges short of tracks
      - 0 router markers
      - 16,500 (sign-off)
+   * - P18
+     - swc_port
+     - P17's layout after the record's bench figures were renewed (9a2f87b); run at 9a2f87b
+     - whole sign-off, stopped
+     - +137.8 (sign-off +138.4)
+     - 0
+     - +10.0 (sign-off +4.4 at FF)
+     - 9, 0 edges short
+     - 0
+     - 7,333.1 (sign-off)
