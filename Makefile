@@ -95,7 +95,7 @@ unit:
 # The bench's runs, then the run that signoff/swc_top.toml lists as an
 # extra bench of the same top, the runs that only the partition's bench
 # lists and the runs of the partition's extra bench, one run between bars
-SIM_EXTRA_RUNS := +test=lost|+test=order|+test=lost +lost_output=0|+test=lost +lost_output=7|+test=link|+test=pause|+test=full|+test=burst|+test=acks|+test=stray|+test=txreset|+test=chain
+SIM_EXTRA_RUNS := +test=lost|+test=order|+test=lost +lost_output=0|+test=lost +lost_output=7|+test=link|+test=pause|+test=full|+test=burst|+test=acks|+test=stray|+test=txreset|+test=chain|+test=lanes
 
 sim:
 	@mkdir -p build/sim

@@ -68,7 +68,7 @@ run exists and passes.
      - serious
      - Each FIFO resets as one unit, not ready until both sides are out of
        reset and the synchronizers have refilled.
-     - bench ``test=resets``
+     - bench ``test=resets``, ``test=lanes`` (every lane of every port)
      - closed
    * - R6
      - The packet behind a retried one is linked before the retry reaches

@@ -641,7 +641,10 @@ Reset alone               Effect
 rx_rst_n<l>               lane l's elastic buffer is emptied as one unit
                           (both pointers cleared), the lane is not ready,
                           the link of that port goes down and a packet in
-                          progress is ended as bad
+                          progress is ended as bad. After the release the
+                          lane reads ready in LINK once both sides of its
+                          buffer have refilled, no sooner than 4
+                          rx_clk<l> cycles after the release
 tx_rst_n                  the transmit FIFO of the port is emptied as one
                           unit; the core side holds until it is ready.
                           The receive side goes on receiving packets.

@@ -99,7 +99,9 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # packet waits for its answer. Run test=txreset holds a port's transmit side
 # in reset while its partner sends 3 to 12 packets, and once in full
 # traffic, and test=chain checks that a queued packet follows the one
-# ahead of it with no end-of-packet between them.
+# ahead of it with no end-of-packet between them. Run test=lanes resets
+# every lane of every port alone and makes every port lose one ALIGN
+# column.
 [[extra_bench]]
 top       = "swc_tb"
 files     = ["rtl/common/swc_bank_ram.sv", "rtl/common/swc_slot_ram.sv",
@@ -111,7 +113,7 @@ files     = ["rtl/common/swc_bank_ram.sv", "rtl/common/swc_slot_ram.sv",
              "tb/swc_scoreboard.sv", "tb/swc_apb_driver.sv", "tb/swc_link_partner.sv", "tb/swc_tb.sv"]
 plusargs  = ["+test=lost +lost_output=0", "+test=group", "+test=recovery", "+test=pause", "+test=full",
              "+test=burst", "+test=acks", "+test=stray", "+test=txreset",
-             "+test=chain"]
+             "+test=chain", "+test=lanes"]
 timescale = "1ns/1ps"
 
 [[inserted]]

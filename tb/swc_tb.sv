@@ -1683,6 +1683,99 @@ module swc_tb;
     finish_run();
   endtask
 
+  // Every lane of every port alone in reset in mid-traffic, one lane
+  // number at a time on all ports: the lane reads not ready in LINK while
+  // its reset lasts, and each link comes back once its partner retrains.
+  // Then every port loses one ALIGN column on one lane in its retraining,
+  // as in run test=link, and each link must come up at the next one.
+  task automatic lanes_held(int l);
+    logic [31:0] data;
+    for (int n = 0; n < 8; n++)
+      ctl[n].link_disturbed = 1;
+    for (int n = 0; n < 8; n++)
+      rx_rst_n[n][l] = 1'b0;
+    wait_ns(60.0);
+    for (int n = 0; n < 8; n++) begin
+      reg_read(port_address(n, PORT_LINK[11:0]), data);
+      expect_true(data[4 + l] == 1'b0,
+                  $sformatf("port %0d lane %0d ready while its reset lasts (LINK %h)", n, l, data));
+    end
+    // Each lane is read right after its release, before its buffer's
+    // write side has refilled, and must still read not ready
+    for (int n = 0; n < 8; n++) begin
+      rx_rst_n[n][l] = 1'b1;
+      reg_read(port_address(n, PORT_LINK[11:0]), data);
+      expect_true(data[4 + l] == 1'b0,
+                  $sformatf("port %0d lane %0d ready right after its reset, before its buffer refilled (LINK %h)",
+                            n, l, data));
+    end
+    wait_ns(150.0);
+    for (int n = 0; n < 8; n++)
+      ctl[n].retrain_request = 1;
+    wait_ns(300.0);
+  endtask
+
+  task automatic align_lost();
+    logic [31:0] data;
+    realtime     align_time;
+    int          tries;
+    for (int n = 0; n < 8; n++)
+      traffic_on[n] = 0;
+    tries = 0;
+    while (!all_quiet() && tries < 2000) begin
+      wait_ns(10.0);
+      tries++;
+    end
+    $display("partners quiet %0d ns after the traffic stopped", 10 * tries);
+    expect_true(all_quiet(), "partners not quiet before the ALIGN columns were lost");
+    align_time = $realtime;
+    for (int n = 0; n < 8; n++) begin
+      ctl[n].link_disturbed = 1;
+      rx_rst_n[n][(n + 1) % 4] = 1'b0;
+    end
+    wait_ns(6.0 * ctl[0].rx_period);
+    for (int n = 0; n < 8; n++)
+      ctl[n].retrain_request = 1;
+    wait_ns(6.0 * ctl[0].rx_period);
+    for (int n = 0; n < 8; n++)
+      rx_rst_n[n][(n + 1) % 4] = 1'b1;
+    wait_ns(256.0 * ctl[0].rx_period + 300.0 - ($realtime - align_time));
+    for (int n = 0; n < 8; n++) begin
+      reg_read(port_address(n, PORT_LINK[11:0]), data);
+      expect_true(data[0] == 1'b1,
+                  $sformatf("port %0d link not up %0.0f ns after an ALIGN column lost on lane %0d (LINK %h)",
+                            n, $realtime - align_time, (n + 1) % 4, data));
+    end
+  endtask
+
+  task automatic run_lanes();
+    int nacks[8];
+    int previous[8];
+    watchdog_ns = 40000.0;
+    set_permutation(3, 9, 18);
+    for (int n = 0; n < 8; n++)
+      ctl[n].link_timeout_ns = 600.0;
+    bring_up();
+    start_traffic(8'hFF);
+    wait_ns(400.0);
+    for (int l = 0; l < 4; l++)
+      lanes_held(l);
+    align_lost();
+    for (int n = 0; n < 8; n++) begin
+      nacks[n]    = ctl[n].seen_nacks;
+      previous[n] = ctl[n].delivered_packets;
+    end
+    start_traffic(8'hFF);
+    wait_ns(1000.0);
+    for (int n = 0; n < 8; n++) begin
+      expect_true(ctl[n].seen_nacks == nacks[n],
+                  $sformatf("port %0d saw %0d packet-not-accepted after its link came up", n, ctl[n].seen_nacks - nacks[n]));
+      expect_true(ctl[n].delivered_packets > previous[n] + 5,
+                  $sformatf("output %0d got %0d packets after the links came up", n, ctl[n].delivered_packets - previous[n]));
+    end
+    finish_run();
+  endtask
+
   task automatic run_pause();
     set_permutation(7, 9, 9);
     outputs[2] = '{0};
@@ -2309,6 +2402,7 @@ module swc_tb;
       "order":      run_order();
       "link":       run_link();
       "pause":      run_pause();
+      "lanes":      run_lanes();
       "full":       run_full();
       "burst":      run_burst();
       "latency":    run_latency();
