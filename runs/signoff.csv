@@ -21,7 +21,7 @@ swc_top,bench_line_rate_pct,96.8
 swc_top,bench_line_rate_pct_120ns,94.2
 swc_top,bench_skid_max,8
 swc_top,bench_stage_max,12
-swc_top,cell_area_um2,17839.5
+swc_top,cell_area_um2,16500.1
 swc_top,core_area_um2,172609
 swc_top,die_area_um2,172609
 swc_top,excepted_endpoints,560
@@ -33,4 +33,4 @@ swc_top,power_mw,230.173
 swc_top,setup_slack_ns,0.055839
 swc_top,synth_cells,72445
 swc_top,timed_endpoints,97238
-swc_top,wire_length_um,1.50093e+06
+swc_top,wire_length_um,1.44371e+06
