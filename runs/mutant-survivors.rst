@@ -464,3 +464,63 @@ with those read with the ports in turn (25723f7). The top's mutant 27 was
 answered by those fill checks, and the run has not been checked against
 it since.
 
+
+10. Top draw at 087c60b
+=======================
+
+The top's mutant check (seed 1) was run alone at commit 087c60b, the RTL
+of 08f8c99, once in CI and once here with ``--only mutants``. Both draws
+were the same: 28 of 30 caught over all modules (93.3% by the own bench
+alone) and 13 of 20 in control logic, one short of the bar of 14. The
+survivors were read against the specification, and the lane faults among
+them were run against a new bench run on the mutated bench of that check
+(its ``bench1`` build, rebuilt with the bench of e03936d).
+
+======  ==========================================  ======================
+Mutant  Change                                      Answer
+======  ==========================================  ======================
+108     lane aligner of port 4: the hold count is   run ``test=lanes``,
+        cleared in every hunt step, so a lane       which hangs (the link
+        holding ALIGN never gives up                of port 4 stays down
+                                                    after a lost ALIGN
+                                                    column)
+109     elastic buffer of port 1, lane 1: the read  run ``test=lanes``:
+        side turns ready without waiting for the    "port 1 lane 1 ready
+        write side to refill                        right after its reset"
+0       egress of port 3: entry 0's complete flag   equivalent (8.3)
+        not reset
+94      elastic buffer of port 0, lane 3: write     equivalent within the
+        pointer code advances while no block is     lane limits (8.4)
+        written
+95      egress of port 0: credits always flow       timing left free (8.5)
+        while the outstanding table is full
+96      output reader 0: a picked packet never      timing left free (8.5)
+        withdrawn on a pause
+90      queue manager: one step of the link write   order left free, as
+        rotation skips its port                     T90 (section 5)
+102     queue manager: the last of the end          order left free, as
+        requests that meet in a cycle is served     T104 (8.5)
+6       output reader 2: the pick in the dequeue    not answered
+        cycle waits for a busy descriptor read
+        instead of an idle one
+======  ==========================================  ======================
+
+Mutant 90 must sit in one step of the unrolled loop: stuck in all eight,
+no link would ever be written and every packet of more than one cell
+would wait for ever, while every run passes with it. The port of that
+step is served at another step one cycle later, since the rotation
+advances in every cycle.
+
+Mutant 6 makes reader 2 skip the pick in the dequeue cycle whenever no
+descriptor read is busy, so the next packet is picked one cycle later
+from the idle state, and lets it pick in that cycle while a descriptor
+read is busy. Whether the second case occurs, and what it does, was not
+traced.
+
+Run test=lanes resets each lane of every port alone in mid-traffic, one
+lane number at a time on all eight ports, reads LINK during the reset and
+again right after the release, and then makes every port lose one ALIGN
+column on one lane in its retraining, as run test=link does for port 0
+alone. Without a mutant it passes on the mutated bench and at simulator
+seeds 1 to 5 in the project's simulator. Both levels list it in their
+extra bench.

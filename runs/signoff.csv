@@ -26,11 +26,11 @@ swc_top,core_area_um2,172609
 swc_top,die_area_um2,172609
 swc_top,excepted_endpoints,560
 swc_top,exceptions,20
-swc_top,hold_slack_ns,0.011233
+swc_top,hold_slack_ns,0.001968
 swc_top,max_delays_ns,1
 swc_top,period_ns,1.25
-swc_top,power_mw,230.173
-swc_top,setup_slack_ns,0.055839
+swc_top,power_mw,137.523
+swc_top,setup_slack_ns,0.074114
 swc_top,synth_cells,72445
 swc_top,timed_endpoints,97238
 swc_top,wire_length_um,1.44371e+06
