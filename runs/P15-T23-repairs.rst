@@ -145,3 +145,81 @@ registers facing port 0 (465.5 ps) to the register files' read clock pins
 leaf. The boundary registers missed their 20 ps target by 1.1 ps. The
 clock tree check ran at SS only. The top's whole sign-off run, and so
 both levels on one commit, is still to be made.
+
+6. Sign-off of P19 and T23 at 6f86413
+=====================================
+
+The bench gained run test=lanes (e03936d), which answers two of the top's
+mutant survivors (``runs/mutant-survivors.rst``, section 10). Neither
+layout changed: P19 is a whole run of P17's partition, and the top's
+runs below are on T23. Between 087c60b and 6f86413 only the bench, the
+bench lists of both sign-off configurations, the Makefile's list of
+runs, documents and the record changed, so the layout and the
+constraints that the top's layout run read are those of 6f86413.
+
+====================================  ==================================  ==============
+Run                                   Result                              Commit
+====================================  ==================================  ==============
+P19, partition, whole                 SIGNOFF PASS, 28 checks pass, 6     6f86413
+                                      not applicable
+T23, top, layout checks               placement, grid, macros, routing    087c60b
+                                      5 of 5, LVS 7 of 7, DRC 3 of 3
+                                      (4,280 s)
+T23, top, function checks             11 pass; goals fails on the line    6f86413
+                                      rate (open in signoff/pending)
+T23, top, timing checks               slack 36 of 36, electrical,         6f86413
+                                      corners, parasitics, power, IR
+T23, top, clocks, sdc, constrained,   stopped after 2 h 14 min with       087c60b
+exceptions                            about 15% of the census done
+====================================  ==================================  ==============
+
+P19 gives the figures of P17: setup +138.4 ps at SS, hold +4.4 ps at FF,
+power 11.1 mW, IR drop 0.25%, and its record passes 19 of 19. Its mutant
+draw is P17's: 26 of 30 over all modules and 20 of 20 in control logic,
+with the same four survivors (1, 17, 21, 29), which test=lanes does not
+catch. The top's function run caught 28 of 30 and 15 of 20 mutants
+(75%, bar 70%). The top's timing figures are those of section 4 (setup
++74.1 ps func SS, +443.1 ps scan SS, hold +2.0 ps at FF, power 137.5 mW,
+IR 1.82%). The function and timing runs wrote their figures to the
+record with ``--record``, and the layout run its areas and wire length.
+
+The top's audit of clocks and constraints was started first, on an idle
+machine, and the other runs were added beside it. With them it wrote
+2,324 of its first 4,704 port searches in the func mode in 1 h 53 min,
+against about 5 hours for the whole census of one mode on a machine
+with less load (``runs/signoff-audit-time.rst``). It could not end
+within the session and was stopped. Those four checks of the top have
+no run on this RTL, so the top still has no whole sign-off run.
+
+Two sign-off runs of this session (the first P19 and the first function
+run of the top) were killed by the system when memory ran out with five
+runs side by side; they were started again with ``-j 6``.
+
+The project checks ran on the layouts of P17 and T23 with the run
+outputs above (P19, the top's timing run):
+
+====================================  ==================================
+Check                                 Result
+====================================  ==================================
+check_clock_tree, SS                  FAIL: core insertion 599.9 ps,
+                                      skew 134.4 ps; boundary 21.1 ps
+                                      over 2,184 pairs; lanes 155.2 ps,
+                                      9.9 ps
+check_flat_timing                     PASS: func SS +74.1 / +23.2 ps,
+                                      func FF hold +1.6 ps, scan SS
+                                      +313.2 / +23.2 ps, scan FF hold
+                                      +1.6 ps
+check_gray, SS                        PASS: worst bit 169.3 ps, spread
+                                      36.6 ps, 10 buses
+check_slvt                            PASS: 1.7% partition, 12.2% top
+check_ir_sum                          PASS: 0.25% + 1.82% = 2.06%
+check_scan_shift                      PASS: 13 chains of the partition,
+                                      113 of the top
+check_x_reset, check_latency          PASS; first word in 13 cycles
+count_boundary_hold                   0 hold cells at 2,200 partition
+                                      pins
+====================================  ==================================
+
+In run test=lanes the partners need about 4.75 us after the traffic
+stops to drain their queues, at seeds 1 to 5; where the time goes was
+not traced.

@@ -459,6 +459,17 @@ Mutant  Change
         0, in the logic of ``u_egress.egr_pause``
 ======  ==============================================================
 
+P19 (6f86413, with run test=lanes in the extra bench) drew the same
+mutants and left the same four. By their descriptions three match
+survivors of the first draws that were read then (section 4 and
+section 5): mutant 1 is P1 (``ing_restart`` not reset, equivalent), 21
+is P21 (bad waiting entries counted as replay candidates) and 29 is P30
+(``egr_pause`` bit 2 never set by a pending replay), both with timing
+left free. Those readings were not repeated on this RTL. Mutant 17 makes
+the core side of the transmit FIFO read its fill 2 higher whenever bit 1
+of it is 0 (0 as 2, 1 as 3, 4 as 6), which moves the level that paces
+the egress and the FIFO's ready; it has no reading and no test.
+
 Run test=route no longer compares the skid fills read after core resets
 with those read with the ports in turn (25723f7). The top's mutant 27 was
 answered by those fill checks, and the run has not been checked against

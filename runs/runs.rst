@@ -448,3 +448,23 @@ plan is kept beside this table.
      - 9, 0 edges short
      - 0
      - 7,333.1 (sign-off)
+   * - P19
+     - swc_port
+     - P17's layout with run test=lanes in the extra bench (e03936d); run at 6f86413
+     - whole sign-off, SIGNOFF PASS
+     - +137.8 (sign-off +138.4)
+     - 0
+     - +10.0 (sign-off +4.4 at FF)
+     - 9, 0 edges short
+     - 0
+     - 7,333.1 (sign-off)
+   * - T23
+     - swc_top
+     - T23's layout again: layout checks at 087c60b, function and timing checks at 6f86413; the clock and constraint audit stopped unfinished
+     - partial sign-off
+     - +51.9 (sign-off +74.1)
+     - 0
+     - +12.0 (sign-off +2.0 at FF)
+     - 1,933, 1,006 gcell edges short of tracks
+     - 0 router markers
+     - 16,500 (sign-off)
