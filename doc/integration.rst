@@ -17,13 +17,12 @@ for the packet buffer, links and descriptors. The core clock runs at
 800 MHz. Each port receives four lanes on recovered clocks and transmits
 on its own transmit clock, and the registers are reached over APB3.
 
-The figures in these notes come from the layouts built at commit cca453f:
-run T18 for the top and run P10 for the partition, whose layout was
-signed off again in run P11 at commit c1346f0 and in the release run at
-commit 0687ca2. The partition's hand-off takes the release run's reports,
-whose timing equals P11's. Each figure names its run. The layouts
-will be built again from the revised RTL, and every figure below must then
-be read again from the new runs. The top is not signed off (section 10).
+The figures in these notes come from the layouts built at commit 08f8c99:
+run T23 for the top and run P17 for the partition. The partition's layout
+was signed off in run P19 at commit 6f86413 (SIGNOFF PASS), and its
+hand-off takes P19's reports. The top's hand-off takes the reports of its
+timing partial run at 6f86413 on the layout of T23. Each figure names its
+run. The top is not signed off (section 10).
 
 2. Hand-off views
 =================
@@ -76,12 +75,16 @@ reference register. Clocks are propagated. The port delays use
 ``make views`` times the committed SDC and the hand-off SDC at SS in two
 fresh sessions on the same layout and parasitics, and fails unless both
 worst slacks agree. The record of that check on the layouts of T18 and P10
-is ``runs/handoff-sdc.rst``. Sign-off times each corner in a session of
+is ``runs/handoff-sdc.rst``. ``make views`` ran it again on P17 and T23
+at commit 795f014, with the reports of P19 and of the top's timing run:
+both SDCs of each level and mode gave the same worst setup and hold
+slacks at SS (partition func +138.4 / +17.4 ps, scan +283.0 / +17.4 ps;
+top func +74.1 / +23.2 ps, scan +443.1 / +23.2 ps). Sign-off times each corner in a session of
 its own, and at TT and FF the helper can pick another register than at
 SS. There a slack on a port path of ``core_clk`` may differ from the
 sign-off report by the difference of the two registers' arrivals, at most
 2.1 ps on the partition of P10 (release run), with the worst hold slack at
-FF unchanged.
+FF unchanged. That difference was not measured again on P17.
 
 2.3 Timing views
 ----------------
@@ -146,24 +149,24 @@ swc_port    168.480 x 70.200 um     6,558 um2 of cells at 58% utilization
 3.2 Pin sides and layers
 ------------------------
 
-The pins of both levels, as the abstracts of T18 and P10 place them, are
-listed below. Distances run along the edge from the lower or left end, in
+The pins of both levels, as the hand-off abstracts of T23 and P17 place
+them, are listed below. Distances run along the edge from the lower or left end, in
 um.
 
 =================================  ===========  =====  ====================
 Pins                               Edge         Layer  Span along the edge
 =================================  ===========  =====  ====================
 swc_top ``core_clk``               bottom       M5     2.0
-swc_top ``p0_*`` to ``p3_*``       bottom       M5     13.9 to 674.9
-swc_top ``p4_*`` to ``p7_*``       top          M5     13.9 to 674.9
-swc_top ``apb_*``                  left         M4     76.1 to 125.1
+swc_top ``p0_*`` to ``p3_*``       bottom       M5     13.5 to 674.9
+swc_top ``p4_*`` to ``p7_*``       top          M5     13.5 to 674.9
+swc_top ``apb_*``                  left         M4     76.1 to 149.8
 swc_top ``core_rst_n``,            right        M4     76.1 to 158.9
 ``scan_*``, ``test_mode``
 swc_top ``VDD``, ``VSS``           whole area   M9     straps, section 6
-swc_port lane, tx and their        bottom       M5     9.6 to 140.5
+swc_port lane, tx and their        bottom       M5     9.2 to 140.5
 resets (outer edge)
-swc_port ``core_clk``              top          M5     84.24
-swc_port core side, ``cfg_*``,     top          M5     19.3 to 158.5
+swc_port ``core_clk``              top          M5     84.25
+swc_port core side, ``cfg_*``,     top          M5     18.6 to 158.9
 ``core_rst_n``, scan (inner edge)
 swc_port ``VDD``, ``VSS``          whole area   M6     straps
 =================================  ===========  =====  ====================
@@ -176,7 +179,7 @@ pins are 0.024 x 0.132 um. Every SerDes port has its own buffer in the
 3.3 Partition copies
 --------------------
 
-The partition and the SRAMs are placed in the top as listed below (T18,
+The partition and the SRAMs are placed in the top as listed below (T23,
 from swc_top.placement.txt). The origin is the lower-left corner of the
 placed outline, as in DEF.
 
@@ -219,12 +222,13 @@ apb_pclk     top, left edge        100 MHz    144.0 ps at SS, TT and  6.2 ps    
 ===========  ====================  =========  ======================  ============  ========================
 
 Inside the partition, the core clock reaches the registers behind the
-core-side pins 165.7 ps after the partition's clock pin at SS, 126.4 ps at
-TT and 105.0 ps at FF, the mean over 247 registers (views of the P10
+core-side pins 150.3 ps after the partition's clock pin at SS, 115.0 ps at
+TT and 96.0 ps at FF, the mean over 162 registers (views of the P17
 layout). The top clocks the boundary registers facing each partition from
 a tap beside the partition's clock pin buffer, set so that both sides of
-each pin arrive together. The worst of 2,184 pin pairs is 19.1 ps apart at
-SS, 13.6 ps at TT and 11.1 ps at FF (check_clock_tree on T18). The trunk
+each pin arrive together. The worst of 2,184 pin pairs is 21.1 ps apart at
+SS (check_clock_tree on T23; TT and FF not run), against the 20 ps of the
+specification. The trunk
 from the corner pin runs on M6 and M7, 0.16 um wide at twice the usual
 spacing.
 
@@ -293,15 +297,16 @@ add. The shares and the measured drops are listed below.
 =======================  ======  ===========================  ===================
 Level                    Share   Measured (VDD / VSS)         Run
 =======================  ======  ===========================  ===================
-swc_top                  2.0%    1.72% / 1.81%                T18
-swc_port                 1.0%    0.20% / 0.19%                P10, P11
-sum                      3%      2.02%                        check_ir_sum on T18
-                                                              and P10
+swc_top                  2.0%    1.73% / 1.82%                T23, timing run at
+                                                              6f86413
+swc_port                 1.0%    0.25% / 0.22%                P19
+sum                      3%      2.06%                        check_ir_sum on T23
+                                                              and P19
 =======================  ======  ===========================  ===================
 
 The drops were computed with the block fed at these points alone.
-Sign-off put the top's power at 230.17 mW (run T18) and the partition's at
-10.68 mW (run P11), from the bench's workload.
+Sign-off put the top's power at 137.5 mW (T23, timing run at 6f86413)
+and the partition's at 11.1 mW (run P19), from the bench's workload.
 
 7. Keep-outs and halos
 ======================
@@ -351,9 +356,9 @@ Top chains          Clock             Level                    Per level
 9 + 13 n + 12       p<n>_tx_clk       swc_port, port n         1
 ==================  ================  =======================  ============
 
-The top has 113 chains and 112,472 flip-flops, and each partition 13
-chains and 11,456 flip-flops. A shift through every chain passed
-(check_scan_shift on T18 and P10). ASAP7's scan flip-flops have an
+The top has 113 chains and 112,315 flip-flops, and each partition 13
+chains and 11,423 flip-flops. A shift through every chain passed
+(check_scan_shift on T23 and P17). ASAP7's scan flip-flops have an
 inverting output only, so each chain inverts at every flop, and a pattern
 arrives at ``scan_out`` inverted when the chain holds an odd number of
 flops. No chain ends on the first stage of a synchronizer.
@@ -368,13 +373,13 @@ below, and are estimates.
 ===================================  ==================  ==========================
 Figure                               Value               Run
 ===================================  ==================  ==========================
-top setup slack, func, SS            +55.8 ps            T18
-top hold slack, func, FF             +11.2 ps            T18
-core insertion to SRAM clock pins    within 542.2 ps     check_clock_tree on T18
+top setup slack, func, SS            +74.1 ps            T23, timing run
+top hold slack, FF                   +2.0 ps             T23, timing run
+core insertion to SRAM clock pins    within 599.9 ps     check_clock_tree on T23
                                      at SS
 top Liberty views                    every corner        built by ``make views``
-top power                            230.17 mW           T18
-top IR drop                          1.72% / 1.81%       T18, with 1.2 mW per
+top power                            137.5 mW            T23, timing run
+top IR drop                          1.73% / 1.82%       T23, with 1.2 mW per
                                                          128x64 macro and 0.8 mW
                                                          per 64x64
 ===================================  ==================  ==========================
@@ -387,28 +392,24 @@ The items still open at hand-off are listed below.
 ====  ==========================================================================
 Item  State
 ====  ==========================================================================
-1     The top is not signed off. Run T18 gives SIGNOFF OPEN with 27 checks
-      passing. Its own cell count is 88,875 against the 48,000 of its limits
-      then (150,000 since the revision), and the workload's line rate is
-      88.2% against 99% (``signoff/pending``).
-2     Both layouts will be built again from the revised RTL of the buffer
-      path. Every figure in these notes is from T18, P10 and P11 until then,
-      and the plan's size table after the revision is still pending.
-3     The partition passed the release bars at commit 0687ca2, but at a
-      second draw of mutants (seed 2) its own bench alone catches 83.3%,
-      below the 85% that a release applies (README).
-4     The weaknesses that the README lists stay unanswered: route table
-      aliases, unknown bits on transmit lanes read as 0 by the bench, the
-      ppm run's retries, the egress response timer and the failing runs of
-      the switch core's unit bench.
+1     The top is not signed off. It has no whole sign-off run on the RTL of
+      08f8c99: its partial runs on T23 pass every check they ran but goals,
+      whose line rate is at least 95.3% against 99% (``signoff/pending``),
+      and its audit of clocks and constraints was not run to its end.
+2     The core clock's skew is 134.4 ps against 100 ps at SS, and the
+      boundary registers' 21.1 ps against 20 ps (``signoff/pending``). The
+      register files' read clock pins are the latest sinks.
+3     The partition's own bench alone catches 83.3% of its mutants and the
+      top's 60% of the top's control mutants, below the bars that a
+      release applies; the extra benches bring both over the sign-off
+      bars (README).
+4     The weaknesses that ``runs/weaknesses.rst`` lists stay open.
 5     The hand-off GDS has had no DRC or LVS of its own. Sign-off checked the
       flow's GDS of each level (sampled DRC windows and LVS), and the GDS is
       copied from it unchanged.
 6     The Liberty views have not been compared with flat timing across both
-      levels. In the sessions that write them, without driving cells, the
-      router's timer reads the func worst setup slack at SS as +158.3 ps on
-      the partition and +51.9 ps on the top, against +160.3 ps (release
-      run) and +55.8 ps (T18) in sign-off.
+      levels; flat timing of the two netlists (check_flat_timing on T23 and
+      P17) passes in both modes at SS and FF.
 7     The hand-off SDC has been read only by the open timer. A reader
       without SDC 2.1 ``-reference_pin`` cannot use it as written.
 ====  ==========================================================================
