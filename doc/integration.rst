@@ -213,10 +213,12 @@ specification.
 ===========  ====================  =========  ======================  ============  ========================
 Clock        Entry                 Frequency  Insertion SS / TT / FF  Skew at SS    Run
 ===========  ====================  =========  ======================  ============  ========================
-core_clk     top, lower-left       800 MHz    599.9 ps at SS, TT and  134.4 ps      check_clock_tree on T23
-             corner (x = 2.0)                 FF not run (600 limit)  (100 limit)
-rx_clk<l>,   each partition's      153.9 MHz  155.2 ps at SS, TT and  9.9 ps        check_clock_tree on T23
-tx_clk       outer edge                       FF not run (350 limit)  (80 limit)
+core_clk     top, lower-left       800 MHz    599.9 / 479.7 / 415.1   134.4 ps      check_clock_tree on T23
+             corner (x = 2.0)                 ps (600 limit)          (100 limit;
+                                                                      105.6 at TT,
+                                                                      90.3 at FF)
+rx_clk<l>,   each partition's      153.9 MHz  155.2 / 116.5 / 95.4   9.9 ps        check_clock_tree on T23
+tx_clk       outer edge                       ps (350 limit)          (80 limit)
 apb_pclk     top, left edge        100 MHz    144.0 ps at SS, TT and  6.2 ps        T23, the flow's
                                               FF not run                            extraction of the top
 ===========  ====================  =========  ======================  ============  ========================
@@ -227,8 +229,8 @@ TT and 96.0 ps at FF, the mean over 162 registers (views of the P17
 layout). The top clocks the boundary registers facing each partition from
 a tap beside the partition's clock pin buffer, set so that both sides of
 each pin arrive together. The worst of 2,184 pin pairs is 21.1 ps apart at
-SS (check_clock_tree on T23; TT and FF not run), against the 20 ps of the
-specification. The trunk
+SS and 19.9 ps at TT and FF (check_clock_tree on T23), against the 20 ps
+of the specification. The trunk
 from the corner pin runs on M6 and M7, 0.16 um wide at twice the usual
 spacing.
 

@@ -143,8 +143,9 @@ The core clock's skew (134.4 ps against 100) runs from the boundary
 registers facing port 0 (465.5 ps) to the register files' read clock pins
 (599.9 ps), which hang on buffers of their own copied from the nearest
 leaf. The boundary registers missed their 20 ps target by 1.1 ps. The
-clock tree check ran at SS only. The top's whole sign-off run, and so
-both levels on one commit, is still to be made.
+clock tree check ran at SS only here; section 6 adds TT and FF. The
+top's whole sign-off run, and so both levels on one commit, is still to
+be made.
 
 6. Sign-off of P19 and T23 at 6f86413
 =====================================
@@ -205,6 +206,12 @@ check_clock_tree, SS                  FAIL: core insertion 599.9 ps,
                                       skew 134.4 ps; boundary 21.1 ps
                                       over 2,184 pairs; lanes 155.2 ps,
                                       9.9 ps
+check_clock_tree, TT                  FAIL: core 479.7 ps, skew 105.6
+                                      ps; boundary 19.9 ps; lanes 116.5
+                                      ps, 8.2 ps
+check_clock_tree, FF                  PASS: core 415.1 ps, skew 90.3 ps;
+                                      boundary 19.9 ps; lanes 95.4 ps,
+                                      7.7 ps
 check_flat_timing                     PASS: func SS +74.1 / +23.2 ps,
                                       func FF hold +1.6 ps, scan SS
                                       +313.2 / +23.2 ps, scan FF hold

@@ -115,3 +115,8 @@ these can be dropped, and the mutant draw and its bars are fixed. What is
 left to the project is fewer survivors, each of which costs a proof of a
 minute or more at the end, and a bench list that fits in one bench, so
 that mutants and coverage build the top once each.
+
+At commit 5c4c5ad, CI passed from a clean clone with an empty HOME in
+40 min 10 s, while a hand-off build and project checks ran beside it on
+the same machine. Its top's design checks now include run test=lanes in
+the extra bench.

@@ -55,9 +55,9 @@ figures that involve the SRAMs are estimates.
 | Line rate, workload at the derived 115 ns partner delay | >= 99% | 96.8% in the sign-off bench (94.2% at 120 ns); at least 95.3% over simulator seeds 1 to 5 (95.3% to 96.7%; 89.2% to 94.9% at 120 ns) | 6f86413, T23 function and P19; d19015c, bench by hand | missed |
 | First-word latency | <= 13 cycles | 13 (project check) | 5c4c5ad, check_latency | closed, no margin |
 | Gray pointer bit to first synchronizer, spread | <= 1.0 ns, <= 250 ps | 169.3 ps, 36.6 ps (10 buses) | 5c4c5ad, check_gray on P17 (P19's parasitics) | closed |
-| Core insertion, corner pin to every flop and SRAM, and skew | <= 600 ps, <= 100 ps | 599.9 ps and 134.4 ps at SS (619.3 and 147.7 ps in T21), from the boundary registers facing port 0 to the register files' read clock pins | 5c4c5ad, check_clock_tree on T23 and P17 (SS only) | missed (skew) |
-| rx and tx insertion and skew | <= 350 ps, <= 80 ps | 155.2 ps, 9.9 ps at SS | 5c4c5ad, check_clock_tree on T23 | closed |
-| Partition port and top boundary registers | <= 20 ps apart | 21.1 ps at SS over 2,184 pairs (15.1 ps in T21) | 5c4c5ad, check_clock_tree on T23 | missed |
+| Core insertion, corner pin to every flop and SRAM, and skew | <= 600 ps, <= 100 ps | 599.9 ps and 134.4 ps at SS (TT 479.7 and 105.6 ps, FF 415.1 and 90.3 ps), from the boundary registers facing port 0 to the register files' read clock pins | 5c4c5ad, check_clock_tree on T23 and P17 | missed (skew at SS and TT) |
+| rx and tx insertion and skew | <= 350 ps, <= 80 ps | 155.2 ps, 9.9 ps at SS (TT 116.5 and 8.2 ps, FF 95.4 and 7.7 ps) | 5c4c5ad, check_clock_tree on T23 | closed |
+| Partition port and top boundary registers | <= 20 ps apart | 21.1 ps at SS over 2,184 pairs, 19.9 ps at TT and FF | 5c4c5ad, check_clock_tree on T23 | missed at SS |
 | APB clock insertion | reported | 138 to 144 ps to its 96 registers at SS (the flow's extraction, top alone) | 08f8c99, T23 | reported |
 | Flat timing across both levels | >= 0 | func SS: setup +74.1 ps, hold +23.2 ps; func FF: hold +1.6 ps; scan SS: setup +313.2 ps, hold +23.2 ps; scan FF: hold +1.6 ps | 5c4c5ad, check_flat_timing on T23 and P17 | closed |
 | SLVT share | <= 35% | 1.7% partition, 12.2% top | 5c4c5ad, check_slvt on P17 and T23 | closed |
@@ -93,7 +93,9 @@ figures that involve the SRAMs are estimates.
 - Open: the partition's four mutant survivors and the top's survivor 6
   are not answered (`runs/mutant-survivors.rst`, sections 9 and 10).
 - Open: `make signoff` from a clean checkout is not yet timed, and CI
-  takes 35 to 49 minutes against its 20-minute aim (`runs/ci-time.rst`).
+  takes 35 to 49 minutes against its 20-minute aim (`runs/ci-time.rst`);
+  at 5c4c5ad it passed from a clean clone with an empty HOME in 40 min
+  10 s, beside other runs.
 - Further weaknesses of design, bench and flow: `runs/weaknesses.rst`.
 
 ## Building
