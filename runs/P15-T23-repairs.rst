@@ -170,6 +170,8 @@ T23, top, function checks             11 pass; goals fails on the line    6f8641
                                       rate (open in signoff/pending)
 T23, top, timing checks               slack 36 of 36, electrical,         6f86413
                                       corners, parasitics, power, IR
+T23, top, levels                      1 of 1 (P19 passes on the same      4281da9
+                                      GDS and RTL)
 T23, top, clocks, sdc, constrained,   stopped after 2 h 14 min with       087c60b
 exceptions                            about 15% of the census done
 ====================================  ==================================  ==============

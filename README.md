@@ -42,7 +42,7 @@ figures that involve the SRAMs are estimates.
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
 | Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable, record 19 of 19 | 6f86413, P19 whole run | closed |
-| Sign-off, top, func and scan | SIGNOFF PASS | no whole run on this RTL; partial runs on the layout of T23 pass every check they ran but goals (the open line rate, below); the audit of clocks, sdc, constrained and exceptions was stopped unfinished, so those four checks have no run on this RTL | 6f86413 (function, timing) and 087c60b (layout), T23 partial | open |
+| Sign-off, top, func and scan | SIGNOFF PASS | no whole run on this RTL; partial runs on the layout of T23 pass every check they ran but goals (the open line rate, below); levels passes against P19; the audit of clocks, sdc, constrained and exceptions was stopped unfinished, so those four checks have no run on this RTL | 6f86413 (function, timing), 087c60b (layout) and 4281da9 (levels), T23 partial | open |
 | Partition setup at SS, func | >= 0 at 1.25 ns | +138.4 ps (scan +283.0 ps) | 6f86413, P19 | closed |
 | Partition hold at FF | >= 0 | +4.4 ps | 6f86413, P19 | closed |
 | Top setup at SS and hold at FF | >= 0 | +74.1 ps func, +443.1 ps scan; hold +2.0 ps at FF; slack check 36 of 36 | 6f86413, T23 timing partial | closed for T23, no whole run |
