@@ -39,19 +39,20 @@ First-word latency  13 cycles in every lane against the limit of 13, and
                     so neither has margin. The plan's latency table now
                     counts the macro's own read edge, which it left out
                     before.
-Lane resets         In run test=lanes (seed 1), after the last round of
-                    lane resets in mid-traffic (lane 3 of every port in
-                    reset from 6.73 us to between 7.35 and 7.84 us) no
-                    output delivers a packet from about 8.2 us to 12.2
-                    us, every input's packets are answered packet-retry
-                    meanwhile, and all outputs resume within 20 ns of
-                    each other. 12.2 us lies 5.1 us, the 4,095-cycle
-                    link time-out, after 7.1 us, which suggests that
-                    the outputs wait for the time-out of answers lost
-                    while the receive links were down. Why they send no
-                    new packet meanwhile was not traced, and no bound is
-                    stated for it (``runs/P15-T23-repairs.rst``,
-                    section 6).
+Lane resets         In run test=lanes (seed 1) the switch sent
+                    link-request to port 0's partner at 6.99 us, while
+                    lane 3 of port 0 was in reset (6.73 us to about 7.35
+                    us), so the link-response arrived while its receive
+                    link was down. It sent link-request again at 12.11
+                    us, after the 4,095-cycle link time-out, and every
+                    output resumed by 12.2 us. From about 8.2 us no
+                    output delivered a packet and every input's packets
+                    were answered packet-retry. A link-request sent
+                    while the port's own receive link is down thus costs
+                    a whole time-out; no bound is stated for recovery.
+                    What set off the first link-request, and why the
+                    outputs sent nothing new meanwhile, was not traced
+                    (``runs/P15-T23-repairs.rst``, section 6).
 SRAM timing         The register-file macros have typical-only Liberty, so
                     every figure that involves them is an estimate.
 ==================  ======================================================
