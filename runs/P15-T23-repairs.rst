@@ -230,7 +230,7 @@ count_boundary_hold                   0 hold cells at 2,200 partition
 ====================================  ==================================
 
 In run test=lanes the partners need about 4.75 us after the traffic
-stops to drain their queues, at seeds 1 to 5. At seed 1 no output
-delivers from about 8.2 us to 12.2 us after the last round of lane
-resets, while the inputs are retried, and all resume together
-(``runs/weaknesses.rst``, lane resets); the cause was not traced.
+stops to drain their queues, at seeds 1 to 5. At seed 1 the switch
+waits out two link time-outs for answers lost while receive links were
+down, and retries its inputs meanwhile (``runs/weaknesses.rst``, lane
+resets).

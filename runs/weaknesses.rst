@@ -39,19 +39,23 @@ First-word latency  13 cycles in every lane against the limit of 13, and
                     so neither has margin. The plan's latency table now
                     counts the macro's own read edge, which it left out
                     before.
-Lane resets         In run test=lanes (seed 1) the switch sent
-                    link-request to port 0's partner at 6.99 us, while
-                    lane 3 of port 0 was in reset (6.73 us to about 7.35
-                    us), so the link-response arrived while its receive
-                    link was down. It sent link-request again at 12.11
-                    us, after the 4,095-cycle link time-out, and every
-                    output resumed by 12.2 us. From about 8.2 us no
-                    output delivered a packet and every input's packets
-                    were answered packet-retry. A link-request sent
-                    while the port's own receive link is down thus costs
-                    a whole time-out; no bound is stated for recovery.
-                    What set off the first link-request, and why the
-                    outputs sent nothing new meanwhile, was not traced
+Lane resets         A lane reset takes the port's receive link down, and
+                    the answers that arrive meanwhile are lost. In run
+                    test=lanes (seed 1) port 0's egress then held 10
+                    unanswered packets from the first lane reset (1.84
+                    us) until its 4,095-cycle link time-out sent
+                    link-request at 6.99 us. That request went out while
+                    lane 3 of the port was in reset (6.73 to about 7.35
+                    us), so its response was lost too, and the next
+                    request followed at 12.11 us. From about 2.1 us the
+                    egress had no packet from the top, every input was
+                    answered packet-retry, and all outputs resumed by
+                    12.2 us, so the whole switch waited out two
+                    time-outs. The unanswered packets keep their cells
+                    meanwhile; which admission test retried the inputs
+                    was not read. The specification bounds only the
+                    time-out itself; a link-request when the receive
+                    link comes back up would end the wait sooner
                     (``runs/P15-T23-repairs.rst``, section 6).
 SRAM timing         The register-file macros have typical-only Liberty, so
                     every figure that involves them is an estimate.
