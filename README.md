@@ -96,6 +96,10 @@ figures that involve the SRAMs are estimates.
   takes 35 to 49 minutes against its 20-minute aim (`runs/ci-time.rst`);
   at 5c4c5ad it passed from a clean clone with an empty HOME in 40 min
   10 s, beside other runs.
+- Open: after a lane reset the switch waits out its 4,095-cycle link
+  time-out for answers lost while the receive link was down, with their
+  cells held and every input retried meanwhile; found by run test=lanes
+  (`runs/weaknesses.rst`, lane resets).
 - Further weaknesses of design, bench and flow: `runs/weaknesses.rst`.
 
 ## Building
