@@ -641,10 +641,14 @@ Reset alone               Effect
 rx_rst_n<l>               lane l's elastic buffer is emptied as one unit
                           (both pointers cleared), the lane is not ready,
                           the link of that port goes down and a packet in
-                          progress is ended as bad. After the release the
-                          lane reads ready in LINK once both sides of its
-                          buffer have refilled, no sooner than 4
-                          rx_clk<l> cycles after the release
+                          progress is ended as bad. Answers that arrive
+                          while the link is down are lost, and the
+                          packets they answered wait for the link
+                          timeout (section 5.4, transmit rule 6). After
+                          the release the lane reads ready in LINK once
+                          both sides of its buffer have refilled, no
+                          sooner than 4 rx_clk<l> cycles after the
+                          release
 tx_rst_n                  the transmit FIFO of the port is emptied as one
                           unit; the core side holds until it is ready.
                           The receive side goes on receiving packets.
