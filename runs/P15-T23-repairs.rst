@@ -192,9 +192,9 @@ machine, and the other runs were added beside it. With them it wrote
 against about 5 hours for the whole census of one mode on a machine
 with less load (``runs/signoff-audit-time.rst``). It could not end
 within the session and was stopped. A second start at 5d0d5fe, alone on
-the machine, read the SDC in 17 min and then wrote 32 rows of clock
-pairs and no port row in each mode in 47 min of census; it was stopped
-at landing. The rows are written in batches, so no rate can be read
+the machine, reached its census 17 min after its timing session began,
+and then wrote 32 rows of clock pairs and no port row in each mode in
+47 min of census; it was stopped at landing. The rows are written in batches, so no rate can be read
 from them. Those four checks of the top have no run on this RTL, so the
 top still has no whole sign-off run.
 
