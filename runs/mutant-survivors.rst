@@ -467,8 +467,7 @@ is P21 (bad waiting entries counted as replay candidates) and 29 is P30
 (``egr_pause`` bit 2 never set by a pending replay), both with timing
 left free. Those readings were not repeated on this RTL. Mutant 17 makes
 the core side of the transmit FIFO read its fill 2 higher whenever bit 1
-of it is 0 (0 as 2, 1 as 3, 4 as 6), which moves the level that paces
-the egress and the FIFO's ready; it has no reading and no test.
+of it is 0 (0 as 2, 1 as 3, 4 as 6); section 11 reads it.
 
 Run test=route no longer compares the skid fills read after core resets
 with those read with the ports in turn (25723f7). The top's mutant 27 was
@@ -511,8 +510,8 @@ Mutant  Change                                      Answer
         rotation skips its port                     T90 (section 5)
 102     queue manager: the last of the end          order left free, as
         requests that meet in a cycle is served     T104 (8.5)
-6       output reader 2: the pick in the dequeue    not answered
-        cycle waits for a busy descriptor read
+6       output reader 2: the pick in the dequeue    timing left free
+        cycle waits for a busy descriptor read      (section 11)
         instead of an idle one
 ======  ==========================================  ======================
 
@@ -535,3 +534,53 @@ column on one lane in its retraining, as run test=link does for port 0
 alone. Without a mutant it passes on the mutated bench and at simulator
 seeds 1 to 5 in the project's simulator. Both levels list it in their
 extra bench.
+
+11. Readings of partition mutant 17 and top mutant 6
+====================================================
+
+Both mutants were read in the RTL and then traced in the project's
+simulator on scratch copies outside ``rtl/`` and ``tb/``, at the RTL of
+7ed3c89: a copy of the bench with a monitor added, and for mutant 17 a
+copy of ``swc_tx_fifo.sv`` with the mutant applied by hand. Neither
+reading added a test, and neither mutant has been caught.
+
+Mutant 17 (partition) sets bit 1 of the core side's pointer difference
+in the transmit FIFO, so it reads a fill of 0 as 2, 1 as 3, 4 as 6 and
+5 as 7, and 2 and 3 as they are. The fill feeds only two terms. The
+write ready (``core_fill < 7``) changes only at a fill of 5, and the
+link starts no column at a fill of 4 with or without the mutant; the
+largest fill read on ports 0, 3 and 7 in runs test=workload and
+test=resets was 4 without the mutant and 6 (a fill of 4) with it. The link's fill mark (``fifo_level + column_done < 4``) changes
+only at a fill of 1 with a column just completed, where the mutant holds
+the next column's first lane for one core cycle. The monitor found that
+case twice in run test=workload on port 0 without the mutant, at 133 ns
+and 138 ns, both in the first fill after reset and none later. The
+transmit lanes of all eight ports, compared at every transmit clock edge
+in runs test=workload and test=resets with and without the mutant, were
+identical. The FIFO fills at most 200 million columns per second against
+about 154 million read, so a fill of 1 arises only when the FIFO starts
+empty after a reset, before the transmit side reads. Answer: no change
+at any pin in the runs traced; the one cycle that it moves lies before
+the transmit side reads.
+
+Mutant 6 (top) inverts ``!desc_busy`` in reader 2's pick in the dequeue
+cycle. With no descriptor read busy the next packet is picked one cycle
+later from the idle state. With a read busy it is picked in the dequeue
+cycle while that read is in flight. An own descriptor read cannot be
+busy in an acknowledged dequeue cycle: it is asked only while the
+packet's successor or length is unknown and the packet is not its
+queue's tail, the dequeue waits for a known successor, the length is
+known before the last word, and with the head held a queue of three or
+more packets cannot become a pair. The busy read is therefore a
+read-ahead, whose answer goes to the read-ahead entry
+(``ahead_pending``). The monitor, on the RTL without the mutant, found
+35 cycles over the eight readers in run test=workload in which the
+mutant would pick while a read is busy (3 of them at reader 2), and in
+each the busy read was a read-ahead. The entry it fills names a packet
+still queued at this output, whose cells stay allocated until that
+packet is read and retired, and it is cleared at the next start, so the
+started packet takes its length and successor as without the mutant.
+Runs test=group, full, burst, order and chain showed no such cycle.
+Answer: timing left free, as 8.5; only the cycle in which reader 2 picks
+its next packet moves, by one cycle either way, and no latency is stated
+for it.
