@@ -468,3 +468,23 @@ plan is kept beside this table.
      - 1,933, 1,006 gcell edges short of tracks
      - 0 router markers
      - 16,500 (sign-off)
+   * - P20
+     - swc_port
+     - P17's layout, same inputs as P19; run at 7ed3c89 (``runs/P20-T24-signoff.rst``)
+     - whole sign-off, SIGNOFF PASS
+     - +137.8 (sign-off +138.4)
+     - 0
+     - +10.0 (sign-off +4.4 at FF)
+     - 9, 0 edges short
+     - 0
+     - 7,333.1 (sign-off)
+   * - T24
+     - swc_top
+     - T23's layout, whole sign-off at 7ed3c89, the commit of P20 (``runs/P20-T24-signoff.rst``)
+     - whole sign-off, running when recorded
+     - +51.9 (sign-off +74.1)
+     - 0
+     - +12.0 (sign-off +2.0 at FF)
+     - 1,933, 1,006 gcell edges short of tracks
+     - 0 router markers
+     - 16,500 (sign-off)

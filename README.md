@@ -18,11 +18,11 @@ ended for want of credit while its writer waited for a link write), and
 the APB and scan pins are now timed for hold from 0
 (`runs/rtl-changes.rst`, section 8). Both levels were laid out again
 (P17, T23; `runs/P15-T23-repairs.rst`). The partition passes its whole
-sign-off (P19). The top's partial runs on this RTL pass every check they
-ran but the line-rate goal; its clock and constraint audit, about five
-hours of the sign-off command's own time, has not been run on this RTL,
-so the top has no whole run. The core clock misses its skew target, and
-the line-rate goal is missed.
+sign-off (P19, and P20 at 7ed3c89). The top's whole run T24 at the same
+commit had passed every check it had ended when this README was written,
+and was still in its clock and constraint audit, about five hours of the
+sign-off command's own time (`runs/P20-T24-signoff.rst`). The core clock
+misses its skew target, and the line-rate goal is missed.
 
 ![Top floorplan: partitions, SRAM macros and the core clock trunk](doc/layout.png)
 
@@ -41,8 +41,8 @@ figures that involve the SRAMs are estimates.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable, record 19 of 19 | 6f86413, P19 whole run | closed |
-| Sign-off, top, func and scan | SIGNOFF PASS | no whole run on this RTL; partial runs on the layout of T23 pass every check they ran but goals (the open line rate, below); levels passes against P19; the audit of clocks, sdc, constrained and exceptions was stopped unfinished, so those four checks have no run on this RTL | 6f86413 (function, timing), 087c60b (layout) and 4281da9 (levels), T23 partial | open |
+| Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable, record 19 of 19 | 7ed3c89, P20 whole run (6f86413, P19, the same) | closed |
+| Sign-off, top, func and scan | SIGNOFF PASS | whole run T24 on the layout of T23 not yet ended: 23 checks passed, none failed, audit of clocks, sdc, constrained and exceptions running; partial runs on T23 passed every check they ran but goals (the open line rate, below) | 7ed3c89, T24 whole run; 6f86413, 087c60b and 4281da9, T23 partial | open |
 | Partition setup at SS, func | >= 0 at 1.25 ns | +138.4 ps (scan +283.0 ps) | 6f86413, P19 | closed |
 | Partition hold at FF | >= 0 | +4.4 ps | 6f86413, P19 | closed |
 | Top setup at SS and hold at FF | >= 0 | +74.1 ps func, +443.1 ps scan; hold +2.0 ps at FF; slack check 36 of 36 | 6f86413, T23 timing partial | closed for T23, no whole run |
@@ -53,18 +53,18 @@ figures that involve the SRAMs are estimates.
 | Static IR drop, partition | <= 1.0% | 0.25% | 6f86413, P19 | closed |
 | Static IR drop, top and sum | <= 2.0%, <= 3% | 1.82% top (VSS); 2.06% with the partition's 0.25% | 6f86413, T23 timing partial, P19 and check_ir_sum | closed |
 | Line rate, workload at the derived 115 ns partner delay | >= 99% | 96.8% in the sign-off bench (94.2% at 120 ns); at least 95.3% over simulator seeds 1 to 5 (95.3% to 96.7%; 89.2% to 94.9% at 120 ns) | 6f86413, T23 function and P19; d19015c, bench by hand | missed |
-| First-word latency | <= 13 cycles | 13 (project check) | 5c4c5ad, check_latency | closed, no margin |
-| Gray pointer bit to first synchronizer, spread | <= 1.0 ns, <= 250 ps | 169.3 ps, 36.6 ps (10 buses) | 5c4c5ad, check_gray on P17 (P19's parasitics) | closed |
-| Core insertion, corner pin to every flop and SRAM, and skew | <= 600 ps, <= 100 ps | 599.9 ps and 134.4 ps at SS (TT 479.7 and 105.6 ps, FF 415.1 and 90.3 ps), from the boundary registers facing port 0 to the register files' read clock pins | 5c4c5ad, check_clock_tree on T23 and P17 | missed (skew at SS and TT) |
-| rx and tx insertion and skew | <= 350 ps, <= 80 ps | 155.2 ps, 9.9 ps at SS (TT 116.5 and 8.2 ps, FF 95.4 and 7.7 ps) | 5c4c5ad, check_clock_tree on T23 | closed |
-| Partition port and top boundary registers | <= 20 ps apart | 21.1 ps at SS over 2,184 pairs, 19.9 ps at TT and FF | 5c4c5ad, check_clock_tree on T23 | missed at SS |
+| First-word latency | <= 13 cycles | 13 (project check) | 7ed3c89, check_latency | closed, no margin |
+| Gray pointer bit to first synchronizer, spread | <= 1.0 ns, <= 250 ps | 169.3 ps, 36.6 ps (10 buses) | 7ed3c89, check_gray on P20 | closed |
+| Core insertion, corner pin to every flop and SRAM, and skew | <= 600 ps, <= 100 ps | 599.9 ps and 134.4 ps at SS (TT 479.7 and 105.6 ps, FF 415.1 and 90.3 ps), from the boundary registers facing port 0 (465.5 ps) to the read clock pins of banks 0 to 3 (590 to 600 ps) and 3,148 registers on trunk tap 5 (540 to 584 ps); every other sink within 465.5 to 539.8 ps (`runs/P20-T24-signoff.rst`, section 5) | 7ed3c89, check_clock_tree on T24 and P20 | missed (skew at SS and TT) |
+| rx and tx insertion and skew | <= 350 ps, <= 80 ps | 155.2 ps, 9.9 ps at SS (TT 116.5 and 8.2 ps, FF 95.4 and 7.7 ps) | 7ed3c89, check_clock_tree on T24 | closed |
+| Partition port and top boundary registers | <= 20 ps apart | 21.1 ps at SS over 2,184 pairs, 19.9 ps at TT and FF | 7ed3c89, check_clock_tree on T24 | missed at SS |
 | APB clock insertion | reported | 138 to 144 ps to its 96 registers at SS (the flow's extraction, top alone) | 08f8c99, T23 | reported |
-| Flat timing across both levels | >= 0 | func SS: setup +74.1 ps, hold +23.2 ps; func FF: hold +1.6 ps; scan SS: setup +313.2 ps, hold +23.2 ps; scan FF: hold +1.6 ps | 5c4c5ad, check_flat_timing on T23 and P17 | closed |
-| SLVT share | <= 35% | 1.7% partition, 12.2% top | 5c4c5ad, check_slvt on P17 and T23 | closed |
-| Scan shift through every chain | every chain | 13 chains of the partition, 113 of the top | 5c4c5ad, check_scan_shift on P17 and T23 | closed |
-| No unknown control output after reset | none | none over 400 cycles | 5c4c5ad, check_x_reset | closed |
-| Mutants, partition | 85% and 70% | 26 of 30, 20 of 20 (own bench alone 25 of 30, 83.3%) | 6f86413, P19 | closed by the check; 4 survivors not yet answered |
-| Mutants, top | 85% and 70% | 28 of 30, 15 of 20 (own bench alone 93.3% and 60%); test=lanes answers two survivors, seven stand (`runs/mutant-survivors.rst`, section 10) | 6f86413, T23 function | closed by the check; survivor 6 not answered |
+| Flat timing across both levels | >= 0 | func SS: setup +74.1 ps, hold +23.2 ps; func FF: hold +1.6 ps; scan SS: setup +313.2 ps, hold +23.2 ps; scan FF: hold +1.6 ps | 7ed3c89, check_flat_timing on T24 and P20 | closed |
+| SLVT share | <= 35% | 1.7% partition, 12.2% top | 7ed3c89, check_slvt on P20 and T24 | closed |
+| Scan shift through every chain | every chain | 13 chains of the partition, 113 of the top | 7ed3c89, check_scan_shift on P17 and T23 | closed |
+| No unknown control output after reset | none | none over 400 cycles | 7ed3c89, check_x_reset | closed |
+| Mutants, partition | 85% and 70% | 26 of 30, 20 of 20 (own bench alone 25 of 30, 83.3%) | 7ed3c89, P20 (draw of P19) | closed by the check; survivor 17 read (no pin change in the runs traced), 1, 21 and 29 match earlier readings by description only |
+| Mutants, top | 85% and 70% | 28 of 30, 15 of 20 (own bench alone 93.3% and 60%); test=lanes answers two survivors, seven stand (`runs/mutant-survivors.rst`, section 10) | 6f86413, T23 function | closed by the check; survivor 6 read as timing left free (`runs/mutant-survivors.rst`, section 11) |
 | Coverage, partition and top | 90% lines and branches | 96.4% / 94.8%; top 97.2% / 96.0% | 6f86413, P19 and T23 function | closed |
 | DRC and LVS | no judged marker | partition DRC 3 of 3 and LVS 7 of 7; top DRC 3 of 3, LVS 7 of 7 and routing 5 of 5 | 6f86413, P19; 087c60b, T23 layout partial | closed for T23, no whole run |
 | Partition utilization at start | 58% | 61.0% after global placement | 8e7e2d3, floorplan check | closed |
@@ -76,22 +76,24 @@ figures that involve the SRAMs are estimates.
   test=stray, test=chain, test=ppm); hold from 0 at the APB and scan
   pins; the admission's output count check, restored behind its reset
   guard; the specification's corrections.
-- Closed: the partition's whole sign-off (P19, SIGNOFF PASS at 6f86413),
-  and the top's mutant bars (15 of 20 in control logic, with run
-  test=lanes).
-- Open: a whole sign-off of the top on this RTL. Its clocks, sdc,
+- Closed: the partition's whole sign-off (P19 at 6f86413 and P20 at
+  7ed3c89, SIGNOFF PASS), and the top's mutant bars (15 of 20 in control
+  logic, with run test=lanes).
+- Open: the top's whole sign-off T24 at 7ed3c89, the partition's commit
+  of P20, had not ended when this README was written. Its clocks, sdc,
   constrained and exceptions checks take about 5 hours of the sign-off
-  command's audit on an idle machine (`runs/signoff-audit-time.rst`); a
-  run started here beside the other runs was stopped at about 15%
-  (`runs/P15-T23-repairs.rst`, section 6). Both levels on one commit
-  follow from it.
+  command's audit on an idle machine (`runs/signoff-audit-time.rst`).
 - Open: the core clock's skew (134.4 ps) and the boundary registers'
-  skew (21.1 ps) at SS, in `signoff/pending`.
+  skew (21.1 ps) at SS, in `signoff/pending`. The late sinks are the read
+  clock pins of banks 0 to 3 and the registers on trunk tap 5; the repair
+  needs a new top layout (`runs/P20-T24-signoff.rst`, section 5).
 - Open: line rate at least 95.3% against 99%. Run test=flow, one flow at
   full rate, ends 1 of about 1,011 queued packets with end-of-packet; it
   stands outside the bench lists (`runs/weaknesses.rst`).
-- Open: the partition's four mutant survivors and the top's survivor 6
-  are not answered (`runs/mutant-survivors.rst`, sections 9 and 10).
+- Open: mutant survivors without a test: partition 17 and top 6 are
+  read in `runs/mutant-survivors.rst`, section 11 (no pin change in the
+  runs traced; timing left free); partition 1, 21 and 29 match earlier
+  readings by description only, not read again on this RTL.
 - Open: `make signoff` from a clean checkout is not yet timed, and CI
   takes 35 to 49 minutes against its 20-minute aim (`runs/ci-time.rst`);
   at 5c4c5ad it passed from a clean clone with an empty HOME in 40 min
