@@ -102,6 +102,11 @@ figures that involve the SRAMs are estimates.
   time-out for answers lost while the receive link was down, with their
   cells held and every input retried meanwhile; found by run test=lanes
   (`runs/weaknesses.rst`, lane resets).
+- Open: the release bars. The own bench alone catches 83.3% of the
+  partition's mutant draw (bar 85%) and 60% of the top's control draw
+  (bar 70%); the runs that catch the rest stand in the extra benches,
+  which a release (`--release`) does not count, and each own bench
+  already holds the twelve runs that sign-off takes.
 - Further weaknesses of design, bench and flow: `runs/weaknesses.rst`.
 
 ## Building
