@@ -19,9 +19,12 @@ on its own transmit clock, and the registers are reached over APB3.
 
 The figures in these notes come from the layouts built at commit 08f8c99:
 run T23 for the top and run P17 for the partition. The partition's layout
-was signed off in run P19 at commit 6f86413 (SIGNOFF PASS), and its
-hand-off takes P19's reports. The top's hand-off takes the reports of its
-timing partial run at 6f86413 on the layout of T23. Each figure names its
+was signed off in run P19 at commit 6f86413 and again in P20 at 7ed3c89
+(SIGNOFF PASS), and its hand-off takes P19's reports, which P20's
+equal. The top's whole run T24 at 7ed3c89 failed on the core clock's
+slew at TT and on two stale record figures
+(``runs/P20-T24-signoff.rst``). The top's hand-off takes the reports of
+its timing partial run at 6f86413 on the layout of T23. Each figure names its
 run. The top is not signed off (section 10).
 
 2. Hand-off views
@@ -394,13 +397,14 @@ The items still open at hand-off are listed below.
 ====  ==========================================================================
 Item  State
 ====  ==========================================================================
-1     The top is not signed off. It has no whole sign-off run on the RTL of
-      08f8c99: its partial runs on T23 pass every check they ran but goals,
-      whose line rate is at least 95.3% against 99% (``signoff/pending``),
-      and its audit of clocks and constraints was not run to its end.
+1     The top is not signed off. Its whole run T24 on T23's layout fails
+      on the core clock's slew at TT (209.49 ps against 60 ps on 912 skid
+      register clock pins) and on two stale record figures; its line rate
+      is at least 95.3% against 99% (``signoff/pending``).
 2     The core clock's skew is 134.4 ps against 100 ps at SS, and the
       boundary registers' 21.1 ps against 20 ps (``signoff/pending``). The
-      register files' read clock pins are the latest sinks.
+      read clock pins of banks 0 to 3 and the registers on trunk tap 5 are
+      the latest sinks.
 3     The partition's own bench alone catches 83.3% of its mutants and the
       top's 60% of the top's control mutants, below the bars that a
       release applies; the extra benches bring both over the sign-off

@@ -27,8 +27,10 @@ Run    Level     Command                                Result
 P20    swc_port  ``signoff run -j 4                     SIGNOFF PASS, 28
                  signoff/swc_port.toml --out            checks, record 19
                  build/signoff/swc_port-p20``           of 19, 2 h 10 min
-T24    swc_top   ``signoff run -j 6                     section 3
-                 signoff/swc_top.toml``
+T24    swc_top   ``signoff run -j 6                     SIGNOFF FAIL:
+                 signoff/swc_top.toml``                 clocks and record
+                                                        fail, goals open;
+                                                        6 h 29 min
 =====  ========  =====================================  ===================
 
 2. Partition: P20
@@ -45,21 +47,54 @@ is ``runs/swc_port.signoff.txt``.
 3. Top: T24
 ===========
 
-The run was still in its audit of clocks and constraints when this
-record was written. Every check that had ended had passed:
+T24 ended after 6 h 29 min with SIGNOFF FAIL: 27 checks passed, clocks
+and record failed, and goals stayed open on the line rate that
+``signoff/pending`` lists. The excerpt is ``runs/swc_top.signoff.txt``.
 
 ::
 
-   PASS  lock, size, structure, design, placement, grid, equiv,
-         crossings, lvs, bench (56 of 56), parasitics, electrical
-         (13 of 13), slack (36 of 36), corners (11 of 11), coverage,
-         rtl (7 of 7), macros (15 of 15), power (44 of 44), gatesim
-         (24 of 24), ir, routing (5 of 5), mutants (2 of 2, at
-         12,660 s), drc (3 of 3, at 13,609 s)
+   FAIL  clocks       14 of 16 items passed, 23357 s
+         fail slew/func/TT: 209.49 ps (at most 60),
+              u_core.g_writer[6].u_skid.g_row[4].row_data[0]$_DFF_P_/CLK;
+              912 of 20931 pins over
+         fail slew/scan/TT: the same
+   OPEN  goals        1 of 2 items passed
+   FAIL  record       17 of 19 items passed
+         fail measured: 1 recorded figures were not measured:
+              bench_stage_max
+         fail power_mw: 226.61, recorded as 137.52 (within 2.75)
+   SIGNOFF FAIL swc_top (not signed off): 27 passed; failed: clocks,
+         record; open: goals; not applicable: frozen, antenna, rebuilt,
+         faults
 
-Its mutant draw is that of T23's function run: 28 of 30 and 15 of 20,
-93.3% and 60% by the own bench alone, survivors 0, 6, 90, 94, 95, 96 and
-102. The audit's census began 68 minutes after the run started.
+The clock slew fails on 912 register clock pins, 19 in each of the 16
+skid rows of writers 3, 6 and 7: 72 to 133 ps at writer 3, 169 to
+209 ps at writer 6 and 64 to 181 ps at writer 7, against 60 ps, read from
+the run's own timing table at TT. The check measures clock slew at TT
+only, and it belongs to the audit group, which had no run on the layout
+of T23 before; T23's partial runs did not include it. Writers 6 and 7
+hang from trunk tap 5, the late tap of section 5, and writer 3 from
+tap 1, by the tap names of the flow's own listing; which cell or net
+sets the slew was not traced. The miss changes the
+layout and is listed in ``signoff/pending``.
+
+The record fails on two figures that earlier partial runs left. The
+top's power was recorded at 137.52 mW by T23's timing run with
+``--record``, which counted the partitions only as their Liberty
+states; the whole run counts each partition with the 11.14 mW of its own
+run, and 137.52 + 8 x 11.14 = 226.6 mW. ``bench_stage_max`` is a bench
+figure that the bench no longer prints (the partition's row was removed
+in 882460c; the top's was not). Both need the record renewed by a run
+with ``--record``, which was not made here; they are listed in
+``signoff/pending``.
+
+Every other figure equals T23's partial runs: setup +74.1 ps (func, SS),
+hold +2.0 ps (FF), 72,445 cells, wire length 1,443,700 um, line rate
+96.8% (94.2% at 120 ns), coverage 96.9% of lines and 95.8% of branches
+by the own bench alone, mutants 28 of 30 and 15 of 20 (93.3% and 60% by
+the own bench alone, survivors 0, 6, 90, 94, 95, 96 and 102). The audit
+of clocks, sdc, constrained and exceptions ran about 5 h 25 min of the
+run's time; its census began 68 minutes after the start.
 
 4. Project checks
 =================
@@ -98,7 +133,7 @@ count_boundary_hold                   0 hold cells on 2,200 partition
                                       pins
 ====================================  ==================================
 
-check_ir_sum reads both runs' report.json and runs once T24 has ended.
+check_ir_sum, on both runs' report.json: PASS, 0.25% + 1.82% = 2.07%.
 
 5. Core clock skew at SS
 ========================

@@ -481,7 +481,7 @@ plan is kept beside this table.
    * - T24
      - swc_top
      - T23's layout, whole sign-off at 7ed3c89, the commit of P20 (``runs/P20-T24-signoff.rst``)
-     - whole sign-off, running when recorded
+     - whole sign-off, SIGNOFF FAIL (clock slew at TT, stale record figures; line rate open)
      - +51.9 (sign-off +74.1)
      - 0
      - +12.0 (sign-off +2.0 at FF)

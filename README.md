@@ -19,10 +19,10 @@ the APB and scan pins are now timed for hold from 0
 (`runs/rtl-changes.rst`, section 8). Both levels were laid out again
 (P17, T23; `runs/P15-T23-repairs.rst`). The partition passes its whole
 sign-off (P19, and P20 at 7ed3c89). The top's whole run T24 at the same
-commit had passed every check it had ended when this README was written,
-and was still in its clock and constraint audit, about five hours of the
-sign-off command's own time (`runs/P20-T24-signoff.rst`). The core clock
-misses its skew target, and the line-rate goal is missed.
+commit gives SIGNOFF FAIL: the core clock's slew at TT exceeds 60 ps on
+912 skid registers, and the record holds two stale figures; the line
+rate goal is open (`runs/P20-T24-signoff.rst`). The core clock also
+misses its skew target.
 
 ![Top floorplan: partitions, SRAM macros and the core clock trunk](doc/layout.png)
 
@@ -42,16 +42,17 @@ figures that involve the SRAMs are estimates.
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
 | Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable, record 19 of 19 | 7ed3c89, P20 whole run (6f86413, P19, the same) | closed |
-| Sign-off, top, func and scan | SIGNOFF PASS | whole run T24 on the layout of T23 not yet ended: 23 checks passed, none failed, audit of clocks, sdc, constrained and exceptions running; partial runs on T23 passed every check they ran but goals (the open line rate, below) | 7ed3c89, T24 whole run; 6f86413, 087c60b and 4281da9, T23 partial | open |
+| Sign-off, top, func and scan | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; clocks fails (clock slew 209.49 ps against 60 ps at TT, 912 of 20,931 pins, skid rows of writers 3, 6 and 7), record fails (power recorded without the partitions, 137.52 against 226.61 mW measured; bench_stage_max no longer printed); goals open (line rate) | 7ed3c89, T24 whole run | missed |
+| Core clock slew | <= 60 ps at TT | 209.49 ps on 912 skid register clock pins | 7ed3c89, T24 clocks check | missed |
 | Partition setup at SS, func | >= 0 at 1.25 ns | +138.4 ps (scan +283.0 ps) | 6f86413, P19 | closed |
 | Partition hold at FF | >= 0 | +4.4 ps | 6f86413, P19 | closed |
-| Top setup at SS and hold at FF | >= 0 | +74.1 ps func, +443.1 ps scan; hold +2.0 ps at FF; slack check 36 of 36 | 6f86413, T23 timing partial | closed for T23, no whole run |
-| Top slew, capacitance and fanout | within limits | electrical check 13 of 13 | 6f86413, T23 timing partial | closed for T23, no whole run |
+| Top setup at SS and hold at FF | >= 0 | +74.1 ps func, +443.1 ps scan; hold +2.0 ps at FF; slack check 36 of 36 | 7ed3c89, T24 | closed |
+| Top slew, capacitance and fanout | within limits | electrical check 13 of 13 | 7ed3c89, T24 | closed |
 | Partition cells | <= 1.5 x 34,000 planned (ceiling 50,000) | 33,994 | 6f86413, P19 | closed |
 | Top cells of its own | <= 150,000 | 72,445 | 6f86413, T23 size check | closed |
 | Die area, partition and top | <= 11,828 and 172,610 um2 | 11,827 and 172,609 um2 (frozen outlines) | 8e7e2d3, P13 and T19; outlines unchanged since | closed |
 | Static IR drop, partition | <= 1.0% | 0.25% | 6f86413, P19 | closed |
-| Static IR drop, top and sum | <= 2.0%, <= 3% | 1.82% top (VSS); 2.06% with the partition's 0.25% | 6f86413, T23 timing partial, P19 and check_ir_sum | closed |
+| Static IR drop, top and sum | <= 2.0%, <= 3% | 1.82% top (VSS); 2.07% with the partition's 0.25% | 7ed3c89, T24, P20 and check_ir_sum | closed |
 | Line rate, workload at the derived 115 ns partner delay | >= 99% | 96.8% in the sign-off bench (94.2% at 120 ns); at least 95.3% over simulator seeds 1 to 5 (95.3% to 96.7%; 89.2% to 94.9% at 120 ns) | 6f86413, T23 function and P19; d19015c, bench by hand | missed |
 | First-word latency | <= 13 cycles | 13 (project check) | 7ed3c89, check_latency | closed, no margin |
 | Gray pointer bit to first synchronizer, spread | <= 1.0 ns, <= 250 ps | 169.3 ps, 36.6 ps (10 buses) | 7ed3c89, check_gray on P20 | closed |
@@ -64,9 +65,9 @@ figures that involve the SRAMs are estimates.
 | Scan shift through every chain | every chain | 13 chains of the partition, 113 of the top | 7ed3c89, check_scan_shift on P17 and T23 | closed |
 | No unknown control output after reset | none | none over 400 cycles | 7ed3c89, check_x_reset | closed |
 | Mutants, partition | 85% and 70% | 26 of 30, 20 of 20 (own bench alone 25 of 30, 83.3%) | 7ed3c89, P20 (draw of P19) | closed by the check; survivor 17 read (no pin change in the runs traced), 1, 21 and 29 match earlier readings by description only |
-| Mutants, top | 85% and 70% | 28 of 30, 15 of 20 (own bench alone 93.3% and 60%); test=lanes answers two survivors, seven stand (`runs/mutant-survivors.rst`, section 10) | 6f86413, T23 function | closed by the check; survivor 6 read as timing left free (`runs/mutant-survivors.rst`, section 11) |
+| Mutants, top | 85% and 70% | 28 of 30, 15 of 20 (own bench alone 93.3% and 60%); test=lanes answers two survivors, seven stand (`runs/mutant-survivors.rst`, section 10) | 7ed3c89, T24 (draw of T23's function run) | closed by the check; survivor 6 read as timing left free (`runs/mutant-survivors.rst`, section 11) |
 | Coverage, partition and top | 90% lines and branches | 96.4% / 94.8%; top 97.2% / 96.0% | 6f86413, P19 and T23 function | closed |
-| DRC and LVS | no judged marker | partition DRC 3 of 3 and LVS 7 of 7; top DRC 3 of 3, LVS 7 of 7 and routing 5 of 5 | 6f86413, P19; 087c60b, T23 layout partial | closed for T23, no whole run |
+| DRC and LVS | no judged marker | partition DRC 3 of 3 and LVS 7 of 7; top DRC 3 of 3, LVS 7 of 7 and routing 5 of 5 | 7ed3c89, P20 and T24 | closed |
 | Partition utilization at start | 58% | 61.0% after global placement | 8e7e2d3, floorplan check | closed |
 
 ## Closed and open
@@ -79,10 +80,14 @@ figures that involve the SRAMs are estimates.
 - Closed: the partition's whole sign-off (P19 at 6f86413 and P20 at
   7ed3c89, SIGNOFF PASS), and the top's mutant bars (15 of 20 in control
   logic, with run test=lanes).
-- Open: the top's whole sign-off T24 at 7ed3c89, the partition's commit
-  of P20, had not ended when this README was written. Its clocks, sdc,
-  constrained and exceptions checks take about 5 hours of the sign-off
-  command's audit on an idle machine (`runs/signoff-audit-time.rst`).
+- Open: the top's sign-off. Its whole run T24 at 7ed3c89, the commit of
+  the partition's P20, took 6 h 29 min and fails on the core clock's slew
+  at TT (up to 209.49 ps against 60 ps on 19 registers of each skid row
+  of writers 3, 6 and 7) and on two stale record figures (power recorded
+  by a partial run that left the partitions out; bench_stage_max), with
+  the line rate open; all three stand in `signoff/pending`
+  (`runs/P20-T24-signoff.rst`, section 3). The slew needs a new top
+  layout; the record needs a run with `--record`.
 - Open: the core clock's skew (134.4 ps) and the boundary registers'
   skew (21.1 ps) at SS, in `signoff/pending`. The late sinks are the read
   clock pins of banks 0 to 3 and the registers on trunk tap 5; the repair
