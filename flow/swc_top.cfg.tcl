@@ -282,9 +282,16 @@ set cts_root_buffer  BUFx12_ASAP7_75t_SL
 set cts_clock_layer  M5
 set cts_max_skew     25
 
-# Clock gates with this many registers or fewer drive them without a tree
+# Clock gates with this many registers or fewer drive them without a tree.
+# Registers of one gate spread over more than gate_split_span um (half
+# perimeter) are split into groups behind buffers, and the gates hang on
+# taps of their own, one for the split gates of a tap if it has at least
+# gate_tap_least of them.
 set gate_direct_fanout 24
 set gate_direct_cell   ICGx3_ASAP7_75t_SL
+set gate_split_span    50.0
+set gate_split_cell    BUFx6f_ASAP7_75t_SL
+set gate_tap_least     8
 set hold_margin      6
 set setup_margin     0
 
@@ -296,17 +303,16 @@ set route_hold_margin 12
 # Core clock trunk. Buffers stand at most trunk_step apart. Each partition
 # pin's buffer sits just beyond the boundary register band, and the tap of
 # the top's own registers in that half column trunk_tap_depth from the
-# edge. Each tap has delay buffers of about 17 ps, listed by port. With
-# the skid gates driving their registers directly, the leaves of taps 1
-# and 2 came about 520 ps after the corner pin at SS in the routed
-# layout and those of tap 6 about 465, against 460 to 480 for the rest,
-# so taps 1 and 2 have none and tap 6 one.
+# edge, with tap_delay_buffers of about 17 ps before its tree. After the
+# trees, each tap and gate tap gets further delay buffers until it meets
+# the latest tap (balance_trunk_taps).
 set trunk_buffer_cell BUFx16f_ASAP7_75t_SL
 set trunk_step        120.0
 set trunk_corner_y    1.0
 set trunk_pin_offset  6.0
 set trunk_tap_depth   16.0
 set tap_delay_buffers {1 0 0 1 1 0 1 1}
+set tap_delay_step    17.0
 
 # The boundary registers opposite each partition hang on a tap of their
 # own beside the partition's pin buffer, with a chain of buffers of the

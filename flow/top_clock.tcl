@@ -71,9 +71,11 @@ proc clock_leaves {root} {
 }
 
 # Each register file clock pin gets a buffer of its own, a copy of the
-# nearest leaf buffer on the same parent net. A pin loads 25 fF, twice a
-# leaf's registers, so hung on a leaf it came 60 ps late and asked hold
-# buffers on every input of the macro.
+# nearest leaf buffer on the same parent net, placed at the pin. A pin
+# loads 25 fF, twice a leaf's registers, so hung on a leaf it came 60 ps
+# late and asked hold buffers on every input of the macro. Beside the leaf
+# buffer, the copy drove the wire to the pin as well, with up to 69 ps of
+# slew at SS.
 proc finish_clock_trees {} {
   global ram_clock_pins
   set block [ord::get_db_block]
@@ -116,8 +118,7 @@ proc finish_clock_trees {} {
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    set location [$driver getLocation]
-    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
   }
   global_connect
@@ -201,7 +202,7 @@ proc pin_center {iterm} {
 proc build_core_trunk {} {
   global clock_pin port_pattern macro_halo trunk_insts trunk_nets trunk_taps
   global trunk_corner_y trunk_pin_offset trunk_tap_depth tap_delay_buffers
-  global boundary_taps boundary_tap_buffers boundary_tap_cell
+  global boundary_taps boundary_tap_buffers boundary_tap_cell split_gates gate_tap_least
   set block [ord::get_db_block]
   set trunk_insts {}
   set trunk_nets {}
@@ -263,7 +264,7 @@ proc build_core_trunk {} {
         for {set k 1} {$k <= [lindex $tap_delay_buffers $number]} {incr k} {
           set tap_net [trunk_buffer trunk_tap${number}_$k $x $tap_y $tap_net]
         }
-        lappend trunk_taps [list $tap_net $x $tap_y]
+        lappend trunk_taps [list $tap_net $x $tap_y $port_net $number]
 
         # Tap of this partition's boundary registers, beside its pin buffer
         set chain {}
@@ -286,6 +287,7 @@ proc build_core_trunk {} {
   # Boundary registers to their partition's tap, the others to the nearest
   set moved 0
   set moved_boundary 0
+  set gate_sinks [dict create]
   foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     if {[lsearch -exact $trunk_insts $inst] >= 0 || [$iterm isOutputSignal]} {
@@ -303,12 +305,51 @@ proc build_core_trunk {} {
       lassign $tap tap_net tap_x tap_y
       set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $tap_net]
+        set best [list $distance $tap_net $tap]
       }
     }
     $iterm disconnect
-    $iterm connect [lindex $best 1]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set group [list [lindex $best 2] [dict exists $split_gates [$inst getName]]]
+      dict lappend gate_sinks $group [list $x $y $iterm]
+    } else {
+      $iterm connect [lindex $best 1]
+    }
     incr moved
+  }
+
+  # The tree builder delays a tap's registers to meet the time behind its
+  # clock gates, so the gates near each tap hang on taps of their own at
+  # their median, fed from that tap's partition pin buffer, those with
+  # split loads apart from the rest. A handful of split gates joins the
+  # other gates of its tap.
+  dict for {group sinks} $gate_sinks {
+    lassign $group tap split
+    set other [list $tap [expr {!$split}]]
+    if {[llength $sinks] < $gate_tap_least && [dict exists $gate_sinks $other]} {
+      dict set gate_sinks $other [concat [dict get $gate_sinks $other] $sinks]
+      dict unset gate_sinks $group
+    }
+  }
+  set count 0
+  set register_taps $trunk_taps
+  dict for {group sinks} $gate_sinks {
+    lassign [median_point $sinks] x y
+    set best ""
+    foreach tap $register_taps {
+      lassign $tap tap_net tap_x tap_y
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $tap]
+      }
+    }
+    lassign [lindex $best 1] tap_net tap_x tap_y port_net number
+    set gate_net [trunk_buffer trunk_tap${number}g[incr count]_0 $x $y $port_net]
+    foreach sink $sinks {
+      [lindex $sink 2] connect $gate_net
+    }
+    lappend trunk_taps [list $gate_net $x $y $port_net $number]
+    puts [format "clock trunk: %d clock gates on tap %s at %.1f %.1f" [llength $sinks] [$gate_net getName] $x $y]
   }
 
   # Tap nets belong to the tree builder, which must stay free to buffer them
@@ -352,27 +393,80 @@ proc route_core_trunk {} {
   puts "clock trunk: [llength $names] nets on $trunk_layers"
 }
 
+# A gate that drives its registers directly stands at their median. The
+# placer spreads some slices of a skid row along the strip (writer 7's
+# slice 0 over 170 um), which gave their clock pins up to 440 ps of slew,
+# so a slice whose registers span more than gate_split_span (half
+# perimeter) is halved along its longer side until each part fits, and
+# each part gets a buffer at its own median.
+proc place_direct_gate {inst net} {
+  global gate_split_cell
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [pin_center $iterm] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set groups [split_sinks $sinks]
+  set points {}
+  if {[llength $groups] > 1} {
+    foreach group $groups {
+      set point [median_point $group]
+      set pins [lmap sink $group {
+        set iterm [lindex $sink 2]
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }]
+      insert_buffer -buffer_cell $gate_split_cell -load_pins $pins -location $point \
+        -buffer_name [$inst getName]_split -net_name [$net getName]_split
+      lappend points $point
+    }
+  } else {
+    set points $sinks
+  }
+  lassign [median_point $points] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return [expr {[llength $groups] > 1}]
+}
+
+proc split_sinks {sinks} {
+  global gate_split_span
+  set xs [lsort -real [lmap sink $sinks {lindex $sink 0}]]
+  set ys [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {$width + $height <= $gate_split_span || [llength $sinks] < 4} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+
+proc median_point {points} {
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set middle [expr {[llength $points] / 2}]
+  return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+
 # Leaf trees grow from the taps only, so the trunk stays as placed. The
 # APB clock gets an ordinary tree.
 proc build_clock_trees {} {
   global trunk_taps boundary_taps cts_buffers cts_root_buffer cts_max_skew
-  global gate_direct_fanout gate_direct_cell
-  build_core_trunk
-  set leaves {}
-  foreach tap [concat $trunk_taps $boundary_taps] {
-    lappend leaves [[lindex $tap 0] getName]
-  }
-  lappend leaves [[[[ord::get_db_block] findBTerm apb_pclk] getNet] getName]
-
+  global gate_direct_fanout gate_direct_cell split_gates
   # A net behind a clock gate gets a tree only if it is listed. Each skid
   # row had one gate for its 74 registers, which needed a tree of its own
   # and came 100 to 150 ps late even when built first (runs T20 and T21).
   # The rows now have a gate per slice of about 19 registers. A gate that
-  # drives so few gets a strong cell and no tree, so the taps' trees give
-  # it only its own delay as a head start. Larger gated nets get trees,
-  # built before the taps' trees.
+  # drives so few gets a strong cell and no tree, and is placed before the
+  # trunk so that the gate taps can stand at the gates. Larger gated nets
+  # get trees, built before the taps' trees.
   set gated {}
   set direct 0
+  set split_gates [dict create]
   foreach inst [instances_matching ICG* {.}] {
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} {
@@ -380,12 +474,23 @@ proc build_clock_trees {} {
     }
     if {[llength [$net getITerms]] - 1 <= $gate_direct_fanout} {
       $inst swapMaster [[ord::get_db] findMaster $gate_direct_cell]
+      if {[place_direct_gate $inst $net]} {
+        dict set split_gates [$inst getName] 1
+      }
       incr direct
     } else {
       lappend gated [$net getName]
     }
   }
-  puts "clock trees: $direct clock gates drive their registers directly, [llength $gated] nets behind clock gates get trees"
+  puts "clock trees: $direct clock gates drive their registers directly, [dict size $split_gates] of them through buffers, [llength $gated] nets behind clock gates get trees"
+
+  build_core_trunk
+  set leaves {}
+  foreach tap [concat $trunk_taps $boundary_taps] {
+    lappend leaves [[lindex $tap 0] getName]
+  }
+  lappend leaves [[[[ord::get_db_block] findBTerm apb_pclk] getNet] getName]
+
   if {[llength $gated]} {
     clock_tree_synthesis -clk_nets $gated -buf_list $cts_buffers -root_buf $cts_root_buffer \
       -max_skew $cts_max_skew
@@ -406,7 +511,103 @@ proc build_clock_trees {} {
 proc prepare_level_repair {} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   estimate_parasitics -placement
+  balance_trunk_taps
   balance_boundary_taps
+}
+
+# --------------------------------------------------------------------------
+# Trunk taps
+# --------------------------------------------------------------------------
+
+# Mean clock arrival of the registers behind a tap, through its tree, its
+# clock gates and their split buffers
+proc tap_arrival {net} {
+  set sum 0.0
+  set count 0
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[string match ICG* [$master getName]] || [string match BUF* [$master getName]]} {
+          set output [[$inst getFirstOutput] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        } elseif {[$iterm isClocked]} {
+          set sum [expr {$sum + [pin_arrival [$inst getName]/[[$iterm getMTerm] getName]]}]
+          incr count
+        }
+      }
+    }
+    set front $next
+  }
+  if {$count == 0} {
+    error "trunk taps: no register behind [$net getName]"
+  }
+  return [expr {$sum / $count}]
+}
+
+# The taps' trees differ in depth, and the gate taps carry the gates' own
+# delay, so their registers came 433 to 522 ps after the corner pin at SS
+# in the routed layout. Each tap but the latest gets whole delay buffers
+# at its root until its mean arrival lies within half a buffer of the
+# latest tap's, judged at the slow corner on the placement estimate.
+proc balance_trunk_taps {} {
+  global trunk_taps trunk_buffer_cell trunk_insts tap_delay_step
+  set block [ord::get_db_block]
+  set means {}
+  foreach tap $trunk_taps {
+    lappend means [tap_arrival [lindex $tap 0]]
+  }
+  set latest [tcl::mathfunc::max {*}$means]
+  foreach tap $trunk_taps mean $means {
+    lassign $tap tap_net tap_x tap_y port_net number
+    set count [expr {round(($latest - $mean) / $tap_delay_step)}]
+    if {$count == 0} {
+      puts [format "trunk taps: %s %.1f ps, latest" [$tap_net getName] $mean]
+      continue
+    }
+
+    # The chain's first buffer is fed through the new ones
+    set first [$tap_net getFirstDriverInst]
+    while {[[$first findITerm A] getNet] ne $port_net} {
+      set first [[[$first findITerm A] getNet] getFirstDriverInst]
+    }
+    set input $port_net
+    set location [$first getLocation]
+    set added {}
+    $port_net setDoNotTouch 0
+    $first setDoNotTouch 0
+    for {set k 0} {$k < $count} {incr k} {
+      set name [$tap_net getName]_delay$k
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer_cell] ${name}_buffer]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$inst findITerm A] connect $input
+      [$inst findITerm Y] connect $net
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+      lappend trunk_insts $inst
+      lappend added $inst
+      set input $net
+    }
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $input
+    set_chain_touch [concat $added [list $first]] 1
+    $port_net setDoNotTouch 1
+    estimate_parasitics -placement
+    puts [format "trunk taps: %s %.1f ps, %d delay buffers, now %.1f ps" \
+      [$tap_net getName] $mean $count [tap_arrival $tap_net]]
+  }
 }
 
 # --------------------------------------------------------------------------
