@@ -292,6 +292,7 @@ set gate_direct_cell   ICGx3_ASAP7_75t_SL
 set gate_split_span    50.0
 set gate_split_cell    BUFx6f_ASAP7_75t_SL
 set gate_tap_least     8
+set ram_clock_cell     BUFx8_ASAP7_75t_SL
 set hold_margin      6
 set setup_margin     0
 

@@ -70,14 +70,15 @@ proc clock_leaves {root} {
   return $leaves
 }
 
-# Each register file clock pin gets a buffer of its own, a copy of the
-# nearest leaf buffer on the same parent net, placed at the pin. A pin
-# loads 25 fF, twice a leaf's registers, so hung on a leaf it came 60 ps
-# late and asked hold buffers on every input of the macro. Beside the leaf
-# buffer, the copy drove the wire to the pin as well, with up to 69 ps of
-# slew at SS.
+# Each register file clock pin gets a buffer of its own beside the
+# nearest leaf buffer, on the same parent net. A pin loads 25 fF, twice a
+# leaf's registers, so hung on a leaf it came 60 ps late and asked hold
+# buffers on every input of the macro. A copy of a small leaf buffer gave
+# up to 69 ps of slew at SS over the wire to the pin, so the buffer is
+# ram_clock_cell. Placed at the pin, in the channel between two macros,
+# it had 2.16% of VSS drop (run T26).
 proc finish_clock_trees {} {
-  global ram_clock_pins
+  global ram_clock_pins ram_clock_cell
   set block [ord::get_db_block]
   set cache [dict create]
   set count 0
@@ -112,13 +113,14 @@ proc finish_clock_trees {} {
     # Buffer and net take different names, because a netlist reader refuses
     # a cell named like a net
     set name ram_clock_[incr count]
-    set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $ram_clock_cell] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    $buffer setLocation $pin_x $pin_y
+    set location [$driver getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
     $buffer setPlacementStatus PLACED
   }
   global_connect
