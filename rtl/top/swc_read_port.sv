@@ -151,13 +151,15 @@ module swc_read_port (
   // ------------------------------------------------------------------------
   // A packet still being written is read only up to the writer's count. A
   // closed packet waits for its length, so its last word is always marked.
-  // A credit that arrives with a grant covers the next request.
+  // A credit that arrives with a grant, or while the reader waits, covers
+  // the next request.
   assign follow_live = follow && queue_head_open[prio];
   assign limit       = len_known ? len : (follow_live ? writer_words[source] : 6'd0);
   assign word_after  = {1'b0, word} + 7'd1;
   assign cell_end    = {1'b0, word | 6'd7} + 7'd1;
   assign crossing    = word[2:0] == 3'd7;
-  assign ok_stay     = mode == READ && current_valid && {1'b0, word} < {1'b0, limit} && credits != 5'd0;
+  assign ok_stay     = mode == READ && current_valid && {1'b0, word} < {1'b0, limit}
+                       && (credits != 5'd0 || credit);
   assign ok_advance  = mode == READ && word_after < {1'b0, limit} && (!crossing || next_ok || hand_ahead)
                        && (credits > 5'd1 || credit);
   assign is_tail     = queue_tail[prio] == head;
