@@ -19,15 +19,18 @@ The weaknesses of the design are listed below.
 ==================  ======================================================
 Area                Weakness
 ==================  ======================================================
-Line rate           The workload reaches at least 95.3% of line rate at
+Line rate           The workload reaches at least 97.2% of line rate at
                     the derived partner delay of 115 ns against the goal
-                    of 99% (95.3% to 96.7% over simulator seeds 1 to 5),
-                    and at least 89.2% at 120 ns (89.2% to 94.9%). Its
-                    retries are for buffer room. A writer that no longer
-                    waits for its last link write runs its skid empty
-                    more often, so more words miss their slot, and the
-                    120 ns figure fell by up to 6 points with that mend
-                    (the plan, section 3.9).
+                    of 99% (97.2% to 98.3% over simulator seeds 1 to 5),
+                    and at least 94.6% at 120 ns (94.6% to 96.7%). Its
+                    retries are for buffer room. The readers run only a
+                    little faster than their links, so a packet's first
+                    9 words sometimes reach the egress too late for it to
+                    follow the packet ahead without an end-of-packet
+                    slot, and the backlog this leaves holds cells. Bank
+                    conflicts take 17.5% of reader cycles at seed 1. With
+                    every read granted the bench gave 98.9% to 99.8%
+                    (the plan, section 3.9; ``runs/line-rate.rst``).
 Skid waits          The queue manager takes one enqueue and one end per
                     cycle, so with short packets on every port a word
                     waits up to 25 cycles in its skid (33 in run
