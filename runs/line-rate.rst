@@ -119,6 +119,28 @@ through a read grant to a reader's request register. The worst paths by
 fan-out are still those from the queue manager's rotation to its tail
 registers.
 
+The bench was also built with Verilator, as sign-off builds it, and run
+without a seed (as sign-off runs it) and with ``+seed`` 1 to 5. The
+figures are listed below as 115 ns / 120 ns.
+
+============  ===========================  ===========================
+Run           a37b969                      64fed65
+============  ===========================  ===========================
+no seed       96.8 / 94.2                  96.5 / 97.6
++seed=1       95.4 / 94.4                  96.6 / 96.7
++seed=2       94.1 / 94.8                  96.9 / 96.6
++seed=3       95.4 / 95.5                  97.3 / 97.0, BENCH FAIL
++seed=4       96.8 / 94.4                  97.9 / 95.6
++seed=5       95.7 / 94.5                  96.9 / 95.4
+============  ===========================  ===========================
+
+At 64fed65 the run with ``+seed=3`` fails: port 1 received one
+packet-not-accepted, and output 4, which port 1 feeds, sent one stomp.
+The same run passes at a37b969. Its cause was not traced, and whether
+the reader change causes it or only exposes it is open. The run that
+sign-off makes (no seed) passes, with 96.5% at 115 ns against 96.8%
+before.
+
 4. Checks run and not run
 =========================
 
@@ -126,8 +148,8 @@ Every run of ``make sim`` (25 runs) ended ``BENCH PASS``, every run of
 ``make unit`` passed (first-word latency 13 cycles), and ``make lint``
 passed. These ran on RTL that differs from 64fed65 only in the place of
 one assignment and its comment, and the five workload runs were repeated
-on 64fed65 itself with the same figures. The goal
-of 99% is still missed at both partner delays. Not run: layout and
-timing after layout, equivalence, gate-level simulation, the mutants,
-coverage, the Verilator build that sign-off uses, and the sign-off
-command itself.
+on 64fed65 itself with the same figures. The goal of 99% is still missed
+at both partner delays, and the Verilator workload run with ``+seed=3``
+fails as above. Only the workload was run in the Verilator build. Not
+run: layout and timing after layout, equivalence, gate-level simulation,
+the mutants, coverage and the sign-off command itself.

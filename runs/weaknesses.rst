@@ -30,7 +30,10 @@ Line rate           The workload reaches at least 97.2% of line rate at
                     slot, and the backlog this leaves holds cells. Bank
                     conflicts take 17.5% of reader cycles at seed 1. With
                     every read granted the bench gave 98.9% to 99.8%
-                    (the plan, section 3.9; ``runs/line-rate.rst``).
+                    (the plan, section 3.9). The Verilator build of the
+                    bench fails its workload with ``+seed=3`` on one
+                    packet-not-accepted since commit 64fed65, cause not
+                    traced (``runs/line-rate.rst``).
 Skid waits          The queue manager takes one enqueue and one end per
                     cycle, so with short packets on every port a word
                     waits up to 25 cycles in its skid (33 in run
