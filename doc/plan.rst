@@ -202,6 +202,14 @@ cycles when their groups hold free cells, and the last waits three
 cycles. A port's rank falls by one each cycle, so a first word waits at
 most seven cycles for its rank while its groups hold cells.
 
+A request that was refused in each of the two cycles before is ranked
+ahead of every other request, in the same order among such requests.
+Without it a port whose first-ranked slots met empty groups lost the
+later slots to newer requests: a first word waited 6 cycles behind a
+slot wait of 8, and the partition ran out of credits (section 3.3). A
+single refusal changes no rank, because one cycle of wait is common and
+stays inside the budget of the skid.
+
 The free map keeps one free cell of each group as its summary, found
 from the map one cycle behind it, so a cell returned in the last cycle is
 not yet seen. The summary is the group's lowest free cell, and after the
