@@ -136,20 +136,106 @@ no seed       96.8 / 94.2                  96.5 / 97.6
 
 At 64fed65 the run with ``+seed=3`` fails: port 1 received one
 packet-not-accepted, and output 4, which port 1 feeds, sent one stomp.
-The same run passes at a37b969. Its cause was not traced, and whether
-the reader change causes it or only exposes it is open. The run that
+The same run passes at a37b969. Section 4 traces it. The run that
 sign-off makes (no seed) passes, with 96.5% at 115 ns against 96.8%
 before.
 
-4. Checks run and not run
+4. Credit loss at ``+seed=3``
+=============================
+
+The failing run was traced in a waveform of a scratch copy of the bench.
+Port 1's ingress ran out of credits at 3,685 ns in the middle of a packet
+to output 4, so it ended the packet as bad and answered it with
+packet-not-accepted. Output 4 had already started the packet and stomped
+it at 3,757 ns. Writer 1's skid held only 9 words when the count reached
+0, and the other 7 credits were on their round (plan, section 3.3).
+
+Two waits of writer 1 came back to back. Word 8 of a packet missed its
+slot and waited 8 cycles (3,662.8 to 3,670.3 ns), and the next packet's
+first word then waited 6 cycles for a cell (``alloc_req`` without
+``alloc_grant`` from 3,672.8 to 3,680.3 ns). The credit budget allows
+8 + 3 = 11 cycles. The free cells stood between 20 and 35, and the
+allocation's cycles were as listed below.
+
+=====  =====  ==============  =====================================
+Slot   Group  Group free      Result for port 1
+=====  =====  ==============  =====================================
+0      1      no              refused, group empty
+1      2      no              refused, group empty
+2      3      yes             ports 2 and 3 ranked ahead
+3      4      yes             ports 4 and 5 ranked ahead
+4      5      yes             ports 7 and 0 ranked ahead
+5      6      yes             ports 5 and 6 ranked ahead
+6      7      yes             served
+=====  =====  ==============  =====================================
+
+Port 1 ranks first in slots 0 and 1, where its groups were empty, and
+lost every later slot to requests that had waited less. The reader change
+takes no part in this chain. It raised the rate, so fewer packets are
+retried and the buffer runs fuller, which empties groups more often.
+The fault was already there: with probes on the writers and ingresses of
+a copy of a37b969, simulator seeds 1 to 5 gave first-word allocation waits of 4 and 5
+cycles, beyond the plan's 3, and a lowest ingress credit count of 1 (seed
+4) or 2. A copy of 64fed65 whose bench held an extra probe block, which
+moves its random streams, failed at simulator seed 2 in the same way: a
+slot wait of 8 cycles, then 5 cycles for a later cell of port 0, four of
+them at an empty group and one lost to the rank.
+
+The free map (``swc_free_map``) now ranks a request that was refused in
+each of the two cycles before ahead of all others (commit 2c7fabc, plan
+section 3.4). In the traced case port 1 would be served at slot 2. A rule
+that ranked a request ahead after a single refusal also passed, but gave
+96.6% at 115 ns over simulator seeds 1 to 5. Empty groups are not
+answered: a port can still wait up to seven cycles while its groups hold
+no cell.
+
+The workload's figures over simulator seeds 1 to 5 are listed below as
+115 ns / 120 ns.
+
+====  =================  =================
+Seed  64fed65            2c7fabc
+====  =================  =================
+1     97.6 / 96.2        97.1 / 97.9
+2     97.6 / 96.3        97.2 / 96.5
+3     97.2 / 94.6        98.0 / 96.4
+4     98.3 / 96.7        97.6 / 96.0
+5     97.9 / 95.2        98.2 / 95.9
+mean  97.7 / 95.8        97.6 / 96.5
+====  =================  =================
+
+The mean at 115 ns is 0.1 point lower, within the spread between seeds.
+Over seeds 1 to 10 the means are 97.4% / 95.7% at 64fed65 and 97.5% /
+96.0% at 2c7fabc. The Verilator build gives the figures below.
+
+============  ===========================  ===========================
+Run           64fed65                      2c7fabc
+============  ===========================  ===========================
+no seed       96.5 / 97.6                  98.3 / 96.1
++seed=1       96.6 / 96.7                  97.3 / 96.6
++seed=2       96.9 / 96.6                  96.5 / 97.0
++seed=3       97.3 / 97.0, BENCH FAIL      97.6 / 96.9
++seed=4       97.9 / 95.6                  97.2 / 97.9
++seed=5       96.9 / 95.4                  96.6 / 96.5
+============  ===========================  ===========================
+
+Every run passes at 2c7fabc. Over ``+seed`` 1 to 5 the means are 97.1% /
+96.3% at 64fed65 and 97.0% / 97.0% at 2c7fabc.
+
+5. Checks run and not run
 =========================
 
-Every run of ``make sim`` (25 runs) ended ``BENCH PASS``, every run of
-``make unit`` passed (first-word latency 13 cycles), and ``make lint``
-passed. These ran on RTL that differs from 64fed65 only in the place of
-one assignment and its comment, and the five workload runs were repeated
-on 64fed65 itself with the same figures. The goal of 99% is still missed
-at both partner delays, and the Verilator workload run with ``+seed=3``
-fails as above. Only the workload was run in the Verilator build. Not
-run: layout and timing after layout, equivalence, gate-level simulation,
-the mutants, coverage and the sign-off command itself.
+At 64fed65 every run of ``make sim`` (25 runs) ended ``BENCH PASS``,
+every run of ``make unit`` passed (first-word latency 13 cycles), and
+``make lint`` passed. These ran on RTL that differs from 64fed65 only in
+the place of one assignment and its comment, and the five workload runs
+were repeated on 64fed65 itself with the same figures. At 2c7fabc every
+run of ``make sim`` (25 runs) ended ``BENCH PASS``, every run of ``make
+unit`` passed (first-word latency 13 cycles), ``make lint`` passed, and
+the Verilator workload runs above passed. The goal of 99% is still missed
+at both partner delays. No bench run was added for the credit loss: the
+workload's own packet-not-accepted check is its test, seen to fail at
+64fed65, and the bench already holds its limit of twelve runs. Only the
+workload was run in the Verilator build. Not run: synthesis of 2c7fabc
+(the ranking adds a second pass to the allocation's logic), layout and
+timing after layout, equivalence, gate-level simulation, the mutants,
+coverage and the sign-off command itself.

@@ -76,6 +76,11 @@ b296054  egress credit loop of 12 cycles,    Run test=chain: queued packets
 64fed65  reader dequeues and picks the next  Top sign-off, goals: line rate
          packet in its last word's grant     96.8% against 99% (run T24,
          cycle                               ``runs/line-rate.rst``)
+2c7fabc  free map ranks a request refused   Verilator workload run with
+         in the two cycles before ahead of   ``+seed=3`` after 64fed65: one
+         newer ones                          packet-not-accepted from a
+                                             skid stall of 14 cycles
+                                             (``runs/line-rate.rst``)
 =======  ==================================  ===================================
 
 1. Slot RAM write mask
