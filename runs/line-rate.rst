@@ -221,6 +221,24 @@ no seed       96.5 / 97.6                  98.3 / 96.1
 Every run passes at 2c7fabc. Over ``+seed`` 1 to 5 the means are 97.1% /
 96.3% at 64fed65 and 97.0% / 97.0% at 2c7fabc.
 
+Synthesis of the top by the project's script gives the figures below.
+
+==========================  ===========  ===========
+Figure                      64fed65      2c7fabc
+==========================  ===========  ===========
+cells                       73,118       73,062
+registers                   20,931       20,947
+worst slack, layout         +0.6 ps      +4.1 ps
+estimate
+worst slack, by fan-out     -170.7 ps    -124.7 ps
+alone
+==========================  ===========  ===========
+
+The worst paths by fan-out alone now run from the free map's slot count
+through the two passes of the allocation to writer 6's end registers and
+skid count. They meet the layout estimate, whose worst path is now the
+queue manager's rotation to its owed flags.
+
 5. Checks run and not run
 =========================
 
@@ -235,7 +253,6 @@ the Verilator workload runs above passed. The goal of 99% is still missed
 at both partner delays. No bench run was added for the credit loss: the
 workload's own packet-not-accepted check is its test, seen to fail at
 64fed65, and the bench already holds its limit of twelve runs. Only the
-workload was run in the Verilator build. Not run: synthesis of 2c7fabc
-(the ranking adds a second pass to the allocation's logic), layout and
-timing after layout, equivalence, gate-level simulation, the mutants,
+workload was run in the Verilator build. Not run: layout and timing
+after layout, equivalence, gate-level simulation, the mutants,
 coverage and the sign-off command itself.
