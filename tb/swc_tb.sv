@@ -1103,6 +1103,8 @@ module swc_tb;
   // Second review case 2: symbol error and lane reset while a retry is pending
   task automatic run_recovery();
     int previous;
+    int previous_of[8];
+    int nacks[8];
     set_permutation(5, 9, 18);
     ctl[3].link_timeout_ns = 800.0;
     counter_ports = '{2};
@@ -1121,6 +1123,38 @@ module swc_tb;
     expect_true(ctl[3].delivered_packets > previous + 20,
                 $sformatf("output 3 delivered %0d packets after the recovery", ctl[3].delivered_packets - previous));
     expect_true(ctl[3].seen_restarts > 0, "output 3 never saw restart-from-retry");
+
+    // Port 2's counters are checked here, because the lane resets below
+    // disturb every link
+    stop_traffic();
+    wait (sweep_done);
+    wait_quiet();
+    wait_ns(100.0);
+    check_counters(2);
+    counter_ports.delete();
+
+    // Lane 1 of every port alone in reset in mid-traffic, then an ALIGN
+    // column lost on one lane of every port, as in run test=lanes
+    watchdog_ns = 36000.0;
+    for (int n = 0; n < 8; n++)
+      ctl[n].link_timeout_ns = 600.0;
+    start_traffic(8'hFF);
+    wait_ns(400.0);
+    lanes_held(1);
+    align_lost();
+    for (int n = 0; n < 8; n++) begin
+      nacks[n]       = ctl[n].seen_nacks;
+      previous_of[n] = ctl[n].delivered_packets;
+    end
+    start_traffic(8'hFF);
+    wait_ns(1000.0);
+    for (int n = 0; n < 8; n++) begin
+      expect_true(ctl[n].seen_nacks == nacks[n],
+                  $sformatf("port %0d saw %0d packet-not-accepted after its link came up", n, ctl[n].seen_nacks - nacks[n]));
+      expect_true(ctl[n].delivered_packets > previous_of[n] + 5,
+                  $sformatf("output %0d got %0d packets after the links came up", n,
+                            ctl[n].delivered_packets - previous_of[n]));
+    end
     finish_run();
   endtask
 
@@ -1680,6 +1714,21 @@ module swc_tb;
                 $sformatf("port 0 saw %0d packet-not-accepted after the link came up", ctl[0].seen_nacks - nacks));
     expect_true(ctl[1].delivered_packets > previous + 10,
                 $sformatf("output 1 got %0d packets from port 0 after its link came up", ctl[1].delivered_packets - previous));
+
+    // Answer held through a transmit reset of port 0. Ports 6 and 7 alone
+    // send long packets to output 0, more than it can carry, so that its
+    // egress holds a packet's words at the release.
+    stop_traffic();
+    wait_quiet();
+    for (int n = 6; n < 8; n++) begin
+      outputs[n]    = '{0};
+      lengths[n]    = '{30, 35};
+      priorities[n] = '{3};
+    end
+    program_route(6, dest_of(0), {1'b1, 3'd0});
+    start_traffic(8'hC0);
+    wait_ns(500.0);
+    transmit_reset_answers(8'h01);
     finish_run();
   endtask
 
