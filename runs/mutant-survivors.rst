@@ -584,3 +584,117 @@ Runs test=group, full, burst, order and chain showed no such cycle.
 Answer: timing left free, as 8.5; only the cycle in which reader 2 picks
 its next packet moves, by one cycle either way, and no latency is stated
 for it.
+
+12. Own benches at the release bars
+===================================
+
+A release counts only each level's own bench. At commit a37b969 the
+mutant check was run alone at both levels with the draws that sign-off
+uses (seed 1), with ``--only mutants``. The partition's draw took 2,129 s
+and the top's 3,114 s, each alone with four threads.
+
+12.1 Before
+-----------
+
+The mutants that the own bench left are listed below. "Extra" names the
+run of the extra bench that caught the mutant.
+
+=====  =======  =================================================  ==============
+Level  Mutant   Change                                             Caught by
+=====  =======  =================================================  ==============
+P      9        ``ack_age`` stops at 45, so a packet-accepted      extra, run
+                never goes alone after 47 cycles                   ``test=acks``
+P      1        as P1 (section 4)                                  survivor
+P      17       as in section 11                                   survivor
+P      21       as P21 (section 5)                                 survivor
+P      29       as P30 (section 5)                                 survivor
+T      108      lane aligner of port 4: a lane holding ALIGN       extra, run
+                never gives up                                     ``test=lanes``
+T      109      elastic buffer of port 1, lane 1: read side        extra, run
+                ready without waiting for the refill               ``test=lanes``
+T      99       reader 4: ``!start_closed`` stuck at 0 in the      extra, run
+                logic of ``start_known``                           ``test=chain``
+T      0, 6     as in sections 8.3 and 11                          survivor
+T      90, 94,  as in sections 8.4 and 8.5                         survivor
+       95, 96,
+       102
+=====  =======  =================================================  ==============
+
+The partition's own bench caught 25 of 30 (83.3%) and 20 of 20 in control
+logic. The top's own bench caught 28 of 30 and 12 of 20 in control logic
+(60.0%), against a bar of 14.
+
+12.2 Tests
+----------
+
+Run test=link of the partition's list now ends with the case of run
+test=answers for port 0. Its partner goes quiet, ports 6 and 7 alone send
+priority-3 packets of 30 and 35 words to output 0, more than it can
+carry, and port 0's transmit side is reset while its partner sends one
+packet. The first answer must leave in the first column after the ALIGN
+column. The egress then holds a packet's words at the release, so only
+the 47-cycle rule sends the answer there. Run test=answers resets port 0
+in the same way, but with one source per output, so the egress is often
+empty at the release. On the mutated build it caught P9 on ports 0, 6
+and 7 and not on the other five. The other
+traffic is stopped first, because at full load the watermark retries
+port 0's priority-0 packet and a packet-retry goes at once.
+
+Run test=recovery of the top's list now checks port 2's counters once
+the recovery is done, and then resets lane 1 of every port alone in
+mid-traffic and loses one ALIGN column on one lane of every port, as run
+test=lanes does. Both phases reuse that run's steps and checks. The
+counters are checked before these phases because the lane resets disturb
+every link.
+
+12.3 Hand checks
+----------------
+
+Each mutant was applied by hand to a scratch copy of the RTL outside
+``rtl/`` and the bench was built in Verilator. A hand-applied mutant
+changes its module, so it is active in every instance, where sign-off
+mutates one.
+
+======  ============================  ===============  ============================
+Mutant  Line changed                  Run              With the mutant
+======  ============================  ===============  ============================
+P9      ``ack_age != 6'd45``          test=link        fails: "port 0: first answer
+        in ``swc_tx_link.sv``                          after a transmit reset in
+                                                       column 6 of the restarted
+                                                       lanes, 1 expected"
+T108    ``1'b1`` in place of          test=recovery    fails: "port 0 link not up
+        ``~(|head_align)``                             2040 ns after an ALIGN column
+        in ``swc_lane_align.sv``                       lost on lane 1"
+T109    ``1'b0`` in place of          test=recovery    fails: "port 3 lane 2 ready
+        ``~wr_run_in_rd``                              at the end of its reset"
+        in ``swc_elastic_buffer.sv``
+======  ============================  ===============  ============================
+
+Because the hand copy of T109 is active in every lane, it fails first at
+the lane reset that run test=recovery already held. Sign-off's mutant is
+in lane 1 of port 1 alone, which only the new lane phase resets.
+
+12.4 After
+----------
+
+The new runs were also run on the mutated build of each check above,
+rebuilt with the new bench, on every mutant that the own bench had left.
+The runs that had caught every other mutant first are unchanged. Run
+test=link catches P9 and none of 1, 17, 21 and 29. Run test=recovery
+catches T108 and T109 and none of 0, 6, 90, 94, 95, 96, 99 and 102. Both
+runs pass on that build with no mutant active.
+
+The own-bench figures are listed below.
+
+=========  ==============  ==============  ==============  ==============
+Level      All, before     All, after      Control,        Control,
+                                           before          after
+=========  ==============  ==============  ==============  ==============
+partition  25 of 30        26 of 30        20 of 20        20 of 20
+           (83.3%)         (86.7%)
+top        28 of 30        28 of 30        12 of 20        14 of 20
+           (93.3%)         (93.3%)         (60.0%)         (70.0%)
+=========  ==============  ==============  ==============  ==============
+
+The after figures come from these runs, not from a new run of the
+mutant check, which was not repeated at either level.

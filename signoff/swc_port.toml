@@ -91,8 +91,9 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # top or on port 3. Those two stand here with the rest, with the same top
 # and files. The lost answers (model cases L5 and L6) run with port 0 in the
 # link-response case in the bench and in the accept case here. The run
-# test=link sends link-requests right behind port 0's packets and drops an
-# ALIGN column on one lane, and test=pause refuses a packet while the one
+# test=link sends link-requests right behind port 0's packets, drops an
+# ALIGN column on one lane and holds an answer through a transmit reset of
+# port 0, and test=pause refuses a packet while the one
 # behind it still arrives. The runs test=full and test=burst of the buffer
 # path revision (review R23 and R28) also stand here, and test=stray sends
 # packet-accepted symbols for ackIDs that are not outstanding while a
