@@ -698,3 +698,9 @@ top        28 of 30        28 of 30        12 of 20        14 of 20
 
 The after figures come from these runs, not from a new run of the
 mutant check, which was not repeated at either level.
+
+With ``--only design,bench`` at commit e901510 every run passes at both
+levels (partition 20 of 20, top 56 of 56). The partition's twelve runs
+took 43 s and the top's 44 s, both levels side by side on a loaded
+machine, against the 40 s that sign-off advises. The times before the
+change were not measured in the same way, and ``make sim`` was not run.
