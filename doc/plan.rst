@@ -202,14 +202,6 @@ cycles when their groups hold free cells, and the last waits three
 cycles. A port's rank falls by one each cycle, so a first word waits at
 most seven cycles for its rank while its groups hold cells.
 
-A request that was refused in each of the two cycles before is ranked
-ahead of every other request, in the same order among such requests.
-Without it a port whose first-ranked slots met empty groups lost the
-later slots to newer requests: a first word waited 6 cycles behind a
-slot wait of 8, and the partition ran out of credits (section 3.3). A
-single refusal changes no rank, because one cycle of wait is common and
-stays inside the budget of the skid.
-
 The free map keeps one free cell of each group as its summary, found
 from the map one cycle behind it, so a cell returned in the last cycle is
 not yet seen. The summary is the group's lowest free cell, and after the
@@ -280,15 +272,6 @@ been the next packet's start, leaves a backlog that only retries drain.
 The output reader therefore starts the next packet without waiting for its
 descriptor when the queue manager already holds its successor, and reads
 ahead the descriptor of the packet expected next.
-
-A reader reads at most one word per cycle and loses cycles to bank
-conflicts whenever it is out of its own slot, which happens after every
-pause and at most packet starts, so it runs only a little faster than its
-link. The reader therefore dequeues a packet, and picks the next one, in
-the cycle that grants the packet's last word, so the next packet's first
-request follows in the next cycle. A replay, or a successor not yet known,
-still takes a cycle in the end state. A request that waits for an egress
-credit is made in the cycle in which the credit arrives.
 
 3.6 Reservation and admission
 -----------------------------
@@ -515,13 +498,11 @@ than a 72-byte packet uses until their end, about 22 cells for eight
 ports, which would lower the partner delay for line rate to about 93 ns.
 
 The design as built does not reach this budget. Over simulator seeds 1
-to 5 the workload gives 97.2% to 98.3% of line rate at 115 ns and 94.6%
-to 96.7% at 120 ns, so the design meets at least 97.2% and 94.6% against
-the goal of 99%. Before the reader dequeued at its last grant (section
-3.5) the figures were 95.3% to 96.7% and 89.2% to 94.9%. The other
-figures listed below were measured at seed 1 at 115 ns on the revised RTL
-before the egress credit loop and the writer's end hand-off were mended
-(top b666835, partition 6e7419a).
+to 5 the workload gives 95.3% to 96.7% of line rate at 115 ns and 89.2%
+to 94.9% at 120 ns, so the design meets at least 95.3% and 89.2% against
+the goal of 99%. The other figures listed below were measured at seed 1
+at 115 ns on the revised RTL before the egress credit loop and the
+writer's end hand-off were mended (top b666835, partition 6e7419a).
 
 =========================================  ===============  ==============
 Figure                                     Budget           Measured
@@ -545,35 +526,6 @@ exceeds the equation's by that backlog wait. The round trip derived above
 (a partner delay of 115.1 ns) is therefore not reached by the design as
 built. This stands as an open item of the buffer path, and the
 architecture is unchanged.
-
-The backlog comes from the readers. The egress starts a packet by its
-start-of-packet symbol in place of the previous packet's end-of-packet
-only when 9 of its words are buffered (section 3.7). A reader that falls
-behind its link delivers them late, the output then spends a delimiter
-and idle blocks that the input did not, and the backlog this leaves is
-drained only by retries. At line rate a reader must deliver 0.72 words
-per cycle for the workload's mix. The share of reader cycles in the 115 ns
-window at seed 1 is listed below, before and after the reader's changes
-of section 3.5.
-
-=========================================  ==========  ==========
-Reader cycle                               Before      After
-=========================================  ==========  ==========
-word granted                               68.2%       69.6%
-request refused by a bank conflict         13.7%       17.5%
-end state between two packets              5.1%        0%
-no request in the cycle after a wait       4.7%        0.4%
-no egress credit                           4.4%        10.5%
-nothing to read                            2.2%        1.1%
-waiting for its writer's next word         1.7%        0.7%
-packet ends sent as end-of-packet          111 of 814  51 of 835
-=========================================  ==========  ==========
-
-In a simulation copy in which every read request is granted at once,
-which the banks cannot do, the workload gave 98.9% to 99.8% at 115 ns and
-96.8% to 98.0% at 120 ns over seeds 1 to 5. Bank conflicts between readers therefore cause
-most of the remaining shortfall at 115 ns, and at 120 ns the budget above
-falls short as well.
 
 4. First-word latency
 =====================

@@ -70,17 +70,6 @@ b296054  egress credit loop of 12 cycles,    Run test=chain: queued packets
 22fc1b6  writer starts its next packet       Run test=ppm: a good packet ran
          while the last link write waits     out of credit and was answered
                                              packet-not-accepted (section 8)
-9f7dfb4  reader requests a word in the       Top sign-off, goals: line rate
-         cycle its egress credit arrives     96.8% against 99% (run T24,
-                                             ``runs/line-rate.rst``)
-64fed65  reader dequeues and picks the next  Top sign-off, goals: line rate
-         packet in its last word's grant     96.8% against 99% (run T24,
-         cycle                               ``runs/line-rate.rst``)
-2c7fabc  free map ranks a request refused   Verilator workload run with
-         in the two cycles before ahead of   ``+seed=3`` after 64fed65: one
-         newer ones                          packet-not-accepted from a
-                                             skid stall of 14 cycles
-                                             (``runs/line-rate.rst``)
 =======  ==================================  ===================================
 
 1. Slot RAM write mask

@@ -19,33 +19,21 @@ The weaknesses of the design are listed below.
 ==================  ======================================================
 Area                Weakness
 ==================  ======================================================
-Line rate           The workload reaches at least 97.1% of line rate at
+Line rate           The workload reaches at least 95.3% of line rate at
                     the derived partner delay of 115 ns against the goal
-                    of 99% (97.1% to 98.2% over simulator seeds 1 to 5),
-                    and at least 95.9% at 120 ns (95.9% to 97.9%). Its
-                    retries are for buffer room. The readers run only a
-                    little faster than their links, so a packet's first
-                    9 words sometimes reach the egress too late for it to
-                    follow the packet ahead without an end-of-packet
-                    slot, and the backlog this leaves holds cells. Bank
-                    conflicts take 17.5% of reader cycles at seed 1. With
-                    every read granted the bench gave 98.9% to 99.8%
+                    of 99% (95.3% to 96.7% over simulator seeds 1 to 5),
+                    and at least 89.2% at 120 ns (89.2% to 94.9%). Its
+                    retries are for buffer room. A writer that no longer
+                    waits for its last link write runs its skid empty
+                    more often, so more words miss their slot, and the
+                    120 ns figure fell by up to 6 points with that mend
                     (the plan, section 3.9).
 Skid waits          The queue manager takes one enqueue and one end per
                     cycle, so with short packets on every port a word
                     waits up to 25 cycles in its skid (33 in run
                     test=full), beyond the 11 of the credit budget.
-                    Admission retries packets as a skid fills.
-Empty groups        With 20 to 35 free cells some free-map groups run
-                    empty, and a word that opens a cell then waits for
-                    its slot to reach a group with a cell, up to seven
-                    cycles. After a slot wait of 8 cycles this stalls the
-                    skid past the 11 cycles of the credit budget, and
-                    the partition ends the packet as bad. The Verilator
-                    workload run with ``+seed=3`` failed so at 64fed65.
-                    Ranking twice-refused requests first (2c7fabc) ends
-                    the waits lost to the rank, but not those at empty
-                    groups (``runs/line-rate.rst``, section 4).
+                    Admission retries packets as a skid fills, so no
+                    credit ran out in the bench.
 First-word latency  13 cycles in every lane against the limit of 13, and
                     the admission result 6 cycles against its bound of 6,
                     so neither has margin. The plan's latency table now

@@ -18,8 +18,6 @@ module swc_free_map (
   logic [7:0]      group_free;
   logic [7:0][4:0] group_first;
   logic [7:0]      taken;
-  logic [7:0]      refused;
-  logic [7:0]      waited;
   logic [2:0]      slot;
 
   // Slot count
@@ -37,38 +35,22 @@ module swc_free_map (
   // ------------------------------------------------------------------------
   // Port p's slot is group slot + p, so every group is offered to one port
   // per cycle. The first two requests from port slot onwards are served.
-  // A request refused in the last two cycles ranks ahead of the others,
-  // because a port whose own first slots meet empty groups could otherwise
-  // lose the rest to newer requests and stall its skid past its credits.
   always_comb begin
     logic [2:0] port;
     logic [1:0] served;
     alloc_grant = '0;
     served      = '0;
-    for (int pass = 0; pass < 2; pass++) begin
-      for (int step = 0; step < 8; step++) begin
-        port = slot + 3'(step);
-        if (alloc_req[port] && waited[port] == (pass == 0) && group_free[slot + port] && served != 2'd2) begin
-          alloc_grant[port] = 1'b1;
-          served            = served + 2'd1;
-        end
+    for (int step = 0; step < 8; step++) begin
+      port = slot + 3'(step);
+      if (alloc_req[port] && group_free[slot + port] && served != 2'd2) begin
+        alloc_grant[port] = 1'b1;
+        served            = served + 2'd1;
       end
     end
     for (int group = 0; group < 8; group++)
       taken[group] = alloc_grant[3'(group) - slot];
     for (int port_index = 0; port_index < 8; port_index++)
       alloc_cell[port_index] = {group_first[slot + 3'(port_index)], slot + 3'(port_index)};
-  end
-
-  // Refusals
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      refused <= '0;
-      waited  <= '0;
-    end else begin
-      refused <= alloc_req & ~alloc_grant;
-      waited  <= refused & alloc_req & ~alloc_grant;
-    end
   end
 
   // ------------------------------------------------------------------------

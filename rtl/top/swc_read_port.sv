@@ -132,9 +132,6 @@ module swc_read_port (
   logic       start_bad;
   logic [5:0] start_words;
   logic       start_known;
-  logic       last_word;
-  logic       ending;
-  logic       start_credit;
 
   logic       ahead_valid;
   logic       ahead_pending;
@@ -154,15 +151,13 @@ module swc_read_port (
   // ------------------------------------------------------------------------
   // A packet still being written is read only up to the writer's count. A
   // closed packet waits for its length, so its last word is always marked.
-  // A credit that arrives with a grant, or while the reader waits, covers
-  // the next request.
+  // A credit that arrives with a grant covers the next request.
   assign follow_live = follow && queue_head_open[prio];
   assign limit       = len_known ? len : (follow_live ? writer_words[source] : 6'd0);
   assign word_after  = {1'b0, word} + 7'd1;
   assign cell_end    = {1'b0, word | 6'd7} + 7'd1;
   assign crossing    = word[2:0] == 3'd7;
-  assign ok_stay     = mode == READ && current_valid && {1'b0, word} < {1'b0, limit}
-                       && (credits != 5'd0 || credit);
+  assign ok_stay     = mode == READ && current_valid && {1'b0, word} < {1'b0, limit} && credits != 5'd0;
   assign ok_advance  = mode == READ && word_after < {1'b0, limit} && (!crossing || next_ok || hand_ahead)
                        && (credits > 5'd1 || credit);
   assign is_tail     = queue_tail[prio] == head;
@@ -203,12 +198,7 @@ module swc_read_port (
   assign succ_cell  = succ_known ? succ : queue_tail[prio];
 
   // Dequeue
-  // A packet is dequeued in the cycle that grants its last word, or in
-  // DONE when that cycle could not take it. Only the grant comes late, so
-  // it enables a dequeue and pick formed from the registers.
-  assign last_word    = mode == READ && !replay && word_eop;
-  assign ending       = mode == DONE || last_word;
-  assign deq_req      = (mode == DONE || last_word && grant) && !replay && (succ_ready || is_tail);
+  assign deq_req      = mode == DONE && !replay && (succ_ready || is_tail);
   assign deq_prio     = prio;
   assign deq_has_succ = succ_ready;
   assign deq_succ     = succ_cell;
@@ -220,7 +210,7 @@ module swc_read_port (
     pick_valid = 1'b0;
     pick_prio  = '0;
     for (int level = 0; level < 4; level++)
-      if (queue_valid[level] && !pause[level] && !(ending && prio == 2'(level))) begin
+      if (queue_valid[level] && !pause[level] && !(mode == DONE && prio == 2'(level))) begin
         pick_valid = 1'b1;
         pick_prio  = 2'(level);
       end
@@ -238,22 +228,18 @@ module swc_read_port (
   // of a priority that the pause leaves open goes ahead of a pending
   // replay, because a partner may retry the replays until it sees a
   // packet of higher priority.
-  assign done_pick  = ending && !replay && deq_ack && !link_busy && !desc_busy
+  assign done_pick  = mode == DONE && !replay && deq_ack && !link_busy && !desc_busy
                       && pick_valid && (!deq_has_succ || pick_prio > prio);
   assign take_pick  = idle_ready && pick_valid || done_pick;
 
   // A successor at its queue's tail is started in the dequeue cycle from
   // the tail state, which saves the cycle in IDLE between two packets of
   // one queue.
-  assign same_pick  = ending && !replay && deq_ack && deq_has_succ && !link_busy && !desc_busy
+  assign same_pick  = mode == DONE && !replay && deq_ack && deq_has_succ && !link_busy && !desc_busy
                       && !pause[prio] && (succ_cell == queue_tail[prio] || ahead_valid && ahead_head == succ_cell)
                       && !(pick_valid && pick_prio > prio);
   assign start_pick = take_pick || same_pick;
   assign take_replay = idle_ready && replay_pending && !pick_valid;
-
-  // A pick in the cycle that grants the last word also spends that word's
-  // credit, so the first request of the next packet needs a second one.
-  assign start_credit = mode == READ ? credits > 5'd1 || credit : credits != 5'd0;
 
   // A closed packet at its queue's tail has its length in the queue
   // state, so its first word is requested at the pick.
@@ -491,7 +477,7 @@ module swc_read_port (
           if (grant) begin
             word <= word_after[5:0];
             if (word_eop) begin
-              mode      <= deq_ack ? IDLE : DONE;
+              mode      <= DONE;
               req_valid <= 1'b0;
             end else begin
               req_valid <= ok_advance;
@@ -536,17 +522,17 @@ module swc_read_port (
           len_known  <= 1'b1;
           succ       <= ahead_succ;
           succ_known <= 1'b1;
-          req_valid  <= start_credit;
+          req_valid  <= credits != 5'd0;
         end else if (start_closed) begin
           len       <= start_len;
           bad       <= start_bad;
           len_known <= 1'b1;
-          req_valid <= start_credit;
+          req_valid <= credits != 5'd0;
         end else begin
           len       <= start_words;
           bad       <= writer_bad[start_source];
           len_known <= start_open && writer_ending[start_source];
-          req_valid <= start_open && start_words != 6'd0 && start_credit;
+          req_valid <= start_open && start_words != 6'd0 && credits != 5'd0;
         end
         req_bank <= start_head[2:0];
       end
