@@ -488,3 +488,43 @@ plan is kept beside this table.
      - 1,933, 1,006 gcell edges short of tracks
      - 0 router markers
      - 16,500 (sign-off)
+   * - T25
+     - swc_top
+     - Skid gates at their registers, split slices, gate taps, register file buffers at the pins; taps not balanced (``runs/T25-T28-clock-tree.rst``)
+     - routed, clock read by the flow's extraction
+     - +47.2
+     - 0
+     - +12.0
+     - not kept
+     - 0 router markers
+     - not measured
+   * - T26
+     - swc_top
+     - T25 with every tap balanced to the latest (b596459)
+     - routed, partial sign-off (IR fails: 2.16% VSS)
+     - not kept (sign-off setup +71.6)
+     - 0
+     - not kept (sign-off +1.4)
+     - not kept
+     - 0 router markers
+     - not measured
+   * - T27
+     - swc_top
+     - T26's flow with register file buffers beside the leaves (24cd320), on the reverted line rate RTL of d44a1f0
+     - routed, partial sign-off (IR fails: 2.0011% VSS)
+     - +12.0 (sign-off +43.8)
+     - 0
+     - +12.0 (sign-off +2.2)
+     - not kept
+     - 0 router markers
+     - not measured
+   * - T28
+     - swc_top
+     - The flow of 24cd320 on the RTL of a37b969; the layout of 39249da
+     - routed, partial sign-off
+     - -6.7 at global route (sign-off slack 36 of 36)
+     - -10.0 at global route
+     - +12.0 (flat hold +1.6 at FF)
+     - 2,837 tracks on 2,742 gcell edges, 1,090 short
+     - 0 router markers
+     - not measured

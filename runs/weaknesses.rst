@@ -39,6 +39,16 @@ First-word latency  13 cycles in every lane against the limit of 13, and
                     so neither has margin. The plan's latency table now
                     counts the macro's own read edge, which it left out
                     before.
+Cell allocation     The free map ranks requests afresh in every slot, so
+                    a port whose groups are empty in its first slots can
+                    lose the later ones to newer requests. In the
+                    workload at a37b969 a first word waited 4 to 5 cycles
+                    for a cell against the 3 of the credit budget, and an
+                    ingress came down to one credit. With faster output
+                    readers (commit 64fed65) a skid stall of 14 cycles
+                    ended one packet with packet-not-accepted. A mend
+                    (2c7fabc) was reverted with the reader changes by
+                    39249da (``runs/line-rate.rst`` at d138258).
 Lane resets         A lane reset takes the port's receive link down, and
                     the answers that arrive meanwhile are lost. In run
                     test=lanes (seed 1) port 0's egress then held 10
