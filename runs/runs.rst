@@ -522,9 +522,9 @@ plan is kept beside this table.
      - swc_top
      - The flow of 24cd320 on the RTL of a37b969; the layout of 39249da
      - routed, partial sign-off
-     - -6.7 at global route (sign-off slack 36 of 36)
+     - -6.7 at global route (sign-off +34.0)
      - -10.0 at global route
-     - +12.0 (flat hold +1.6 at FF)
+     - +12.0 (sign-off +1.6 at FF)
      - 2,837 tracks on 2,742 gcell edges, 1,090 short
      - 0 router markers
      - not measured

@@ -50,13 +50,13 @@ figures that involve the SRAMs are estimates.
 | Core clock slew | <= 60 ps at TT | 209.49 ps on 912 skid register clock pins in sign-off (T24); at most 38.6 ps by the flow's extraction on T28, not yet judged by sign-off | 7ed3c89, T24 clocks check; 39249da, T28 | missed in the last sign-off, repaired in layout |
 | Partition setup at SS, func | >= 0 at 1.25 ns | +138.4 ps (scan +283.0 ps) | 6f86413, P19 | closed |
 | Partition hold at FF | >= 0 | +4.4 ps | 6f86413, P19 | closed |
-| Top setup at SS and hold at FF | >= 0 | +74.1 ps func, +443.1 ps scan; hold +2.0 ps at FF; slack check 36 of 36 | 7ed3c89, T24; T28 at 39249da: slack check 36 of 36 and electrical 13 of 13 in its partial run | closed |
+| Top setup at SS and hold at FF | >= 0 | +74.1 ps func, +443.1 ps scan; hold +2.0 ps at FF; slack check 36 of 36 | 7ed3c89, T24; T28 at 39249da: setup +34.0 ps, hold +1.6 ps, slack check 36 of 36, electrical 13 of 13 and 138.22 mW in its partial run | closed |
 | Top slew, capacitance and fanout | within limits | electrical check 13 of 13 | 7ed3c89, T24 | closed |
 | Partition cells | <= 1.5 x 34,000 planned (ceiling 50,000) | 33,994 | 6f86413, P19 | closed |
 | Top cells of its own | <= 150,000 | 72,445 | 6f86413, T23 size check | closed |
 | Die area, partition and top | <= 11,828 and 172,610 um2 | 11,827 and 172,609 um2 (frozen outlines) | 8e7e2d3, P13 and T19; outlines unchanged since | closed |
 | Static IR drop, partition | <= 1.0% | 0.25% | 6f86413, P19 | closed |
-| Static IR drop, top and sum | <= 2.0%, <= 3% | 1.82% top (VSS); 2.07% with the partition's 0.25% | 7ed3c89, T24, P20 and check_ir_sum | closed on T24; T26 2.16% and T27 2.0011% (VSS, clock buffers between bank macros) missed, T28 unfinished at landing |
+| Static IR drop, top and sum | <= 2.0%, <= 3% | 1.82% top (VSS); 2.07% with the partition's 0.25% | 7ed3c89, T24, P20 and check_ir_sum | closed: T28 1.82% top, 2.07% with the partition (check_ir_sum on T28 and the partition's partial run, 39249da); T26 2.16% and T27 2.0011% missed |
 | Line rate, workload at the derived 115 ns partner delay | >= 99% | 96.8% in the sign-off bench (94.2% at 120 ns); at least 95.3% over simulator seeds 1 to 5 (95.3% to 96.7%; 89.2% to 94.9% at 120 ns) | 6f86413, T23 function and P19; d19015c, bench by hand | missed |
 | First-word latency | <= 13 cycles | 13 (project check) | 7ed3c89, check_latency | closed, no margin |
 | Gray pointer bit to first synchronizer, spread | <= 1.0 ns, <= 250 ps | 169.3 ps, 36.6 ps (10 buses) | 7ed3c89, check_gray on P20 | closed |
@@ -99,9 +99,10 @@ figures that involve the SRAMs are estimates.
   against 20 ps on T28, in `signoff/pending`; the core clock's skew is
   now 88.8 ps at SS and 72.5 ps at TT. The planned repair is a trim of
   the boundary taps on the routed layout.
-- Open: the top's static VSS drop. Clock buffers placed in the narrow
-  channels between bank macros gave 2.16% (T26) and 2.0011% (T27)
-  against 2%; T28's run had not finished its IR check at landing.
+- Note: clock buffers placed in the narrow channels between bank
+  macros gave 2.16% (T26) and 2.0011% (T27) of static VSS drop against
+  2%; T28 gives 1.82%, but no rule yet keeps clock cells out of those
+  channels.
 - Open: an allocation fault of the free map, found while the line rate
   was traced on a branch: a port whose groups are empty in its first
   slots can lose the later slots to newer requests, so a first word
