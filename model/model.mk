@@ -14,7 +14,11 @@ MODEL_CC    ?= cc
 # --------------------------------------------------------------------------
 
 .PHONY: model model-self-test
-.SECONDARY:
+
+# Keep each checker's generated C and binary; only these, since a
+# .SECONDARY with no names would make every target of the project
+# secondary and defeat the layout stages' content stamps
+.SECONDARY: $(MODELS:%=$(MODEL_BUILD)/%.c) $(MODELS:%=$(MODEL_BUILD)/%.bin)
 
 model: $(MODELS:%=$(MODEL_BUILD)/%.log)
 
