@@ -28,4 +28,8 @@ for path in [name for name in gds.split(",") if name]:
 for index in [cell for cell in layout.each_top_cell() if cell != design]:
     layout.prune_cell(index, -1)
 
-layout.write(out)
+# No time stamps in the stream, so that the same layout always gives the
+# same GDS file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
