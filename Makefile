@@ -189,18 +189,18 @@ VIEWS_TARGET      ?= port-views
 .PHONY: signoff views
 
 # Every level from its RTL to GDS and through sign-off, then the project's
-# own checks. The partition's sign-off runs while the top is laid out, and
-# the top's starts once its GDS exists. The top's check of levels reads the
-# partition's result only at the end of its run, long after the partition's
-# run has ended.
+# own checks. Both levels are laid out before either run starts, so that no
+# stage writes a GDS while a run judges it; then the two runs go side by
+# side. The top's check of levels reads the partition's result only at the
+# end of its run, long after the partition's run has ended.
 SIGNOFF_LOG := build/signoff-logs
 
 signoff:
-	$(MAKE) $(PORT_FINAL_TARGET) $(VIEWS_TARGET)
+	$(MAKE) $(PORT_FINAL_TARGET) $(VIEWS_TARGET) $(TOP_FINAL_TARGET)
 	mkdir -p $(SIGNOFF_LOG)
 	{ signoff run signoff/swc_port.toml > $(SIGNOFF_LOG)/swc_port.log 2>&1; echo $$? > $(SIGNOFF_LOG)/swc_port.status; } & \
 	  partition=$$!; \
-	  $(MAKE) $(TOP_FINAL_TARGET) && signoff run signoff/swc_top.toml; top=$$?; \
+	  top=0; signoff run signoff/swc_top.toml || top=$$?; \
 	  wait $$partition; \
 	  tail -3 $(SIGNOFF_LOG)/swc_port.log; \
 	  test $$top = 0 && test "$$(cat $(SIGNOFF_LOG)/swc_port.status)" = 0
