@@ -228,8 +228,10 @@ run exists and passes.
        an hour before it, so ``make signoff`` does not fit the 6.5 hours
        of a session.
      - serious
-     - The partition's sign-off runs while the top is laid out, and the
-       cause of the 5-hour timing audit is narrowed in the constraints.
+     - Both levels are laid out first (about 25 minutes together by
+       the current flow), then the partition's sign-off runs beside the
+       top's, and the cause of the 5-hour timing audit is narrowed in
+       the constraints.
      - timed ``make signoff`` from a clean checkout
      - open: not yet run. The constraints' share of the audit was cut
        (``runs/signoff-audit-time.rst``), but about 94% of it is the

@@ -405,10 +405,10 @@ Item  State
       boundary registers' 21.1 ps against 20 ps (``signoff/pending``). The
       read clock pins of banks 0 to 3 and the registers on trunk tap 5 are
       the latest sinks.
-3     The partition's own bench alone catches 83.3% of its mutants and the
-      top's 60% of the top's control mutants, below the bars that a
-      release applies; the extra benches bring both over the sign-off
-      bars (README).
+3     The partition's own bench alone catches 86.7% of its mutants (run
+      P21) and the top's 60% of the top's control mutants (run T24), the
+      latter below the bar that a release applies; the extra benches
+      bring both over the sign-off bars (README).
 4     The weaknesses that ``runs/weaknesses.rst`` lists stay open.
 5     The hand-off GDS has had no DRC or LVS of its own. Sign-off checked the
       flow's GDS of each level (sampled DRC windows and LVS), and the GDS is

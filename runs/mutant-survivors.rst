@@ -697,7 +697,10 @@ top        28 of 30        28 of 30        12 of 20        14 of 20
 =========  ==============  ==============  ==============  ==============
 
 The after figures come from these runs, not from a new run of the
-mutant check, which was not repeated at either level.
+mutant check. The partition's mutant check was then repeated in run P21
+at e95653c, on the same RTL and bench: 26 of 30 and 20 of 20, the own
+bench alone 86.7% and 100%, survivors 1, 17, 21 and 29
+(``runs/P21-T29-levels-record.rst``). The top's has not been repeated.
 
 With ``--only design,bench`` at commit e901510 every run passes at both
 levels (partition 20 of 20, top 56 of 56). The partition's twelve runs

@@ -528,3 +528,23 @@ plan is kept beside this table.
      - 2,837 tracks on 2,742 gcell edges, 1,090 short
      - 0 router markers
      - not measured
+   * - P21
+     - swc_port
+     - Laid out from a clean checkout at e95653c (GDS without time stamps), whole sign-off in the default folder (``runs/P21-T29-levels-record.rst``)
+     - whole sign-off, SIGNOFF PASS
+     - not read (sign-off +138.4)
+     - not read
+     - not read (sign-off +4.4 at FF)
+     - not read
+     - not read (sign-off DRC 3 of 3)
+     - 7,333.1 (sign-off)
+   * - T29
+     - swc_top
+     - T28's layout rebuilt from a clean checkout at e95653c (GDS without time stamps); partial runs renew the record and check levels (``runs/P21-T29-levels-record.rst``)
+     - routed, partial sign-off (placement, corners, parasitics, slack; levels)
+     - not read (sign-off +34.0)
+     - not read
+     - not read (sign-off +1.6 at FF)
+     - not read
+     - not read
+     - 16,081.5 (sign-off)

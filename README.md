@@ -18,7 +18,8 @@ ended for want of credit while its writer waited for a link write), and
 the APB and scan pins are now timed for hold from 0
 (`runs/rtl-changes.rst`, section 8). Both levels were laid out again
 (P17, T23; `runs/P15-T23-repairs.rst`). The partition passes its whole
-sign-off (P19, and P20 at 7ed3c89). The top's whole run T24 at the same
+sign-off (P19, P20 at 7ed3c89, and P21 at e95653c from a clean checkout;
+`runs/P21-T29-levels-record.rst`). The top's whole run T24 at the same
 commit gives SIGNOFF FAIL: the core clock's slew at TT exceeds 60 ps on
 912 skid registers, and the record holds two stale figures; the line
 rate goal is open (`runs/P20-T24-signoff.rst`). The top's clock tree was
@@ -26,7 +27,8 @@ then rebuilt (layout T28): the slew at TT is at most 38.6 ps by the
 flow's extraction and the core clock's skew 88.8 ps at SS, within its
 limits, but the boundary register skew (22.0 ps) and the static VSS drop
 stay open, and no whole sign-off run of the new layout has been made
-(`runs/T25-T28-clock-tree.rst`).
+(`runs/T25-T28-clock-tree.rst`). Its cell area, setup and hold are now
+in the record, and the top's check of levels passes on P21's GDS (T29).
 
 ![Top floorplan: partitions, SRAM macros and the core clock trunk](doc/layout.png)
 
@@ -45,12 +47,12 @@ figures that involve the SRAMs are estimates.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable, record 19 of 19 | 7ed3c89, P20 whole run (6f86413, P19, the same) | closed |
-| Sign-off, top, func and scan | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; clocks fails (clock slew 209.49 ps against 60 ps at TT, 912 of 20,931 pins, skid rows of writers 3, 6 and 7), record fails (power recorded without the partitions, 137.52 against 226.61 mW measured; bench_stage_max no longer printed); goals open (line rate) | 7ed3c89, T24 whole run | missed |
+| Sign-off, partition, func and scan | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable, record 19 of 19 | e95653c, P21 whole run (7ed3c89, P20, and 6f86413, P19, the same) | closed |
+| Sign-off, top, func and scan | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; clocks fails (clock slew 209.49 ps against 60 ps at TT, 912 of 20,931 pins, skid rows of writers 3, 6 and 7), record fails (power recorded without the partitions, 137.52 against 226.61 mW measured; bench_stage_max no longer printed); goals open (line rate) | 7ed3c89, T24 whole run; e95653c, T29 partial runs: levels passes, record renewed for cell area, setup and hold | missed |
 | Core clock slew | <= 60 ps at TT | 209.49 ps on 912 skid register clock pins in sign-off (T24); at most 38.6 ps by the flow's extraction on T28, not yet judged by sign-off | 7ed3c89, T24 clocks check; 39249da, T28 | missed in the last sign-off, repaired in layout |
-| Partition setup at SS, func | >= 0 at 1.25 ns | +138.4 ps (scan +283.0 ps) | 6f86413, P19 | closed |
-| Partition hold at FF | >= 0 | +4.4 ps | 6f86413, P19 | closed |
-| Top setup at SS and hold at FF | >= 0 | +74.1 ps func, +443.1 ps scan; hold +2.0 ps at FF; slack check 36 of 36 | 7ed3c89, T24; T28 at 39249da: setup +34.0 ps, hold +1.6 ps, slack check 36 of 36, electrical 13 of 13 and 138.22 mW in its partial run | closed |
+| Partition setup at SS, func | >= 0 at 1.25 ns | +138.4 ps (scan +283.0 ps) | e95653c, P21 (6f86413, P19, the same) | closed |
+| Partition hold at FF | >= 0 | +4.4 ps | e95653c, P21 (6f86413, P19, the same) | closed |
+| Top setup at SS and hold at FF | >= 0 | +34.0 ps func; hold +1.6 ps at FF; slack check 36 of 36 (T24: +74.1 ps func, +443.1 ps scan, hold +2.0 ps) | e95653c, T29 partial run; the same on T28 at 39249da, with electrical 13 of 13 and 138.22 mW | closed |
 | Top slew, capacitance and fanout | within limits | electrical check 13 of 13 | 7ed3c89, T24 | closed |
 | Partition cells | <= 1.5 x 34,000 planned (ceiling 50,000) | 33,994 | 6f86413, P19 | closed |
 | Top cells of its own | <= 150,000 | 72,445 | 6f86413, T23 size check | closed |
@@ -68,7 +70,7 @@ figures that involve the SRAMs are estimates.
 | SLVT share | <= 35% | 1.7% partition, 12.4% top | 39249da, check_slvt on T28 | closed |
 | Scan shift through every chain | every chain | 13 chains of the partition, 113 of the top | 39249da, check_scan_shift on P20's layout and T28 | closed |
 | No unknown control output after reset | none | none over 400 cycles | 7ed3c89, check_x_reset | closed |
-| Mutants, partition | 85% and 70% | 26 of 30, 20 of 20 (own bench alone 25 of 30, 83.3%; 26 of 30 by screening with the bench of 39249da) | 7ed3c89, P20 (draw of P19); screening at e901510 | closed by the check; survivor 17 read (no pin change in the runs traced), 1, 21 and 29 match earlier readings by description only |
+| Mutants, partition | 85% and 70% | 26 of 30, 20 of 20 (own bench alone 26 of 30, 86.7%, and 20 of 20) | e95653c, P21 (draw of P19 and P20) | closed by the check; survivor 17 read (no pin change in the runs traced), 1, 21 and 29 match earlier readings by description only |
 | Mutants, top | 85% and 70% | 28 of 30, 15 of 20 (own bench alone 93.3% and 60%; 14 of 20 in control by screening with the bench of 39249da); test=lanes answers two survivors, seven stand (`runs/mutant-survivors.rst`, sections 10 and 12) | 7ed3c89, T24 (draw of T23's function run); screening at e901510 | closed by the check; survivor 6 read as timing left free (`runs/mutant-survivors.rst`, section 11) |
 | Coverage, partition and top | 90% lines and branches | 96.4% / 94.8%; top 97.2% / 96.0% | 6f86413, P19 and T23 function | closed |
 | DRC and LVS | no judged marker | partition DRC 3 of 3 and LVS 7 of 7; top DRC 3 of 3, LVS 7 of 7 and routing 5 of 5 | 7ed3c89, P20 and T24 | closed |
@@ -93,8 +95,15 @@ figures that involve the SRAMs are estimates.
   The new layout T28 at 39249da repairs the clock tree (skid gates at
   their registers, wide slices split behind buffers, gate taps, every
   tap balanced; `runs/T25-T28-clock-tree.rst`); it has had only partial
-  sign-off runs, and neither level has a whole run at 39249da. The
-  record needs a whole run with `--record`.
+  sign-off runs, and the top has no whole run since. T29's partial run
+  at e95653c renewed the record's cell area, setup and hold; the power
+  and `bench_stage_max` rows still need a whole run with `--record`.
+- Closed: the top's check of levels passes on the partition's GDS
+  (T29 at e95653c, after P21). `make signoff` now lays out both levels
+  before either sign-off run starts, `make top-final` lays out no stage
+  of the partition again, and the GDS carries no time stamps; these
+  parts were run one by one, not `make signoff` end to end
+  (`runs/P21-T29-levels-record.rst`).
 - Open: the boundary registers' skew, 22.0 ps at SS and 20.1 ps at TT
   against 20 ps on T28, in `signoff/pending`; the core clock's skew is
   now 88.8 ps at SS and 72.5 ps at TT. The planned repair is a trim of
@@ -133,9 +142,10 @@ figures that involve the SRAMs are estimates.
   transmit reset with a busy output and lane resets with lost ALIGN
   columns, so that by screening with sign-off's own mutated builds the
   own bench alone catches 26 of 30 of the partition's draw (86.7%, bar
-  85%) and 14 of 20 of the top's control draw (70%, bar 70%); the
-  mutant check itself has not been run on this bench and RTL
-  (`runs/mutant-survivors.rst`, section 12). Both benches run 43 to 44 s
+  85%) and 14 of 20 of the top's control draw (70%, bar 70%). The
+  partition's mutant check in P21 gives the same 86.7% (and 100% in
+  control); the top's mutant check has not been run on this bench and
+  RTL (`runs/mutant-survivors.rst`, section 12). Both benches run 43 to 44 s
   against the 40 s aim.
 - Further weaknesses of design, bench and flow: `runs/weaknesses.rst`.
 
@@ -151,7 +161,7 @@ folder.
 | `make unit`, `make sim`, `make model` | unit benches, every top-level bench run, Murphi models |
 | `make port-final port-views` | routed partition, GDS, LEF and Liberty per corner |
 | `make top-final` | routed top with the eight partitions |
-| `make signoff` | both levels from a clean checkout to GDS, sign-off (the partition's while the top is laid out) and the project checks |
+| `make signoff` | both levels from a clean checkout to GDS, then both sign-off runs side by side and the project checks |
 | `make views`, `make picture` | hand-off views in build/handoff/ (`doc/integration.rst`); the floorplan picture |
 | `make checks` | the project's own checks |
 | `make ci` | the test command of CI (`.ci/run` calls it) |
